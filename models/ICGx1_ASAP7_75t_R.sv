@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.sv
+// Simulation model of the kit's clock gate
+// ----------------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  // transparent while the clock is low
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
