@@ -1,0 +1,188 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the plan reviews
+.. ---------------------------------------------------------------------------
+
+=========================
+Serin-RUO Design Review
+=========================
+
+1 Scope
+=======
+
+The plan of the engine was reviewed against the requirements before design
+work began, by working concrete cases through it step by step and
+recomputing its budgets. Only faults that could be shown with a failing case
+were recorded. The plan was corrected, and the corrected plan was reviewed a
+second time. This document is kept as the result of both reviews. Each row
+gives the failing case, its severity, the fix now in the specification
+(Serin-RUO Specification) and the test or run that covers it.
+
+Test names of the form ``+test=NAME`` are runs of the top-level testbench.
+The bank and apply benches are the partition testbenches of ``ruo_bank`` and
+``ruo_apply``.
+
+2 First Review
+==============
+
+The first review found the following ten faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 26 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A lane pops updates 0 to 7 of a 16-update bucket in cycles 0 to 7.
+       With the credit loop counted from the credit leaving the lane and set
+       at 8 cycles, update 8 can be popped only in cycle 9. Every bucket takes
+       17 cycles and the engine reaches 1.88 updates per cycle (1.68 at a
+       10-cycle loop).
+     - high
+     - The loop is counted from a pop to the first pop of the update its
+       credit released, with a limit of 8 cycles and a budget of 6.
+     - bank bench ``full_rate``, apply bench bank-switch run (32 pops in
+       32 cycles), ``+test=workload``
+   * - DR-2
+     - The window holds K1 to K8 with K1 oldest. K1 hits in cycle t, and K9
+       misses in t+1 and evicts K1's entry in t+2, as K1's write-back lands.
+       K1's atomic leaves without its operand. Two back-to-back updates to a
+       new key take two entries.
+     - high
+     - An entry with a hit in flight is busy and is never the victim or
+       flushed. The key match also covers allocations and evictions in the
+       pipeline.
+     - apply bench runs of (K1..K8, K1, K9), (K1..K8, K9, K1) and (K, K),
+       mid-bucket and at a bucket end, for int32 and FP32 add,
+       ``+test=workload``
+   * - DR-3
+     - A bucket of 16 FP32 adds to one vertex waits one cycle per update for
+       the two-stage adder. The bucket takes about 31 cycles and the engine
+       falls to about 1.03 updates per cycle.
+     - high
+     - Each entry keeps two FP32 partial sums, used in turn, and adds them
+       at eviction.
+     - ``+test=hot``, apply bench hot-vertex run
+   * - DR-4
+     - Lane 0 serves bank 1 for 16 cycles while bank 0 grants buckets C and D
+       (8 updates, all its credits) and then E. E's first update reaches the
+       port about 10 cycles after its grant.
+     - medium
+     - The arbiter grants only while the bank holds a credit (refined by
+       R2-4).
+     - bank bench ``credits`` (credits withheld at random) and ``latency``
+   * - DR-5
+     - A divider reset with the core domain either stops ``axi_clk_out``
+       during a core reset, so an AXI read accepted then never completes, or
+       runs it at 937.5 MHz. With ``axi_rst_n`` asserted 4 cycles after
+       ``rst_n``, a synchronizer on the stopped clock never sees its reset.
+     - high
+     - Both resets are synchronized on ``core_clk``, the divider runs
+       through every reset (refined by R2-3), and the AXI slave accepts
+       nothing while either domain is in reset.
+     - ``+test=core_reset``, ``+test=axi_reset``, ``+test=resets``,
+       four-state simulation
+   * - DR-6
+     - Bucket 5 holds 3 updates when MBIST starts. March C- leaves a pattern
+       in every word while the pointers stay. When bucket 5 ages, three
+       pattern words drain as updates. An update arriving during MBIST is
+       lost.
+     - high
+     - A start closes the ingress, drains every bucket and waits for idle
+       before switching the collars. The pointers are cleared before the
+       ingress opens again.
+     - ``+test=mbist``
+   * - DR-7
+     - ``scan_en`` held at 0 in func and mbist and at 1 in shift keeps one
+       value in every mode. With the clock gates' test enable held at 1, no
+       edge is timed through them, gated registers get no shift hold repair
+       and hold fails at FF.
+     - high
+     - Only ``scan_mode`` is held in shift. ``scan_en`` is a timed scan
+       input with the 2.5 ns budget.
+     - sign-off timing in mode shift, hold at FF
+   * - DR-8
+     - Kernel 2 (FP32 add) is rewritten as int32 OR at a new base in three
+       32-bit writes. The next hit is ORed into the FP32 value and sent to
+       the new array, and between the base writes atomics go to a torn
+       address.
+     - medium
+     - Descriptors are written through a shadow that one write commits, and
+       change only while the engine is idle.
+     - ``+test=descriptor``, apply bench descriptor run
+   * - DR-9
+     - Flops were costed at 0.29 um2 (``DFFHQNx1``) instead of 0.3645 um2
+       (``SDFHx1``). The apply engine's 4,700 flops of storage gave 77% on the
+       planned 30 x 145 um core against a target of 62%.
+     - high
+     - Scan-flop area throughout, with the apply engine sized from its
+       storage (39 x 146 um) and the outline at 326 x 163 um.
+     - floorplan check
+   * - DR-10
+     - With ungated SRAM clocks each SRAM draws about 5.2 mW at 937.5 MHz, so
+       the grid is judged at 165 mW of SRAM power instead of 48 mW. The 2%
+       IR budget had no split between levels.
+     - medium
+     - SRAM read and write clocks are gated by their enables, the IR run adds
+       1.5 mW per SRAM, and the budget is 1.5% top and 0.5% per partition.
+     - sign-off power on ``ruo_bank``, then sign-off IR at each level
+
+3 Second Review
+===============
+
+The second review of the corrected plan found the following five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 26 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Buckets drain only when full or aged. Traffic that visits the 256
+       buckets in turn fills them all together, the lanes stand idle until
+       then, and afterwards almost every beat waits for its bucket. The rate
+       falls to about 1.08 updates per cycle.
+     - high
+     - When no bucket of a bank is eligible otherwise, every bucket with at
+       least LOW_WATER updates (4) is eligible.
+     - ``+test=sweep``, ``+test=aged``
+   * - R2-2
+     - The idle condition looked only at buckets, lane buffers, windows and
+       egress. A beat accepted in the last cycle before an MBIST start was
+       still in the ingress or a bank FIFO when idle was reported, and March
+       C- destroyed it.
+     - high
+     - Idle covers every stage, FIFO and pipeline and the credit counters,
+       and must hold for 16 consecutive cycles.
+     - ``+test=mbist`` with a beat in the last cycle before the start
+   * - R2-3
+     - With the divider gate held open during a joint reset, ``axi_clk_out``
+       ran at the core rate on paths timed at 2.133 ns.
+     - high
+     - The divider phase toggles through every reset and is forced to 0 once
+       as the joint reset ends, which can only lengthen a phase.
+     - ``+test=resets``, which checks the spacing of ``axi_clk_out`` edges
+   * - R2-4
+     - A bank that read ahead into an output queue could spend its credits on
+       an earlier bucket, so a held credit did not bound the first update of
+       the next grant to 6 cycles.
+     - medium
+     - Each grant reserves a credit that no other read may take, and the
+       bank has no output queue.
+     - bank bench ``credits`` and ``latency``
+   * - R2-5
+     - FP32 min and max of a NaN and of +0 and -0 were left open, so the
+       value in memory could depend on whether two updates met in the
+       window.
+     - medium
+     - FP32 min and max are minimumNumber and maximumNumber of IEEE
+       754-2019, with -0 below +0 and NaNs made canonical.
+     - ``+test=errors``, apply bench corner-operand run

@@ -1,0 +1,770 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst
+.. Serin-RUO engine specification and plan
+.. ---------------------------------------------------------------------------
+
+=========================
+Serin-RUO Specification
+=========================
+
+1 Design
+========
+
+Serin-RUO is the remote-update offload engine of a graph-analytics NIC. It
+accepts two vertex updates per core cycle from the receive packet engine,
+sorts them by vertex range into buckets held in SRAM, and drains buckets
+through two combining lanes. A lane reduces the updates to one vertex before
+they leave as memory atomics. The engine is built in ASAP7 and timed at
+937.5 MHz at the SS corner (0.63 V, 100 C) with OCV. Hold is also checked at
+the FF corner. The 32 SRAMs have memory BIST, and every flop is on a scan
+chain.
+
+Ports, registers and the outcome of requests that meet are specified in the
+interface document (Serin-RUO Interface).
+
+1.1 Levels
+----------
+
+The engine has three levels, and every file, constraint and report uses
+these names. The planned cell counts are estimates from the storage of each
+level.
+
+=============  ======================  ===========================================  =============  ==========
+Level          Instances               Contents                                     Planned cells  Layers
+=============  ======================  ===========================================  =============  ==========
+``ruo_top``    one                     ingress, hashing, bank credits, AXI4-Lite    10,000 own     M1 to M7
+                                       registers, MBIST sequencer, clock divider,
+                                       reset synchronizers, test control
+``ruo_bank``   ``u_bank0``..           64 bucket queues in eight SRAMs, pointers,   20,000 each    M1 to M5
+               ``u_bank3``             enqueue, drain arbiter, collars, BIST
+``ruo_apply``  ``u_apply``             two lanes with bank buffers, combining       23,000         M1 to M6
+                                       windows, descriptor table, egress
+=============  ======================  ===========================================  =============  ==========
+
+The engine holds about 113,000 placed cells and 32 SRAMs. M8 and M9 carry
+power only. Each SRAM, clock gate and synchronizer is instantiated through a
+wrapper: ``ruo_sram`` (one SRAM and the two clock gates of its read and write
+clocks), ``ruo_clock_gate`` (``ICGx1_ASAP7_75t_R``), ``ruo_sync`` and
+``ruo_reset_sync``. The partitions are instantiated with no parameter
+override, so every size is a constant of the package ``ruo_pkg``.
+
+The SRAM is ``fakeregfile_128x64``: one read and one write port, 128 words of
+64 bits, 8.36 x 33.6 um, every pin on the left edge in M4. Its library has a
+typical view only, so its 218 ps read access and every figure derived from
+it are estimates.
+
+1.2 Sizes
+---------
+
+The sizes below are the constants of ``ruo_pkg``.
+
+================  =====  ==================================================
+Constant          Value  Meaning
+================  =====  ==================================================
+``BANKS``         4      banks, two per lane
+``BUCKETS``       64     bucket queues per bank (``BUCKET_BITS`` = 6)
+``SLOTS``         16     updates per bucket
+``SRAMS``         8      SRAMs per bank, rows of 7 bits (``ROW_BITS``)
+``ENQ_DEPTH``     16     bank input FIFO, in updates
+``LANE_CREDITS``  8      lane buffer entries per bank
+``AGE_TICK``      16     core cycles per age tick (``AGE_BITS`` = 8)
+``WINDOW``        8      combining window entries per lane
+``KERNELS``       16     descriptor table entries
+``DESC_W``        77     descriptor width in bits
+================  =====  ==================================================
+
+The bank storage holds 4 x 64 x 16 = 4,096 updates. The input FIFOs, lane
+buffers, windows and ingress stages add about 120 more.
+
+2 Data Path
+===========
+
+2.1 Update Format
+-----------------
+
+An update is 64 bits wide and carries a 28-bit vertex ID, a 32-bit operand
+and a 4-bit kernel ID. An ingress beat carries two updates, and update 0 is
+the older one. The bit layout of updates and atomics is given in the
+interface document (Serin-RUO Interface, section 3).
+
+2.2 Ingress and Hashing
+-----------------------
+
+``rx_ready`` is driven by a flop and backed by a two-entry skid buffer, so no
+port path is combinational. Each update is hashed in a stage of its own:
+
+.. code-block:: text
+
+   range  = vid >> RANGE_SHIFT             (shift 28 to 31 gives range 0)
+   h      = range[7:0] ^ range[15:8] ^ range[23:16] ^ {4'b0, range[27:24]}
+   bank   = h[1:0]
+   bucket = h[7:2]                          (h[2 +: BUCKET_BITS] in general)
+
+The top keeps one credit counter per bank. It starts at ``ENQ_DEPTH`` (16)
+and falls by one for every update issued to that bank, and it rises by one
+for every set bit of that bank's ``enq_credit``. A beat is issued only when
+both of its updates have credit, which means two credits when both go to one
+bank. The issue registers drive ``enq_valid``, ``enq_data`` and
+``enq_bucket`` of all four banks in the same cycle.
+
+2.3 Bank Storage
+----------------
+
+Each bank holds 64 ring queues of 16 slots. Slot ``s`` of bucket ``b`` is
+stored in SRAM ``s[2:0]`` at row ``{b, s[3]}``, so consecutive updates of one
+bucket fall in different SRAMs. Two writes in one cycle can therefore
+conflict only when two different buckets put their tails in the same SRAM,
+and a drain reads one SRAM per cycle. Head (4 bits), tail (4 bits), count
+(5 bits, 0 to 16) and age (8 bits) of every bucket are held in flops.
+
+Each of the eight ``ruo_sram`` instances (``u_sram0`` to ``u_sram7``) sits
+behind a collar (``ruo_collar``). The read and write clocks of every SRAM are
+gated by its read and write enables, and the write mask is tied to all ones.
+Read data appears 218 ps after the clock edge (estimate) and is captured by a
+flop at the next edge.
+
+2.4 Enqueue
+-----------
+
+An update enters the bank input FIFO (16 updates). Every update that leaves
+the FIFO returns one credit on ``enq_credit``, registered, with up to two per
+cycle. The enqueue pipeline has three stages: FIFO, tail and SRAM select,
+then the SRAM write through the collar.
+
+Up to two SRAM writes are issued per cycle, in order. The two updates at the
+FIFO head go together unless their slots fall in the same SRAM, in which case
+the older one goes first. An update whose bucket is full (count 16) waits,
+and nothing behind it passes. The count of a bucket rises when its write is
+issued.
+
+2.5 Drain
+---------
+
+A bucket is eligible for drain when one of these holds:
+
+* its count is 16,
+* ``cfg_age_limit`` is not 0 and its age has reached ``cfg_age_limit``,
+* ``cfg_drain_all`` is 1 and its count is not 0,
+* no bucket of the bank is eligible by the three rules above,
+  ``cfg_low_water`` is not 0 and its count is at least ``cfg_low_water``
+  (section 4.3).
+
+A prescaler ticks every 16 core cycles. On a tick the age of every non-empty
+bucket rises by one and saturates at 255. An empty bucket has age 0, and a
+grant clears the age of its bucket.
+
+A 64-way rotating-priority arbiter grants one eligible bucket at a time,
+with priority starting just after the last granted bucket. The grant takes
+two cycles, with arbitration in cycle g and then head-pointer select and the
+registered SRAM read address in cycle g+1. The first update of the bucket
+must be at ``drn_*`` no later than cycle g+6. The grant snapshots the count,
+and updates that arrive during the drain wait for a later grant.
+``drn_last`` marks the last update of the snapshot. The SRAM read data passes
+an 8:1 mux (by ``slot[2:0]``) into the ``drn_data`` flop, and there is no
+output queue behind it.
+
+The bank holds ``LANE_CREDITS`` (8) credits after reset. It reads an update
+from SRAM only while it holds a credit and consumes the credit at the read.
+Each ``drn_credit`` pulse returns one. The arbiter grants only while the bank
+holds a credit that no granted and not yet read update has claimed, and the
+next grant waits until every update of the current bucket has been read. The
+read pipeline is arranged so that consecutive buckets are read back to back.
+These two rules keep the 6-cycle bound with any credit pattern.
+
+2.6 Credit Loop
+---------------
+
+The credit loop runs from a lane pop to the first cycle in which the lane can
+pop the update that the returned credit released. A lane with 8 entries per
+bank pops one update per cycle only if this loop is at most 8 cycles long,
+because pops 0 to 7 empty the buffer and pop 8 needs the update released by
+pop 0. A longer loop of L cycles gives 8/L updates per cycle. The
+requirement allows 10 cycles, but the design limit is 8. The budget is 6
+cycles, counted by registered stage in the table below, with ports and top
+wiring included.
+
+=====  =================================================================
+Edge   Stage
+=====  =================================================================
+0      lane pops the update (cycle 0)
+1      lane credit flop drives ``drnN_credit``
+2      bank input flop captures ``drn_credit``
+3      registered SRAM read address, credit consumed
+4      SRAM read
+5      8:1 read mux into the ``drn_data`` flop
+6      lane input flop, used as the buffer entry, pop possible in cycle 6
+=====  =================================================================
+
+2.7 Lanes
+---------
+
+Lane 0 serves banks 0 and 1, and lane 1 serves banks 2 and 3. A lane has an
+8-entry buffer per bank and returns ``drnN_credit`` (registered) for every
+update it pops. It takes whole buckets, with ``drn_last`` ending one, and
+alternates between its two banks at bucket boundaries. If the other bank has
+nothing buffered, it stays with the same bank. It pops one update in every
+cycle in which one is available and egress does not hold it back. While a
+lane drains one bank, the other bank fills its 8 buffer entries, so a lane
+keeps its rate of one update per cycle across a bank switch.
+
+2.8 Combining Window
+--------------------
+
+Each lane has a window of 8 entries keyed by (vertex ID, kernel ID). The
+lane pipeline has four stages:
+
+1. buffer pop, descriptor read and key match,
+2. ALU stage 1 or allocation,
+3. ALU stage 2 and write-back,
+4. egress register with a two-entry skid buffer.
+
+On a hit the operand is reduced into the entry. A miss takes a free entry if
+there is one. With a full window, a miss evicts the oldest allocated entry
+that is not busy to egress and is allocated in its place. An entry is busy
+while a hit to it is in the ALU stages, and a busy entry is never the victim
+and is not flushed until its write-back is done. The key match compares
+against the window and against the allocations and evictions still in the
+pipeline. Two back-to-back updates to a new key therefore share one entry,
+and no key is ever valid in two entries.
+
+The update with ``drn_last`` ends its bucket. Every entry holding an update
+of that bucket is then flushed to egress, one per cycle and oldest first,
+while the next bucket's updates take the freed entries. A flush-pending
+entry still matches its key. A miss of the next bucket may take a
+flush-pending entry as its victim, and that eviction is the flush of the
+entry. Egress carries at most one atomic per lane per cycle.
+
+Integer reductions and FP32 min and max take one ALU stage and forward their
+result to the next update with no stall. FP32 add takes both stages, and
+each entry keeps two partial sums, P0 and P1, which successive hits use in
+turn:
+
+* allocation: P0 = x0,
+* hit i (i = 1, 2, ...) with i odd: P1 = x1 when i = 1, else P1 = P1 + x_i,
+* hit i with i even: P0 = P0 + x_i,
+* eviction or flush: the value is P0 + P1 if P1 was used, else P0.
+
+A hit on every cycle to one vertex therefore never stalls the lane. The
+order of these additions is part of the specification, because FP32 add is
+not associative.
+
+2.9 Descriptor Table
+--------------------
+
+The descriptor table has 16 entries of 77 bits, indexed by kernel ID, in
+flops with no reset. It is written only by ``kdt_we``, and both lanes read
+it.
+
+==========  =======  =====================================================
+Field       Bits     Values
+==========  =======  =====================================================
+reduction   [2:0]    0 int32 add, 1 int32 min (signed), 2 int32 max
+                     (signed), 3 int32 OR, 4 FP32 add, 5 FP32 min,
+                     6 FP32 max, 7 reserved (acts as int32 add)
+size_log2   [4:3]    element size of 1, 2, 4 or 8 bytes
+opcode      [12:5]   egress opcode
+base        [76:13]  64-bit base address
+==========  =======  =====================================================
+
+The atomic address is base + (vertex ID << size_log2), wrapping at 64 bits.
+The address and opcode come from the descriptor read at allocation. Because
+descriptors change only while the engine is idle, a read at any later stage
+gives the same result.
+
+2.10 Egress
+-----------
+
+Each lane drives one 128-bit valid/ready stream, lane 0 on ``mem0_*`` and
+lane 1 on ``mem1_*``. An atomic leaves the egress register through a
+two-entry skid buffer, so ``mem*_valid`` is driven by a flop.
+
+3 Arithmetic
+============
+
+Integer reductions use two's complement with a wrapping add, signed min and
+max, and bitwise OR.
+
+Every FP32 operand is made canonical when it enters the window, at
+allocation or on a hit. A subnormal becomes a zero of the same sign, and any
+NaN becomes 0x7FC00000. The FP32 rules are as follows.
+
+* Add gives the exactly rounded IEEE 754 sum (round to nearest even) of the
+  canonical operands. A subnormal result becomes a zero of its sign, any NaN
+  result is 0x7FC00000, +0 + -0 gives +0 and overflow gives infinity.
+* Min and max are minimumNumber and maximumNumber of IEEE 754-2019. If exactly
+  one operand is a NaN, the result is the other operand. Two NaNs give
+  0x7FC00000, and -0 orders below +0.
+
+An update can reach memory either combined with others in the window or
+alone in its own atomic, depending on what else is in the window at the
+time. For min, max, OR and the integer add, the value in memory must not
+depend on which of these happened, so the window and the memory engine must
+use one associative and commutative operation. minimumNumber and
+maximumNumber are such operations once -0 is ordered below +0 and a NaN acts
+as an empty operand. An older minNum, or a min that may return either zero,
+would let the final memory value depend on whether two updates met in the
+window. The memory engine's FP32 atomics must follow these same rules,
+including the flush of subnormals to zero. FP32 add is the one exception,
+and its result depends on the grouping, which is why section 2.8 fixes the
+order of the additions.
+
+4 Throughput
+============
+
+4.1 Core Clock
+--------------
+
+The core clock is set by the port's update rate at 128 wire bits per update,
+plus 20%, shared by two lanes:
+
+.. code-block:: text
+
+   200 Gb/s / 128 b x 1.2 / 2 = 937.5 MHz      (period 1.0666 ns)
+
+Each lane retires one update per cycle, so the sustained rate of the engine
+is two updates per cycle. The drain has no spare capacity over the ingress.
+A backlog that builds up while a lane stands idle can only be worked off by
+stopping the ingress, and storage only delays the point at which
+``rx_ready`` falls.
+
+4.2 Sustained-Rate Workloads
+----------------------------
+
+The rate is measured by two runs of the top-level testbench, each printing
+``FIGURE updates_per_cycle``. The figure is the number of updates accepted
+divided by the cycles from the first to the last accepted beat. Both runs
+must reach 2.00, which means that ``rx_ready`` never falls in the window.
+
+==========  ==========================================================
+Run         Traffic
+==========  ==========================================================
+workload    40,000 beats (80,000 updates), ``rx_valid`` always 1,
+            egress always ready, vertex ranges uniformly random over
+            all 256 buckets, 25% of updates repeat one of the last 64
+            keys, kernels mixed with 30% of updates FP32 add
+hot         every bucket holds one FP32-add vertex (all updates of a
+            bucket carry the same vertex ID), otherwise as workload
+==========  ==========================================================
+
+The window of 40,000 cycles is long compared with the 4,096 updates of bank
+storage. If the drain sustains r updates per cycle, storage fills at 2 - r
+per cycle, and the roughly 4,200 updates of all buffers are full after
+4,200 / (2 - r) cycles. Any drain below about 1.9 updates per cycle must
+therefore drop ``rx_ready`` inside the window, and a smaller shortfall shows
+as soon as storage runs full.
+
+4.3 Low-Water Drain
+-------------------
+
+With only full buckets eligible, and ageing off or set long, traffic that
+visits the 256 buckets in turn at two updates per cycle fails. Each bucket receives one
+update every 128 cycles, so all buckets reach 16 at nearly the same time,
+about 2,048 cycles after the start, when storage is full. Until then no
+bucket is eligible and the lanes stand idle. After that almost every beat
+waits for its bucket to drain, and storage must empty at the lane rate
+before the sweep can run freely again. The rate falls to about 1.08 updates
+per cycle.
+
+The low-water rule makes a bucket with at least ``LOW_WATER`` updates (4
+after reset) eligible whenever no bucket of its bank is eligible by the other
+rules. In the same sweep a bank receives 0.5 updates per cycle, spread over
+its 64 buckets, and a bucket reaches 4 updates after 512 cycles. From then on
+a lane drains a bank whenever it would otherwise stand idle. A lane stays
+idle only while every bucket of its bank holds fewer than 4 updates, so the
+backlog of a bank stays below about 3 x 64 = 192 updates plus the buckets in
+drain. Storage never fills and no beat waits. The rule never delays a full or
+aged bucket, because it applies only when none of those is eligible.
+
+5 Clocks, Resets and Modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks below are named the same in every constraint file.
+
+===============  ====================================  =========  ==========
+Clock            Source                                Period     Modes
+===============  ====================================  =========  ==========
+``core_clk``     port ``clk``                          1.0666 ns  func, mbist
+``axi_clk``      divider clock gate, every second      2.1333 ns  func, mbist
+                 ``core_clk`` edge
+``axi_clk_out``  output port ``axi_clk_out``,          2.1333 ns  func, mbist
+                 forwarded ``axi_clk``
+``scan_clk``     port ``clk``                          5.0 ns     shift
+===============  ====================================  =========  ==========
+
+Both functional clocks come from one source, so every transfer between the
+core and AXI domains is a synchronous path timed as such, with no
+synchronizer. The AXI4-Lite port delays are given against ``axi_clk_out`` at
+its pin.
+
+5.2 Clock Divider
+-----------------
+
+The flop ``div_phase`` toggles on every core cycle, during resets as well.
+It is forced to 0 once, in the cycle in which the joint reset ends (both
+synchronized resets asserted). Forcing to 0 can only lengthen a phase and
+never shortens one. ``axi_clk`` is the output of a ``ruo_clock_gate`` on
+``clk`` with ``div_phase`` as its enable and ``scan_en`` as its test enable,
+so it passes every second core edge in function and every edge while
+``scan_en`` is 1. ``axi_clk_out`` is driven from ``axi_clk``. In function
+``axi_clk_out`` never runs faster than 468.75 MHz, and the AXI domain is
+clocked through every reset.
+
+In a four-state simulation ``div_phase`` is unknown until the first joint
+reset ends. A simulation must therefore start with both resets asserted
+together.
+
+5.3 Resets
+----------
+
+``rst_n`` (core domain) and ``axi_rst_n`` (AXI domain) are active low and
+asynchronous at the pins. Each is synchronized on ``core_clk`` by a
+``ruo_reset_sync`` of 3 flops and then stretched, so that the internal reset
+stays asserted for 8 core cycles after the synchronized input deasserts. All
+logic uses its internal reset synchronously. ``core_rst_n_i`` resets the core
+domain, and each partition's ``rst_n`` is driven by a flop from it.
+``axi_rst_n_i`` is generated on ``core_clk`` and used by the ``axi_clk``
+flops, and that path is timed as a core to AXI transfer. ``scan_mode`` holds
+both internal resets inactive.
+
+Each reset must be held for at least 16 core cycles at its pin with ``clk``
+running. The internal reset then lasts at least 23 core cycles, and the AXI
+domain sees more than ten ``axi_clk`` edges in reset. This clears every
+pipeline and handshake of either domain, since each is reset synchronously
+in one edge. Two resets count as a joint reset when their pin assertions
+overlap by at least 2 core cycles.
+
+A reset of the core domain alone discards every queued update and keeps the
+registers and descriptors. A reset of the AXI domain alone returns the
+registers to their defaults while the engine keeps running. Their effects at
+the ports are given in the interface document (Serin-RUO Interface,
+section 6).
+
+5.4 Modes
+---------
+
+Timing is signed off in three modes, with these signals held by case
+analysis.
+
+=======  ===================  ===========  ============  =============  ======================
+Mode     Clocks               BIST select  ``scan_en``   ``scan_mode``  Purpose
+=======  ===================  ===========  ============  =============  ======================
+func     ``core_clk``,        0            0             0              normal traffic
+         ``axi_clk``,
+         ``axi_clk_out``
+mbist    as func              1            0             0              March C- at speed
+shift    ``scan_clk``         free         timed,        1              scan shift and capture
+                                           2.5 ns
+=======  ===================  ===========  ============  =============  ======================
+
+In shift only ``scan_mode`` is held, because an inserted enable may not keep
+one value in every mode. ``scan_en`` stays a timed input, so the gated
+registers receive hold repair in shift. Every other port is held to the same
+2.5 ns as the scan ports in shift, since the tester applies them all with one
+timing.
+
+6 Memory BIST
+=============
+
+6.1 Collars
+-----------
+
+Each SRAM has a collar that muxes its write and read inputs between the
+function (``bist_sel`` = 0) and the BIST controller (``bist_sel`` = 1). Read
+data goes straight to the function, and the collar compares it on a side
+path with a registered comparator, so the collar adds no stage to a
+functional path. A mismatch sets ``bist_fail[s]`` of SRAM ``s``, which stays
+set until the next ``bist_start``.
+
+6.2 Algorithm
+-------------
+
+Each bank has one BIST controller (``ruo_bank_bist``) that runs March C- on
+its eight SRAMs in parallel, one operation per cycle over rows 0 to 127. The
+test runs twice, with these six elements.
+
+.. code-block:: text
+
+   up(w0)  up(r0,w1)  up(r1,w0)  down(r0,w1)  down(r1,w0)  up(r0)
+
+In the first pass "0" is the all-zero word. In the second pass "0" is a
+checkerboard, 0x5555555555555555 at even rows and 0xAAAAAAAAAAAAAAAA at odd
+rows, and "1" is its complement. This makes 20 operations per word and
+2,560 cycles, plus a few for the controller's start and end. ``bist_done``
+is set at the end and cleared by the next ``bist_start``. The apply engine
+holds no SRAM and has no BIST controller.
+
+6.3 Sequencer
+-------------
+
+The sequencer in the top runs these steps after a write of 1 to
+``MBIST_CTRL[0]`` while it is not busy.
+
+1. Set busy and clear done. Hold ``rx_ready`` low, so the ingress closes,
+   while a beat already in the skid buffer still goes on. Force
+   ``cfg_drain_all`` to 1 at every bank.
+2. Wait until the engine idle condition (section 6.4) has held for 16
+   consecutive cycles.
+3. Drive ``bist_sel`` = 1 to all four banks, and 2 cycles later a one-cycle
+   ``bist_start``.
+4. Wait for ``bist_done`` from all four banks, then capture the 32
+   ``bist_fail`` bits into ``MBIST_FAIL``.
+5. Drive ``bist_sel`` = 0 and a one-cycle ``bist_clear``, which clears head,
+   tail, count and age of every bucket. Release the forced drain.
+6. Release ``rx_ready``. Clear busy, set done, and set pass when
+   ``MBIST_FAIL`` is 0.
+
+March C- overwrites every word and leaves a pattern behind. Step 2 makes
+sure that no accepted update is still in storage, and step 5 makes sure that
+no pattern word is ever drained as an update.
+
+6.4 Idle Condition
+------------------
+
+The engine is idle when all of the following hold:
+
+* the top ingress is empty (skid buffer, hash and issue stages),
+* every bank credit counter is at ``ENQ_DEPTH``,
+* every bank ``stat_idle`` is 1,
+* the apply engine ``stat_idle`` is 1.
+
+A bank's ``stat_idle`` is registered and means that every count is 0, the
+input FIFO, enqueue and drain pipelines are empty, no grant is in progress
+and the credits are back at 8. The apply engine's ``stat_idle`` is
+registered and means that every lane buffer, pipeline, window entry and
+egress skid buffer is empty. An update in flight between levels is covered
+by the credit counters, while the registered idle outputs lag the state they
+report by a few cycles. For this reason STATUS.idle and the sequencer both
+require the condition to hold for 16 consecutive core cycles.
+
+6.5 Cycle Budget
+----------------
+
+A run on an idle engine takes about 2,560 cycles of March C-, 16 cycles of
+quiesce, and a few tens of cycles for the sequencer steps and the register
+transfers, about 2,600 to 2,700 in all. The limit is under 5,000 core cycles
+from the accepted start write to done, and the testbench prints it as
+``FIGURE mbist_cycles``. With storage full and egress always ready, the drain
+before step 2 adds about 2,100 cycles (4,200 updates at two per cycle), and
+the total of about 4,800 cycles still fits the limit.
+
+7 Scan
+======
+
+Every flop is a scan flop (``SDFHx1``), which is why the RTL uses only
+synchronous resets. The RTL of every level has its scan ports with the
+outputs tied low. The flow swaps the flops after the floorplan and stitches
+the chains by placement after the first global placement. The chain counts
+below are constants of ``ruo_pkg``.
+
+=============  ================  ==========  ============  ==================
+Level          Constant          Chains      Top ports     Flops at 400 each
+=============  ================  ==========  ============  ==================
+``ruo_bank``   ``BANK_CHAINS``   10 each     40            4,000 per bank
+``ruo_apply``  ``APPLY_CHAINS``  16          16            6,400
+``ruo_top``    ``TOP_CHAINS``    6           6             2,400
+=============  ================  ==========  ============  ==================
+
+The 62 chains (``SCAN_CHAINS``) hold at most 400 flops each. A chain never
+leaves its level except through ports, so each partition chain runs straight
+to its top ports. Every clock gate is an ``ICGx1`` with its test enable on
+``scan_en``. The port allocation and the shift procedure are in the test
+description (Serin-RUO Test Description, section 1).
+
+8 Floorplan
+===========
+
+8.1 Size Derivation
+-------------------
+
+Areas are estimated at 0.3645 um2 per scan flop (``SDFHx1``) and 0.09 um2 per
+other cell. Starting utilization counts cells and macros over the core area,
+and it is 56% for a bank and 62% for the apply engine. The flop counts below
+are estimates of each level's storage and pipelines.
+
+=============  ======  =====  ==========  ===========  ===============  =================
+Level          Cells   Flops  Cell area   Macro area   Core at target   Shape
+=============  ======  =====  ==========  ===========  ===============  =================
+``ruo_bank``   20,000  3,900  2,871 um2   2,247 um2    9,139 um2 (56%)  133 x 70 um
+``ruo_apply``  23,000  5,200  3,497 um2   0            5,641 um2 (62%)  39 x 146 um
+``ruo_top``    10,000  2,000  1,449 um2   0            none             326 x 163 um
+=============  ======  =====  ==========  ===========  ===============  =================
+
+A bank's macro area is that of eight SRAMs of 8.36 x 33.6 um, and its 20,000
+cells include up to five hold buffers on each of the 80 active inputs of
+every SRAM. The apply engine's storage alone is about 4,700 flops (lane
+buffers 2,048, windows 1,024, descriptor table 1,232, egress skid buffers
+416). The shapes give 9,310 um2 for a bank (55%) and 5,694 um2 for the apply
+engine (61%). The sizes are set from the first synthesis and frozen with the
+RTL.
+
+The outline is a 2:1 rectangle of 326 x 163 um (53,138 um2). The five
+partitions take 42,934 um2, and the rest holds the top's regions and
+channels.
+
+8.2 Regions
+-----------
+
+The top follows the data flow from west to east. Coordinates are in um from
+the lower left corner and are approximate.
+
+==========================  ==========================  ==========  ==========
+Region                      Place                       x (um)      y (um)
+==========================  ==========================  ==========  ==========
+ingress logic               column on the west edge     0 to 9      0 to 150
+control, MBIST sequencer,   strip on the north edge     0 to 326    150 to 163
+divider, resets, test
+``u_bank0``                 north row, west             9 to 142    80 to 150
+``u_bank1``                 north row, east             150 to 283  80 to 150
+centre channel              between the bank rows       9 to 283    70 to 80
+``u_bank2``                 south row, west, mirrored   9 to 142    0 to 70
+``u_bank3``                 south row, east, mirrored   150 to 283  0 to 70
+``u_apply``                 east edge                   287 to 326  2 to 148
+==========================  ==========================  ==========  ==========
+
+Banks 0 and 1 are drained by lane 0 and banks 2 and 3 by lane 1. The south
+banks are mirrored about the x axis so that the ports of all four banks face
+the centre channel. Channels between partitions are at most 10 um wide. The
+channel between the bank columns is 8 um wide and the one in front of
+``u_apply`` 4 um. The top places its repeaters in the channels and in its own
+regions.
+
+8.3 Partitions
+--------------
+
+A bank places its eight SRAMs in a row along the edge away from the centre
+channel. They stand upright (orientation N or FN only), so that their M4
+supply stripes cross the bank's M5 straps. They form four facing pairs, each
+sharing one pin channel, with room for about five hold buffers near every
+SRAM input. The logic lies between the SRAM row and the centre channel.
+
+The apply engine has lane 0 in its north half and lane 1 in its south half,
+next to the ``mem0_*`` and ``mem1_*`` pins.
+
+8.4 Layers and Pins
+-------------------
+
+A bank routes signals on M1 to M5 with its straps on M5, and the apply
+engine on M1 to M6 with its straps on M6. The top routes on M1 to M7,
+horizontally over the banks on M6 and vertically over every partition on M7.
+M8 and M9 carry the top's power mesh.
+
+The top's pins follow the data flow, with ingress on the west edge, egress
+on the east edge and control and test on the north edge (Serin-RUO
+Integration Notes, section 5). The partition pins are placed on these edges.
+
+=============  ===========================  ==================================
+Level          Pins                         Edge
+=============  ===========================  ==================================
+``ruo_bank``   ``enq_*``                    west
+``ruo_bank``   ``drn_*``                    east
+``ruo_bank``   all others                   south, facing the centre channel
+                                            in the north row
+``ruo_apply``  ``drn0_*`` to ``drn3_*``     west
+``ruo_apply``  ``mem0_*``, ``mem1_*``       east, lane 0 in the north half
+``ruo_apply``  all others                   west
+=============  ===========================  ==================================
+
+9 Power
+=======
+
+The static IR-drop limit of 2% of the supply is shared between the levels,
+because their drops add. The top has 1.5% and each partition 0.5%. The drop
+is judged with every SRAM drawing 1.5 mW beyond its Liberty power
+(estimate), as all 32 do in MBIST, which adds 48 mW.
+
+The read and write clocks of each SRAM are gated by their enables. An
+ungated SRAM draws about 5.2 mW from its clock pins alone at 937.5 MHz,
+which would judge the grid at 3.4 times the stated SRAM power.
+
+The bank straps are on M5 and the apply engine straps on M6. The top's mesh
+on M8 and M9 joins them with via stacks. The feed points are the bumps over
+the block, at the pitch given in the integration notes (Serin-RUO Integration
+Notes, section 4).
+
+10 Partition Budgets
+====================
+
+Every partition output is driven by a flop, and every partition input goes
+to a flop through no more than a short decode. A path between partitions is
+therefore flop to flop, through the sender's output logic, the top's channel
+wire and the receiver's input logic. The table splits the core period of
+1066.6 ps for such a path.
+
+==============================================  ========  ======
+Part of the path                                Time      Share
+==============================================  ========  ======
+setup uncertainty                               32 ps     3%
+sender, clock pin to output port                394.6 ps  37%
+top channel wire and repeaters                  245 ps    23%
+receiver, input port to flop, setup included    394.6 ps  37%
+==============================================  ========  ======
+
+Each partition is constrained with the far side of the path as its port
+delay. The output delay of a port covers the channel and the receiver
+(245 + 394.6 ps), and the input delay covers the sender and the channel. Both
+come to 640 ps, 60% of the period. The longest channel route, from the
+``drn_*`` pins of ``u_bank0`` to ``u_apply``, is about 215 um. The budgets
+are set for this route, so they hold in all four bank placements.
+
+The port groups of the partitions get the following budgets in func and
+mbist, as shares of the period.
+
+=============  =====================================================  ============  ============
+Partition      Port group                                             Input delay   Output delay
+=============  =====================================================  ============  ============
+``ruo_bank``   ``enq_*`` inputs, ``drn_credit``, ``cfg_*``,           60% (640 ps)
+               ``bist_sel``, ``bist_start``, ``bist_clear``
+``ruo_bank``   ``enq_credit``, ``drn_*`` outputs, ``bist_done``,                    60% (640 ps)
+               ``bist_fail``, ``stat_idle``
+``ruo_apply``  ``drn0_*`` to ``drn3_*`` inputs, ``kdt_*``             60% (640 ps)
+``ruo_apply``  ``drn0_credit`` to ``drn3_credit``, ``stat_*``                       60% (640 ps)
+``ruo_apply``  ``mem0_*``, ``mem1_*``                                 55% (587 ps)  55% (587 ps)
+both           ``rst_n``                                              30% (320 ps)
+=============  =====================================================  ============  ============
+
+The ``rst_n`` input of a partition fans out to every register behind it, so
+its outside part is cut to 30% to leave room for the reset tree. The ``mem*``
+ports of the apply engine are top ports with a 533 ps budget outside the
+engine. ``u_apply`` abuts the east edge, so 54 ps is left for the
+wire to the pin. In shift every partition port has an input and output delay
+of 60% of the 5.0 ns ``scan_clk`` period (3.0 ns). The top's 2.5 ns budget
+and its wire to the partition fit inside that. Hold at partition ports is
+checked in flat timing across both levels.
+
+11 Targets
+==========
+
+The design is signed off against the targets below, at SS (0.63 V, 100 C)
+with 5% OCV, and for hold also at FF.
+
+==========================  ==============================================
+Target                      Value
+==========================  ==============================================
+core clock                  937.5 MHz (1.0666 ns), ``axi_clk`` 2.1333 ns,
+                            ``scan_clk`` 5.0 ns
+clock uncertainty           setup 32 ps, hold 8 ps, in every mode
+cell mix                    SLVT at most 28% of cells
+ingress ports               480 ps in and out, on ``core_clk``
+egress ports                533 ps in and out, on ``core_clk``
+AXI4-Lite ports             850 ps in and out, against ``axi_clk_out``
+ports in shift              2.5 ns, every port
+port drivers and loads      ``BUFx2_ASAP7_75t_R``, 8 fF
+starting utilization        bank 56%, apply engine 62%
+channels                    at most 10 um
+static IR drop              1.5% top, 0.5% each partition, 2% in all,
+                            at 1.5 mW extra per SRAM (estimate)
+MBIST                       all 32 SRAMs in under 5,000 core cycles
+scan chains                 at most 400 flops
+sustained rate              2.00 updates per cycle in both runs of
+                            section 4.2
+drain                       grant in 2 cycles, first update at the port
+                            within 6, credit loop at most 8 (budget 6)
+==========================  ==============================================
+
+Figures that rest on the SRAM's typical-only view are estimates. These are
+the read access, the SRAM power, the IR drop and the slack of paths through
+an SRAM. To cover the missing corners, the constraints derate the SRAM arcs
+by 10% each way in place of the 5% OCV of other cells.
