@@ -50,8 +50,8 @@ package ruo_pkg;
 
   // scan chains
   localparam int BANK_CHAINS  = 10;
-  localparam int APPLY_CHAINS = 16;
-  localparam int TOP_CHAINS   = 6;
+  localparam int APPLY_CHAINS = 18;
+  localparam int TOP_CHAINS   = 8;
   localparam int SCAN_CHAINS  = BANKS * BANK_CHAINS + APPLY_CHAINS + TOP_CHAINS;
 
 endpackage

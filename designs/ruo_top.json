@@ -1,0 +1,90 @@
+{
+  "top": "ruo_top",
+  "files": [
+    "rtl/ruo_pkg.sv",
+    "rtl/ruo_clock_gate.sv",
+    "rtl/ruo_sram.sv",
+    "rtl/ruo_collar.sv",
+    "rtl/ruo_bank_bist.sv",
+    "rtl/ruo_bank_enqueue.sv",
+    "rtl/ruo_bank_pointers.sv",
+    "rtl/ruo_bank_arbiter.sv",
+    "rtl/ruo_bank_drain.sv",
+    "rtl/ruo_bank.sv",
+    "rtl/ruo_fp32_add.sv",
+    "rtl/ruo_fp32_minmax.sv",
+    "rtl/ruo_reduce_alu.sv",
+    "rtl/ruo_kdt.sv",
+    "rtl/ruo_lane_buffer.sv",
+    "rtl/ruo_window.sv",
+    "rtl/ruo_egress.sv",
+    "rtl/ruo_apply_lane.sv",
+    "rtl/ruo_apply.sv",
+    "rtl/ruo_sync.sv",
+    "rtl/ruo_reset_sync.sv",
+    "rtl/ruo_clock_divider.sv",
+    "rtl/ruo_hash.sv",
+    "rtl/ruo_ingress.sv",
+    "rtl/ruo_core_config.sv",
+    "rtl/ruo_idle_monitor.sv",
+    "rtl/ruo_event_counter.sv",
+    "rtl/ruo_counters.sv",
+    "rtl/ruo_mbist_seq.sv",
+    "rtl/ruo_axi_slave.sv",
+    "rtl/ruo_regs.sv",
+    "rtl/ruo_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0666,
+      "target_ns": 1.0666
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ruo_tb",
+    "files": [
+      "tb/ruo_ref_pkg.sv",
+      "tb/ruo_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ruo_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ruo_top/config.mk",
+    "sdc": [
+      "constraints/ruo_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,168 @@
+// ----------------------------------------------------------------------------
+// ruo_bank_pointers.sv
+// Bucket head, tail, count, age and eligibility
+// ----------------------------------------------------------------------------
+
+module ruo_bank_pointers
+  import ruo_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   clear,
+  input  logic [AGE_BITS-1:0]    age_limit,
+  input  logic [SLOT_BITS:0]     low_water,
+  input  logic                   drain_all,
+
+  // enqueue
+  input  logic [BUCKET_BITS-1:0] enq_bucket0,
+  input  logic [BUCKET_BITS-1:0] enq_bucket1,
+  input  logic                   enq_accept0,
+  input  logic                   enq_accept1,
+  output logic [SLOT_BITS-1:0]   enq_tail0,
+  output logic [SLOT_BITS-1:0]   enq_tail1,
+  output logic                   enq_full0,
+  output logic                   enq_almost_full0,
+  output logic                   enq_full1,
+
+  // grant snapshot
+  input  logic                   grant_valid,
+  input  logic [BUCKET_BITS-1:0] grant_bucket,
+  output logic [SLOT_BITS-1:0]   grant_head,
+  output logic [SLOT_BITS:0]     grant_count,
+
+  // drain
+  input  logic                   read_issue,
+  input  logic [BUCKET_BITS-1:0] read_bucket,
+  input  logic                   drain_busy,
+  input  logic [BUCKET_BITS-1:0] drain_bucket,
+
+  output logic [BUCKETS-1:0]     eligible,
+  output logic                   any_nonempty
+);
+
+  localparam int TICK_BITS = 4;
+
+  logic [BUCKETS-1:0][SLOT_BITS-1:0] head;
+  logic [BUCKETS-1:0][SLOT_BITS-1:0] tail;
+  logic [BUCKETS-1:0][SLOT_BITS:0]   count;
+  logic [BUCKETS-1:0][AGE_BITS-1:0]  age;
+
+  logic [BUCKETS-1:0]                first_added;
+  logic [BUCKETS-1:0]                second_added;
+  logic [BUCKETS-1:0][1:0]           added;
+  logic [BUCKETS-1:0]                removed;
+  logic [BUCKETS-1:0]                snapshot;
+  logic [BUCKETS-1:0]                nonempty;
+  logic [BUCKETS-1:0]                masked;
+  logic [BUCKETS-1:0]                full;
+  logic [BUCKETS-1:0]                aged;
+  logic [BUCKETS-1:0]                due;
+  logic [BUCKETS-1:0]                above_low_water;
+
+  logic [SLOT_BITS-1:0]              next_head;
+  logic [TICK_BITS-1:0]              tick_count;
+  logic                              tick;
+
+  // --------------------------------------------------------------------------
+  // Lookups
+  // --------------------------------------------------------------------------
+
+  assign enq_tail0        = tail[enq_bucket0];
+  assign enq_tail1        = tail[enq_bucket1];
+  assign enq_full0        = count[enq_bucket0] == (SLOT_BITS + 1)'(SLOTS);
+  assign enq_almost_full0 = count[enq_bucket0] >= (SLOT_BITS + 1)'(SLOTS - 1);
+  assign enq_full1        = count[enq_bucket1] == (SLOT_BITS + 1)'(SLOTS);
+
+  assign grant_head  = head[grant_bucket];
+  assign grant_count = count[grant_bucket];
+
+  // A full bucket advances by 16, which leaves the head where it was.
+  assign next_head = grant_head + grant_count[SLOT_BITS-1:0];
+
+  // --------------------------------------------------------------------------
+  // Per-bucket events
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int b = 0; b < BUCKETS; b++) begin
+      first_added[b]  = enq_accept0 && (enq_bucket0 == BUCKET_BITS'(b));
+      second_added[b] = enq_accept1 && (enq_bucket1 == BUCKET_BITS'(b));
+      added[b]        = 2'(first_added[b]) + 2'(second_added[b]);
+      removed[b]      = read_issue && (read_bucket == BUCKET_BITS'(b));
+      snapshot[b]     = grant_valid && (grant_bucket == BUCKET_BITS'(b));
+      nonempty[b]     = count[b] != '0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Age prescaler
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tick_count <= '0;
+    else
+      tick_count <= tick_count + 1'b1;
+  end
+
+  assign tick = tick_count == TICK_BITS'(AGE_TICK - 1);
+
+  // --------------------------------------------------------------------------
+  // Pointer registers
+  // --------------------------------------------------------------------------
+
+  // The count includes updates that a grant has claimed but not yet read.
+  // A slot is freed only when its read issues, so the enqueue can never
+  // overwrite an update that is still waiting for a lane credit.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      head  <= '0;
+      tail  <= '0;
+      count <= '0;
+      age   <= '0;
+    end else begin
+      for (int b = 0; b < BUCKETS; b++) begin
+        tail[b]  <= tail[b] + SLOT_BITS'(added[b]);
+        count[b] <= count[b] + (SLOT_BITS + 1)'(added[b]) - (SLOT_BITS + 1)'(removed[b]);
+
+        if (snapshot[b])
+          head[b] <= next_head;
+
+        if (snapshot[b] || !nonempty[b])
+          age[b] <= '0;
+        else if (tick && (age[b] != '1))
+          age[b] <= age[b] + 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Eligibility
+  // --------------------------------------------------------------------------
+
+  // The bucket in the grant stage or still being read is left out, because
+  // its count includes updates that the drain has already claimed.
+  always_comb begin
+    for (int b = 0; b < BUCKETS; b++) begin
+      masked[b]          = snapshot[b] || (drain_busy && (drain_bucket == BUCKET_BITS'(b)));
+      full[b]            = count[b] == (SLOT_BITS + 1)'(SLOTS);
+      aged[b]            = (age_limit != '0) && (age[b] >= age_limit);
+      due[b]             = nonempty[b] && !masked[b] && (full[b] || aged[b] || drain_all);
+      above_low_water[b] = nonempty[b] && !masked[b] && (low_water != '0) && (count[b] >= low_water);
+    end
+  end
+
+  // Buckets at or above the low-water mark join only while no bucket is due
+  // by the other rules.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      eligible <= '0;
+    else if (due != '0)
+      eligible <= due;
+    else
+      eligible <= above_low_water;
+  end
+
+  assign any_nonempty = nonempty != '0;
+
+endmodule
