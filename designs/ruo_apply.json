@@ -34,8 +34,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=TODO"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=window",
+      "+test=hot",
+      "+test=credit_loop",
+      "+test=backpressure",
+      "+test=descriptor",
+      "+test=corners",
+      "+test=reset"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/ruo_model.py",

@@ -34,8 +34,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=TODO"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=latency",
+      "+test=credits",
+      "+test=full_rate",
+      "+test=conflict",
+      "+test=age",
+      "+test=low_water",
+      "+test=bist",
+      "+test=reset"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/ruo_model.py",
