@@ -1,0 +1,297 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# floorplan_check.py
+# Floorplan and scan targets of a placed level
+# ----------------------------------------------------------------------------
+
+import argparse
+import glob
+import os
+import re
+import sys
+from collections import defaultdict
+
+# targets by level
+TARGETS = {
+    "ruo_bank": {
+        "utilization_pct": 56.0,
+        "top_layer": "M5",
+        "pin_sides": {r"enq_.*": "W", r"drn_.*": "E", r".*": "S"},
+        "chains": 10,
+    },
+    "ruo_apply": {
+        "utilization_pct": 62.0,
+        "top_layer": "M6",
+        "pin_sides": {r"drn\d_.*": "W", r"mem\d_.*": "E", r".*": "W"},
+        "chains": 16,
+    },
+    "ruo_top": {
+        "utilization_pct": None,
+        "top_layer": "M7",
+        "pin_sides": {r"rx_.*": "W", r"mem\d_.*": "E", r".*": "N"},
+        "chains": 6,
+    },
+}
+
+UTILIZATION_TOLERANCE_PCT = 2.0
+CHAIN_LIMIT = 400
+MACRO_ORIENTATIONS = {"N", "FN"}
+SCAN_FLOP = re.compile(r"SDFH")
+
+
+class CheckError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# LEF sizes
+# ----------------------------------------------------------------------------
+
+def read_sizes(lef_files):
+    sizes = {}
+    classes = {}
+    for path in lef_files:
+        macro = None
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[0] == "CLASS":
+                    classes[macro] = words[1]
+                elif macro and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes, classes
+
+
+# ----------------------------------------------------------------------------
+# DEF reading
+# ----------------------------------------------------------------------------
+
+def read_def(path):
+    text = open(path, errors="replace").read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    if not units:
+        raise CheckError("DEF has no UNITS line")
+    scale = float(units.group(1))
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not die:
+        raise CheckError("DEF has no DIEAREA")
+    die = [float(value) / scale for value in die.groups()]
+
+    rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M)
+    components = {}
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise CheckError("DEF has no COMPONENTS section")
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+        if not match:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        location = None
+        if place:
+            location = (float(place.group(2)) / scale, float(place.group(3)) / scale, place.group(4))
+        components[match.group(1).replace("\\", "")] = (match.group(2), location)
+
+    pins = {}
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.M | re.S)
+    if not section:
+        raise CheckError("DEF has no PINS section")
+    for entry in section.group(1).split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        place = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        layer = re.search(r"LAYER\s+(\S+)", entry)
+        pins[name.group(1).replace("\\", "")] = (
+            (float(place.group(2)) / scale, float(place.group(3)) / scale) if place else None,
+            layer.group(1) if layer else None,
+        )
+
+    nets = {}
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            name = re.search(r"-\s+(\S+)", entry)
+            if not name:
+                continue
+            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+            nets[name.group(1).replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in connections]
+    return die, rows, components, pins, nets
+
+
+# ----------------------------------------------------------------------------
+# checks
+# ----------------------------------------------------------------------------
+
+def core_area(rows, scale_rows):
+    area = 0.0
+    for x, y, count_x, count_y, step_x, step_y in rows:
+        width = int(count_x) * float(step_x) / scale_rows
+        area += width * 0.27 * int(count_y)
+    return area
+
+
+def pin_side(location, die, tolerance=0.5):
+    x, y = location
+    x0, y0, x1, y1 = die
+    distances = {"W": abs(x - x0), "E": abs(x1 - x), "S": abs(y - y0), "N": abs(y1 - y)}
+    side = min(distances, key=distances.get)
+    return side if distances[side] <= tolerance else None
+
+
+def chain_lengths(components, pins, nets):
+    driver_of_si = {}
+    net_of = defaultdict(dict)
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            net_of[inst][pin] = net
+    scan_flops = [name for name, (master, _) in components.items() if SCAN_FLOP.search(master)]
+    lengths = {}
+    for port in sorted(pins):
+        match = re.fullmatch(r"scan_in\[(\d+)\]", port)
+        if not match:
+            continue
+        net = net_of["PIN"].get(port)
+        length = 0
+        visited = set()
+        while net is not None:
+            loads = [(inst, pin) for inst, pin in nets.get(net, []) if inst != "PIN" and pin == "SI"]
+            if not loads:
+                break
+            inst = loads[0][0]
+            if inst in visited:
+                raise CheckError(f"chain {match.group(1)} loops at {inst}")
+            visited.add(inst)
+            length += 1
+            net = net_of[inst].get("QN")
+            # a chain may pass through buffers or inverters between flops
+            hops = 0
+            while net is not None and not any(pin == "SI" for _, pin in nets.get(net, [])) and hops < 8:
+                follow = [inst2 for inst2, pin in nets.get(net, []) if inst2 != "PIN" and pin in ("A", "I")]
+                if not follow:
+                    break
+                outputs = [pin_net for pin, pin_net in net_of[follow[0]].items() if pin in ("Y", "Z", "ZN")]
+                net = outputs[0] if outputs else None
+                hops += 1
+        lengths[int(match.group(1))] = length
+    return lengths, len(scan_flops)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="floorplan and scan targets of a placed level")
+    parser.add_argument("level", choices=sorted(TARGETS))
+    parser.add_argument("def_file")
+    parser.add_argument("--config", help="the level's flow settings (config.mk)")
+    parser.add_argument("--floorplan-def", help="DEF after the scan swap, for the starting utilization")
+    parser.add_argument("--lef", action="append", default=[], help="LEF files beyond the kit's")
+    parser.add_argument("--unstitched", action="store_true", help="chains not stitched yet: count only")
+    arguments = parser.parse_args()
+    targets = TARGETS[arguments.level]
+    failures = []
+    passes = 0
+
+    platform = os.path.expandvars("$FLOW_HOME/platforms/asap7/lef")
+    lef_files = sorted(glob.glob(os.path.join(platform, "*.lef"))) + arguments.lef
+    if not glob.glob(os.path.join(platform, "asap7sc7p5t_28_R_1x_*.lef")):
+        raise CheckError(f"kit LEFs not found under {platform}")
+    sizes, classes = read_sizes(lef_files)
+    die, rows, components, pins, nets = read_def(arguments.def_file)
+    if not rows:
+        raise CheckError("DEF has no ROW lines")
+    scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", open(arguments.def_file).read()).group(1))
+
+    # utilization at the start of placement
+    if targets["utilization_pct"] is not None:
+        start_def = arguments.floorplan_def or arguments.def_file
+        _, start_rows, start_components, _, _ = read_def(start_def)
+        unknown = sorted({master for master, _ in start_components.values() if master not in sizes})
+        if unknown:
+            failures.append(f"utilization: no LEF size for {', '.join(unknown[:5])}")
+        else:
+            used = sum(sizes[master][0] * sizes[master][1] for master, _ in start_components.values()
+                       if not master.startswith(("TAPCELL", "FILLER", "DECAP")))
+            area = core_area(start_rows, scale)
+            utilization = 100.0 * used / area
+            if abs(utilization - targets["utilization_pct"]) > UTILIZATION_TOLERANCE_PCT:
+                failures.append(f"utilization: {utilization:.1f}% against {targets['utilization_pct']}%")
+            else:
+                passes += 1
+            print(f"utilization_pct {utilization:.1f}")
+
+    # macro orientation
+    macros = [(name, master, location) for name, (master, location) in components.items() if classes.get(master) == "BLOCK"]
+    for name, master, location in macros:
+        if location is None:
+            failures.append(f"macro {name} is not placed")
+        elif master.startswith("fakeregfile") and location[2] not in MACRO_ORIENTATIONS:
+            failures.append(f"macro {name} has orientation {location[2]}")
+        elif location[0] < die[0] or location[1] < die[1] or location[0] + sizes[master][0] > die[2] + 1e-3 or \
+                location[1] + sizes[master][1] > die[3] + 1e-3:
+            failures.append(f"macro {name} leaves the die")
+        else:
+            passes += 1
+    print(f"macros {len(macros)}")
+
+    # pin sides and layers
+    layer_rank = {f"M{index}": index for index in range(1, 10)}
+    for pin, (location, layer) in sorted(pins.items()):
+        if pin in ("VDD", "VSS"):
+            continue
+        if location is None:
+            failures.append(f"pin {pin} is not placed")
+            continue
+        wanted = next(side for pattern, side in targets["pin_sides"].items() if re.fullmatch(pattern, pin))
+        side = pin_side(location, die)
+        if side != wanted:
+            failures.append(f"pin {pin} on side {side}, wanted {wanted}")
+        elif layer and layer_rank.get(layer, 0) > layer_rank[targets["top_layer"]]:
+            failures.append(f"pin {pin} on {layer}, above {targets['top_layer']}")
+        else:
+            passes += 1
+
+    # routing layer setting
+    if arguments.config:
+        text = open(arguments.config).read()
+        setting = re.search(r"^export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)", text, re.M)
+        if not setting or setting.group(1) != targets["top_layer"]:
+            failures.append(f"MAX_ROUTING_LAYER is {setting.group(1) if setting else 'unset'}, wanted {targets['top_layer']}")
+        else:
+            passes += 1
+
+    # scan chains
+    lengths, flops = chain_lengths(components, pins, nets)
+    print(f"scan_flops {flops}")
+    if len(lengths) != targets["chains"]:
+        failures.append(f"{len(lengths)} scan_in ports, wanted {targets['chains']}")
+    non_scan = sorted({master for master, _ in components.values() if re.match(r"DFF|DHLx|DLLx", master)})
+    if non_scan:
+        failures.append(f"flops without scan: {', '.join(non_scan)}")
+    if not arguments.unstitched:
+        for chain, length in sorted(lengths.items()):
+            print(f"chain {chain} {length}")
+            if length == 0 or length > CHAIN_LIMIT:
+                failures.append(f"chain {chain} holds {length} flops")
+            else:
+                passes += 1
+        if sum(lengths.values()) != flops:
+            failures.append(f"chains hold {sum(lengths.values())} of {flops} scan flops")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"{passes} passed, {len(failures)} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (CheckError, OSError) as error:
+        print(f"FAIL cannot run: {error}")
+        print("0 passed, 1 failed")
+        sys.exit(1)

@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------
+# ruo_top.toml
+# Engine top level sign-off
+# ----------------------------------------------------------------------
+
+include = "signoff/ruo_top.limits.toml"
+design  = "designs/ruo_top.json"
+patience = 3
+
+[files]
+synth = "build/ruo_top/synth/ruo_top.v"
+def   = "build/ruo_top/final/ruo_top.def"
+gds   = "build/ruo_top/final/ruo_top.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ruo_top_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/ruo_top_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ruo_top_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Hardened partitions and memories
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "ruo_bank"
+lef  = "build/ruo_bank/views/ruo_bank.lef"
+gds  = "build/ruo_bank/final/ruo_bank.gds"
+lib  = { slow = "build/ruo_bank/views/ruo_bank_slow.lib", fast = "build/ruo_bank/views/ruo_bank_fast.lib", typical = "build/ruo_bank/views/ruo_bank_typical.lib" }
+
+[[macro]]
+name = "ruo_apply"
+lef  = "build/ruo_apply/views/ruo_apply.lef"
+gds  = "build/ruo_apply/final/ruo_apply.gds"
+lib  = { slow = "build/ruo_apply/views/ruo_apply_slow.lib", fast = "build/ruo_apply/views/ruo_apply_fast.lib", typical = "build/ruo_apply/views/ruo_apply_typical.lib" }
+
+# the kit's model has other pins than its LEF and Liberty
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------
+# Resets and crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func", "mbist"]
+reason = "both resets are asynchronous at the pins and pass a synchronizer on core_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode holds the synchronized resets inactive in shift"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched into chains after placement"
