@@ -64,8 +64,19 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=hot",
+      "+test=mbist",
+      "+test=descriptor",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=resets +seed=3",
+      "+test=backpressure +seed=5",
+      "+test=aged",
+      "+test=sweep",
+      "+test=errors"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/ruo_model.py",
