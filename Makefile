@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Rebuilds every result of the engine into build/
+# ----------------------------------------------------------------------------
+
+# Pinned so that runs repeat on any machine.
+NUM_CORES := 8
+BUILD     ?= build
+LEVELS    := ruo_bank ruo_apply ruo_top
+RTL       := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: all synth floorplan place cts route final ci ci-flow equivalence signoff clean FORCE
+all: place
+
+include tools/flow.mk
+include tools/checks.mk
+
+# ============================================================================
+# Stage inputs
+# ============================================================================
+
+SCRIPTS := flow/scripts
+
+floorplan_scripts_ruo_bank  := $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/bank_macros.tcl $(SCRIPTS)/bank_pdn.tcl
+floorplan_scripts_ruo_apply := $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/apply_pdn.tcl
+floorplan_scripts_ruo_top   := $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/top_macros.tcl $(SCRIPTS)/top_pdn.tcl
+place_scripts_ruo_bank      := $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/bank_pins.tcl
+place_scripts_ruo_apply     := $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/apply_pins.tcl
+place_scripts_ruo_top       := $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/top_pins.tcl
+cts_scripts                 := $(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/post_cts.tcl
+final_scripts_ruo_top       := $(SCRIPTS)/mesh_rc.tcl
+
+define stage_inputs
+$(BUILD)/$(1)/synth.hash:     HASH_INPUTS = $(RTL) tools/synth.tcl constraints/$(1).sdc
+$(BUILD)/$(1)/floorplan.hash: HASH_INPUTS = $(BUILD)/$(1)/synth/$(1).v constraints/$(1).sdc \
+                                            flow/$(1)/config.mk $(floorplan_scripts_$(1))
+$(BUILD)/$(1)/place.hash:     HASH_INPUTS = $(place_scripts_$(1)) $(SCRIPTS)/report_stage.tcl
+$(BUILD)/$(1)/cts.hash:       HASH_INPUTS = $(cts_scripts) $(SCRIPTS)/report_stage.tcl
+$(BUILD)/$(1)/route.hash:     HASH_INPUTS = flow/$(1)/config.mk
+$(BUILD)/$(1)/final.hash:     HASH_INPUTS = flow/$(1)/config.mk $(final_scripts_$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call stage_inputs,$(level))))
+
+# A hash reads its stage's netlist, so it waits for synthesis.
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/floorplan.hash: | $(BUILD)/$(level)/synth/$(level).v))
+
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# is redone on a change of content and not on a touched file.
+$(BUILD)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(HASH_INPUTS)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+define level_stages
+$(call layout_rule,$(1),floorplan,floorplan,2_floorplan.odb,1 2 3 4 5 6,)
+$(call layout_rule,$(1),place,place,3_place.odb,3 4 5 6,$(BUILD)/$(1)/floorplan.stamp)
+$(call layout_rule,$(1),cts,cts,4_cts.odb,4 5 6,$(BUILD)/$(1)/place.stamp)
+$(call layout_rule,$(1),route,route,5_route.odb,5 6,$(BUILD)/$(1)/cts.stamp)
+$(call layout_rule,$(1),final,finish,6_final.odb,6,$(BUILD)/$(1)/route.stamp)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1)
+synth-$(1):     $(BUILD)/$(1)/synth/$(1).v
+floorplan-$(1): $(BUILD)/$(1)/floorplan.stamp
+place-$(1):     $(BUILD)/$(1)/place.stamp
+cts-$(1):       $(BUILD)/$(1)/cts.stamp
+route-$(1):     $(BUILD)/$(1)/route.stamp
+final-$(1):     $(BUILD)/$(1)/final.stamp
+abstract-$(1):  $(BUILD)/$(1)/abstract.stamp
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
+
+synth:     $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place:     $(addprefix place-,$(LEVELS))
+cts:       $(addprefix cts-,$(LEVELS))
+route:     $(addprefix route-,$(LEVELS))
+final:     $(addprefix final-,$(LEVELS))
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The bank through placement, held to its constraints, macros and supplies,
+# then the placed netlist proved against the RTL.
+ci-flow: $(BUILD)/ruo_bank/check.stamp equivalence
+
+# A landing also runs the sign-off command's quick groups on every level, its
+# early constraint checks on the placed bank and on the other levels'
+# netlists, and the floorplan and scan targets of the placed bank.
+ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.v
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
+	signoff run signoff/ruo_bank.toml  --early $(BUILD)/ruo_bank/place/ruo_bank.def
+	signoff run signoff/ruo_apply.toml --early $(BUILD)/ruo_apply/synth/ruo_apply.v
+	signoff run signoff/ruo_top.toml   --early $(BUILD)/ruo_top/synth/ruo_top.v
+	python3 checks/floorplan_check.py ruo_bank $(BUILD)/ruo_bank/place/ruo_bank.def \
+	  --config flow/ruo_bank/config.mk --floorplan-def $(BUILD)/ruo_bank/floorplan/ruo_bank.def
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Each level's sign-off run is defined with its sign-off configuration.
+.PHONY: $(addprefix signoff-,$(LEVELS))
+signoff: $(addprefix signoff-,$(LEVELS))
+
+$(addprefix signoff-,$(LEVELS)):
+	@echo "$@: no sign-off run is defined yet"; exit 1
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+# The top places the partitions by their abstracts.
+$(BUILD)/ruo_top/floorplan.stamp: $(BUILD)/ruo_bank/abstract.stamp $(BUILD)/ruo_apply/abstract.stamp

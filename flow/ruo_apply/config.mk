@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# Apply engine layout settings
+# ----------------------------------------------------------------------------
+
+export PROJECT_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export DESIGN_NAME     = ruo_apply
+export DESIGN_NICKNAME = ruo_apply
+export PLATFORM        = asap7
+
+export VERILOG_FILES   = $(PROJECT_DIR)/rtl/ruo_apply.sv
+export SDC_FILE        = $(PROJECT_DIR)/constraints/ruo_apply.sdc
+export RUO_SDC_FILE    = $(SDC_FILE)
+export SCRIPTS         = $(PROJECT_DIR)/flow/scripts
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+export ASAP7_USE_VT      = RVT LVT SLVT
+export CORNER            = WC
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# Flops without a scan twin stay out of every repair, and so do the clock
+# gates. The platform appends to this list, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* \
+                                 DFFASRHQN* DHL* DLL* SDFL* ICG*
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Synthesis gives 3,511 um2 of cells with 6,537 flops, and the scan swap
+# adds 0.0745 um2 a flop (487 um2), so 3,998 um2 at the starting utilization
+# of 62 % needs 6,448 um2 of core. A height of 145.8 um lets the engine span
+# both bank rows of the top, and the width follows: 44.28 x 145.8 um, 61.9 %.
+export DIE_AREA          = 0 0 46.224 147.96
+export CORE_AREA         = 0.972 1.08 45.252 146.88
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+export POST_FLOORPLAN_TCL  = $(SCRIPTS)/scan_swap.tcl
+export PDN_TCL             = $(SCRIPTS)/apply_pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY                 = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(SCRIPTS)/apply_pins.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export POST_DETAIL_PLACE_TCL         = $(SCRIPTS)/report_stage.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export PRE_CTS_TCL            = $(SCRIPTS)/clock_tree.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SCRIPTS)/post_cts.tcl
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Margins are in ps, the libraries' unit.
+export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 10
+export TNS_END_PERCENT     = 100
+export SKIP_REPORT_METRICS = 1

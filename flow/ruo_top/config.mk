@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# Engine top layout settings
+# ----------------------------------------------------------------------------
+
+export PROJECT_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export DESIGN_NAME     = ruo_top
+export DESIGN_NICKNAME = ruo_top
+export PLATFORM        = asap7
+
+export VERILOG_FILES   = $(PROJECT_DIR)/rtl/ruo_top.sv
+export SDC_FILE        = $(PROJECT_DIR)/constraints/ruo_top.sdc
+export RUO_SDC_FILE    = $(SDC_FILE)
+export SCRIPTS         = $(PROJECT_DIR)/flow/scripts
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+
+# The partitions come in as their abstracts, one timing view a corner.
+export BLOCK_VIEWS     = $(BUILD_DIR)/ruo_bank/views $(BUILD_DIR)/ruo_apply/views
+export ADDITIONAL_LEFS = $(foreach view,$(BLOCK_VIEWS),$(wildcard $(view)/*.lef))
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(foreach view,$(BLOCK_VIEWS),$(wildcard $(view)/*_slow.lib))
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(foreach view,$(BLOCK_VIEWS),$(wildcard $(view)/*_fast.lib))
+
+# Flops without a scan twin stay out of every repair, and so do the clock
+# gates. The platform appends to this list, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* \
+                                 DFFASRHQN* DHL* DLL* SDFL* ICG*
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The width is set by the west ingress column (14 um), two banks of 135 um
+# and the apply engine of 46 um with two channels of 8.1 um, an east column
+# of 4.5 um for the egress port buffers and the core margins: 353.16 um. The
+# 2:1 outline then gives a height of 176.58 um, which holds the apply engine
+# (148 um) and leaves a north strip of 25 to 39 um for the registers, the
+# sequencer, the divider and the resets.
+export DIE_AREA          = 0 0 353.16 176.58
+export CORE_AREA         = 1.08 1.08 352.08 175.5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# No halo from the macro placer: its soft blockages would fill the narrow
+# channels and the east column, and push the port buffers away from the
+# apply engine's pins.
+export MACRO_PLACE_HALO  = 0 0
+
+export POST_FLOORPLAN_TCL  = $(SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SCRIPTS)/top_macros.tcl
+export PDN_TCL             = $(SCRIPTS)/top_pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY                 = 0.50
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(SCRIPTS)/top_pins.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export POST_DETAIL_PLACE_TCL         = $(SCRIPTS)/report_stage.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export PRE_CTS_TCL            = $(SCRIPTS)/clock_tree.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SCRIPTS)/post_cts.tcl
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Margins are in ps, the libraries' unit.
+export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 10
+export TNS_END_PERCENT     = 100
+export SKIP_REPORT_METRICS = 1
+
+# ============================================================================
+# Final report
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(SCRIPTS)/mesh_rc.tcl

@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# top_macros.tcl
+# Partition placement in the top outline
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+set ingress_column [ord::microns_to_dbu 14.04]
+set channel        [ord::microns_to_dbu 8.1]
+set margin         [ord::microns_to_dbu 1.08]
+
+set banks {}
+set apply ""
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    ruo_bank  { lappend banks [$inst getName] }
+    ruo_apply { set apply $inst }
+  }
+}
+set banks [lsort -dictionary $banks]
+if {[llength $banks] != 4 || $apply eq ""} {
+  utl::error FLW 30 "expected four banks and one apply engine"
+}
+
+# ============================================================================
+# Banks
+# ============================================================================
+
+# u_bank0 and u_bank1 form the north row and u_bank2 and u_bank3 the south
+# row, west to east. The south row is mirrored about the x axis, so that the
+# channel-side pins of all four face the centre channel and their SRAMs lie
+# along the outer edges.
+set bank_master [[$block findInst [lindex $banks 0]] getMaster]
+set bank_width  [$bank_master getWidth]
+set bank_height [$bank_master getHeight]
+set west  [expr {[$core xMin] + $ingress_column}]
+set south [expr {[$core yMin] + $margin}]
+
+foreach name $banks index {0 1 2 3} {
+  set column [expr {$index % 2}]
+  set x [expr {$west + $column * ($bank_width + $channel)}]
+  if {$index < 2} {
+    set y [expr {$south + $bank_height + $channel}]
+    set orient R0
+  } else {
+    set y $south
+    set orient MX
+  }
+  place_macro -macro_name $name -orientation $orient \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# ============================================================================
+# Apply engine
+# ============================================================================
+
+# East of the banks, spanning both rows, so that lane 0 faces the north
+# banks and lane 1 the south banks.
+set x [expr {$west + 2 * ($bank_width + $channel)}]
+place_macro -macro_name [$apply getName] -orientation R0 \
+  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $south]]
+$apply setPlacementStatus FIRM
+
+foreach inst [concat [lmap name $banks { $block findInst $name }] [list $apply]] {
+  set box [$inst getBBox]
+  utl::info FLW 31 "[$inst getName] at [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$inst getOrient]"
+}
