@@ -22,7 +22,7 @@ TARGETS = {
     "ruo_apply": {
         "utilization_pct": 62.0,
         "top_layer": "M6",
-        "pin_sides": {r"drn\d_.*": "W", r"mem\d_.*": "E", r".*": "W"},
+        "pin_sides": {r"drn\d_.*": "W", r"mem\d_.*": "E", r".*": "N"},
         "chains": 16,
     },
     "ruo_top": {
@@ -129,12 +129,14 @@ def read_def(path):
 # checks
 # ----------------------------------------------------------------------------
 
-def core_area(rows, scale_rows):
-    area = 0.0
-    for x, y, count_x, count_y, step_x, step_y in rows:
-        width = int(count_x) * float(step_x) / scale_rows
-        area += width * 0.27 * int(count_y)
-    return area
+def core_area(rows, scale_rows, row_height):
+    # The core is the box of the rows: rows stop at the macros, which the
+    # starting utilization counts inside the core.
+    x0 = min(float(row[0]) for row in rows) / scale_rows
+    y0 = min(float(row[1]) for row in rows) / scale_rows
+    x1 = max(float(row[0]) + int(row[2]) * float(row[4]) for row in rows) / scale_rows
+    y1 = max(float(row[1]) for row in rows) / scale_rows + row_height
+    return (x1 - x0) * (y1 - y0)
 
 
 def pin_side(location, die, tolerance=0.5):
@@ -143,6 +145,19 @@ def pin_side(location, die, tolerance=0.5):
     distances = {"W": abs(x - x0), "E": abs(x1 - x), "S": abs(y - y0), "N": abs(y1 - y)}
     side = min(distances, key=distances.get)
     return side if distances[side] <= tolerance else None
+
+
+def follow_buffers(net, nets, net_of):
+    # a chain may pass through buffers or inverters between its stages
+    hops = 0
+    while net is not None and not any(pin == "SI" for _, pin in nets.get(net, [])) and hops < 8:
+        follow = [inst for inst, pin in nets.get(net, []) if inst != "PIN" and pin == "A"]
+        if not follow:
+            break
+        outputs = [pin_net for pin, pin_net in net_of[follow[0]].items() if pin == "Y"]
+        net = outputs[0] if outputs else None
+        hops += 1
+    return net
 
 
 def chain_lengths(components, pins, nets):
@@ -158,6 +173,7 @@ def chain_lengths(components, pins, nets):
         if not match:
             continue
         net = net_of["PIN"].get(port)
+        net = follow_buffers(net, nets, net_of)
         length = 0
         visited = set()
         while net is not None:
@@ -169,16 +185,7 @@ def chain_lengths(components, pins, nets):
                 raise CheckError(f"chain {match.group(1)} loops at {inst}")
             visited.add(inst)
             length += 1
-            net = net_of[inst].get("QN")
-            # a chain may pass through buffers or inverters between flops
-            hops = 0
-            while net is not None and not any(pin == "SI" for _, pin in nets.get(net, [])) and hops < 8:
-                follow = [inst2 for inst2, pin in nets.get(net, []) if inst2 != "PIN" and pin in ("A", "I")]
-                if not follow:
-                    break
-                outputs = [pin_net for pin, pin_net in net_of[follow[0]].items() if pin in ("Y", "Z", "ZN")]
-                net = outputs[0] if outputs else None
-                hops += 1
+            net = follow_buffers(net_of[inst].get("QN"), nets, net_of)
         lengths[int(match.group(1))] = length
     return lengths, len(scan_flops)
 
@@ -216,7 +223,7 @@ def main():
         else:
             used = sum(sizes[master][0] * sizes[master][1] for master, _ in start_components.values()
                        if not master.startswith(("TAPCELL", "FILLER", "DECAP")))
-            area = core_area(start_rows, scale)
+            area = core_area(start_rows, scale, 0.27)
             utilization = 100.0 * used / area
             if abs(utilization - targets["utilization_pct"]) > UTILIZATION_TOLERANCE_PCT:
                 failures.append(f"utilization: {utilization:.1f}% against {targets['utilization_pct']}%")

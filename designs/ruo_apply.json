@@ -2,6 +2,7 @@
   "top": "ruo_apply",
   "files": [
     "rtl/ruo_pkg.sv",
+    "rtl/ruo_clock_gate.sv",
     "rtl/ruo_fp32_add.sv",
     "rtl/ruo_fp32_minmax.sv",
     "rtl/ruo_reduce_alu.sv",

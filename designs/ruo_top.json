@@ -81,7 +81,9 @@
   "spec": "doc/spec.rst",
   "model": "model/ruo_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ruo_bank",
+    "ruo_apply"
   ],
   "platform": "asap7",
   "flow": {

@@ -58,6 +58,7 @@ module ruo_apply
 
   ruo_kdt u_kdt (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (kdt_we),
     .write_index  (kdt_index),
     .write_data   (kdt_data),
@@ -74,6 +75,7 @@ module ruo_apply
   ruo_apply_lane u_lane0 (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .drn_valid         ({drn1_valid, drn0_valid}),
     .drn_data          ({drn1_data, drn0_data}),
     .drn_last          ({drn1_last, drn0_last}),
@@ -93,6 +95,7 @@ module ruo_apply
   ruo_apply_lane u_lane1 (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .drn_valid         ({drn3_valid, drn2_valid}),
     .drn_data          ({drn3_data, drn2_data}),
     .drn_last          ({drn3_last, drn2_last}),

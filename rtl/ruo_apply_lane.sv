@@ -8,6 +8,7 @@ module ruo_apply_lane
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic [1:0]                  drn_valid,
   input  logic [1:0][UPD_W-1:0]       drn_data,
@@ -43,6 +44,7 @@ module ruo_apply_lane
     ruo_lane_buffer u_buffer (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .write_valid (drn_valid[bank]),
       .write_data  (drn_data[bank]),
       .write_last  (drn_last[bank]),
@@ -140,6 +142,7 @@ module ruo_apply_lane
   ruo_window u_window (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .update_valid  (pop),
     .update_key    (update_key),
     .update_value  (update_value),
@@ -234,6 +237,7 @@ module ruo_apply_lane
   ruo_egress u_egress (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .send_valid    (send_valid),
     .send_key      (send_key),
     .send_partial0 (send_partial0),

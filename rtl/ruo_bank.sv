@@ -121,6 +121,7 @@ module ruo_bank
   ruo_bank_enqueue u_enqueue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .enq_valid    (enq_valid),
     .enq_data     (enq_data),
     .enq_bucket   (enq_bucket),
@@ -147,6 +148,7 @@ module ruo_bank
   ruo_bank_pointers u_pointers (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .clear            (test_clear),
     .age_limit        (age_limit),
     .low_water        (low_water),
@@ -179,6 +181,7 @@ module ruo_bank
   ruo_bank_arbiter u_arbiter (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .eligible     (eligible),
     .allow        (allow),
     .grant_valid  (grant_valid),
@@ -188,6 +191,7 @@ module ruo_bank
   ruo_bank_drain u_drain (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .grant_valid  (grant_valid),
     .grant_bucket (grant_bucket),
     .grant_head   (grant_head),

@@ -8,6 +8,7 @@ module ruo_bank_arbiter
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [BUCKETS-1:0]     eligible,
   input  logic                   allow,
   output logic                   grant_valid,
@@ -74,19 +75,32 @@ module ruo_bank_arbiter
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      grant_valid <= 1'b0;
+    else
+      grant_valid <= grant;
+  end
+
+  // The gate also opens during reset, so the synchronous reset still reaches
+  // the winner and the priority mask.
+  logic grant_clk;
+
+  ruo_clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (grant || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
     if (!rst_n) begin
-      grant_valid  <= 1'b0;
       grant_bucket <= '0;
       above_last   <= '0;
     end else begin
-      grant_valid <= grant;
+      grant_bucket <= winner;
 
-      if (grant) begin
-        grant_bucket <= winner;
-
-        for (int b = 1; b < SPAN; b++)
-          above_last[b] <= BUCKET_BITS'(b) > winner;
-      end
+      for (int b = 1; b < SPAN; b++)
+        above_last[b] <= BUCKET_BITS'(b) > winner;
     end
   end
 

@@ -8,6 +8,7 @@ module ruo_bank_drain
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // grant snapshot
   input  logic                          grant_valid,
@@ -129,9 +130,20 @@ module ruo_bank_drain
     read_last <= current_last;
     data_sram <= read_sram;
     data_last <= read_last;
+  end
 
-    if (data_valid)
-      drn_data <= read_data[data_sram];
+  // port data
+  logic data_clk;
+
+  ruo_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    drn_data <= read_data[data_sram];
   end
 
   always_comb begin

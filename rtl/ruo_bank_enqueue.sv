@@ -8,6 +8,7 @@ module ruo_bank_enqueue
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // top
   input  logic [1:0]                        enq_valid,
@@ -83,13 +84,27 @@ module ruo_bank_enqueue
   assign incoming1       = {enq_bucket[6 +: BUCKET_BITS], enq_data[UPD_W +: UPD_W]};
   assign write_position1 = write_pointer + DEPTH_BITS'(enq_valid[0]);
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENQ_DEPTH; e++) begin
-      if (enq_valid[0] && (write_pointer == DEPTH_BITS'(e)))
-        entry[e] <= incoming0;
-      else if (enq_valid[1] && (write_position1 == DEPTH_BITS'(e)))
-        entry[e] <= incoming1;
+  for (genvar e = 0; e < ENQ_DEPTH; e++) begin : g_entry
+    logic               first_load;
+    logic               second_load;
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] stored;
+
+    assign first_load  = enq_valid[0] && (write_pointer == DEPTH_BITS'(e));
+    assign second_load = enq_valid[1] && (write_position1 == DEPTH_BITS'(e));
+
+    ruo_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (first_load || second_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= first_load ? incoming0 : incoming1;
     end
+
+    assign entry[e] = stored;
   end
 
   assign push_count = 2'(enq_valid[0]) + 2'(enq_valid[1]);

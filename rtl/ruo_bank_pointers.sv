@@ -8,6 +8,7 @@ module ruo_bank_pointers
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   clear,
   input  logic [AGE_BITS-1:0]    age_limit,
   input  logic [SLOT_BITS:0]     low_water,
@@ -114,26 +115,52 @@ module ruo_bank_pointers
   // The count includes updates that a grant has claimed but not yet read.
   // A slot is freed only when its read issues, so the enqueue can never
   // overwrite an update that is still waiting for a lane credit.
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      head  <= '0;
-      tail  <= '0;
-      count <= '0;
-      age   <= '0;
-    end else begin
-      for (int b = 0; b < BUCKETS; b++) begin
-        tail[b]  <= tail[b] + SLOT_BITS'(added[b]);
-        count[b] <= count[b] + (SLOT_BITS + 1)'(added[b]) - (SLOT_BITS + 1)'(removed[b]);
+  //
+  // Each bucket has its own clock gate, and the prescaler tick opens all of
+  // them. A bucket that has just emptied can keep a stale age until the next
+  // tick. This is harmless because only a non-empty bucket is judged by its
+  // age, and the first enqueue into an empty bucket clears the age.
+  for (genvar b = 0; b < BUCKETS; b++) begin : g_bucket
+    logic                  bucket_clk;
+    logic                  change;
+    logic [SLOT_BITS-1:0]  head_bits;
+    logic [SLOT_BITS-1:0]  tail_bits;
+    logic [SLOT_BITS:0]    count_bits;
+    logic [AGE_BITS-1:0]   age_bits;
+
+    assign change = !rst_n || clear || tick || snapshot[b] || removed[b] || (added[b] != '0);
+
+    ruo_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (change),
+      .test_enable (scan_en),
+      .gated_clk   (bucket_clk)
+    );
+
+    always_ff @(posedge bucket_clk) begin
+      if (!rst_n || clear) begin
+        head_bits  <= '0;
+        tail_bits  <= '0;
+        count_bits <= '0;
+        age_bits   <= '0;
+      end else begin
+        tail_bits  <= tail_bits + SLOT_BITS'(added[b]);
+        count_bits <= count_bits + (SLOT_BITS + 1)'(added[b]) - (SLOT_BITS + 1)'(removed[b]);
 
         if (snapshot[b])
-          head[b] <= next_head;
+          head_bits <= next_head;
 
         if (snapshot[b] || !nonempty[b])
-          age[b] <= '0;
-        else if (tick && (age[b] != '1))
-          age[b] <= age[b] + 1'b1;
+          age_bits <= '0;
+        else if (tick && (age_bits != '1))
+          age_bits <= age_bits + 1'b1;
       end
     end
+
+    assign head[b]  = head_bits;
+    assign tail[b]  = tail_bits;
+    assign count[b] = count_bits;
+    assign age[b]   = age_bits;
   end
 
   // --------------------------------------------------------------------------

@@ -8,6 +8,7 @@ module ruo_egress
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    send_valid,
   input  logic [KID_W+VID_W-1:0]  send_key,
@@ -151,13 +152,36 @@ module ruo_egress
 
   // The tail slot is always free when a word arrives, so it is written
   // without waiting for mem_ready. Only the pointers depend on the handshake.
-  always_ff @(posedge clk) begin
-    if (second_valid) begin
-      skid_word[skid_tail] <= word;
+  for (genvar slot = 0; slot < SKID; slot++) begin : g_skid
+    logic              slot_clk;
+    logic [WORD_W-1:0] stored;
+
+    ruo_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (second_valid && (skid_tail == 2'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored <= word;
     end
-    if (out_free) begin
-      out_word <= skid_any ? skid_word[skid_head] : word;
-    end
+
+    assign skid_word[slot] = stored;
+  end
+
+  // output word
+  logic out_clk;
+
+  ruo_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_free),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_word <= skid_any ? skid_word[skid_head] : word;
   end
 
   assign mem_valid = out_valid;

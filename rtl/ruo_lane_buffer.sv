@@ -8,6 +8,7 @@ module ruo_lane_buffer
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             write_valid,
   input  logic [UPD_W-1:0] write_data,
   input  logic             write_last,
@@ -21,18 +22,28 @@ module ruo_lane_buffer
   // Depth equals the bank's credit count, so a write never finds the buffer full.
   localparam int POINTER_BITS = 3;
 
-  logic [UPD_W-1:0]        entry_data [LANE_CREDITS];
-  logic [LANE_CREDITS-1:0] entry_last;
+  logic [UPD_W:0]          entry [LANE_CREDITS];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      entry_data[write_pointer] <= write_data;
-      entry_last[write_pointer] <= write_last;
+  // storage, gated per entry
+  for (genvar e = 0; e < LANE_CREDITS; e++) begin : g_entry
+    logic           entry_clk;
+    logic [UPD_W:0] stored;
+
+    ruo_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_valid && (write_pointer == POINTER_BITS'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {write_last, write_data};
     end
+
+    assign entry[e] = stored;
   end
 
   // pointers and count
@@ -51,7 +62,6 @@ module ruo_lane_buffer
   end
 
   assign nonempty  = count != '0;
-  assign head_data = entry_data[read_pointer];
-  assign head_last = entry_last[read_pointer];
+  assign {head_last, head_data} = entry[read_pointer];
 
 endmodule

@@ -8,6 +8,7 @@ module ruo_window
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // lookup
   input  logic                    update_valid,
@@ -194,26 +195,82 @@ module ruo_window
   // Entry contents
   // ==========================================================================
 
+  // key and partial sums, gated per entry
+  logic [WINDOW-1:0] partial0_write;
+  logic [WINDOW-1:0] partial0_sum;
+  logic [WINDOW-1:0] partial1_write;
+
+  for (genvar i = 0; i < WINDOW; i++) begin : g_entry
+    logic              key_clk;
+    logic              partial0_clk;
+    logic              partial1_clk;
+    logic [KEY_W-1:0]  key;
+    logic [OPND_W-1:0] partial0;
+    logic [OPND_W-1:0] partial1;
+
+    assign partial0_sum[i]   = sum_valid && sum_entry[i] && !sum_target;
+    assign partial0_write[i] = allocate[i] || (quick_valid && read_entry[i]) || partial0_sum[i];
+    assign partial1_write[i] = allocate[i] || (sum_valid && sum_entry[i] && sum_target);
+
+    // key
+    ruo_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (allocate[i]),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      key <= update_key;
+    end
+
+    // first partial sum
+    ruo_clock_gate u_partial0_gate (
+      .clk         (clk),
+      .enable      (partial0_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (partial0_clk)
+    );
+
+    // A stage 2 sum wins over a stage 1 result for the same entry.
+    always_ff @(posedge partial0_clk) begin
+      if (allocate[i]) begin
+        partial0 <= update_value;
+      end else if (partial0_sum[i]) begin
+        partial0 <= sum_value;
+      end else begin
+        partial0 <= quick_value;
+      end
+    end
+
+    // second partial sum
+    ruo_clock_gate u_partial1_gate (
+      .clk         (clk),
+      .enable      (partial1_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (partial1_clk)
+    );
+
+    always_ff @(posedge partial1_clk) begin
+      if (allocate[i]) begin
+        partial1 <= NEGATIVE_ZERO;
+      end else begin
+        partial1 <= sum_value;
+      end
+    end
+
+    assign entry_key[i]      = key;
+    assign entry_partial0[i] = partial0;
+    assign entry_partial1[i] = partial1;
+  end
+
+  // parity
   always_ff @(posedge clk) begin
     for (int i = 0; i < WINDOW; i++) begin
       if (allocate[i]) begin
-        entry_key[i]      <= update_key;
-        entry_partial0[i] <= update_value;
-        entry_partial1[i] <= NEGATIVE_ZERO;
-        entry_parity[i]   <= 1'b1;
-      end else begin
-        if (quick_valid && read_entry[i]) begin
-          entry_partial0[i] <= quick_value;
-        end
-        if (sum_valid && sum_entry[i] && !sum_target) begin
-          entry_partial0[i] <= sum_value;
-        end
-        if (sum_valid && sum_entry[i] && sum_target) begin
-          entry_partial1[i] <= sum_value;
-        end
-        if (toggle_valid && read_entry[i]) begin
-          entry_parity[i] <= !entry_parity[i];
-        end
+        entry_parity[i] <= 1'b1;
+      end else if (toggle_valid && read_entry[i]) begin
+        entry_parity[i] <= !entry_parity[i];
       end
     end
   end
