@@ -23,13 +23,13 @@ TARGETS = {
         "utilization_pct": 62.0,
         "top_layer": "M6",
         "pin_sides": {r"drn\d_.*": "W", r"mem\d_.*": "E", r".*": "N"},
-        "chains": 16,
+        "chains": 18,
     },
     "ruo_top": {
         "utilization_pct": None,
         "top_layer": "M7",
         "pin_sides": {r"rx_.*": "W", r"mem\d_.*": "E", r".*": "N"},
-        "chains": 6,
+        "chains": 8,
     },
 }
 
@@ -147,17 +147,29 @@ def pin_side(location, die, tolerance=0.5):
     return side if distances[side] <= tolerance else None
 
 
-def follow_buffers(net, nets, net_of):
-    # a chain may pass through buffers or inverters between its stages
-    hops = 0
-    while net is not None and not any(pin == "SI" for _, pin in nets.get(net, [])) and hops < 8:
-        follow = [inst for inst, pin in nets.get(net, []) if inst != "PIN" and pin == "A"]
-        if not follow:
-            break
-        outputs = [pin_net for pin, pin_net in net_of[follow[0]].items() if pin == "Y"]
-        net = outputs[0] if outputs else None
-        hops += 1
-    return net
+def follow_buffers(net, nets, net_of, components):
+    # A chain may pass through buffers and inverters that also feed logic, so
+    # the search fans out through every one of them.
+    frontier = [net] if net is not None else []
+    seen = set(frontier)
+    for _ in range(8):
+        for candidate in frontier:
+            connections = nets.get(candidate, [])
+            if any(pin == "SI" and inst != "PIN" for inst, pin in connections):
+                return candidate
+            if any(inst == "PIN" and pin.startswith("scan_out") for inst, pin in connections):
+                return candidate
+        following = []
+        for candidate in frontier:
+            for inst, pin in nets.get(candidate, []):
+                if inst == "PIN" or pin != "A" or not re.match(r"(BUF|INV|HB)", components.get(inst, ("", None))[0]):
+                    continue
+                output = net_of[inst].get("Y")
+                if output is not None and output not in seen:
+                    seen.add(output)
+                    following.append(output)
+        frontier = following
+    return None
 
 
 def chain_lengths(components, pins, nets):
@@ -173,7 +185,7 @@ def chain_lengths(components, pins, nets):
         if not match:
             continue
         net = net_of["PIN"].get(port)
-        net = follow_buffers(net, nets, net_of)
+        net = follow_buffers(net, nets, net_of, components)
         length = 0
         visited = set()
         while net is not None:
@@ -185,8 +197,9 @@ def chain_lengths(components, pins, nets):
                 raise CheckError(f"chain {match.group(1)} loops at {inst}")
             visited.add(inst)
             length += 1
-            net = follow_buffers(net_of[inst].get("QN"), nets, net_of)
-        lengths[int(match.group(1))] = length
+            net = follow_buffers(net_of[inst].get("QN"), nets, net_of, components)
+        ends = net is not None and ("PIN", f"scan_out[{match.group(1)}]") in nets.get(net, [])
+        lengths[int(match.group(1))] = length if ends else -length
     return lengths, len(scan_flops)
 
 
@@ -282,12 +295,14 @@ def main():
     if not arguments.unstitched:
         for chain, length in sorted(lengths.items()):
             print(f"chain {chain} {length}")
-            if length == 0 or length > CHAIN_LIMIT:
+            if length < 0:
+                failures.append(f"chain {chain} does not reach scan_out[{chain}]")
+            elif length == 0 or length > CHAIN_LIMIT:
                 failures.append(f"chain {chain} holds {length} flops")
             else:
                 passes += 1
-        if sum(lengths.values()) != flops:
-            failures.append(f"chains hold {sum(lengths.values())} of {flops} scan flops")
+        if sum(abs(length) for length in lengths.values()) != flops:
+            failures.append(f"chains hold {sum(abs(length) for length in lengths.values())} of {flops} scan flops")
 
     for failure in failures:
         print(f"FAIL {failure}")
