@@ -28,6 +28,44 @@ name = "shift"
 sdc  = ["constraints/ruo_apply_shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# Every output leaves a flop and every input enters one behind a short
+# decode, so each side of a partition boundary keeps 40% of the period and
+# the top's wiring between them the rest (specification, section 10).
+
+# the reset fans out to every register here
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.32]
+
+# egress leaves the engine at the top's ports, against the top's 533 ps
+[[timing.port]]
+name      = ["mem0_*", "mem1_*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.573]
+output_ns = [0.0, 0.573]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.64]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 

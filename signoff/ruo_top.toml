@@ -66,6 +66,18 @@ modes  = ["shift"]
 reason = "scan_mode holds the synchronized resets inactive in shift"
 
 # ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# The scan ports still carry paths in func and mbist, where scan_en holds
+# them idle. The SDC times them there within a fifth of the core period.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.2133]
+output_ns = [0.0, 0.2133]
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
