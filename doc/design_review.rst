@@ -19,8 +19,10 @@ gives the failing case, its severity, the fix now in the specification
 (Serin-RUO Specification) and the test or run that covers it.
 
 Test names of the form ``+test=NAME`` are runs of the top-level testbench.
-The bank and apply benches are the partition testbenches of ``ruo_bank`` and
-``ruo_apply``.
+A name after "bank bench" or "apply bench" is a run (``+test=NAME``) of the
+partition testbench of ``ruo_bank`` or ``ruo_apply``. The runs and the
+project's own checks are described in the test description (Serin-RUO Test
+Description, section 3).
 
 2 First Review
 ==============
@@ -45,8 +47,8 @@ The first review found the following ten faults.
      - high
      - The loop is counted from a pop to the first pop of the update its
        credit released, with a limit of 8 cycles and a budget of 6.
-     - bank bench ``full_rate``, apply bench bank-switch run (32 pops in
-       32 cycles), ``+test=workload``
+     - bank bench ``full_rate``, apply bench ``credit_loop`` and ``hot``,
+       ``+test=workload``
    * - DR-2
      - The window holds K1 to K8 with K1 oldest. K1 hits in cycle t, and K9
        misses in t+1 and evicts K1's entry in t+2, as K1's write-back lands.
@@ -56,8 +58,8 @@ The first review found the following ten faults.
      - An entry with a hit in flight is busy and is never the victim or
        flushed. The key match also covers allocations and evictions in the
        pipeline.
-     - apply bench runs of (K1..K8, K1, K9), (K1..K8, K9, K1) and (K, K),
-       mid-bucket and at a bucket end, for int32 and FP32 add,
+     - apply bench ``window``, with (K1..K8, K1, K9), (K1..K8, K9, K1) and
+       (K, K) mid-bucket and at a bucket end for int32 and FP32 add,
        ``+test=workload``
    * - DR-3
      - A bucket of 16 FP32 adds to one vertex waits one cycle per update for
@@ -66,7 +68,7 @@ The first review found the following ten faults.
      - high
      - Each entry keeps two FP32 partial sums, used in turn, and adds them
        at eviction.
-     - ``+test=hot``, apply bench hot-vertex run
+     - ``+test=hot``, apply bench ``hot``
    * - DR-4
      - Lane 0 serves bank 1 for 16 cycles while bank 0 grants buckets C and D
        (8 updates, all its credits) and then E. E's first update reaches the
@@ -74,7 +76,8 @@ The first review found the following ten faults.
      - medium
      - The arbiter grants only while the bank holds a credit (refined by
        R2-4).
-     - bank bench ``credits`` (credits withheld at random) and ``latency``
+     - bank bench ``credits`` and ``latency``, which check the next update
+       within 6 cycles of a credit (8 with a new grant)
    * - DR-5
      - A divider reset with the core domain either stops ``axi_clk_out``
        during a core reset, so an AXI read accepted then never completes, or
@@ -85,7 +88,7 @@ The first review found the following ten faults.
        through every reset (refined by R2-3), and the AXI slave accepts
        nothing while either domain is in reset.
      - ``+test=core_reset``, ``+test=axi_reset``, ``+test=resets``,
-       four-state simulation
+       four-state reset check
    * - DR-6
      - Bucket 5 holds 3 updates when MBIST starts. March C- leaves a pattern
        in every word while the pointers stay. When bucket 5 ages, three
@@ -113,15 +116,16 @@ The first review found the following ten faults.
      - medium
      - Descriptors are written through a shadow that one write commits, and
        change only while the engine is idle.
-     - ``+test=descriptor``, apply bench descriptor run
+     - ``+test=descriptor``, apply bench ``descriptor``
    * - DR-9
      - Flops were costed at 0.29 um2 (``DFFHQNx1``) instead of 0.3645 um2
        (``SDFHx1``). The apply engine's 4,700 flops of storage gave 77% on the
        planned 30 x 145 um core against a target of 62%.
      - high
      - Scan-flop area throughout, with the apply engine sized from its
-       storage (39 x 146 um) and the outline at 326 x 163 um.
-     - floorplan check
+       storage (39 x 146 um) and the outline at 326 x 163 um, then set from
+       the first synthesis.
+     - floorplan check of the placed level's utilization
    * - DR-10
      - With ungated SRAM clocks each SRAM draws about 5.2 mW at 937.5 MHz, so
        the grid is judged at 165 mW of SRAM power instead of 48 mW. The 2%
@@ -153,7 +157,7 @@ The second review of the corrected plan found the following five faults.
      - high
      - When no bucket of a bank is eligible otherwise, every bucket with at
        least LOW_WATER updates (4) is eligible.
-     - ``+test=sweep``, ``+test=aged``
+     - ``+test=sweep``, ``+test=aged``, bank bench ``low_water``
    * - R2-2
      - The idle condition looked only at buckets, lane buffers, windows and
        egress. A beat accepted in the last cycle before an MBIST start was
@@ -162,21 +166,24 @@ The second review of the corrected plan found the following five faults.
      - high
      - Idle covers every stage, FIFO and pipeline and the credit counters,
        and must hold for 16 consecutive cycles.
-     - ``+test=mbist`` with a beat in the last cycle before the start
+     - ``+test=mbist``, with traffic offered up to the start and during
+       the run
    * - R2-3
      - With the divider gate held open during a joint reset, ``axi_clk_out``
        ran at the core rate on paths timed at 2.133 ns.
      - high
      - The divider phase toggles through every reset and is forced to 0 once
        as the joint reset ends, which can only lengthen a phase.
-     - ``+test=resets``, which checks the spacing of ``axi_clk_out`` edges
+     - ``+test=resets``, and the spacing of ``axi_clk_out`` edges checked
+       in every top-level run
    * - R2-4
      - A bank that read ahead into an output queue could spend its credits on
        an earlier bucket, so a held credit did not bound the first update of
        the next grant to 6 cycles.
      - medium
-     - Each grant reserves a credit that no other read may take, and the
-       bank has no output queue.
+     - A new grant needs a credit that no granted update has claimed. The
+       drain must be idle with a credit, or the last read of the current
+       bucket must issue with two credits. The bank has no output queue.
      - bank bench ``credits`` and ``latency``
    * - R2-5
      - FP32 min and max of a NaN and of +0 and -0 were left open, so the
@@ -185,4 +192,4 @@ The second review of the corrected plan found the following five faults.
      - medium
      - FP32 min and max are minimumNumber and maximumNumber of IEEE
        754-2019, with -0 below +0 and NaNs made canonical.
-     - ``+test=errors``, apply bench corner-operand run
+     - ``+test=errors``, apply bench ``corners``

@@ -48,9 +48,13 @@ since a transfer in flight at an AXI reset is lost. The effect of each
 reset alone is given in the interface document (Serin-RUO Interface,
 section 6).
 
-The descriptor table has no reset. Software must commit every descriptor it
-uses after power-up, and it may change a descriptor or RANGE_SHIFT only while
-the engine is idle (Serin-RUO Interface, section 5.2).
+The descriptor table has no reset and keeps its contents through a core
+reset. After power-up, software must commit every descriptor it uses before
+the first update of that kernel is sent, because an unwritten descriptor
+gives atomics with an undefined address, opcode and value. It may change a
+descriptor or RANGE_SHIFT only while the engine is idle (Serin-RUO Interface,
+section 5.2). A descriptor commit or MBIST start written just before a core
+reset is lost and must be written again after the reset.
 
 3 Memory Engine Atomics
 =======================
@@ -86,9 +90,10 @@ differ in its last bits between runs.
 =======
 
 The engine has one supply pair, VDD and VSS. The top mesh is on M8 and M9
-and is fed from the bumps over the block. The IR analysis of the top places
-the feed points as follows, measured from the lower left corner of the
-outline. The chip bump plan must give at least this density over the block.
+and is fed from the bumps over the block. The IR analysis of the top is
+planned with the feed points below, measured from the lower left corner of
+the outline. The bump counts are those of the planned outline. The chip bump
+plan must give at least this density over the block.
 
 ======  ========  ======================  =================================
 Rail    Pitch     First bump (x, y)       Bumps over 326 x 163 um
@@ -107,8 +112,8 @@ MBIST (an estimate, from the SRAM's typical-only library).
 5 Pins
 ======
 
-The pins are placed on the edges of the outline (326 x 163 um) according to
-the data flow.
+The pins are placed on the edges of the outline (planned at 326 x 163 um)
+according to the data flow.
 
 ========  ====================================================  =======================
 Edge      Pins                                                  Faces

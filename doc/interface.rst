@@ -51,8 +51,8 @@ Port                     Dir  Width  Clock            Description
 ``s_axi_rready``         in   1      ``axi_clk_out``  read data ready
 ``scan_en``              in   1      ``scan_clk``     scan shift enable, 0 in function
 ``scan_mode``            in   1      static           test mode, 0 in function, 1 in shift
-``scan_in``              in   62     ``scan_clk``     chain inputs
-``scan_out``             out  62     ``scan_clk``     chain outputs, tied low in RTL
+``scan_in``              in   66     ``scan_clk``     chain inputs
+``scan_out``             out  66     ``scan_clk``     chain outputs, tied low in RTL
 =======================  ===  =====  ===============  ====================================================
 
 The AXI4-Lite slave has no PROT signals. Its port timing is referred to
@@ -93,8 +93,13 @@ The slave follows AXI4-Lite with these rules.
   is outstanding returns the old or the new value. Software that needs the
   new value waits for B.
 * Addresses are byte addresses of 32-bit registers, decoded on bits [11:2].
-* ``s_axi_wstrb`` selects the bytes written in an RW register. A write to a W
-  register takes the whole data word.
+  Bits [1:0] of ``s_axi_awaddr`` and ``s_axi_araddr`` are ignored.
+* Every field of an RW register lies in byte 0, so a write to an RW register
+  takes effect only when ``s_axi_wstrb[0]`` is 1, and the other strobe bits
+  are ignored. A write with ``s_axi_wstrb[0]`` at 0 leaves the register
+  unchanged and gives OKAY.
+* The W registers (MBIST_CTRL, KDT_BASE_LO, KDT_BASE_HI and KDT_CONFIG)
+  ignore ``s_axi_wstrb`` and take the whole data word.
 * A mapped address gives OKAY. An unmapped address gives SLVERR, a write to
   it is ignored and a read returns 0.
 * A write to an RO register is ignored and gives OKAY. A read of a W register
@@ -147,8 +152,10 @@ Specification, sections 2.8 and 3). A run of FP32 add uses two partial sums
 in turn, so the value depends on the position of each update in its run.
 A run ends when its window entry is evicted or flushed. The length of the
 runs is not fixed at the ports, and a testbench checks the division into
-runs rather than the choice of victim. After a drain of all buckets and
-STATUS.idle, every accepted update is in exactly one atomic.
+runs rather than the choice of victim. A run normally ends within one drain
+of its bucket. When a lane drains the same bucket twice in a row, a run can
+continue across the bucket end (section 5.1). After a drain of all buckets
+and STATUS.idle, every accepted update is in exactly one atomic.
 
 4 Registers
 ===========
@@ -193,10 +200,13 @@ next start, and mbist_pass is valid while mbist_done is 1. A RANGE_SHIFT of
 ------------
 
 ACCEPTED, COMBINED and SENT count in the core domain, wrap at 32 bits and are
-cleared by a core reset. ACCEPTED counts two for every ingress beat,
-COMBINED counts every update reduced into an existing window entry, and SENT
-counts every egress transfer. Once the engine is idle, ACCEPTED equals
-COMBINED + SENT modulo 2\ :sup:`32`, counted from the same core reset.
+cleared by a core reset. Each is built from four 8-bit segments whose carries
+come from flags registered a cycle early. All segments change on the same
+edge, so the 32-bit value is exact in every cycle. ACCEPTED counts two for
+every ingress beat, COMBINED counts every update reduced into an existing
+window entry, and SENT counts every egress transfer. Once the engine is idle,
+ACCEPTED equals COMBINED + SENT modulo 2\ :sup:`32`, counted from the same
+core reset.
 
 The AXI domain reads core-domain values directly, because both clocks come
 from one source. A read returns all 32 bits as sampled at one core edge
@@ -214,9 +224,12 @@ in one cycle of the core domain. The commit drives ``kdt_data`` with
 KDT_CONFIG[2:0] in bits [2:0], KDT_CONFIG[5:4] in [4:3], KDT_CONFIG[15:8] in
 [12:5] and the shadow base in [76:13]. The shadow keeps its value after a commit,
 so descriptors with one base need only one pair of base writes. The shadow is
-cleared by an AXI reset. The descriptor table itself has no reset and holds
-unknown values after power-up, so every kernel in use must be committed
-before its first update.
+cleared by an AXI reset. The descriptor table itself has no reset. It holds
+unknown values after power-up and keeps its contents through a core reset.
+Every kernel in use must be committed before the first update of that kernel
+is sent. An update of a kernel whose descriptor was never written leaves as
+an atomic with an undefined address, opcode and value, and in a four-state
+simulation it makes the lane's control unknown.
 
 5 Requests That Meet
 ====================
@@ -240,7 +253,12 @@ hit and eviction on one window entry   an entry with a hit in flight is busy and
                                        entry that is not busy.
 flush overlapping the next bucket      flushes leave one per cycle, oldest first. A miss of the next
                                        bucket may take a flush-pending entry, and that eviction is
-                                       its flush. A hit on a flush-pending entry joins its run.
+                                       its flush.
+hit on a flush-pending entry           the update is combined into the entry, which stays pending
+                                       and is flushed after its write-back. Its atomic carries
+                                       updates of both drains and may leave after the atomics of
+                                       younger pending entries. This happens only when a lane drains
+                                       one bucket twice in a row.
 atomics of different keys              order free, on one lane and between lanes
 atomics of one key                     in the order of the key's updates, on the lane of its bank
 =====================================  ==============================================================
@@ -323,14 +341,15 @@ rises, and an access offered from the first cycle after the pin rises is
 accepted once they do. A beat accepted between the pin falling and
 ``rx_ready`` falling is discarded with the rest.
 
-An AXI transfer in flight at a core reset completes with its normal
-response. A read returns the value of its register at the sample edge, which
-may be a cleared counter. A write to a register of the AXI domain takes
-effect. A descriptor commit or MBIST start that falls inside a core reset may
-be lost, so software repeats it after the reset. An AXI transfer in flight
-at an AXI reset is lost, and the AXI master must be reset with it. After
-either reset, the core domain takes the values of the RW registers within a
-few core cycles.
+An AXI transfer in flight at a core reset completes with its normal response.
+A read returns the value of its register at the sample edge, which may be a
+cleared counter. A write to a register of the AXI domain takes effect. A write
+accepted just before a core reset that commits a descriptor (KDT_CONFIG) or
+starts MBIST is lost, because its pulse in the core domain is held in reset.
+Software repeats such a write after the reset. Descriptors committed earlier
+are kept. An AXI transfer in flight at an AXI reset is lost, and the AXI
+master must be reset with it. After either reset, the core domain takes the
+values of the RW registers within a few core cycles.
 
 7 SRAM Model
 ============
@@ -401,8 +420,8 @@ from 0 to 3, and ``drnN_*`` connects to the ``drn_*`` ports of
 =================  ===  =====  =================================================================
 Port               Dir  Width  Description
 =================  ===  =====  =================================================================
-``scan_in``        in   16     chain inputs (``APPLY_CHAINS``)
-``scan_out``       out  16     chain outputs, tied low in RTL
+``scan_in``        in   18     chain inputs (``APPLY_CHAINS``)
+``scan_out``       out  18     chain outputs, tied low in RTL
 ``drnN_valid``     in   1      update from bank N
 ``drnN_data``      in   64     the update
 ``drnN_last``      in   1      last update of the bucket

@@ -150,26 +150,45 @@ A bucket is eligible for drain when one of these holds:
   (section 4.3).
 
 A prescaler ticks every 16 core cycles. On a tick the age of every non-empty
-bucket rises by one and saturates at 255. An empty bucket has age 0, and a
-grant clears the age of its bucket.
+bucket rises by one and saturates at 255. The age of a bucket restarts from
+0 with its first update, and a grant clears it. The age of an empty bucket is
+never used.
 
 A 64-way rotating-priority arbiter grants one eligible bucket at a time,
-with priority starting just after the last granted bucket. The grant takes
-two cycles, with arbitration in cycle g and then head-pointer select and the
-registered SRAM read address in cycle g+1. The first update of the bucket
-must be at ``drn_*`` no later than cycle g+6. The grant snapshots the count,
-and updates that arrive during the drain wait for a later grant.
-``drn_last`` marks the last update of the snapshot. The SRAM read data passes
-an 8:1 mux (by ``slot[2:0]``) into the ``drn_data`` flop, and there is no
-output queue behind it.
+with priority starting just after the last granted bucket. The drain of a
+bucket granted in cycle g proceeds as follows.
 
-The bank holds ``LANE_CREDITS`` (8) credits after reset. It reads an update
-from SRAM only while it holds a credit and consumes the credit at the read.
-Each ``drn_credit`` pulse returns one. The arbiter grants only while the bank
-holds a credit that no granted and not yet read update has claimed, and the
-next grant waits until every update of the current bucket has been read. The
-read pipeline is arranged so that consecutive buckets are read back to back.
-These two rules keep the 6-cycle bound with any credit pattern.
+=====  ==================================================================
+Cycle  Step
+=====  ==================================================================
+g      arbitration, the grant is registered
+g+1    head and count snapshot, first read issued, SRAM row and select
+       registered
+g+2    SRAM read
+g+3    8:1 read mux (by ``slot[2:0]``) into the ``drn_data`` flop
+g+4    first update at ``drn_*``
+=====  ==================================================================
+
+The grant thus takes the two cycles that the requirement allows, and the
+first update reaches the port at g+4 against a limit of g+6. The grant
+snapshots the count, and updates that arrive during the drain wait for a
+later grant. ``drn_last`` marks the last update of the snapshot. There is no
+output queue behind the ``drn_data`` flop.
+
+The bank holds ``LANE_CREDITS`` (8) credits after reset. It issues a read
+only while it holds a credit and consumes the credit as the read issues.
+Each ``drn_credit`` pulse returns one, which can be spent in the cycle after
+the pulse. A new grant needs a credit that no granted and not yet read
+update has claimed, so the arbiter grants in one of two cases:
+
+* the drain is idle (no grant in the snapshot cycle and no read left) and
+  the bank holds at least one credit,
+* the last read of the current bucket issues in this cycle and the bank holds
+  at least two credits.
+
+The second case lets consecutive buckets read back to back. Because a grant
+always finds its first credit free, the first update reaches the port at g+4
+with any credit pattern.
 
 2.6 Credit Loop
 ---------------
@@ -179,21 +198,21 @@ pop the update that the returned credit released. A lane with 8 entries per
 bank pops one update per cycle only if this loop is at most 8 cycles long,
 because pops 0 to 7 empty the buffer and pop 8 needs the update released by
 pop 0. A longer loop of L cycles gives 8/L updates per cycle. The
-requirement allows 10 cycles, but the design limit is 8. The budget is 6
-cycles, counted by registered stage in the table below, with ports and top
-wiring included.
+requirement allows 10 cycles, but the design limit is 8. The loop as built
+is 6 cycles, with ports and top wiring included, as the table below shows.
 
-=====  =================================================================
-Edge   Stage
-=====  =================================================================
-0      lane pops the update (cycle 0)
-1      lane credit flop drives ``drnN_credit``
-2      bank input flop captures ``drn_credit``
-3      registered SRAM read address, credit consumed
-4      SRAM read
-5      8:1 read mux into the ``drn_data`` flop
-6      lane input flop, used as the buffer entry, pop possible in cycle 6
-=====  =================================================================
+=====  ==================================================================
+Cycle  Step
+=====  ==================================================================
+0      the lane pops an update
+1      the lane credit flop drives ``drnN_credit``
+2      the bank credit input flop holds it, the read issues and the SRAM
+       row and select are registered
+3      SRAM read
+4      8:1 read mux into the ``drn_data`` flop
+5      update at ``drn_*``, written into the lane buffer entry
+6      the lane can pop it
+=====  ==================================================================
 
 2.7 Lanes
 ---------
@@ -211,28 +230,40 @@ keeps its rate of one update per cycle across a bank switch.
 --------------------
 
 Each lane has a window of 8 entries keyed by (vertex ID, kernel ID). The
-lane pipeline has four stages:
+lane pipeline has three stages before egress:
 
-1. buffer pop, descriptor read and key match,
-2. ALU stage 1 or allocation,
-3. ALU stage 2 and write-back,
-4. egress register with a two-entry skid buffer.
+1. buffer pop, reduction read from the descriptor table, FP32 operand
+   canonicalization, key match, and the decision to combine, allocate, evict
+   or flush,
+2. ALU stage 1, with the write-back of integer and FP32 min and max results,
+3. ALU stage 2, with the write-back of FP32 add results.
 
 On a hit the operand is reduced into the entry. A miss takes a free entry if
 there is one. With a full window, a miss evicts the oldest allocated entry
-that is not busy to egress and is allocated in its place. An entry is busy
-while a hit to it is in the ALU stages, and a busy entry is never the victim
-and is not flushed until its write-back is done. The key match compares
-against the window and against the allocations and evictions still in the
-pipeline. Two back-to-back updates to a new key therefore share one entry,
-and no key is ever valid in two entries.
+that is not busy to egress and is allocated in its place. An allocation and
+an eviction take effect at the end of the pop cycle, so the key match of the
+next update already sees them. Two back-to-back updates to a new key
+therefore share one entry, and no key is ever valid in two entries. An entry
+is busy while a hit to it is in the ALU stages, and a busy entry is never the
+victim and is not flushed until its write-back is done.
 
-The update with ``drn_last`` ends its bucket. Every entry holding an update
-of that bucket is then flushed to egress, one per cycle and oldest first,
-while the next bucket's updates take the freed entries. A flush-pending
-entry still matches its key. A miss of the next bucket may take a
-flush-pending entry as its victim, and that eviction is the flush of the
-entry. Egress carries at most one atomic per lane per cycle.
+The update with ``drn_last`` ends its bucket. Every entry that is valid after
+its pop is then marked flush-pending. Pending entries are flushed to egress
+one per cycle, oldest first, while the next bucket's updates take the freed
+entries. A flush waits in a cycle in which the lane evicts, in which the
+oldest pending entry that is not busy is hit, or in which egress has no
+room. A miss of the
+next bucket may take a flush-pending entry as its victim, and that eviction
+is the flush of the entry. Egress takes at most one atomic per lane per
+cycle.
+
+A flush-pending entry still matches its key. A hit on it combines the
+operand into the entry, which stays pending and is flushed after its
+write-back. Because a key always hashes to one bucket, this happens only when
+a lane drains the same bucket twice in a row, which it does when the other
+bank of the lane has nothing buffered. A run of one key then continues
+across the bucket end, and the entry can leave after younger pending
+entries.
 
 Integer reductions and FP32 min and max take one ALU stage and forward their
 result to the next update with no stall. FP32 add takes both stages, and
@@ -246,14 +277,18 @@ turn:
 
 A hit on every cycle to one vertex therefore never stalls the lane. The
 order of these additions is part of the specification, because FP32 add is
-not associative.
+not associative. The window starts P1 at -0 and always forms P0 + P1 in
+egress. Because -0 is the identity of FP32 add for every canonical operand,
+this gives the value above.
 
 2.9 Descriptor Table
 --------------------
 
 The descriptor table has 16 entries of 77 bits, indexed by kernel ID, in
-flops with no reset. It is written only by ``kdt_we``, and both lanes read
-it.
+flops with no reset. It is written only by ``kdt_we`` and keeps its contents
+through a core reset. Each lane reads it twice, for the reduction in the pop
+cycle and for the rest of the descriptor in egress. The fields are placed as
+follows.
 
 ==========  =======  =====================================================
 Field       Bits     Values
@@ -267,16 +302,32 @@ base        [76:13]  64-bit base address
 ==========  =======  =====================================================
 
 The atomic address is base + (vertex ID << size_log2), wrapping at 64 bits.
-The address and opcode come from the descriptor read at allocation. Because
-descriptors change only while the engine is idle, a read at any later stage
-gives the same result.
+The address and opcode come from the descriptor read as the atomic enters
+egress. Because descriptors change only while the engine is idle, this gives
+the same result as a read at allocation.
+
+A descriptor must be written before the first update of its kernel is sent.
+An unwritten descriptor gives an undefined address, opcode and value. In a
+four-state simulation its reduction code is unknown and makes the lane's
+control unknown.
 
 2.10 Egress
 -----------
 
 Each lane drives one 128-bit valid/ready stream, lane 0 on ``mem0_*`` and
-lane 1 on ``mem1_*``. An atomic leaves the egress register through a
-two-entry skid buffer, so ``mem*_valid`` is driven by a flop.
+lane 1 on ``mem1_*``. An atomic from the window passes two egress stages.
+The first reads the descriptor, forms the address and starts P0 + P1, and
+the second selects the value. The atomic then enters the output register
+that drives ``mem*_valid`` and ``mem*_data``, or a three-entry skid buffer
+behind it while the output register is held.
+
+Every atomic holds one of four places from the cycle it leaves the window
+to its handshake. The lane pops and flushes only while a place is free. With
+``mem*_ready`` held high an atomic holds its place for three cycles, so four
+places let the lane send one atomic in every cycle. With three places (a
+two-entry skid buffer) the lane would stall in every fourth cycle. When
+``mem*_ready`` falls, the skid buffer takes the three atomics still in the
+egress stages.
 
 3 Arithmetic
 ============
@@ -342,8 +393,9 @@ workload    40,000 beats (80,000 updates), ``rx_valid`` always 1,
             egress always ready, vertex ranges uniformly random over
             all 256 buckets, 25% of updates repeat one of the last 64
             keys, kernels mixed with 30% of updates FP32 add
-hot         every bucket holds one FP32-add vertex (all updates of a
-            bucket carry the same vertex ID), otherwise as workload
+hot         20,000 beats, every bucket holds one FP32-add vertex (all
+            updates of a bucket carry the same vertex ID), otherwise as
+            workload
 ==========  ==========================================================
 
 The window of 40,000 cycles is long compared with the 4,096 updates of bank
@@ -421,13 +473,18 @@ together.
 
 ``rst_n`` (core domain) and ``axi_rst_n`` (AXI domain) are active low and
 asynchronous at the pins. Each is synchronized on ``core_clk`` by a
-``ruo_reset_sync`` of 3 flops and then stretched, so that the internal reset
-stays asserted for 8 core cycles after the synchronized input deasserts. All
-logic uses its internal reset synchronously. ``core_rst_n_i`` resets the core
-domain, and each partition's ``rst_n`` is driven by a flop from it.
-``axi_rst_n_i`` is generated on ``core_clk`` and used by the ``axi_clk``
-flops, and that path is timed as a core to AXI transfer. ``scan_mode`` holds
-both internal resets inactive.
+``ruo_reset_sync`` with 3 synchronizing flops and then stretched, so that the
+internal reset stays asserted for 8 core cycles after the synchronized input
+deasserts. All logic uses its internal reset synchronously. ``core_rst_n``
+resets the core domain and drives the ``rst_n`` port of every partition
+straight from its flop. ``axi_rst_n_internal`` is generated on ``core_clk``
+and used by the ``axi_clk`` flops, and that path is timed as a core to AXI
+transfer. ``scan_mode`` holds both internal resets inactive.
+
+Each synchronizer also raises a pending flag two core cycles before its
+internal reset asserts. The pending flag of the core reset closes
+``rx_ready``, and either flag closes the AXI readys, so no port accepts a
+transfer in the cycles just before the logic behind it is reset.
 
 Each reset must be held for at least 16 core cycles at its pin with ``clk``
 running. The internal reset then lasts at least 23 core cycles, and the AXI
@@ -491,10 +548,12 @@ test runs twice, with these six elements.
 
 In the first pass "0" is the all-zero word. In the second pass "0" is a
 checkerboard, 0x5555555555555555 at even rows and 0xAAAAAAAAAAAAAAAA at odd
-rows, and "1" is its complement. This makes 20 operations per word and
-2,560 cycles, plus a few for the controller's start and end. ``bist_done``
-is set at the end and cleared by the next ``bist_start``. The apply engine
-holds no SRAM and has no BIST controller.
+rows, and "1" is its complement. This makes 20 operations per word and 2,560
+cycles of operations. With the input flop of ``bist_start`` and the registered
+compare, ``bist_done`` is high from cycle s + 2,564, where s is the cycle in
+which ``bist_start`` is high. ``bist_done`` falls in the cycle after
+``bist_start`` and stays high from the end of the run until the next one. The
+apply engine holds no SRAM and has no BIST controller.
 
 6.3 Sequencer
 -------------
@@ -511,10 +570,10 @@ The sequencer in the top runs these steps after a write of 1 to
    ``bist_start``.
 4. Wait for ``bist_done`` from all four banks, then capture the 32
    ``bist_fail`` bits into ``MBIST_FAIL``.
-5. Drive ``bist_sel`` = 0 and a one-cycle ``bist_clear``, which clears head,
-   tail, count and age of every bucket. Release the forced drain.
-6. Release ``rx_ready``. Clear busy, set done, and set pass when
-   ``MBIST_FAIL`` is 0.
+5. Drive ``bist_sel`` = 0, and in the next cycle a one-cycle ``bist_clear``,
+   which clears head, tail, count and age of every bucket.
+6. Release the forced drain and ``rx_ready``. Clear busy, set done, and set
+   pass when ``MBIST_FAIL`` is 0.
 
 March C- overwrites every word and leaves a pattern behind. Step 2 makes
 sure that no accepted update is still in storage, and step 5 makes sure that
@@ -542,13 +601,14 @@ require the condition to hold for 16 consecutive core cycles.
 6.5 Cycle Budget
 ----------------
 
-A run on an idle engine takes about 2,560 cycles of March C-, 16 cycles of
-quiesce, and a few tens of cycles for the sequencer steps and the register
-transfers, about 2,600 to 2,700 in all. The limit is under 5,000 core cycles
-from the accepted start write to done, and the testbench prints it as
-``FIGURE mbist_cycles``. With storage full and egress always ready, the drain
-before step 2 adds about 2,100 cycles (4,200 updates at two per cycle), and
-the total of about 4,800 cycles still fits the limit.
+A run on an idle engine takes 2,564 cycles from ``bist_start`` to
+``bist_done`` (section 6.2). The plan adds 16 cycles of quiesce and a few tens
+of cycles for the sequencer steps and the register transfers, about 2,600 to
+2,700 in all. The limit is under 5,000 core cycles from the accepted start
+write to done, and the testbench measures it and prints it as ``FIGURE
+mbist_cycles``. With storage full and egress always ready, the drain before
+step 2 adds about 2,100 cycles (4,200 updates at two per cycle), and the
+planned total of about 4,800 cycles still fits the limit.
 
 7 Scan
 ======
@@ -563,15 +623,21 @@ below are constants of ``ruo_pkg``.
 Level          Constant          Chains      Top ports     Flops at 400 each
 =============  ================  ==========  ============  ==================
 ``ruo_bank``   ``BANK_CHAINS``   10 each     40            4,000 per bank
-``ruo_apply``  ``APPLY_CHAINS``  16          16            6,400
-``ruo_top``    ``TOP_CHAINS``    6           6             2,400
+``ruo_apply``  ``APPLY_CHAINS``  18          18            7,200
+``ruo_top``    ``TOP_CHAINS``    8           8             3,200
 =============  ================  ==========  ============  ==================
 
-The 62 chains (``SCAN_CHAINS``) hold at most 400 flops each. A chain never
-leaves its level except through ports, so each partition chain runs straight
-to its top ports. Every clock gate is an ``ICGx1`` with its test enable on
-``scan_en``. The port allocation and the shift procedure are in the test
-description (Serin-RUO Test Description, section 1).
+The 66 chains (``SCAN_CHAINS``) hold at most 400 flops each. The apply engine
+holds about 6,540 flops, more than 16 chains can take, so it has 18. A chain
+never leaves its level except through ports, so each partition chain runs
+straight to its top ports. The port allocation and the shift procedure are
+in the test description (Serin-RUO Test Description, section 1). The chain
+lengths are checked on the placed design by the floorplan check and on the
+stitched netlist by the scan shift simulation.
+
+Besides the SRAM clocks, the register groups that load under an enable are
+clocked through ``ruo_clock_gate`` (``ICGx1``) in every level. Every clock
+gate has its test enable on ``scan_en``, so that shift reaches every flop.
 
 8 Floorplan
 ===========
@@ -582,10 +648,10 @@ description (Serin-RUO Test Description, section 1).
 Areas are estimated at 0.3645 um2 per scan flop (``SDFHx1``) and 0.09 um2 per
 other cell. Starting utilization counts cells and macros over the core area,
 and it is 56% for a bank and 62% for the apply engine. The flop counts below
-are estimates of each level's storage and pipelines.
+are planned estimates of each level's storage and pipelines.
 
 =============  ======  =====  ==========  ===========  ===============  =================
-Level          Cells   Flops  Cell area   Macro area   Core at target   Shape
+Level          Cells   Flops  Cell area   Macro area   Core at target   Planned shape
 =============  ======  =====  ==========  ===========  ===============  =================
 ``ruo_bank``   20,000  3,900  2,871 um2   2,247 um2    9,139 um2 (56%)  133 x 70 um
 ``ruo_apply``  23,000  5,200  3,497 um2   0            5,641 um2 (62%)  39 x 146 um
@@ -597,10 +663,10 @@ cells include up to five hold buffers on each of the 80 active inputs of
 every SRAM. The apply engine's storage alone is about 4,700 flops (lane
 buffers 2,048, windows 1,024, descriptor table 1,232, egress skid buffers
 416). The shapes give 9,310 um2 for a bank (55%) and 5,694 um2 for the apply
-engine (61%). The sizes are set from the first synthesis and frozen with the
-RTL.
+engine (61%). These are the planned sizes. The layout settings of each level
+take the sizes from the first synthesis, and they are frozen with the RTL.
 
-The outline is a 2:1 rectangle of 326 x 163 um (53,138 um2). The five
+The planned outline is a 2:1 rectangle of 326 x 163 um (53,138 um2). The five
 partitions take 42,934 um2, and the rest holds the top's regions and
 channels.
 
@@ -608,7 +674,7 @@ channels.
 -----------
 
 The top follows the data flow from west to east. Coordinates are in um from
-the lower left corner and are approximate.
+the lower left corner of the planned outline and are approximate.
 
 ==========================  ==========================  ==========  ==========
 Region                      Place                       x (um)      y (um)
@@ -664,7 +730,8 @@ Level          Pins                         Edge
                                             in the north row
 ``ruo_apply``  ``drn0_*`` to ``drn3_*``     west
 ``ruo_apply``  ``mem0_*``, ``mem1_*``       east, lane 0 in the north half
-``ruo_apply``  all others                   west
+``ruo_apply``  all others                   north, facing the top's control
+                                            strip
 =============  ===========================  ==================================
 
 9 Power
@@ -696,21 +763,21 @@ wire and the receiver's input logic. The table splits the core period of
 ==============================================  ========  ======
 Part of the path                                Time      Share
 ==============================================  ========  ======
-setup uncertainty                               32 ps     3%
-sender, clock pin to output port                394.6 ps  37%
-top channel wire and repeaters                  245 ps    23%
-receiver, input port to flop, setup included    394.6 ps  37%
+sender, clock pin to output port                426.6 ps  40%
+top channel wire and repeaters                  213.3 ps  20%
+receiver, input port to flop, setup and         426.6 ps  40%
+uncertainty included
 ==============================================  ========  ======
 
 Each partition is constrained with the far side of the path as its port
-delay. The output delay of a port covers the channel and the receiver
-(245 + 394.6 ps), and the input delay covers the sender and the channel. Both
-come to 640 ps, 60% of the period. The longest channel route, from the
-``drn_*`` pins of ``u_bank0`` to ``u_apply``, is about 215 um. The budgets
-are set for this route, so they hold in all four bank placements.
+delay. The output delay of a port covers the channel and the receiver, and
+the input delay covers the sender and the channel. Both come to 640 ps, 60%
+of the period. The budgets are set for the longest channel route, from the
+``drn0_*`` pins of ``u_apply`` to ``u_bank0``, so they hold in all four bank
+placements.
 
 The port groups of the partitions get the following budgets in func and
-mbist, as shares of the period.
+mbist.
 
 =============  =====================================================  ============  ============
 Partition      Port group                                             Input delay   Output delay
@@ -721,48 +788,53 @@ Partition      Port group                                             Input dela
                ``bist_fail``, ``stat_idle``
 ``ruo_apply``  ``drn0_*`` to ``drn3_*`` inputs, ``kdt_*``             60% (640 ps)
 ``ruo_apply``  ``drn0_credit`` to ``drn3_credit``, ``stat_*``                       60% (640 ps)
-``ruo_apply``  ``mem0_*``, ``mem1_*``                                 55% (587 ps)  55% (587 ps)
+``ruo_apply``  ``mem0_*``, ``mem1_*``                                 573 ps        573 ps
 both           ``rst_n``                                              30% (320 ps)
 =============  =====================================================  ============  ============
 
 The ``rst_n`` input of a partition fans out to every register behind it, so
 its outside part is cut to 30% to leave room for the reset tree. The ``mem*``
-ports of the apply engine are top ports with a 533 ps budget outside the
-engine. ``u_apply`` abuts the east edge, so 54 ps is left for the
-wire to the pin. In shift every partition port has an input and output delay
-of 60% of the 5.0 ns ``scan_clk`` period (3.0 ns). The top's 2.5 ns budget
-and its wire to the partition fit inside that. Hold at partition ports is
-checked in flat timing across both levels.
+ports of the apply engine run straight to top pins beside its east edge.
+Their budget is the top's 533 ps plus 40 ps for the port buffers and that
+short route. In shift every partition port has an input and output delay of
+2.5 ns, the same as the top's ports. Hold at partition ports is checked in
+flat timing across both levels.
 
 11 Targets
 ==========
 
 The design is signed off against the targets below, at SS (0.63 V, 100 C)
-with 5% OCV, and for hold also at FF.
+with 5% OCV, and for hold also at FF. Targets that the sign-off command does
+not measure are checked by the project's own scripts (Serin-RUO Own Checks)
+or by the testbench.
 
-==========================  ==============================================
-Target                      Value
-==========================  ==============================================
-core clock                  937.5 MHz (1.0666 ns), ``axi_clk`` 2.1333 ns,
-                            ``scan_clk`` 5.0 ns
-clock uncertainty           setup 32 ps, hold 8 ps, in every mode
-cell mix                    SLVT at most 28% of cells
-ingress ports               480 ps in and out, on ``core_clk``
-egress ports                533 ps in and out, on ``core_clk``
-AXI4-Lite ports             850 ps in and out, against ``axi_clk_out``
-ports in shift              2.5 ns, every port
-port drivers and loads      ``BUFx2_ASAP7_75t_R``, 8 fF
-starting utilization        bank 56%, apply engine 62%
-channels                    at most 10 um
-static IR drop              1.5% top, 0.5% each partition, 2% in all,
-                            at 1.5 mW extra per SRAM (estimate)
-MBIST                       all 32 SRAMs in under 5,000 core cycles
-scan chains                 at most 400 flops
-sustained rate              2.00 updates per cycle in both runs of
-                            section 4.2
-drain                       grant in 2 cycles, first update at the port
-                            within 6, credit loop at most 8 (budget 6)
-==========================  ==============================================
+==========================  =========================================  ===============================
+Target                      Value                                      Checked by
+==========================  =========================================  ===============================
+core clock                  937.5 MHz (1.0666 ns), ``axi_clk``         sign-off timing, flat timing
+                            2.1333 ns, ``scan_clk`` 5.0 ns             across both levels
+clock uncertainty           setup 32 ps, hold 8 ps, in every mode      sign-off timing
+cell mix                    SLVT at most 28% of cells                  SLVT share script
+ingress ports               480 ps in and out, on ``core_clk``         sign-off port budgets
+egress ports                533 ps in and out, on ``core_clk``         sign-off port budgets
+AXI4-Lite ports             850 ps in and out, against                 sign-off port budgets
+                            ``axi_clk_out``
+ports in shift              2.5 ns, every port                         sign-off port budgets
+port drivers and loads      ``BUFx2_ASAP7_75t_R``, 8 fF                constraints
+starting utilization        bank 56%, apply engine 62%                 floorplan check
+channels                    at most 10 um                              channel width check
+static IR drop              1.5% top, 0.5% each partition, 2% in       sign-off IR
+                            all, at 1.5 mW extra per SRAM (estimate)
+MBIST                       all 32 SRAMs in under 5,000 core cycles    testbench run ``mbist``
+scan chains                 at most 400 flops                          floorplan check, scan shift
+                                                                       simulation
+unknown control outputs     none after the joint reset                 four-state reset check
+sustained rate              2.00 updates per cycle in both runs of     testbench runs ``workload``
+                            section 4.2                                and ``hot``
+drain                       grant in 2 cycles, first update at the     bank testbench, apply
+                            port within 6 (4 as built), credit loop    testbench run ``credit_loop``
+                            at most 8 (6 as built)
+==========================  =========================================  ===============================
 
 Figures that rest on the SRAM's typical-only view are estimates. These are
 the read access, the SRAM power, the IR drop and the slack of paths through

@@ -13,7 +13,7 @@ Serin-RUO Test Description
 1.1 Chains
 ----------
 
-Every flop of the engine is a scan flop (``SDFHx1``) on one of 62 chains.
+Every flop of the engine is a scan flop (``SDFHx1``) on one of 66 chains.
 A chain never leaves its level except through ports, so each partition's
 chains run straight from the top's ``scan_in`` ports to its own and back to
 the top's ``scan_out`` ports. The chains are allocated to the top ports as
@@ -26,8 +26,8 @@ Top port bits        Chains                           Level
 ``scan_*[19:10]``    ``u_bank1`` chains 0 to 9        ``ruo_bank``
 ``scan_*[29:20]``    ``u_bank2`` chains 0 to 9        ``ruo_bank``
 ``scan_*[39:30]``    ``u_bank3`` chains 0 to 9        ``ruo_bank``
-``scan_*[55:40]``    ``u_apply`` chains 0 to 15       ``ruo_apply``
-``scan_*[61:56]``    top chains 0 to 5                ``ruo_top``
+``scan_*[57:40]``    ``u_apply`` chains 0 to 17       ``ruo_apply``
+``scan_*[65:58]``    top chains 0 to 7                ``ruo_top``
 ===================  ===============================  =================
 
 Top bit ``n`` of a partition's slice connects to bit ``n`` minus the slice's
@@ -61,12 +61,15 @@ asserted together before functional use.
 1.3 Shift Check
 ---------------
 
-The project's scan shift simulation runs on the stitched netlist of each
-level. It loads a pattern through every chain with ``scan_mode`` and
-``scan_en`` at 1, and compares what leaves each ``scan_out`` with the
-pattern, inverted as section 1.1 describes, after as many cycles as the
-chain's length from the stitching report. A chain that is missing, too long
-or broken fails the check.
+The project's scan shift simulation (``make check-scan LEVEL=...``, Serin-RUO
+Own Checks, section 3) runs on the stitched netlist of each level with
+``scan_mode`` and ``scan_en`` at 1. It shifts 64 random bits through every
+chain and takes the length of a chain from the first bit that leaves its
+``scan_out``, and the polarity from that bit. A chain passes when every bit
+then arrives in order with that polarity and the length is at most 400. A
+``scan_out`` that no flop drives fails. The floorplan check also traces the
+chains of the placed design and holds each to 400 flops and to its own
+``scan_out``.
 
 2 Memory BIST
 =============
@@ -119,70 +122,139 @@ locate the failing word.
 -----------------------
 
 The top-level testbench of ``ruo_top`` is self-checking against a reference
-written from the specification. On every run it checks each atomic against
-its key's updates (Serin-RUO Interface, section 3.2), the lane, the address
-and the opcode, and it checks the counters against the traffic. It runs as
-follows.
+written from the specification. In every run it checks each atomic against
+its key's updates (Serin-RUO Interface, section 3.2), with its lane, address
+and opcode. It also checks that no control output is unknown after the
+power-on joint reset, that ``mem*_valid`` and ``mem*_data`` hold while not
+ready, that B and R responses hold until taken, and that no two rising edges
+of ``axi_clk_out`` come closer than 2 core periods. During a core reset it
+expects ``rx_ready`` and ``mem*_valid`` low, and during either reset the AXI
+readys low, from 8 core cycles after the pin falls until 11 core cycles
+after it rises. After each drain it waits for STATUS.idle, expects every
+accepted update in an atomic, and checks ACCEPTED, SENT and COMBINED
+(accepted less sent). The runs are listed below, with the seed where a run
+takes one (``+seed=N``).
 
-======================  ============================================================
-Run                     Checks
-======================  ============================================================
-``+test=workload``      sustained rate of 2.00 updates per cycle on the mixed
-                        workload (``FIGURE updates_per_cycle``), ``rx_ready`` never
-                        low in the window
-``+test=hot``           the same rate with one FP32-add vertex per bucket
-``+test=mbist``         MBIST with partly filled buckets, a beat in the last cycle
-                        before the start and traffic offered during the run, every
-                        update delivered, pass, ``FIGURE mbist_cycles`` under 5,000
-``+test=descriptor``    descriptor rewritten after a drain and idle, base words
-                        written while the kernel is unused, old and new descriptors
-                        applied correctly
-``+test=core_reset``    core reset in mid-traffic, outputs quiet and ``rx_ready``
-                        low during it, an AXI read in flight completes, an access in
-                        the first cycle after
-``+test=axi_reset``     AXI reset in mid-traffic and mid-transfer, registers back to
-                        their reset values, traffic continues, an access in the
-                        first cycle after
-``+test=resets``        both resets at 16 core cycles, alone and together,
-                        ``axi_rst_n`` 4 cycles after ``rst_n``, at every cycle
-                        offset of a register transfer, from a random start, and no
-                        two rising edges of ``axi_clk_out`` closer than 2 core
-                        periods
-``+test=backpressure``  random ``mem0_ready`` and ``mem1_ready``, no loss or
-                        duplication, valid and data held while not ready
-``+test=aged``          drain of full, aged and low-water buckets, drain_all and
-                        idle
-``+test=sweep``         traffic that visits all 256 buckets in turn at two updates
-                        per cycle, rate of 2.00
-``+test=errors``        SLVERR on unmapped addresses, write strobes, AW before W and
-                        W before AW, back-to-back accesses, FP32 NaN, zero and
-                        subnormal operands of min, max and add
-======================  ============================================================
+========================  ============================================================
+Run                       Checks
+========================  ============================================================
+``+test=workload``        40,000 beats of the mixed workload, ``FIGURE
+                          updates_per_cycle`` of at least 2.00 and ``rx_ready`` never
+                          low in the measured window
+``+test=hot``             20,000 beats with one FP32-add vertex per bucket, the same
+                          figure and limit
+``+test=mbist``           200 beats left in partly filled buckets with ageing and low
+                          water off (no atomic, STATUS.idle low), MBIST started while
+                          traffic is offered, a second start while busy, no beat
+                          accepted while busy, pass and MBIST_FAIL of 0, ``FIGURE
+                          mbist_cycles`` under 5,000, every update delivered after
+``+test=descriptor``      the words of an unused kernel written while others run, KDT
+                          registers reading 0, then after a drain and idle an FP32-add
+                          kernel rewritten as int32 OR at a new base and an add
+                          rewritten as max, each atomic under the right descriptor
+``+test=core_reset``      core reset in mid-traffic just after a read address is
+                          taken, the read completing with its value, a write offered
+                          during the reset accepted only after it, a beat taken soon
+                          after the release, RW registers and descriptors kept
+``+test=axi_reset``       AXI reset with a write address taken and its data held
+                          back, the write lost, ingress running on, a read in the
+                          first cycle after the release, registers and the shadow
+                          back to their reset values
+``+test=resets``, seed 3  16-cycle resets of four kinds (core alone, AXI alone, both,
+                          AXI 4 cycles after core) at 8 offsets after a RANGE_SHIFT
+                          write, the core copy of RANGE_SHIFT probed by lane, then each
+                          kind from a random start state with traffic, backpressure
+                          and a read in flight
+``+test=backpressure``,   6,000 beats with ``mem*_ready`` 45%, ``rx_valid`` 80% and AXI
+seed 5                    response ready 60% of cycles, no loss or duplication
+``+test=aged``            a full bucket draining at its 16th update through window
+                          evictions, 15 updates staying with ageing and low water off,
+                          an age limit of 3 ticks, a low-water mark of 5, drain_all on
+                          partly filled buckets, and ages saturating at 255
+``+test=sweep``           20,000 beats that visit the 256 buckets in turn with an age
+                          limit of 255, ``FIGURE sweep_updates_per_cycle`` of at least
+                          2.00
+``+test=errors``          SLVERR and no effect on unmapped addresses, writes to RO
+                          registers ignored, strobes 0001, 1110 and 0000, field widths,
+                          AW before W and W before AW, back-to-back accesses with slow
+                          responses, and FP32 and integer corner operands of every
+                          reduction against fixed expected values
+========================  ============================================================
 
 3.2 Partition Testbenches
 -------------------------
 
-The bank testbench drives one ``ruo_bank`` from a model of the top and a
-lane, and checks that every update leaves exactly once, in bucket order, in
-whole buckets ending with ``drn_last``. Its runs are ``+test=random``,
-``latency`` (first update at the port within the bound after a grant),
-``credits`` (credits withheld at random), ``full_rate`` (full buckets in a
-row, one update per cycle with the lane popping every cycle), ``conflict``
-(two writes to one SRAM in a cycle), ``age``, ``low_water``, ``bist``
-(``bist_done``, no failure, then ``bist_clear`` empties every bucket) and
-``reset`` (reset in mid-traffic and an access in the first cycle after).
+The bank testbench drives one ``ruo_bank`` from a model of the top that
+respects the input-FIFO credits and a model of the lane that returns
+``drn_credit`` in the cycle after each pop. In every run it checks that each
+update leaves exactly once, in bucket order, in runs of at most 16 that end
+with ``drn_last`` and hold every update written before the grant. It also
+checks that ``drn_valid`` never comes without a credit, that ``enq_credit``
+returns in issue order, that a bank waiting for a credit sends within 6
+cycles of it (8 when a new grant is needed), that partial runs appear only
+when ageing, the low-water rule or drain_all allows them, and that
+``stat_idle`` follows the bank's state. The runs are listed below.
+
+=========================  ============================================================
+Run                        Checks
+=========================  ============================================================
+``+test=random``, seeds    six phases of random ages, low-water marks, pop patterns
+1 and 2                    and issue rates
+``+test=latency``          a filled bucket at ``drn_*`` within 11 cycles of its last
+                           update, drain_all within 10 cycles, credits withheld and
+                           then returned one at a time
+``+test=credits``          random pops with long pauses on full and partial buckets,
+                           then drain_all with few pops
+``+test=full_rate``        8 full buckets drained in 128 consecutive cycles with the
+                           lane popping every cycle, three times
+``+test=conflict``         1,200 beats whose two tail slots fall in one SRAM
+``+test=age``              age limits of 1 to 3 ticks on sparse traffic
+``+test=low_water``        a mark of 5, no bucket left at or above it, and no bucket
+                           below it drained
+``+test=bist``             ``bist_done`` cleared by ``bist_start`` and set within
+                           2,700 cycles, no failure, no ``drn_valid`` during the run,
+                           ``bist_clear`` emptying every bucket, twice with traffic
+                           between
+``+test=reset``            16-cycle reset in mid-traffic, an update enqueued in the
+                           first cycle after it
+=========================  ============================================================
 
 The apply testbench drives ``ruo_apply`` from four bank models that respect
-the credits, and checks every atomic against a window model with
-bit-exact reductions. It covers the window hazards of the design review
-(DR-2), a hot vertex with one pop per cycle, 32 pops in 32 cycles across a
-bank switch, egress backpressure, a descriptor write between buckets, every
-reduction with corner operands, and a reset in mid-traffic.
+the credits. It checks every atomic bit-exactly as the reduction of a run of
+consecutive updates of its key, with its address, opcode, lane and zero upper
+bits, and it checks ``stat_sent``, ``stat_combined`` and ``stat_idle``. In
+runs with egress always ready it also follows a sequential window model. The
+runs are listed below.
+
+=========================  ============================================================
+Run                        Checks
+=========================  ============================================================
+``+test=random``, seeds    four phases of random buckets with random egress ready
+1 and 2
+``+test=window``           (K1..K8, K1, K9), (K1..K8, K9, K1) and (K, K) in the middle
+                           and at the end of a bucket, for int32 add and FP32 add, in
+                           every bank
+``+test=hot``              one FP32-add vertex per bucket, every lane popping in
+                           consecutive cycles across a bank switch
+``+test=credit_loop``      full buckets with the bank models at the 8-cycle loop limit,
+                           every lane still popping in consecutive cycles across a bank
+                           switch
+``+test=backpressure``     egress ready 20%, 40% and 60% of cycles
+``+test=descriptor``       every descriptor rewritten while idle, three times
+``+test=corners``          every reduction code with corner operands
+``+test=reset``            reset in mid-traffic, an update sent in the first cycle
+                           after it
+=========================  ============================================================
 
 3.3 Other Checks
 ----------------
 
-A four-state simulation of ``ruo_top`` checks that no control output is
-unknown once the joint reset has ended. The scan shift simulation of section
-1.3 runs on each level. Every testbench also runs on the synthesized and the
-routed netlists.
+The project's own checks (Serin-RUO Own Checks) cover the rest. The
+four-state reset check (``make check-xprop``) runs ``ruo_top`` from an
+unknown state through a joint reset of 16 core cycles and traffic, and fails
+on any unknown control output. The scan shift simulation of section 1.3 runs
+on each level, and the floorplan check holds each placed level to its
+utilization, pin sides, macro orientation, routing layers and chains. The
+SLVT share, the channel widths and flat timing across both levels have a
+script each. The sign-off command runs the three testbenches on the RTL and
+on the netlists.
