@@ -41,7 +41,8 @@ module ruo_bank_pointers
   output logic                   any_nonempty
 );
 
-  localparam int TICK_BITS = 4;
+  localparam int TICK_BITS  = 4;
+  localparam int HIGH_WATER = SLOTS - 4;
 
   logic [BUCKETS-1:0][SLOT_BITS-1:0] head;
   logic [BUCKETS-1:0][SLOT_BITS-1:0] tail;
@@ -59,6 +60,8 @@ module ruo_bank_pointers
   logic [BUCKETS-1:0]                aged;
   logic [BUCKETS-1:0]                due;
   logic [BUCKETS-1:0]                above_low_water;
+  logic [BUCKETS-1:0]                urgent;
+  logic [BUCKETS-1:0]                above_high_water;
 
   logic [SLOT_BITS-1:0]              next_head;
   logic [TICK_BITS-1:0]              tick_count;
@@ -171,21 +174,33 @@ module ruo_bank_pointers
   // its count includes updates that the drain has already claimed.
   always_comb begin
     for (int b = 0; b < BUCKETS; b++) begin
-      masked[b]          = snapshot[b] || (drain_busy && (drain_bucket == BUCKET_BITS'(b)));
-      full[b]            = count[b] == (SLOT_BITS + 1)'(SLOTS);
-      aged[b]            = (age_limit != '0) && (age[b] >= age_limit);
-      due[b]             = nonempty[b] && !masked[b] && (full[b] || aged[b] || drain_all);
-      above_low_water[b] = nonempty[b] && !masked[b] && (low_water != '0) && (count[b] >= low_water);
+      masked[b]           = snapshot[b] || (drain_busy && (drain_bucket == BUCKET_BITS'(b)));
+      full[b]             = count[b] == (SLOT_BITS + 1)'(SLOTS);
+      aged[b]             = (age_limit != '0) && (age[b] >= age_limit);
+      due[b]              = nonempty[b] && !masked[b] && (full[b] || aged[b] || drain_all);
+      above_low_water[b]  = nonempty[b] && !masked[b] && (low_water != '0) && (count[b] >= low_water);
+      urgent[b]           = full[b] && !masked[b];
+      above_high_water[b] = above_low_water[b] && (count[b] >= (SLOT_BITS + 1)'(HIGH_WATER));
     end
   end
 
   // Buckets at or above the low-water mark join only while no bucket is due
   // by the other rules.
+  //
+  // Full buckets go ahead of every other due bucket, and among the low-water
+  // buckets those near full go first. A full bucket stops the in-order input
+  // FIFO at its next update. With both lanes loaded to one update per cycle,
+  // plain rotation over the aged and low-water buckets can hold such a bucket
+  // back long enough to use up the top's credits for this bank.
   always_ff @(posedge clk) begin
     if (!rst_n || clear)
       eligible <= '0;
+    else if (urgent != '0)
+      eligible <= urgent;
     else if (due != '0)
       eligible <= due;
+    else if (above_high_water != '0)
+      eligible <= above_high_water;
     else
       eligible <= above_low_water;
   end
