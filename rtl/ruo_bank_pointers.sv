@@ -61,7 +61,7 @@ module ruo_bank_pointers
   logic [BUCKETS-1:0]                due;
   logic [BUCKETS-1:0]                above_low_water;
   logic [BUCKETS-1:0]                urgent;
-  logic [BUCKETS-1:0]                above_high_water;
+  logic [BUCKETS-1:0]                near_full;
 
   logic [SLOT_BITS-1:0]              next_head;
   logic [TICK_BITS-1:0]              tick_count;
@@ -180,27 +180,28 @@ module ruo_bank_pointers
       due[b]              = nonempty[b] && !masked[b] && (full[b] || aged[b] || drain_all);
       above_low_water[b]  = nonempty[b] && !masked[b] && (low_water != '0) && (count[b] >= low_water);
       urgent[b]           = full[b] && !masked[b];
-      above_high_water[b] = above_low_water[b] && (count[b] >= (SLOT_BITS + 1)'(HIGH_WATER));
+      near_full[b]        = above_low_water[b] && (count[b] >= (SLOT_BITS + 1)'(HIGH_WATER));
     end
   end
 
   // Buckets at or above the low-water mark join only while no bucket is due
   // by the other rules.
   //
-  // Full buckets go ahead of every other due bucket, and among the low-water
-  // buckets those near full go first. A full bucket stops the in-order input
-  // FIFO at its next update. With both lanes loaded to one update per cycle,
-  // plain rotation over the aged and low-water buckets can hold such a bucket
-  // back long enough to use up the top's credits for this bank.
+  // A full bucket stops the in-order input FIFO at its next update. With both
+  // lanes loaded to one update per cycle, plain rotation over aged and
+  // low-water buckets can hold such a bucket back long enough to use up the
+  // top's credits for this bank. Full buckets therefore go first, and with
+  // the low-water rule on, buckets near full (HIGH_WATER or more) go ahead
+  // of aged ones.
   always_ff @(posedge clk) begin
     if (!rst_n || clear)
       eligible <= '0;
     else if (urgent != '0)
       eligible <= urgent;
+    else if (near_full != '0)
+      eligible <= near_full;
     else if (due != '0)
       eligible <= due;
-    else if (above_high_water != '0)
-      eligible <= above_high_water;
     else
       eligible <= above_low_water;
   end
