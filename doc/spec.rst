@@ -145,18 +145,28 @@ A bucket is eligible for drain when one of these holds:
 * its count is 16,
 * ``cfg_age_limit`` is not 0 and its age has reached ``cfg_age_limit``,
 * ``cfg_drain_all`` is 1 and its count is not 0,
-* no bucket of the bank is eligible by the three rules above,
+* ``cfg_low_water`` is not 0 and its count is at least 12,
+* no bucket of the bank is eligible by the four rules above,
   ``cfg_low_water`` is not 0 and its count is at least ``cfg_low_water``
   (section 4.3).
+
+A bucket that is granted or still being read is never eligible, because its
+count still includes the updates that the drain has claimed.
 
 A prescaler ticks every 16 core cycles. On a tick the age of every non-empty
 bucket rises by one and saturates at 255. The age of a bucket restarts from
 0 with its first update, and a grant clears it. The age of an empty bucket is
 never used.
 
-A 64-way rotating-priority arbiter grants one eligible bucket at a time,
-with priority starting just after the last granted bucket. The drain of a
-bucket granted in cycle g proceeds as follows.
+Eligible buckets are granted in four classes, and a class is served only
+while no bucket of an earlier one is eligible: full buckets, buckets holding
+12 or more under the low-water rule, aged and drain-all buckets, then the
+other low-water buckets. A full bucket stops the in-order input FIFO at its
+next update, and a bucket near full soon will. Served late, either can use
+up the top's credits for the bank and stop the ingress. Within a class, a
+64-way rotating-priority arbiter grants one bucket at a time, with priority
+starting just after the last granted bucket. The drain of a bucket granted
+in cycle g proceeds as follows.
 
 =====  ==================================================================
 Cycle  Step
