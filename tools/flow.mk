@@ -51,8 +51,14 @@ $(BUILD)/$(1)/$(2).stamp: $(6) $(BUILD)/$(1)/$(2).hash
 	  $(LAYOUT) -exit flow/scripts/save_def.tcl > $(BUILD)/$(1)/$(2)/save_def.log 2>&1
 	cp $(call results,$(1))/$(4) $(BUILD)/$(1)/$(2)/$(1).odb
 	-cp $(call reports,$(1))/stage_$(2).rpt $(BUILD)/$(1)/$(2)/ 2>/dev/null
+	$(if $(filter final,$(2)),$(call handoff_copy,$(1)))
 	touch $$@
 endef
+
+# The final stage also hands over its layout, netlist and parasitics.
+handoff_copy = for view in gds v spef sdc; do \
+                 cp $(call results,$(1))/6_final.$$$$view $(BUILD)/$(1)/final/$(1).$$$$view || exit 1; \
+               done
 
 # ============================================================================
 # Placement checks
