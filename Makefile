@@ -28,6 +28,9 @@ place_scripts_ruo_bank      := $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/bank_pins.t
 place_scripts_ruo_apply     := $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/apply_pins.tcl
 place_scripts_ruo_top       := $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/top_pins.tcl
 cts_scripts                 := $(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/post_cts.tcl
+route_scripts_ruo_bank      := $(SCRIPTS)/bank_pin_access.tcl
+final_scripts_ruo_bank      := $(SCRIPTS)/final_stage.tcl $(SCRIPTS)/report_stage.tcl
+final_scripts_ruo_apply     := $(SCRIPTS)/final_stage.tcl $(SCRIPTS)/report_stage.tcl
 final_scripts_ruo_top       := $(SCRIPTS)/mesh_rc.tcl
 
 define stage_inputs
@@ -36,7 +39,7 @@ $(BUILD)/$(1)/floorplan.hash: HASH_INPUTS = $(BUILD)/$(1)/synth/$(1).v constrain
                                             flow/$(1)/config.mk $(floorplan_scripts_$(1))
 $(BUILD)/$(1)/place.hash:     HASH_INPUTS = $(place_scripts_$(1)) $(SCRIPTS)/report_stage.tcl
 $(BUILD)/$(1)/cts.hash:       HASH_INPUTS = $(cts_scripts) $(SCRIPTS)/report_stage.tcl
-$(BUILD)/$(1)/route.hash:     HASH_INPUTS = flow/$(1)/config.mk
+$(BUILD)/$(1)/route.hash:     HASH_INPUTS = flow/$(1)/config.mk $(route_scripts_$(1))
 $(BUILD)/$(1)/final.hash:     HASH_INPUTS = flow/$(1)/config.mk $(final_scripts_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call stage_inputs,$(level))))
@@ -117,5 +120,17 @@ clean:
 # Top level
 # ============================================================================
 
-# The top places the partitions by their abstracts.
-$(BUILD)/ruo_top/floorplan.stamp: $(BUILD)/ruo_bank/abstract.stamp $(BUILD)/ruo_apply/abstract.stamp
+# The top places the partitions by their abstracts and merges their GDS. A
+# top run can take both from another build folder (BLOCK_BUILD=DIR).
+BLOCK_BUILD ?= $(BUILD)
+export RUO_BLOCK_BUILD = $(abspath $(BLOCK_BUILD))
+
+$(BUILD)/ruo_top/floorplan.stamp: $(BLOCK_BUILD)/ruo_bank/abstract.stamp $(BLOCK_BUILD)/ruo_apply/abstract.stamp
+
+# New views of a partition redo the top from its floorplan, and a new GDS
+# redoes its final stage.
+$(BUILD)/ruo_top/floorplan.hash: HASH_INPUTS += $(wildcard $(BLOCK_BUILD)/ruo_*/views/ruo_*.lef \
+                                                          $(BLOCK_BUILD)/ruo_*/views/ruo_*_*.lib)
+$(BUILD)/ruo_top/cts.hash:       HASH_INPUTS += $(SCRIPTS)/top_clock.tcl
+$(BUILD)/ruo_top/final.hash:     HASH_INPUTS += $(wildcard $(BLOCK_BUILD)/ruo_*/final/ruo_*.gds) \
+                                                $(SCRIPTS)/final_stage.tcl $(SCRIPTS)/report_stage.tcl

@@ -162,7 +162,7 @@ def follow_buffers(net, nets, net_of, components):
         following = []
         for candidate in frontier:
             for inst, pin in nets.get(candidate, []):
-                if inst == "PIN" or pin != "A" or not re.match(r"(BUF|INV|HB)", components.get(inst, ("", None))[0]):
+                if inst == "PIN" or pin != "A" or not re.match(r"(BUF|INV|HB|CKINV|CKBUF)", components.get(inst, ("", None))[0]):
                     continue
                 output = net_of[inst].get("Y")
                 if output is not None and output not in seen:

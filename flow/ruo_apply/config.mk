@@ -69,8 +69,16 @@ export POST_CTS_TCL           = $(SCRIPTS)/post_cts.tcl
 # Repair
 # ============================================================================
 
-# Margins are in ps, the libraries' unit.
+# Margins are in ps, the libraries' unit. Routing takes 4 to 8 ps of hold
+# from the repair's last estimate, and flat timing at the top reads hold
+# inside a block 4 to 6 ps worse than the block's own run, hence 16.
 export SETUP_SLACK_MARGIN  = 0
-export HOLD_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN   = 16
 export TNS_END_PERCENT     = 100
 export SKIP_REPORT_METRICS = 1
+
+# ============================================================================
+# Final report
+# ============================================================================
+
+export POST_FINAL_REPORT_TCL = $(SCRIPTS)/final_stage.tcl

@@ -36,13 +36,20 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* \
 # Floorplan
 # ============================================================================
 
-# Synthesis gives 2,066 um2 of cells and 2,938 flops beside the eight SRAMs
-# (2,247 um2). The scan swap adds 0.0745 um2 a flop, 219 um2 in all, so
-# 4,532 um2 at the starting utilization of 56 % needs 8,093 um2 of core.
-# The width holds the SRAM row with four channels of 16.5 um, and the
-# height is rounded to whole rows: 133.056 x 60.75 um, 56.1 %.
-export DIE_AREA          = 0 0 135.0 62.91
-export CORE_AREA         = 0.972 1.08 134.028 61.83
+# The floorplan holds 2,406 um2 of cells (synthesis, one tie cell a pin and
+# the scan swap) and 2,247 um2 of SRAMs, so the starting utilization of 56 %
+# needs 8,309 um2 of core.
+#
+# The SRAM row blocks M2 to M4 over 34 um of the height, so every wire that
+# runs east-west (read data into the 8:1 mux, write data out to the collars,
+# the pointer selects) has only the logic strip below the row. At 133 um
+# wide that strip was 27 um high, and about 900 nets had to cross a line
+# where global routing counted 740 tracks. Pin channels of 10.8 um narrow
+# the core to 110.106 um, and at 75.33 um high (56.1 %) the strip grows to
+# 41 um. The pin wires that leave a channel can also drop on M5 over the
+# SRAMs, so the narrower channel does not bind.
+export DIE_AREA          = 0 0 112.05 77.49
+export CORE_AREA         = 0.972 1.08 111.078 76.41
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MACRO_ROWS_HALO_X = 1
@@ -74,11 +81,25 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SCRIPTS)/post_cts.tcl
 
 # ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/bank_pin_access.tcl
+
+# ============================================================================
 # Repair
 # ============================================================================
 
-# Margins are in ps, the libraries' unit.
+# Margins are in ps, the libraries' unit. Routing takes 4 to 8 ps of hold
+# from the repair's last estimate, and flat timing at the top reads hold
+# inside a block 4 to 6 ps worse than the block's own run, hence 16.
 export SETUP_SLACK_MARGIN  = 0
-export HOLD_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN   = 16
 export TNS_END_PERCENT     = 100
 export SKIP_REPORT_METRICS = 1
+
+# ============================================================================
+# Final report
+# ============================================================================
+
+export POST_FINAL_REPORT_TCL = $(SCRIPTS)/final_stage.tcl

@@ -23,9 +23,9 @@ if {[llength $names] != 8} {
 # the north edge, away from the centre channel. They go in four facing
 # pairs: the west one of each pair is flipped (FN) so that both pin edges
 # face one common channel. The pairs stand back to back and flush with the
-# core's west and east edges, which leaves every channel over 14 um wide so
-# that its rows get taps. A channel of 16.5 um also holds about five hold
-# buffers for each SRAM input next to its pins.
+# core's west and east edges, so the core width sets the channel (10.8 um).
+# Each short channel row still gets a tap cell at both ends, and the channel
+# holds some of the hold buffers next to the pins.
 set first   [$block findInst [lindex $names 0]]
 set width   [[$first getMaster] getWidth]
 set height  [[$first getMaster] getHeight]

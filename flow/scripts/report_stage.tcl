@@ -7,7 +7,15 @@ set block  [ord::get_db_block]
 if {![info exists ::report_stage]} { set ::report_stage place }
 set report $::env(REPORTS_DIR)/stage_$::report_stage.rpt
 
-estimate_parasitics -placement
+# The final stage is timed on its extracted parasitics, read once a corner so
+# that the fast corner's hold is not taken from the slow corner's reading.
+if {$::report_stage eq "final"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # ============================================================================
 # Area and threshold voltage mix

@@ -1,0 +1,15 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,utilization_pct,commit,note
+bank_01_congestion,ruo_bank,global route,5.4,0.0,9.9,4930,,19415,2704.9,61.3,6d2bfa1,133 x 61 um core; global route failed; timing and area at the clock tree
+bank_02_pin_access,ruo_bank,detailed route,5.3,0.0,10.0,71,18,19248,2666.6,60.5,6d2bfa1,110 x 74 um core; router faults at SRAM pins; timing and area at the clock tree
+bank_03_utilization,ruo_bank,final,25.9,0.0,7.4,203,0,20189,2742.4,61.5,d6debe6,M5 strips on the SRAM pin edges; starting utilization 57.3 %
+bank_04_final,ruo_bank,final,30.3,0.0,10.4,166,0,20178,2746.4,60.2,d6debe6,110.1 x 75.3 um core; starting utilization 56.1 %
+apply_01_final,ruo_apply,final,21.0,0.0,6.2,0,0,26431,4539.2,70.3,6d2bfa1,44.3 x 145.8 um core; starting utilization 61.7 %
+bank_05_rtl,ruo_bank,final,24.4,0.0,6.6,250,0,20788,2778.3,60.6,d6debe6,RTL after d6debe6 with near-full buckets ahead of aged ones; starting utilization 56.4 %
+bank_06_hold,ruo_bank,final,27.4,0.0,8.3,328,0,21502,2832.0,61.2,143d618,hold margin 16 ps; sign-off setup +30.4 ps and hold +9.0 ps
+apply_02_hold,ruo_apply,final,13.7,0.0,14.0,0,0,29134,4751.1,73.6,143d618,hold margin 16 ps; sign-off setup +18.8 ps and hold +14.4 ps
+top_01_first_pass,ruo_top,final,80.5,0.0,10.0,0,0,13972,1398.1,68.9,478ba93,clock tree abstracts of the earlier banks; partitions empty in the GDS; timing and area at the clock tree
+top_02_bump_mesh,ruo_top,final,52.7,0.0,9.4,3,0,17389,1660.8,70.6,478ba93,routed partition views packed east; 2 um mesh at 6.25 um with full via stacks
+top_03_via_stacks,ruo_top,final,63.5,0.0,12.3,0,0,17326,1656.7,70.6,d6debe6,stacks of four vias into the partitions; IR estimate 1.21 % VDD and 3.33 % VSS
+top_04_vss_straps,ruo_top,final,53.4,0.0,6.8,0,0,16962,1629.2,70.6,d6debe6,VSS straps centred on the bump grid; IR estimate 1.11 % VDD and 1.35 % VSS
+top_05_shift_timing,ruo_top,final,64.8,0.0,10.8,0,0,17055,1618.7,70.5,21c2297,shift hold checks in the layout constraints; axi_clk_out a clock in shift; sign-off slack passes in every mode
+top_06_final,ruo_top,final,55.1,0.0,10.0,0,0,17014,1626.1,70.6,21c2297,latest partition views and GDS merged; sign-off setup +52.3 ps and hold +5.0 ps
