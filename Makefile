@@ -106,12 +106,47 @@ ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.
 # Sign-off
 # ============================================================================
 
-# Each level's sign-off run is defined with its sign-off configuration.
-.PHONY: $(addprefix signoff-,$(LEVELS))
-signoff: $(addprefix signoff-,$(LEVELS))
+# The partitions sign off first, since the top's check of its levels reads
+# their reports. One whole run at a time: a run of the top takes most of the
+# machine's memory.
+.PHONY: $(addprefix signoff-,$(LEVELS)) own-checks handoff
+signoff: $(addprefix signoff-,$(LEVELS)) own-checks
 
+signoff-ruo_bank:  final-ruo_bank abstract-ruo_bank
+signoff-ruo_apply: final-ruo_apply abstract-ruo_apply signoff-ruo_bank
+signoff-ruo_top:   final-ruo_top signoff-ruo_apply
 $(addprefix signoff-,$(LEVELS)):
-	@echo "$@: no sign-off run is defined yet"; exit 1
+	signoff run signoff/$(@:signoff-%=%).toml -j 4
+
+# The targets that the sign-off command does not measure.
+own-checks: final-ruo_top
+	for level in $(LEVELS); do \
+	  python3 checks/floorplan_check.py $$level $(BUILD)/$$level/final/$$level.def \
+	    --config flow/$$level/config.mk --floorplan-def $(BUILD)/$$level/floorplan/$$level.def || exit 1; \
+	done
+	python3 checks/vt_share.py $(BUILD)/ruo_top/final/ruo_top.def \
+	  $(BUILD)/ruo_bank/final/ruo_bank.def $(BUILD)/ruo_bank/final/ruo_bank.def \
+	  $(BUILD)/ruo_bank/final/ruo_bank.def $(BUILD)/ruo_bank/final/ruo_bank.def \
+	  $(BUILD)/ruo_apply/final/ruo_apply.def
+	python3 checks/channel_check.py $(BUILD)/ruo_top/final/ruo_top.def \
+	  --lef $(BUILD)/ruo_bank/views/ruo_bank.lef --lef $(BUILD)/ruo_apply/views/ruo_apply.lef
+	$(MAKE) check-xprop
+	for level in $(LEVELS); do $(MAKE) check-scan LEVEL=$$level SCAN_STAGE=final || exit 1; done
+	$(MAKE) check-flat-timing
+
+# Hand-off views of every level: GDS, LEF, Liberty per corner, netlist,
+# parasitics and the SDC of each mode.
+HANDOFF := $(BUILD)/handoff
+handoff: final abstract-ruo_bank abstract-ruo_apply
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v \
+	     $(BUILD)/$$level/final/$$level.spef $(HANDOFF)/$$level/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_mbist.sdc \
+	     constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	done
+	cp $(BUILD)/ruo_bank/views/* $(BUILD)/ruo_apply/views/* $(HANDOFF)/
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
@@ -129,8 +164,12 @@ $(BUILD)/ruo_top/floorplan.stamp: $(BLOCK_BUILD)/ruo_bank/abstract.stamp $(BLOCK
 
 # New views of a partition redo the top from its floorplan, and a new GDS
 # redoes its final stage.
-$(BUILD)/ruo_top/floorplan.hash: HASH_INPUTS += $(wildcard $(BLOCK_BUILD)/ruo_*/views/ruo_*.lef \
-                                                          $(BLOCK_BUILD)/ruo_*/views/ruo_*_*.lib)
+top_blocks := ruo_bank ruo_apply
+
+$(BUILD)/ruo_top/floorplan.hash: HASH_INPUTS += $(foreach block,$(top_blocks),$(wildcard \
+                                                  $(BLOCK_BUILD)/$(block)/views/$(block).lef \
+                                                  $(BLOCK_BUILD)/$(block)/views/$(block)_*.lib))
 $(BUILD)/ruo_top/cts.hash:       HASH_INPUTS += $(SCRIPTS)/top_clock.tcl
-$(BUILD)/ruo_top/final.hash:     HASH_INPUTS += $(wildcard $(BLOCK_BUILD)/ruo_*/final/ruo_*.gds) \
+$(BUILD)/ruo_top/final.hash:     HASH_INPUTS += $(foreach block,$(top_blocks),$(wildcard \
+                                                  $(BLOCK_BUILD)/$(block)/final/$(block).gds)) \
                                                 $(SCRIPTS)/final_stage.tcl $(SCRIPTS)/report_stage.tcl

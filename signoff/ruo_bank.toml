@@ -59,6 +59,15 @@ driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 8.0
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the level has no test mux of its own; the port keeps one test interface on every level"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
