@@ -107,5 +107,15 @@ set_output_delay {*}$outside -min 0            [get_ports scan_out*]
 # Both resets are asynchronous at their pins and enter through ruo_sync, so
 # only a bound on the route to the first stage is kept.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
-# No hold check on an asynchronous input.
-set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+
+# ============================================================================
+# Shift hold
+# ============================================================================
+
+# Shift mode times every input on the scan clock from the registers' mean
+# arrival, the resets and the register interface included. The layout knows
+# one mode only, so these inputs get the same hold check here, and the
+# repair gives them their delay. The check is stricter than function mode,
+# which has no hold check on the resets.
+set_input_delay {*}$outside -min 0            [get_ports {rst_n axi_rst_n}]
+set_input_delay {*}$outside -min 0 -add_delay $axi_inputs

@@ -40,7 +40,10 @@ the uncertainty is taken off.
 ======
 
 The layout constraints now carry the shift hold checks on the resets and
-the AXI inputs, and the repair gave them 3 buffers each. The shift
+the AXI inputs, and the repair gave each reset 3 buffers. A first version
+set the reset delays with -add_delay, so the delay read before the tree
+(from the clock edge, with no reference pin) stayed beside the one read
+after it, and the repair put 25 buffers (980 ps) on each reset. The shift
 constraints declare axi_clk_out a generated clock at its pin, as function
 mode does, so the tester does not strobe it. The port buffer was returned to
 the tree. The constraint groups (sdc, constrained, exceptions) pass with the

@@ -81,7 +81,8 @@ reads them.
 
 The top's registers are clocked at the partitions' earliest insertion, 30
 to 50 ps before the middle of their range. Paths into the partitions gain
-that time for setup, and paths out of them lose it.
+that time for setup, and paths out of them lose it. The next run is
+recorded in Top Registers Balanced to the Partitions.
 
 4. Power Grid
 =============

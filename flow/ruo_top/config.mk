@@ -21,8 +21,10 @@ export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 
-# The partitions come in as their abstracts, one timing view a corner.
-export BLOCK_VIEWS     = $(BUILD_DIR)/ruo_bank/views $(BUILD_DIR)/ruo_apply/views
+# The partitions come in as their abstracts, one timing view a corner. The
+# Makefile can point RUO_BLOCK_BUILD at another build folder.
+RUO_BLOCK_BUILD       ?= $(BUILD_DIR)
+export BLOCK_VIEWS     = $(RUO_BLOCK_BUILD)/ruo_bank/views $(RUO_BLOCK_BUILD)/ruo_apply/views
 export ADDITIONAL_LEFS = $(foreach view,$(BLOCK_VIEWS),$(wildcard $(view)/*.lef))
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(foreach view,$(BLOCK_VIEWS),$(wildcard $(view)/*_slow.lib))
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(foreach view,$(BLOCK_VIEWS),$(wildcard $(view)/*_fast.lib))
@@ -36,12 +38,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* \
 # Floorplan
 # ============================================================================
 
-# The width is set by the west ingress column (14 um), two banks of 135 um
-# and the apply engine of 46 um with two channels of 8.1 um, an east column
-# of 4.5 um for the egress port buffers and the core margins: 353.16 um. The
-# 2:1 outline then gives a height of 176.58 um, which holds the apply engine
-# (148 um) and leaves a north strip of 25 to 39 um for the registers, the
-# sequencer, the divider and the resets.
+# The 2:1 outline of 353.16 x 176.58 um is frozen. The partitions are packed
+# against an east column of 4.32 um for the egress port buffers, with
+# channels of 8.1 um. Banks of 112.05 x 77.49 um and the apply engine of
+# 46.22 x 147.96 um then leave a west column of about 60 um for the ingress
+# logic, and a north strip of 10.3 um over the banks and 25 um over the apply
+# engine for the registers, the sequencer, the divider and the resets.
 export DIE_AREA          = 0 0 353.16 176.58
 export CORE_AREA         = 1.08 1.08 352.08 175.5
 export MIN_ROUTING_LAYER = M2
@@ -76,7 +78,7 @@ export POST_DETAIL_PLACE_TCL         = $(SCRIPTS)/report_stage.tcl
 export PRE_CTS_TCL            = $(SCRIPTS)/clock_tree.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL           = $(SCRIPTS)/top_clock.tcl
 
 # ============================================================================
 # Repair
@@ -89,7 +91,13 @@ export TNS_END_PERCENT     = 100
 export SKIP_REPORT_METRICS = 1
 
 # ============================================================================
-# Final report
+# Final
 # ============================================================================
 
-export PRE_FINAL_REPORT_TCL = $(SCRIPTS)/mesh_rc.tcl
+export PRE_FINAL_REPORT_TCL  = $(SCRIPTS)/mesh_rc.tcl
+export POST_FINAL_REPORT_TCL = $(SCRIPTS)/final_stage.tcl
+
+# The partitions' GDS are merged in. The SRAMs have no layout of their own.
+export ADDITIONAL_GDS  = $(wildcard $(RUO_BLOCK_BUILD)/ruo_bank/final/ruo_bank.gds \
+                                    $(RUO_BLOCK_BUILD)/ruo_apply/final/ruo_apply.gds)
+export GDS_ALLOW_EMPTY = fake.*

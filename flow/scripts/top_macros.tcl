@@ -6,9 +6,10 @@
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 
-set ingress_column [ord::microns_to_dbu 14.04]
-set channel        [ord::microns_to_dbu 8.1]
-set margin         [ord::microns_to_dbu 1.08]
+set east_column [ord::microns_to_dbu 4.32]
+set channel     [ord::microns_to_dbu 8.1]
+set margin      [ord::microns_to_dbu 1.08]
+set site        [ord::microns_to_dbu 0.054]
 
 set banks {}
 set apply ""
@@ -27,16 +28,26 @@ if {[llength $banks] != 4 || $apply eq ""} {
 # Banks
 # ============================================================================
 
+# The partitions are packed against the east column with fixed channels, so
+# the west column takes whatever width the outline leaves for the ingress
+# logic and no channel grows when a partition changes size.
+set apply_width [[$apply getMaster] getWidth]
+set bank_master [[$block findInst [lindex $banks 0]] getMaster]
+set bank_width  [$bank_master getWidth]
+set bank_height [$bank_master getHeight]
+set east  [expr {[$core xMax] - $east_column - $apply_width}]
+set east  [expr {$east - $east % $site}]
+set west  [expr {$east - 2 * ($bank_width + $channel)}]
+set west  [expr {$west - $west % $site}]
+set south [expr {[$core yMin] + $margin}]
+if {$west < [$core xMin] + $channel} {
+  utl::error FLW 32 "the partitions leave no west column"
+}
+
 # u_bank0 and u_bank1 form the north row and u_bank2 and u_bank3 the south
 # row, west to east. The south row is mirrored about the x axis, so that the
 # channel-side pins of all four face the centre channel and their SRAMs lie
 # along the outer edges.
-set bank_master [[$block findInst [lindex $banks 0]] getMaster]
-set bank_width  [$bank_master getWidth]
-set bank_height [$bank_master getHeight]
-set west  [expr {[$core xMin] + $ingress_column}]
-set south [expr {[$core yMin] + $margin}]
-
 foreach name $banks index {0 1 2 3} {
   set column [expr {$index % 2}]
   set x [expr {$west + $column * ($bank_width + $channel)}]
@@ -58,9 +69,8 @@ foreach name $banks index {0 1 2 3} {
 
 # East of the banks, spanning both rows, so that lane 0 faces the north
 # banks and lane 1 the south banks.
-set x [expr {$west + 2 * ($bank_width + $channel)}]
 place_macro -macro_name [$apply getName] -orientation R0 \
-  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $south]]
+  -location [list [ord::dbu_to_microns $east] [ord::dbu_to_microns $south]]
 $apply setPlacementStatus FIRM
 
 foreach inst [concat [lmap name $banks { $block findInst $name }] [list $apply]] {
