@@ -84,7 +84,7 @@ XPROP_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open(
 XPROP_NETLIST ?=
 XPROP_BUILD   ?= $(CHECKS_BUILD)/xprop
 
-check-xprop: $(if $(XPROP_NETLIST),$(CELL_VARIANTS))
+check-xprop: $(if $(XPROP_NETLIST),$(CELL_VARIANTS) $(XPROP_NETLIST))
 	$(call run_check,$(XPROP_BUILD)/rtl.log,$(SIMULATOR) $(XPROP_RTL) models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.sv tb/ruo_xcheck_tb.sv --top ruo_xcheck_tb)
 ifneq ($(XPROP_NETLIST),)
 	$(call run_check,$(XPROP_BUILD)/netlist.log,$(SIMULATOR) -nospecify $(NETLIST_MODELS) $(XPROP_NETLIST) tb/ruo_xcheck_tb.sv --top ruo_xcheck_tb)
@@ -101,38 +101,67 @@ SCAN_STAGE   ?= place
 scan_levels   = $(if $(filter ruo_top,$(LEVEL)),ruo_top ruo_bank ruo_apply,$(LEVEL))
 SCAN_NETLIST ?= $(foreach level,$(scan_levels),$(CHECKS_BUILD)/netlists/$(level)/$(SCAN_STAGE)/$(level).v)
 SCAN_BUILD   ?= $(CHECKS_BUILD)/scan/$(LEVEL)
+SCAN_TB      ?= tb/ruo_scan_tb.sv
+
+# The bench sizes its chains by level. A netlist with more scan_in bits than
+# the bench drives would leave chains unchecked, so the count of chain
+# results must match the width of the level's scan_in port.
+scan_width = python3 -c 'import re, sys; \
+  text = "".join(open(path).read() for path in sys.argv[2:]); \
+  body = re.search(r"\bmodule\s+" + sys.argv[1] + r"\b(.*?)\bendmodule", text, re.S); \
+  width = body and re.search(r"\binput\s*\[(\d+):0\]\s*scan_in\s*;", body.group(1)); \
+  print(int(width.group(1)) + 1 if width else 0)'
 
 check-scan: $(CELL_VARIANTS) $(SCAN_NETLIST)
-	$(call run_check,$(SCAN_BUILD)/shift.log,$(SIMULATOR) -nospecify $(NETLIST_MODELS) $(SCAN_NETLIST) tb/ruo_scan_tb.sv --top ruo_scan_tb -G LEVEL=\"$(LEVEL)\")
+	$(call run_check,$(SCAN_BUILD)/shift.log,$(SIMULATOR) -nospecify $(NETLIST_MODELS) $(SCAN_NETLIST) $(SCAN_TB) --top ruo_scan_tb -G LEVEL=\"$(LEVEL)\")
+	@ports=$$($(scan_width) $(LEVEL) $(SCAN_NETLIST)); \
+	  results=$$(grep -Ec "^(PASS|FAIL) chain " $(SCAN_BUILD)/shift.log); \
+	  if [ "$$ports" -eq 0 ] || [ "$$results" -ne "$$ports" ]; then \
+	    echo "FAIL chains: $$results shifted, the netlist of $(LEVEL) has $$ports"; \
+	    echo "$$(grep -c "^PASS chain " $(SCAN_BUILD)/shift.log) passed, 1 failed"; exit 1; \
+	  fi; \
+	  echo "PASS chains: every one of the $$ports scan_in bits shifted"
 
 # ============================================================================
 # Flat timing
 # ============================================================================
 
-# Every mode at both corners, one session each. The parasitics are those
-# that sign-off extracted for each level.
+# Every mode at both corners, one session each. The parasitics are those of
+# each level's final stage, one file for both corners.
 FLAT_STAGE       ?= final
 FLAT_TOP         ?= ruo_top
 FLAT_MODES       ?= func mbist shift
 FLAT_CORNERS     ?= slow fast
 FLAT_SDC_PATTERN ?= constraints/ruo_top_%.sdc
-FLAT_SPEF_DIR    ?= $(BUILD)/signoff
-FLAT_SPEF_slow   ?= SS
-FLAT_SPEF_fast   ?= FF
-FLAT_NETLISTS    ?= $(foreach level,ruo_top ruo_bank ruo_apply,$(CHECKS_BUILD)/netlists/$(level)/$(FLAT_STAGE)/$(level).v)
+FLAT_TOP_NETLIST ?= $(CHECKS_BUILD)/netlists/ruo_top/$(FLAT_STAGE)/ruo_top.v
+FLAT_NETLISTS    ?= $(FLAT_TOP_NETLIST) \
+                    $(foreach level,ruo_bank ruo_apply,$(CHECKS_BUILD)/netlists/$(level)/$(FLAT_STAGE)/$(level).v)
 FLAT_BUILD       ?= $(CHECKS_BUILD)/flat
 
-flat_spef       = $(FLAT_SPEF_DIR)/$(1)/parasitics/$(FLAT_SPEF_$(2)).spef
-flat_top_spef   = $(if $(FLAT_TOP_SPEF),$(FLAT_TOP_SPEF),$(call flat_spef,ruo_top,$(1)))
+# The top's constraints are resolved first on the top with the partitions'
+# abstracts, then read into the flat design under their resolved names.
+FLAT_ABSTRACT_LEF   ?= $(PARTITION_LEF)
+FLAT_ABSTRACTS_slow ?= $(foreach level,ruo_bank ruo_apply,$(BUILD)/$(level)/views/$(level)_slow.lib)
+FLAT_ABSTRACTS_fast ?= $(foreach level,ruo_bank ruo_apply,$(BUILD)/$(level)/views/$(level)_fast.lib)
+
+flat_spef       = $(BUILD)/$(1)/$(FLAT_STAGE)/$(1).spef
+flat_top_spef   = $(if $(FLAT_TOP_SPEF),$(FLAT_TOP_SPEF),$(call flat_spef,ruo_top))
 flat_block_spef = $(if $(FLAT_BLOCK_SPEF),$(FLAT_BLOCK_SPEF),\
-                    $(foreach bank,0 1 2 3,u_bank$(bank) $(call flat_spef,ruo_bank,$(1))) \
-                    u_apply $(call flat_spef,ruo_apply,$(1)))
+                    $(foreach bank,0 1 2 3,u_bank$(bank) $(call flat_spef,ruo_bank)) \
+                    u_apply $(call flat_spef,ruo_apply))
 flat_logs       = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner).log))
 
 define flat_session
-	-@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(FLAT_TOP) FLAT_LIBERTY="$(liberty_$(2))" \
-	  FLAT_LEF="$(KIT_LEF_FILES)" FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SDC=$(subst %,$(1),$(FLAT_SDC_PATTERN)) \
-	  FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_BLOCK_SPEF="$(strip $(call flat_block_spef,$(2)))" \
+	-@rm -f $(FLAT_BUILD)/$(1)_$(2).sdc; \
+	  FLAT_TOP=$(FLAT_TOP) FLAT_LIBERTY="$(liberty_$(2))" FLAT_ABSTRACTS="$(FLAT_ABSTRACTS_$(2))" \
+	  FLAT_LEF="$(KIT_LEF_FILES)" FLAT_ABSTRACT_LEF="$(FLAT_ABSTRACT_LEF)" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_TOP_SPEF=$(call flat_top_spef) FLAT_SDC=$(subst %,$(1),$(FLAT_SDC_PATTERN)) \
+	  FLAT_RESOLVED_SDC=$(FLAT_BUILD)/$(1)_$(2).sdc \
+	  timeout $(CHECK_TIMEOUT) $(TIMER) checks/resolve_sdc.tcl > $(FLAT_BUILD)/$(1)_$(2)_sdc.log 2>&1; \
+	  grep -E "^FAIL" $(FLAT_BUILD)/$(1)_$(2)_sdc.log; \
+	  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(FLAT_TOP) FLAT_LIBERTY="$(liberty_$(2))" \
+	  FLAT_LEF="$(KIT_LEF_FILES)" FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_SDC=$(FLAT_BUILD)/$(1)_$(2).sdc \
+	  FLAT_TOP_SPEF=$(call flat_top_spef) FLAT_BLOCK_SPEF="$(strip $(call flat_block_spef))" \
 	  timeout $(CHECK_TIMEOUT) $(TIMER) checks/flat_timing.tcl > $(FLAT_BUILD)/$(1)_$(2).log 2>&1; \
 	  grep -E "^(PASS|FAIL)" $(FLAT_BUILD)/$(1)_$(2).log
 
