@@ -118,21 +118,38 @@ signoff-ruo_top:   final-ruo_top signoff-ruo_apply
 $(addprefix signoff-,$(LEVELS)):
 	signoff run signoff/$(@:signoff-%=%).toml -j 4
 
-# The targets that the sign-off command does not measure.
-own-checks: final-ruo_top
+# The targets that the sign-off command does not measure. Every check runs,
+# and the target fails at the end if any of them failed.
+final_netlists = $(foreach level,$(LEVELS),$(CHECKS_BUILD)/netlists/$(level)/final/$(level).v)
+
+own-checks: final
+	@failed=""; \
 	for level in $(LEVELS); do \
-	  python3 checks/floorplan_check.py $$level $(BUILD)/$$level/final/$$level.def \
-	    --config flow/$$level/config.mk --floorplan-def $(BUILD)/$$level/floorplan/$$level.def || exit 1; \
-	done
+	  echo "== floorplan $$level"; \
+	  views=""; \
+	  if [ $$level = ruo_top ]; then views="--lef $(BUILD)/ruo_bank/views/ruo_bank.lef --lef $(BUILD)/ruo_apply/views/ruo_apply.lef"; fi; \
+	  python3 checks/floorplan_check.py $$level $(BUILD)/$$level/final/$$level.def $$views \
+	    --config flow/$$level/config.mk --floorplan-def $(BUILD)/$$level/floorplan/$$level.def \
+	    || failed="$$failed floorplan-$$level"; \
+	done; \
+	echo "== SLVT share"; \
 	python3 checks/vt_share.py $(BUILD)/ruo_top/final/ruo_top.def \
 	  $(BUILD)/ruo_bank/final/ruo_bank.def $(BUILD)/ruo_bank/final/ruo_bank.def \
 	  $(BUILD)/ruo_bank/final/ruo_bank.def $(BUILD)/ruo_bank/final/ruo_bank.def \
-	  $(BUILD)/ruo_apply/final/ruo_apply.def
+	  $(BUILD)/ruo_apply/final/ruo_apply.def || failed="$$failed vt-share"; \
+	echo "== channels"; \
 	python3 checks/channel_check.py $(BUILD)/ruo_top/final/ruo_top.def \
-	  --lef $(BUILD)/ruo_bank/views/ruo_bank.lef --lef $(BUILD)/ruo_apply/views/ruo_apply.lef
-	$(MAKE) check-xprop
-	for level in $(LEVELS); do $(MAKE) check-scan LEVEL=$$level SCAN_STAGE=final || exit 1; done
-	$(MAKE) check-flat-timing
+	  --lef $(BUILD)/ruo_bank/views/ruo_bank.lef --lef $(BUILD)/ruo_apply/views/ruo_apply.lef || failed="$$failed channels"; \
+	echo "== four-state reset"; \
+	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST="$(final_netlists)" || failed="$$failed xprop"; \
+	for level in $(LEVELS); do \
+	  echo "== scan shift $$level"; \
+	  $(MAKE) --no-print-directory check-scan LEVEL=$$level SCAN_STAGE=final || failed="$$failed scan-$$level"; \
+	done; \
+	echo "== flat timing"; \
+	$(MAKE) --no-print-directory check-flat-timing FLAT_STAGE=final || failed="$$failed flat-timing"; \
+	if [ -n "$$failed" ]; then echo "own checks failing:$$failed"; exit 1; fi; \
+	echo "own checks passed"
 
 # Hand-off views of every level: GDS, LEF, Liberty per corner, netlist,
 # parasitics and the SDC of each mode.

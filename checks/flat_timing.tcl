@@ -82,19 +82,52 @@ puts "flat timing of $top, mode $mode, corner $corner"
 set passed 0
 set failed 0
 
-# A copy whose SPEF was not read would be timed without wires.
+# A copy whose SPEF was not read would be timed without wires. A driver
+# whose net has no load (an unused adder carry or a spare tie cell) has no
+# wire to extract, so it is counted apart and not failed. A partly
+# annotated driver always fails.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts -nonewline $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> reported] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail_to_run "no parasitic annotation report"
 }
-if {$unannotated > 0} {
-  puts "FAIL parasitics $mode $corner: $unannotated drivers unannotated"
+set unloaded 0
+set unannotated {}
+set section ""
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found \d+ (partially )?unannotated} $name -> partly]} {
+    set section [expr {$partly eq "" ? "none" : "partial"}]
+    continue
+  }
+  if {$name eq "" || $section eq ""} { continue }
+  if {$section eq "partial"} {
+    lappend unannotated "$name (partly)"
+    continue
+  }
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set driver [get_pins -quiet $pattern]
+  if {$driver eq ""} { set driver [get_ports -quiet $pattern] }
+  set net [get_nets -quiet -of_objects $driver]
+  set terminals [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+  if {$driver ne "" && $net ne "" && $terminals <= 1} {
+    incr unloaded
+  } else {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated] + $unloaded != $reported + $partial} {
+  fail_to_run "read [expr {[llength $unannotated] + $unloaded}] of [expr {$reported + $partial}] unannotated drivers"
+}
+puts "unannotated drivers: $reported, of which $unloaded drive no load, and $partial partly annotated"
+if {[llength $unannotated] > 0} {
+  puts "FAIL parasitics $mode $corner: [llength $unannotated] loaded drivers without full parasitics"
+  foreach name [lrange $unannotated 0 19] { puts "  $name" }
   incr failed
 } else {
-  puts "PASS parasitics $mode $corner: every driver annotated"
+  puts "PASS parasitics $mode $corner: every loaded driver annotated"
   incr passed
 }
 
@@ -105,17 +138,19 @@ report_checks -path_delay min -group_path_count $path_count -format full_clock_e
 
 foreach {check direction} {setup max hold min} {
   set slack [sta::worst_slack_cmd $direction]
-  if {$slack > 1e29} {
+  set worst [lindex [find_timing_paths -path_delay $direction -group_path_count 1 -sort_by_slack] 0]
+  if {$slack > 1e29 || $worst eq ""} {
     puts "FAIL $check $mode $corner: no constrained path"
     incr failed
     continue
   }
   set slack_ps [format %.1f [expr {$slack * 1e12}]]
+  set route "from [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
   if {$slack < 0} {
-    puts "FAIL $check $mode $corner worst slack $slack_ps ps"
+    puts "FAIL $check $mode $corner worst slack $slack_ps ps $route"
     incr failed
   } else {
-    puts "PASS $check $mode $corner worst slack $slack_ps ps"
+    puts "PASS $check $mode $corner worst slack $slack_ps ps $route"
     incr passed
   }
 }

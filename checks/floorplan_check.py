@@ -29,7 +29,7 @@ TARGETS = {
         "utilization_pct": None,
         "top_layer": "M7",
         "pin_sides": {r"rx_.*": "W", r"mem\d_.*": "E", r".*": "N"},
-        "chains": 8,
+        "chains": 66,
     },
 }
 
@@ -37,6 +37,9 @@ UTILIZATION_TOLERANCE_PCT = 2.0
 CHAIN_LIMIT = 400
 MACRO_ORIENTATIONS = {"N", "FN"}
 SCAN_FLOP = re.compile(r"SDFH")
+SCAN_INPUT = re.compile(r"scan_in\[(\d+)\]")
+PARTITIONS = {"ruo_bank", "ruo_apply"}
+BUFFER_DEPTH = 32
 
 
 class CheckError(Exception):
@@ -147,17 +150,26 @@ def pin_side(location, die, tolerance=0.5):
     return side if distances[side] <= tolerance else None
 
 
+def partition_inputs(connections, components):
+    return [(inst, pin) for inst, pin in connections
+            if inst != "PIN" and components.get(inst, ("", None))[0] in PARTITIONS and SCAN_INPUT.fullmatch(pin)]
+
+
 def follow_buffers(net, nets, net_of, components):
     # A chain may pass through buffers and inverters that also feed logic, so
-    # the search fans out through every one of them.
+    # the search fans out through every one of them. Where the chain leaves
+    # a flop through its repaired reset tree, the next scan input can be
+    # eight or more levels down.
     frontier = [net] if net is not None else []
     seen = set(frontier)
-    for _ in range(8):
+    for _ in range(BUFFER_DEPTH):
         for candidate in frontier:
             connections = nets.get(candidate, [])
             if any(pin == "SI" and inst != "PIN" for inst, pin in connections):
                 return candidate
             if any(inst == "PIN" and pin.startswith("scan_out") for inst, pin in connections):
+                return candidate
+            if partition_inputs(connections, components):
                 return candidate
         following = []
         for candidate in frontier:
@@ -173,34 +185,48 @@ def follow_buffers(net, nets, net_of, components):
 
 
 def chain_lengths(components, pins, nets):
-    driver_of_si = {}
     net_of = defaultdict(dict)
     for net, connections in nets.items():
         for inst, pin in connections:
             net_of[inst][pin] = net
     scan_flops = [name for name, (master, _) in components.items() if SCAN_FLOP.search(master)]
-    lengths = {}
+    chains = {}
     for port in sorted(pins):
-        match = re.fullmatch(r"scan_in\[(\d+)\]", port)
+        match = SCAN_INPUT.fullmatch(port)
         if not match:
             continue
         net = net_of["PIN"].get(port)
         net = follow_buffers(net, nets, net_of, components)
         length = 0
+        crossed = []
         visited = set()
         while net is not None:
-            loads = [(inst, pin) for inst, pin in nets.get(net, []) if inst != "PIN" and pin == "SI"]
+            connections = nets.get(net, [])
+
+            # through a partition, from its scan_in[k] to its scan_out[k]
+            crossing = partition_inputs(connections, components)
+            if crossing:
+                inst, pin = crossing[0]
+                if (inst, pin) in visited:
+                    raise CheckError(f"chain {match.group(1)} loops at {inst}/{pin}")
+                visited.add((inst, pin))
+                crossed.append(inst)
+                output = net_of[inst].get(pin.replace("scan_in", "scan_out"))
+                net = follow_buffers(output, nets, net_of, components)
+                continue
+
+            loads = [inst for inst, pin in connections if inst != "PIN" and pin == "SI"]
             if not loads:
                 break
-            inst = loads[0][0]
+            inst = loads[0]
             if inst in visited:
                 raise CheckError(f"chain {match.group(1)} loops at {inst}")
             visited.add(inst)
             length += 1
             net = follow_buffers(net_of[inst].get("QN"), nets, net_of, components)
         ends = net is not None and ("PIN", f"scan_out[{match.group(1)}]") in nets.get(net, [])
-        lengths[int(match.group(1))] = length if ends else -length
-    return lengths, len(scan_flops)
+        chains[int(match.group(1))] = (length, ends, crossed)
+    return chains, len(scan_flops)
 
 
 def main():
@@ -285,24 +311,28 @@ def main():
             passes += 1
 
     # scan chains
-    lengths, flops = chain_lengths(components, pins, nets)
+    chains, flops = chain_lengths(components, pins, nets)
     print(f"scan_flops {flops}")
-    if len(lengths) != targets["chains"]:
-        failures.append(f"{len(lengths)} scan_in ports, wanted {targets['chains']}")
+    if len(chains) != targets["chains"]:
+        failures.append(f"{len(chains)} scan_in ports, wanted {targets['chains']}")
     non_scan = sorted({master for master, _ in components.values() if re.match(r"DFF|DHLx|DLLx", master)})
     if non_scan:
         failures.append(f"flops without scan: {', '.join(non_scan)}")
     if not arguments.unstitched:
-        for chain, length in sorted(lengths.items()):
-            print(f"chain {chain} {length}")
-            if length < 0:
+        # A chain through a partition counts only this level's flops here.
+        # The partition's own check and the shift simulation judge the rest.
+        for chain, (length, ends, crossed) in sorted(chains.items()):
+            route = f" through {' '.join(crossed)}" if crossed else ""
+            print(f"chain {chain} {length}{route}")
+            if not ends:
                 failures.append(f"chain {chain} does not reach scan_out[{chain}]")
-            elif length == 0 or length > CHAIN_LIMIT:
+            elif (length == 0 and not crossed) or length > CHAIN_LIMIT:
                 failures.append(f"chain {chain} holds {length} flops")
             else:
                 passes += 1
-        if sum(abs(length) for length in lengths.values()) != flops:
-            failures.append(f"chains hold {sum(abs(length) for length in lengths.values())} of {flops} scan flops")
+        stitched = sum(length for length, _, _ in chains.values())
+        if stitched != flops:
+            failures.append(f"chains hold {stitched} of {flops} scan flops")
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -90,30 +90,37 @@ differ in its last bits between runs.
 =======
 
 The engine has one supply pair, VDD and VSS. The top mesh is on M8 and M9
-and is fed from the bumps over the block. The IR analysis of the top is
-planned with the feed points below, measured from the lower left corner of
-the outline. The bump counts are those of the planned outline. The chip bump
-plan must give at least this density over the block.
+and is fed from the bumps over the block. The IR analysis of the top uses
+the bumps below, with pads of 16 um, measured from the lower left corner of
+the outline. The chip bump plan must give at least this density over the
+block.
 
 ======  ========  ======================  =================================
-Rail    Pitch     First bump (x, y)       Bumps over 326 x 163 um
+Rail    Pitch     First bump (x, y)       Bumps over 353.16 x 176.58 um
 ======  ========  ======================  =================================
-VDD     50 um     25 um, 25 um            7 columns x 3 rows = 21
-VSS     50 um     50 um, 50 um            6 columns x 3 rows = 18
+VDD     50 um     25 um, 25 um            7 columns x 4 rows = 28
+VSS     50 um     50 um, 50 um            7 columns x 3 rows = 21
 ======  ========  ======================  =================================
 
-The two rails are offset by 25 um in x and y, so each VSS bump sits at the
-centre of four VDD bumps. The static IR-drop limit of 2% of the supply is
-shared as 1.5% for the top mesh and 0.5% inside each partition. The drop
-between the chip's supply and the bumps is outside this budget. The analysis
-assumes every SRAM draws 1.5 mW beyond its Liberty power, as all 32 do during
-MBIST (an estimate, from the SRAM's typical-only library).
+The two rails are offset by 25 um in x and y, which puts each VSS bump at
+the centre of a square of the VDD grid. The mesh straps are laid on this grid, and the IR
+estimate holds for bumps at these positions. The top row of VDD bumps
+(y = 175 um) and the east column of VSS bumps (x = 350 um) lie close to the
+edge, and their pads reach past the outline.
+
+The static IR-drop limit of 2% of the supply is shared as 1.5% for the top
+mesh and 0.5% inside each partition. The drop between the chip's supply and
+the bumps is outside this budget. The analysis assumes every SRAM draws
+1.5 mW beyond its Liberty power, as all 32 do during MBIST (an estimate, from
+the SRAM's typical-only library). The top's estimated drop is given in
+section 9.3 of the specification (Serin-RUO Specification).
 
 5 Pins
 ======
 
-The pins are placed on the edges of the outline (planned at 326 x 163 um)
-according to the data flow.
+The outline of the block is 353.16 x 176.58 um (62,361 um2), a 2:1
+rectangle frozen with the RTL. The pins are placed on its edges according
+to the data flow.
 
 ========  ====================================================  =======================
 Edge      Pins                                                  Faces

@@ -652,74 +652,148 @@ gate has its test enable on ``scan_en``, so that shift reaches every flop.
 8 Floorplan
 ===========
 
-8.1 Size Derivation
--------------------
+8.1 Frozen Sizes
+----------------
 
-Areas are estimated at 0.3645 um2 per scan flop (``SDFHx1``) and 0.09 um2 per
-other cell. Starting utilization counts cells and macros over the core area,
-and it is 56% for a bank and 62% for the apply engine. The flop counts below
-are planned estimates of each level's storage and pipelines.
+The outline and core of each level are frozen with the RTL (RTL freeze).
+Coordinates in this section are in um from the lower left corner of a
+level's die, and the core is the area that holds the standard cell rows. The
+frozen sizes are given below.
 
-=============  ======  =====  ==========  ===========  ===============  =================
-Level          Cells   Flops  Cell area   Macro area   Core at target   Planned shape
-=============  ======  =====  ==========  ===========  ===============  =================
-``ruo_bank``   20,000  3,900  2,871 um2   2,247 um2    9,139 um2 (56%)  133 x 70 um
-``ruo_apply``  23,000  5,200  3,497 um2   0            5,641 um2 (62%)  39 x 146 um
-``ruo_top``    10,000  2,000  1,449 um2   0            none             326 x 163 um
-=============  ======  =====  ==========  ===========  ===============  =================
+=============  ===============  ==========  ===============  ==============================
+Level          Die (um)         Die area    Core (um)        Core corners (um)
+=============  ===============  ==========  ===============  ==============================
+``ruo_bank``   112.05 x 77.49   8,683 um2   110.106 x 75.33  0.972, 1.08 to 111.078, 76.41
+``ruo_apply``  46.224 x 147.96  6,839 um2   44.28 x 145.8    0.972, 1.08 to 45.252, 146.88
+``ruo_top``    353.16 x 176.58  62,361 um2  351.0 x 174.42   1.08, 1.08 to 352.08, 175.5
+=============  ===============  ==========  ===============  ==============================
 
-A bank's macro area is that of eight SRAMs of 8.36 x 33.6 um, and its 20,000
-cells include up to five hold buffers on each of the 80 active inputs of
-every SRAM. The apply engine's storage alone is about 4,700 flops (lane
-buffers 2,048, windows 1,024, descriptor table 1,232, egress skid buffers
-416). The shapes give 9,310 um2 for a bank (55%) and 5,694 um2 for the apply
-engine (61%). These are the planned sizes. The layout settings of each level
-take the sizes from the first synthesis, and they are frozen with the RTL.
+Starting utilization counts the cells and macros of the floorplan over the
+core area. The cells are those of synthesis after the scan swap, with one
+tie cell on each tied pin. The floorplan check reads the figure from each
+partition's floorplan and holds it within 2 percentage points of the target.
+The following table gives the figures of the frozen partitions.
 
-The planned outline is a 2:1 rectangle of 326 x 163 um (53,138 um2). The five
-partitions take 42,934 um2, and the rest holds the top's regions and
-channels.
+=============  =========  =========  =========  ======  ===========  =================
+Level          Cells      Macros     Core       Target  Starting     Run
+               (um2)      (um2)      (um2)              utilization
+=============  =========  =========  =========  ======  ===========  =================
+``ruo_bank``   2,431      2,247      8,294      56%     56.4%        ``bank_06_hold``
+``ruo_apply``  3,986      0          6,456      62%     61.7%        ``apply_02_hold``
+=============  =========  =========  =========  ======  ===========  =================
+
+The width of a bank is set by its SRAM row. Eight SRAMs of 8.36 um and four
+pin channels of 10.8 um take 110.08 um, which the core width of 110.106 um
+holds on the 0.054 um site grid. A core height of 75.33 um (279 rows) then
+brings the bank to its target. The apply engine holds 6,537 flops and no
+macro. Its core height of 145.8 um covers the ``drn_*`` pins of both bank
+rows at the top, and the width of 44.28 um follows from the target.
+
+The top's outline was derived from the first bank shape, 135 um wide. A west
+column of 14 um, two banks, two channels of 8.1 um, the apply engine, an
+east column and the core margins gave a width of 353.16 um, and the 2:1
+ratio a height of 176.58 um, which holds the apply engine and a control
+strip above it. The outline was frozen at that size. The frozen banks are
+23 um narrower, and the west column takes the width they gave up. The five
+partitions cover 41,570 um2 of the die.
 
 8.2 Regions
 -----------
 
-The top follows the data flow from west to east. Coordinates are in um from
-the lower left corner of the planned outline and are approximate.
+The top follows the data flow from west to east. The partitions are packed
+against an east column of 4.32 um, which holds the egress port buffers
+beside the ``mem*`` pins of the apply engine, with channels of 8.1 um between
+them. The west column takes the rest of the width and holds the ingress
+logic. The strip above the partitions holds the AXI4-Lite registers, the
+MBIST sequencer, the divider, the resets and the test control. The following
+table gives the placement of the final layout (run ``top_07_clock_balance``).
 
-==========================  ==========================  ==========  ==========
-Region                      Place                       x (um)      y (um)
-==========================  ==========================  ==========  ==========
-ingress logic               column on the west edge     0 to 9      0 to 150
-control, MBIST sequencer,   strip on the north edge     0 to 326    150 to 163
-divider, resets, test
-``u_bank0``                 north row, west             9 to 142    80 to 150
-``u_bank1``                 north row, east             150 to 283  80 to 150
-centre channel              between the bank rows       9 to 283    70 to 80
-``u_bank2``                 south row, west, mirrored   9 to 142    0 to 70
-``u_bank3``                 south row, east, mirrored   150 to 283  0 to 70
-``u_apply``                 east edge                   287 to 326  2 to 148
-==========================  ==========================  ==========  ==========
+====================  ==============================  ==================  ==================
+Region                Place                           x (um)              y (um)
+====================  ==============================  ==================  ==================
+ingress logic         west column                     1.08 to 61.248      1.08 to 175.5
+control and test      north strip over the banks      61.248 to 301.536   165.282 to 175.5
+control and test      north strip over ``u_apply``    301.536 to 352.08   150.12 to 175.5
+``u_bank0``           north row, west, N              61.248 to 173.298   87.792 to 165.282
+``u_bank1``           north row, east, N              181.392 to 293.442  87.792 to 165.282
+``u_bank2``           south row, west, FS             61.248 to 173.298   2.166 to 79.656
+``u_bank3``           south row, east, FS             181.392 to 293.442  2.166 to 79.656
+``u_apply``           east of the banks, N            301.536 to 347.76   2.16 to 150.12
+egress port buffers   east column                     347.76 to 352.08    1.08 to 150.12
+====================  ==============================  ==================  ==================
 
 Banks 0 and 1 are drained by lane 0 and banks 2 and 3 by lane 1. The south
-banks are mirrored about the x axis so that the ports of all four banks face
-the centre channel. Channels between partitions are at most 10 um wide. The
-channel between the bank columns is 8 um wide and the one in front of
-``u_apply`` 4 um. The top places its repeaters in the channels and in its own
+banks are mirrored about the x axis (FS), so that the channel-side pins of
+all four banks meet in the centre channel and their SRAM rows lie along the
+outer edges. The top places its repeaters in the channels and in its own
 regions.
 
-8.3 Partitions
---------------
+The channels are set to 8.1 um, and placement on its grid gives the widths
+below. The channel check measured them on the final layout (run
+``top_07_clock_balance``), and all are under the limit of 10 um.
 
-A bank places its eight SRAMs in a row along the edge away from the centre
-channel. They stand upright (orientation N or FN only), so that their M4
-supply stripes cross the bank's M5 straps. They form four facing pairs, each
-sharing one pin channel, with room for about five hold buffers near every
-SRAM input. The logic lies between the SRAM row and the centre channel.
+==========================================  ==============
+Channel                                     Width (um)
+==========================================  ==============
+between the bank columns                    8.094
+between the east banks and ``u_apply``      8.094
+between the bank rows (centre channel)      8.136
+east column, ``u_apply`` to the core edge   4.320
+partitions to the south core edge           1.080 to 1.086
+==========================================  ==============
 
-The apply engine has lane 0 in its north half and lane 1 in its south half,
-next to the ``mem0_*`` and ``mem1_*`` pins.
+8.3 Bank
+--------
 
-8.4 Layers and Pins
+A bank is drawn for the north row of the top. Its eight SRAMs stand in a row
+along the north edge of the core, upright (orientation N or FN only), so that
+their M4 supply stripes cross the bank's M5 straps. They form four facing
+pairs. The west SRAM of each pair is flipped (FN), so that the pin edges of a
+pair face one pin channel of 10.8 um, and the pairs stand back to back, flush
+with the west and east edges of the core. A pin channel also holds some of
+the hold buffers of its SRAM inputs. The logic fills the strip of about 41 um
+below the row.
+
+An SRAM obstructs M1 to M4 over its whole outline, so the row leaves no
+horizontal track below M5 over 34 um of the bank height. All east-west
+wires (read data to the 8:1 read mux, write data to the collars, the pointer
+selects) must pass through the logic strip, whose height therefore decides
+whether the bank routes. The pin wires that leave a channel can drop to the
+logic on M5 over the SRAMs, so a channel of 10.8 um carries its 290 wires.
+
+Before global routing, an obstruction on M5 is placed along each SRAM pin
+edge, from 0.4 um inside the SRAM to 0.1 um outside it. A via from M5 onto a
+pin would put its M4 pad between the SRAM's M4 obstruction and the end of its
+M4 supply stripe, where detailed routing leaves spacing faults that it cannot
+clear. With the strips in place, each pin is reached from the channel
+along its M4 track.
+
+The first shape, a die of 135 x 62.91 um with pin channels of 16.5 um, had a
+logic strip of 27 um, too low for the east-west wires, and failed global
+routing. The following table gives the shapes that led to the frozen bank.
+
+=======================  ===============  =======  ===========  ================================
+Run                      Core (um)        Pin      Starting     Result
+                                          channel  utilization
+                                          (um)
+=======================  ===============  =======  ===========  ================================
+``bank_01_congestion``   133.056 x 60.75  16.5     56.1%        global route overflow of 4,930
+                                                                tracks
+``bank_02_pin_access``   110.106 x 73.71  10.8     not read     18 router faults at SRAM pins
+``bank_03_utilization``  110.106 x 73.71  10.8     57.3%        routed with the M5 strips, no
+                                                                fault
+``bank_04_final``        110.106 x 75.33  10.8     56.1%        routed, timing met
+``bank_05_rtl``          110.106 x 75.33  10.8     56.4%        drain priority RTL
+``bank_06_hold``         110.106 x 75.33  10.8     56.4%        hold margin of 16 ps, frozen
+=======================  ===============  =======  ===========  ================================
+
+8.4 Apply Engine
+----------------
+
+The apply engine holds no macro. Lane 0 is placed in its north half and
+lane 1 in its south half, next to the ``mem0_*`` and ``mem1_*`` pins.
+
+8.5 Layers and Pins
 -------------------
 
 A bank routes signals on M1 to M5 with its straps on M5, and the apply
@@ -747,6 +821,9 @@ Level          Pins                         Edge
 9 Power
 =======
 
+9.1 IR-Drop Budget
+------------------
+
 The static IR-drop limit of 2% of the supply is shared between the levels,
 because their drops add. The top has 1.5% and each partition 0.5%. The drop
 is judged with every SRAM drawing 1.5 mW beyond its Liberty power
@@ -756,13 +833,55 @@ The read and write clocks of each SRAM are gated by their enables. An
 ungated SRAM draws about 5.2 mW from its clock pins alone at 937.5 MHz,
 which would judge the grid at 3.4 times the stated SRAM power.
 
-The bank straps are on M5 and the apply engine straps on M6. The top's mesh
-on M8 and M9 joins them with via stacks. The feed points are the bumps over
-the block, at the pitch given in the integration notes (Serin-RUO Integration
-Notes, section 4).
+9.2 Grid
+--------
+
+The supply pins of a bank are its M5 straps of 0.12 um, and those of the
+apply engine its M6 straps of 0.288 um, both at a pitch of 5.4 um.
+
+The top's mesh on M8 and M9 has straps of 2.0 um in VDD and VSS pairs at a
+pitch of 6.25 um, as wide and dense as the layers allow. The pitch divides
+the 50 um bump pitch, so the mesh is laid on the bump grid. The VSS straps
+are centred on multiples of 6.25 um from the die origin, and each VDD
+partner lies 3 um further on. Each VSS bump pad then covers three straps of its rail
+and each VDD pad two. VSS has the centred straps because it has fewer bumps.
+Over the frozen outline the grid holds 28 VDD and 21 VSS bumps (Serin-RUO
+Integration Notes, section 4).
+
+Via stacks join the mesh to the partitions, from M8 to the M5 straps of a
+bank and from M9 to the M6 straps of the apply engine. The stacks are cut
+to four rows of vias (bank) or four columns (apply engine). A full stack under a
+2 um strap closed about 30 of the M6 tracks that the top routes over the
+banks and left global routing with overflow (run ``top_02_bump_mesh``).
+
+9.3 IR-Drop Estimate
+--------------------
+
+The grid analysis of the top runs at the typical corner (0.7 V), fed at the
+bumps, with the power estimate of run ``top_01_first_pass`` (185.4 mW in
+all, SRAMs included at 1.5 mW beyond their Liberty power). The following
+table gives the drop of the final layout (run ``top_07_clock_balance``).
+
+=====  ======  ======  ==================================
+Rail   Drop    Limit   Worst at
+=====  ======  ======  ==================================
+VDD    1.21%   1.5%    east column, beside ``u_apply``
+VSS    1.35%   1.5%    ``u_apply``
+=====  ======  ======  ==================================
+
+Both figures are estimates, because the partitions' power is estimated and
+the SRAM has a typical view only. The VSS drop does not change over the
+range of the bank estimate (26 to 41 mW a bank), because it is set at the
+apply engine (run ``top_04_vss_straps``). The IR check of the sign-off
+command has not been run at any level, since it needs a power run on the
+final netlists, and the drop inside the partitions has not been analysed
+against their 0.5%.
 
 10 Partition Budgets
 ====================
+
+10.1 Port Budgets
+-----------------
 
 Every partition output is driven by a flop, and every partition input goes
 to a flop through no more than a short decode. A path between partitions is
@@ -809,6 +928,38 @@ Their budget is the top's 533 ps plus 40 ps for the port buffers and that
 short route. In shift every partition port has an input and output delay of
 2.5 ns, the same as the top's ports. Hold at partition ports is checked in
 flat timing across both levels.
+
+10.2 Hold Margin
+----------------
+
+Both partitions are repaired for hold with a margin of 16 ps, because flat
+timing at the top reads hold inside a block 4 to 6 ps worse than the block's
+own run (runs ``bank_06_hold`` and ``apply_02_hold``).
+
+10.3 Clock Balance
+------------------
+
+The clock tree of the top balances its registers against the partitions'
+clock pins plus the insertion delay of their views, which clocks the top's
+registers with the partitions' earliest internal clock. A buffer
+(``BUFx12_ASAP7_75t_R``) is therefore placed ahead of the branch that holds
+the top's registers, the divider's gate included. It moves their clock to
+within 20 ps of the middle of the partitions' clock arrivals at their
+registers, so paths into and out of a partition see about the same skew. The
+following table gives the arrivals of the final layout (run
+``top_07_clock_balance``). A partition's arrival is its pin arrival plus the
+insertion range of its view.
+
+================  ===========  ===========
+Registers         Slow (ps)    Fast (ps)
+================  ===========  ===========
+top               411 to 431   230 to 239
+``u_bank0..3``    404 to 466   225 to 257
+``u_apply``       420 to 466   241 to 265
+================  ===========  ===========
+
+The top's registers lie 13 to 20 ps before the middle of the partitions'
+ranges at the slow corner and 7 to 19 ps before it at the fast corner.
 
 11 Targets
 ==========

@@ -11,7 +11,7 @@ module ruo_scan_tb;
   parameter string LEVEL = "ruo_top";
 
   localparam int CHAINS = LEVEL == "ruo_bank"  ? 10 :
-                          LEVEL == "ruo_apply" ? 16 : 62;
+                          LEVEL == "ruo_apply" ? 18 : 66;
 
   localparam int CLOCK_HALF_PS = 2500;
   localparam int CHAIN_LIMIT   = 400;

@@ -61,8 +61,8 @@ module ruo_xcheck_tb;
 
   logic         scan_en;
   logic         scan_mode;
-  logic [61:0]  scan_in;
-  wire  [61:0]  scan_out;
+  logic [65:0]  scan_in;
+  wire  [65:0]  scan_out;
 
   ruo_top dut (
     .clk           (clk),

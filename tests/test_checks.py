@@ -77,6 +77,72 @@ def test_channels_fail_without_partition_views():
 
 
 # -----------------------------------------------------------------------------
+# Chains at the top
+# -----------------------------------------------------------------------------
+
+TOP_CHAINS = {"u_bank0": range(0, 10), "u_bank1": range(10, 20), "u_bank2": range(20, 30),
+              "u_bank3": range(30, 40), "u_apply": range(40, 58)}
+DEEP_CHAIN = 64
+
+
+def top_def(broken_chain=None):
+    # Own chains hold two flops each. Between the two flops of one chain the
+    # path runs through nine buffers, deeper than the top's reset tree.
+    components = [f"- {name} {'ruo_apply' if name == 'u_apply' else 'ruo_bank'} + FIXED ( 20000 20000 ) N ;"
+                  for name in TOP_CHAINS]
+    nets = []
+    for name, chains in TOP_CHAINS.items():
+        for index, chain in enumerate(chains):
+            nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( {name} scan_in[{index}] ) ;")
+            if chain != broken_chain:
+                nets.append(f"- scan_out[{chain}] ( {name} scan_out[{index}] ) ( PIN scan_out[{chain}] ) ;")
+    for chain in range(58, 66):
+        components += [f"- flop{chain}_{flop} SDFHx1_ASAP7_75t_R + PLACED ( 5000 5000 ) N ;" for flop in (0, 1)]
+        nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( flop{chain}_0 SI ) ;")
+        link = f"link{chain}"
+        if chain == DEEP_CHAIN:
+            for stage in range(9):
+                components.append(f"- repeater{stage} BUFx2_ASAP7_75t_R + PLACED ( 5000 5000 ) N ;")
+                source = f"( flop{chain}_0 QN )" if stage == 0 else f"( repeater{stage - 1} Y )"
+                nets.append(f"- {link}_{stage} {source} ( repeater{stage} A ) ;")
+            nets.append(f"- {link} ( repeater8 Y ) ( flop{chain}_1 SI ) ;")
+        else:
+            nets.append(f"- {link} ( flop{chain}_0 QN ) ( flop{chain}_1 SI ) ;")
+        nets.append(f"- scan_out[{chain}] ( flop{chain}_1 QN ) ( PIN scan_out[{chain}] ) ;")
+
+    pins = [f"scan_in[{chain}]" for chain in range(66)] + [f"scan_out[{chain}]" for chain in range(66)]
+    lines = ["VERSION 5.8 ;", "DESIGN ruo_top ;", "UNITS DISTANCE MICRONS 1000 ;",
+             "DIEAREA ( 0 0 ) ( 100000 50000 ) ;",
+             "ROW ROW_0 asap7sc7p5t 0 0 N DO 1000 BY 1 STEP 54 0 ;",
+             f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
+             f"PINS {len(pins)} ;"]
+    lines += [f"- {pin} + NET {pin} + LAYER M7 ( -12 -12 ) ( 12 12 ) + PLACED ( {1000 + 500 * index} 50000 ) N ;"
+              for index, pin in enumerate(pins)]
+    lines += ["END PINS", f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+def run_top_check(tmp_path, text):
+    path = tmp_path / "ruo_top.def"
+    path.write_text(text)
+    return run([sys.executable, "checks/floorplan_check.py", "ruo_top", str(path)])
+
+
+def test_top_chains_pass_through_partitions(tmp_path):
+    result = run_top_check(tmp_path, top_def())
+    assert_passes(result)
+    assert "chain 3 0 through u_bank0" in result[3]
+    assert "chain 57 0 through u_apply" in result[3]
+    assert f"chain {DEEP_CHAIN} 2" in result[3]
+
+
+def test_top_chain_fails_at_an_open_partition_output(tmp_path):
+    result = run_top_check(tmp_path, top_def(broken_chain=25))
+    assert_fails(result)
+    assert "FAIL chain 25 does not reach scan_out[25]" in result[3]
+
+
+# -----------------------------------------------------------------------------
 # Four-state reset check
 # -----------------------------------------------------------------------------
 
@@ -100,6 +166,12 @@ def test_scan_fails_on_broken_chain(tmp_path):
     assert any(line.startswith("FAIL chain 4 ") for line in result[3])
 
 
+def test_scan_fails_on_chains_the_bench_does_not_drive(tmp_path):
+    result = make_check("check-scan", tmp_path, "LEVEL=ruo_bank", f"SCAN_NETLIST={CASES}/scan_wide_bank.v")
+    assert_fails(result)
+    assert any(line.startswith("FAIL chains: 10 shifted") for line in result[3])
+
+
 def test_scan_passes_on_stitched_chains(tmp_path):
     result = make_check("check-scan", tmp_path, "LEVEL=ruo_bank", f"SCAN_NETLIST={CASES}/scan_good_bank.v")
     assert_passes(result)
@@ -112,10 +184,14 @@ def test_scan_passes_on_stitched_chains(tmp_path):
 
 FLAT_CASE = (
     "FLAT_TOP=flat_top",
+    f"FLAT_TOP_NETLIST={CASES}/flat_top.v",
     f"FLAT_NETLISTS={CASES}/flat_part.v {CASES}/flat_top.v",
     f"FLAT_SDC_PATTERN={CASES}/flat_%.sdc",
     f"FLAT_TOP_SPEF={CASES}/flat_top.spef",
     f"FLAT_BLOCK_SPEF=u_bank0 {CASES}/flat_part.spef u_bank1 {CASES}/flat_part.spef",
+    f"FLAT_ABSTRACTS_slow={CASES}/flat_part.lib",
+    f"FLAT_ABSTRACTS_fast={CASES}/flat_part.lib",
+    f"FLAT_ABSTRACT_LEF={CASES}/flat_part.lef",
 )
 
 
@@ -129,7 +205,28 @@ def test_flat_timing_fails_on_missing_parasitics(tmp_path):
     result = make_check("check-flat-timing", tmp_path, *FLAT_CASE, "FLAT_MODES=func",
                         f"FLAT_BLOCK_SPEF=u_bank0 {CASES}/flat_part.spef")
     assert_fails(result)
+    assert any(line.startswith("FAIL parasitics func slow") for line in result[3])
+
+
+def test_flat_timing_fails_without_abstracts(tmp_path):
+    result = make_check("check-flat-timing", tmp_path, *FLAT_CASE, "FLAT_MODES=func",
+                        f"FLAT_ABSTRACTS_slow={CASES}/no_such_view.lib")
+    assert_fails(result)
+    assert any(line.startswith("FAIL cannot run") for line in result[3])
 
 
 def test_flat_timing_passes_across_partitions(tmp_path):
-    assert_passes(make_check("check-flat-timing", tmp_path, *FLAT_CASE, "FLAT_MODES=func"))
+    result = make_check("check-flat-timing", tmp_path, *FLAT_CASE, "FLAT_MODES=func")
+    assert_passes(result)
+    assert any(line.startswith("PASS setup func slow worst slack") and " from " in line for line in result[3])
+
+    # the spare tie cell drives no load and is left out
+    log = (tmp_path / "flat" / "func_slow.log").read_text()
+    assert "of which 1 drive no load, and 0 partly annotated" in log
+
+
+def test_flat_timing_resolves_queries_on_the_top(tmp_path):
+    result = make_check("check-flat-timing", tmp_path, *FLAT_CASE, "FLAT_MODES=query")
+    assert_passes(result)
+    resolved = (tmp_path / "flat" / "query_slow.sdc").read_text()
+    assert "rt_forward/Y" in resolved
