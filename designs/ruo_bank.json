@@ -43,7 +43,8 @@
       "+test=age",
       "+test=low_water",
       "+test=bist",
-      "+test=reset"
+      "+test=reset",
+      "+test=buckets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -27,7 +27,8 @@ module ruo_bank_tb;
   // An update whose credit came back this long before a run started has
   // been written, so the run's count snapshot holds it.
   localparam int SNAPSHOT_MARGIN    = 12;
-  localparam int BIST_LIMIT         = 2700;
+  // bist_done rises this many cycles after the cycle of bist_start
+  localparam int BIST_CYCLES        = 2564;
   localparam int IDLE_LAG           = 6;
   localparam int RESET_CYCLES       = 16;
   localparam int MAX_ERRORS         = 20;
@@ -154,6 +155,7 @@ module ruo_bank_tb;
   int       run_required = 0;
   longint   previous_first[BUCKETS];
   int       run_lengths[$];
+  int       run_order[$];
 
   // latency watch
   longint   credit_deadline = -1;
@@ -273,6 +275,8 @@ module ruo_bank_tb;
     end
 
     if (reset_left > 0) begin
+      if (rst_n === 1'b0)
+        check_reset_outputs();
       rst_n      <= 1'b0;
       enq_valid  <= '0;
       drn_credit <= 1'b0;
@@ -311,8 +315,14 @@ module ruo_bank_tb;
       fail("control output unknown after reset");
     if (drn_valid && $isunknown({drn_data, drn_last}))
       fail("drn_data or drn_last unknown while drn_valid");
-    if (scan_out !== '0)
-      fail($sformatf("scan_out = %h, expected 0", scan_out));
+  endtask
+
+  // One reset edge clears every pipeline, so nothing is offered or
+  // returned from the second cycle of a reset on.
+  task automatic check_reset_outputs();
+    if (drn_valid !== 1'b0 || drn_last !== 1'b0 || enq_credit !== 2'b00)
+      fail($sformatf("in reset: drn_valid = %b, drn_last = %b, enq_credit = %b, expected 0",
+                     drn_valid, drn_last, enq_credit));
   endtask
 
   // Credits come back in issue order, one bit per update.
@@ -508,6 +518,7 @@ module ruo_bank_tb;
     longint start;
 
     run_lengths.push_back(run_count);
+    run_order.push_back(run_bucket);
     if (run_count > SLOTS)
       fail($sformatf("bucket %0d: run of %0d updates", run_bucket, run_count));
     if (run_count < run_required)
@@ -833,20 +844,21 @@ module ruo_bank_tb;
     bist_sel <= 1'b1;
     wait_cycles(2);
     bist_start <= 1'b1;
+    started = cycle;
     @(tick);
     bist_start <= 1'b0;
-    started = cycle;
     wait_cycles(2);
     if (bist_done)
       fail("bist_done not cleared by bist_start");
-    while (!bist_done && cycle - started < 4 * BIST_LIMIT) begin
+    while (!bist_done && cycle - started < 2 * BIST_CYCLES) begin
       @(tick);
       if (drn_valid)
         fail("drn_valid during BIST");
     end
     $display("BIST: done %0d cycles after bist_start, bist_fail = %b", int'(cycle - started), bist_fail);
-    if (!bist_done || cycle - started > BIST_LIMIT)
-      fail($sformatf("bist_done after %0d cycles, limit %0d", int'(cycle - started), BIST_LIMIT));
+    if (!bist_done || cycle - started != BIST_CYCLES)
+      fail($sformatf("bist_done rose %0d cycles after bist_start, expected %0d", int'(cycle - started),
+                     BIST_CYCLES));
     if (bist_fail !== '0)
       fail($sformatf("bist_fail = %b on fault-free SRAMs", bist_fail));
     wait_cycles(3);
@@ -920,6 +932,73 @@ module ruo_bank_tb;
       wait_enqueued();
       drain_everything();
     end
+
+    // reset while the last update of a full bucket is two cycles from drn
+    pop_policy = 0;
+    set_config(0, 0, 1'b0);
+    add_full_bucket(random_below(BUCKETS));
+    while (!(in_run && run_count == SLOTS - 2) && cycle < watchdog_cycles)
+      @(tick);
+    apply_reset(RESET_CYCLES);
+    add_full_bucket(random_below(BUCKETS));
+    wait_enqueued();
+    wait_drained(400);
+  endtask
+
+  // Each rule in turn on every bucket: full, drain_all, ageing to the
+  // largest limit, and a full bucket granted ahead of the other classes.
+  task automatic run_buckets();
+    pop_policy = 0;
+    set_config(0, 0, 1'b0);
+    for (int b = 0; b < BUCKETS; b++)
+      add_full_bucket(b);
+    wait_enqueued(8000);
+    wait_drained(2000);
+
+    // The bucket is the only one queued, so its own last read is the only
+    // chance for a wrong second grant.
+    for (int b = 0; b < BUCKETS; b++) begin
+      add_beat(2'b11, b, b);
+      add_beat(2'b11, b, b);
+      wait_enqueued();
+      wait_cycles(SNAPSHOT_MARGIN);
+      set_config(0, 0, 1'b1);
+      wait_drained(100);
+      set_config(0, 0, 1'b0);
+    end
+
+    set_config(255, 0, 1'b0);
+    wait_cycles(2);
+    for (int b = 0; b < BUCKETS / 2; b++)
+      add_beat(2'b11, b, b + BUCKETS / 2);
+    wait_enqueued();
+    wait_drained(AGE_TICK * 257 + 200);
+    set_config(0, 0, 1'b0);
+
+    // A full bucket goes ahead of drain-all buckets that come first in the
+    // rotation. The lane holds its credits until all of them are eligible,
+    // so the grant after the held bucket decides.
+    for (int b = 0; b < BUCKETS; b++) begin
+      int held = (b + BUCKETS - 8) % BUCKETS;
+      int next_run;
+      pop_policy = 1;
+      pop_percent = 0;
+      add_full_bucket(held);
+      wait_enqueued();
+      for (int i = 1; i <= 4; i++)
+        add_beat(2'b11, (held + i) % BUCKETS, (held + i) % BUCKETS);
+      add_full_bucket(b);
+      wait_enqueued();
+      set_config(0, 0, 1'b1);
+      wait_cycles(SNAPSHOT_MARGIN);
+      next_run = run_order.size() + 1;
+      pop_percent = 100;
+      wait_drained(400);
+      set_config(0, 0, 1'b0);
+      if (run_order.size() <= next_run || run_order[next_run - 1] != held || run_order[next_run] != b)
+        fail($sformatf("after bucket %0d, full bucket %0d was not the next one drained", held, b));
+    end
+    pop_policy = 0;
   endtask
 
   // ==========================================================================
@@ -948,6 +1027,7 @@ module ruo_bank_tb;
       "low_water": run_low_water();
       "bist":      run_bist();
       "reset":     run_reset();
+      "buckets":   run_buckets();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 

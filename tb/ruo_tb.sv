@@ -66,8 +66,8 @@ module ruo_tb;
 
   logic         scan_en;
   logic         scan_mode;
-  logic [61:0]  scan_in;
-  wire  [61:0]  scan_out;
+  logic [65:0]  scan_in;
+  wire  [65:0]  scan_out;
 
   ruo_top dut (
     .clk           (clk),
@@ -1383,6 +1383,8 @@ module ruo_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_backpressure();
+    logic [31:0] status;
+
     setup("backpressure");
     write_reg(ADDR_AGE_LIMIT, 32'd8);
     ready_percent    = 45;
@@ -1395,6 +1397,23 @@ module ruo_tb;
     check_counters("backpressure");
     ready_percent    = 100;
     response_percent = 100;
+
+    // Atomics held in egress keep STATUS.idle low once the banks are empty.
+    ready_percent = 0;
+    write_reg(ADDR_CTRL, 32'd1);
+    push_beat(pack_update(vid_for_hash(28'h0314159, model.range_shift[4:0], 8'h40), 32'd1, 4'd0),
+              pack_update(vid_for_hash(28'h0271828, model.range_shift[4:0], 8'h42), 32'd2, 4'd0));
+    push_beat(pack_update(vid_for_hash(28'h0161803, model.range_shift[4:0], 8'h81), 32'd3, 4'd0),
+              pack_update(vid_for_hash(28'h0141421, model.range_shift[4:0], 8'h83), 32'd4, 4'd0));
+    wait_traffic_done(200);
+    step(200);
+    read_reg(ADDR_STATUS, status);
+    if (status[0] !== 1'b0)
+      fail("STATUS.idle set while egress holds atomics");
+    ready_percent = 100;
+    wait_idle("held egress");
+    write_reg(ADDR_CTRL, 32'd0);
+    check_counters("held egress");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1691,7 +1710,73 @@ module ruo_tb;
     end
     wait_idle("special values");
     write_reg(ADDR_CTRL, 32'd0);
+    near_equal_extremes();
     check_counters("errors");
+  endtask
+
+  // FP32 min and max of two values whose orders agree above bit b and are
+  // clear at bit b, so only the lower bits decide. Each pair goes in both
+  // orders, with both signs, to both lanes.
+  task automatic near_equal_extremes();
+    logic [31:0]  first [$];
+    logic [31:0]  second [$];
+    logic [3:0]   kernels [$];
+    logic [31:0]  expected [$];
+    logic [63:0]  addresses [$];
+    logic [63:0]  updates [$];
+    logic [31:0]  base;
+    logic [31:0]  above;
+    logic [27:0]  vid;
+    logic [3:0]   kid;
+    int           index;
+    key_track     key;
+
+    for (int b = 1; b < 23; b++)
+      for (int sign = 0; sign < 2; sign++) begin
+        base  = sign ? (32'hC000_0000 | (32'd1 << b)) : (32'h4000_0000 & ~(32'd1 << b));
+        above = base | ((32'd1 << b) - 1);
+        for (int kind = 0; kind < 2; kind++)
+          for (int order = 0; order < 2; order++) begin
+            kernels.push_back(kind ? 4'd6 : 4'd5);
+            first.push_back(order ? above : base);
+            second.push_back(order ? base : above);
+            expected.push_back(kind ? fp_max(base, above) : fp_min(base, above));
+          end
+      end
+
+    index = 0;
+    foreach (first[c])
+      for (int lane = 0; lane < 2; lane++) begin
+        vid = vid_for_hash(28'h0100000 | 28'(index << 8), 5'd0, {6'(index), 1'(lane), 1'(c)});
+        addresses.push_back(model.address_of(vid, kernels[c]));
+        updates.push_back(pack_update(vid, first[c], kernels[c]));
+        updates.push_back(pack_update(vid, second[c], kernels[c]));
+        index++;
+      end
+    while (updates.size() != 0) begin
+      logic [63:0] update0;
+      update0 = updates.pop_front();
+      push_beat(update0, updates.pop_front());
+    end
+    wait_traffic_done(2000);
+    write_reg(ADDR_CTRL, 32'd1);
+    wait_idle_keep("near-equal extremes");
+
+    index = 0;
+    foreach (first[c])
+      for (int lane = 0; lane < 2; lane++) begin
+        kid = kernels[c];
+        key = model.keys.exists(addresses[index]) ? model.keys[addresses[index]] : null;
+        if (key == null)
+          fail($sformatf("near-equal case %0d lane %0d: no history", c, lane));
+        else if (key.atomics != 1 || key.last_value !== expected[c])
+          fail($sformatf("near-equal case %0d lane %0d (%s of %08h, %08h): %0d atomics, value 0x%08h, expected 0x%08h",
+                         c, lane, reduction_name(model.desc_reduction[kid]), first[c], second[c], key.atomics,
+                         key.last_value, expected[c]));
+        index++;
+      end
+    wait_idle("near-equal extremes");
+    write_reg(ADDR_CTRL, 32'd0);
   endtask
 
   // Waits for STATUS.idle but leaves the histories in place for inspection.
