@@ -193,3 +193,67 @@ The second review of the corrected plan found the following five faults.
      - FP32 min and max are minimumNumber and maximumNumber of IEEE
        754-2019, with -0 below +0 and NaNs made canonical.
      - ``+test=errors``, apply bench ``corners``
+
+4 Review of the Changed Plan
+============================
+
+The plan changed after the second review: 66 scan chains, a three-entry
+egress skid buffer, hits on flush-pending window entries, descriptors
+without reset, the low-water drain rule, the divider forced at the end of a
+joint reset, the unclaimed-credit grant rule, the idle rule and hand-placed
+clock gates. The changed plan was reviewed once more against the
+requirements alone. The review found the following four faults. It found
+the other changes sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 26 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The apply engine holds about 6,540 flops, but the floorplan was still
+       sized from 5,200. At 6,540 flops the planned 39 x 146 um core is 68%
+       full against the 62% target, and a core wide enough for 62% leaves no
+       channel inside the planned 326 um outline.
+     - high
+     - The apply engine is sized from its synthesized netlist (6,537
+       flops) at a core of 44.28 x 145.8 um and 61.7% starting
+       utilization. The outline of 353.16 x 176.58 um keeps the 2:1 ratio,
+       with channels of 8.1 um (section 8 of the specification).
+     - floorplan check on the placed apply engine, channel check on the
+       top
+   * - R3-2
+     - With drain-all set and one update in bucket 5, the back-to-back grant
+       rule could grant bucket 5 again in the cycle of its only read, while
+       its count still showed 1. The second drain would read a stale slot as
+       a phantom update.
+     - high
+     - A bucket is never eligible while it is granted or being drained, and
+       its count falls as each read issues.
+     - bank bench ``buckets`` (drain-all on a bucket of four updates gives
+       one run and no second grant while the bucket is read). The
+       single-update case with low water 1 has no run of its own yet.
+   * - R3-3
+     - The apply engine's idle definition named the lane buffers, pipeline,
+       window and skid buffer but not the egress stages and output register,
+       so an atomic held by ``mem0_ready`` low could leave ``stat_idle`` set.
+     - medium
+     - ``stat_idle`` requires every atomic between issue and handshake to
+       have left, output register included.
+     - ``+test=backpressure`` (``STATUS.idle`` stays low while atomics wait
+       at a held egress)
+   * - R3-4
+     - A key can still be flush-pending when its bucket is drained again
+       after a bucket of the other bank, not only when one bucket drains
+       twice in a row. A checker that follows the narrower wording would
+       reject a correct run.
+     - low
+     - The specification states that a run continues whenever its key is
+       still pending when its bucket is drained again.
+     - Not covered yet. The apply bench ``window`` run covers flush-pending
+       victims but not the sequence A, B, A, and the top-level checker still
+       limits a run to 16 updates, so it would reject a correct longer run.

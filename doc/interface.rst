@@ -153,8 +153,9 @@ in turn, so the value depends on the position of each update in its run.
 A run ends when its window entry is evicted or flushed. The length of the
 runs is not fixed at the ports, and a testbench checks the division into
 runs rather than the choice of victim. A run normally ends within one drain
-of its bucket. When a lane drains the same bucket twice in a row, a run can
-continue across the bucket end (section 5.1). After a drain of all buckets
+of its bucket. When a lane drains a bucket again while an entry of its last
+drain is still pending, a run can continue across the bucket end (section
+5.1). After a drain of all buckets
 and STATUS.idle, every accepted update is in exactly one atomic.
 
 4 Registers
@@ -257,8 +258,8 @@ flush overlapping the next bucket      flushes leave one per cycle, oldest first
 hit on a flush-pending entry           the update is combined into the entry, which stays pending
                                        and is flushed after its write-back. Its atomic carries
                                        updates of both drains and may leave after the atomics of
-                                       younger pending entries. This happens only when a lane drains
-                                       one bucket twice in a row.
+                                       younger pending entries. This happens when a lane drains a
+                                       bucket again while an entry of its last drain is pending.
 atomics of different keys              order free, on one lane and between lanes
 atomics of one key                     in the order of the key's updates, on the lane of its bank
 =====================================  ==============================================================

@@ -269,11 +269,11 @@ cycle.
 
 A flush-pending entry still matches its key. A hit on it combines the
 operand into the entry, which stays pending and is flushed after its
-write-back. Because a key always hashes to one bucket, this happens only when
-a lane drains the same bucket twice in a row, which it does when the other
-bank of the lane has nothing buffered. A run of one key then continues
-across the bucket end, and the entry can leave after younger pending
-entries.
+write-back. Because a key always hashes to one bucket, this happens when a
+lane drains a bucket again while an entry of its last drain is still
+pending, whether the drains follow each other or a short bucket of the
+other bank lies between them. A run of one key then continues across the
+bucket end, and the entry can leave after younger pending entries.
 
 Integer reductions and FP32 min and max take one ALU stage and forward their
 result to the next update with no stall. FP32 add takes both stages, and
