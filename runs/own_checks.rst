@@ -13,9 +13,11 @@ Project Checks on the Final Layouts
 The project's own checks were run on the final layouts of all three levels
 at commit 43dd113, through ``make own-checks``. The floorplan, SLVT share,
 channel and flat timing checks pass. The four-state check passes on RTL and
-fails on the netlists, which is a result of the design. The scan shift passes
-on the bank and fails on the apply engine and the top, because the scan
-bench drives fewer chains than these netlists hold.
+fails on the netlists, which is a result of the design. The scan shift first
+failed on the apply engine and the top, because the scan bench drove 16 and
+62 chains, the counts from before the chains were added. With the bench
+driving 18 and 66 chains (commit 0f1dcce), all chains of every level shift
+intact.
 
 The following table gives each check, what it read, its figure and its
 result.
@@ -33,8 +35,8 @@ result.
    Four-state, RTL       RTL of ruo_top                  9 of 9 outputs never unknown     pass
    Four-state, netlist   final netlists of all levels    5 outputs unknown in 11 samples  fail
    Scan shift, ruo_bank  final netlist                   10 of 10 chains intact           pass
-   Scan shift, ruo_apply final netlist                   bench drives 16 of 18 chains     fail
-   Scan shift, ruo_top   final netlists of all levels    bench drives 62 of 66 chains     fail
+   Scan shift, ruo_apply final netlist                   18 of 18 chains intact           pass
+   Scan shift, ruo_top   final netlists of all levels    66 of 66 chains intact           pass
    Flat timing           final netlists and SPEFs        setup +13.7 ps, hold +11.9 ps    pass
    ===================== =============================== ================================ ======
 
@@ -97,13 +99,13 @@ The following table gives the chains of each level.
    ruo_top   8 own  1,549     7 x 194, 1 x 191          194
    ========= ====== ========= ========================= =======
 
-Every chain is within the limit of 400 flops. The shift bench sizes its
-chains by level and still drives 16 chains of the apply engine and 62 of the
-top, against 18 and 66 in the netlists. The check now fails on that count.
-A copy of the bench with only the two counts changed shifted all 18 chains
-of the apply engine and all 66 of the top intact, with the lengths above
-(chain 17 of the apply engine inverts). The check passes once the bench has
-the counts of the package (``APPLY_CHAINS`` 18, ``SCAN_CHAINS`` 66).
+Every chain is within the limit of 400 flops. The shift bench first drove
+16 chains of the apply engine and 62 of the top, against 18 and 66 in the
+netlists, and the check failed on that count. With the bench's counts set
+to the package's (``APPLY_CHAINS`` 18, ``SCAN_CHAINS`` 66), ``make
+check-scan`` shifted all 18 chains of the apply engine and all 66 of the top
+intact, with the lengths above (18 passed, 0 failed and 66 passed, 0
+failed).
 
 4. Four-State Reset
 ===================
