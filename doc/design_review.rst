@@ -254,6 +254,6 @@ the other changes sound.
      - low
      - The specification states that a run continues whenever its key is
        still pending when its bucket is drained again.
-     - Not covered yet. The apply bench ``window`` run covers flush-pending
-       victims but not the sequence A, B, A, and the top-level checker still
-       limits a run to 16 updates, so it would reject a correct longer run.
+     - apply bench ``window`` (bucket A of 8 keys, a bucket of the other
+       bank, bucket A again: 17 updates, 13 atomics, runs across both
+       drains accepted). The top-level checker accepts runs of any length.

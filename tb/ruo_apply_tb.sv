@@ -1081,6 +1081,39 @@ module ruo_apply_tb;
         number += 100;
       end
     end
+
+    // Drain A, B, A on lane 0: bank 0 sends bucket A of 8 keys, bank 1 a
+    // bucket B of one update, then bank 0 bucket A again with the same keys,
+    // last first. A second-drain update that hits an entry still
+    // flush-pending joins it, so a run of its key spans both drains.
+    begin
+      logic [3:0]  kids[$];
+      logic [27:0] vids[$];
+      logic [31:0] operands[$];
+      int          atomics_before = lane_atomics[0];
+      int          combined_before = lane_combined[0];
+      for (int i = 1; i <= 8; i++) begin
+        kids.push_back(4'd0);
+        vids.push_back(make_vid(0, number + i));
+        operands.push_back(random_operand(kind_of(4'd0)));
+      end
+      add_bucket(0, kids, vids, operands);
+      add_bucket(1, '{4'd0}, '{make_vid(1, number + 9)}, '{random_operand(kind_of(4'd0))});
+      kids.delete();
+      vids.delete();
+      operands.delete();
+      for (int i = 8; i >= 1; i--) begin
+        kids.push_back(4'd0);
+        vids.push_back(make_vid(0, number + i));
+        operands.push_back(random_operand(kind_of(4'd0)));
+      end
+      add_bucket(0, kids, vids, operands);
+      wait_idle();
+      compare_model();
+      $display("drains A, B, A: 17 updates, %0d atomics, %0d combined", lane_atomics[0] - atomics_before,
+               lane_combined[0] - combined_before);
+      number += 100;
+    end
   endtask
 
   // One FP32-add vertex per bucket: sixteen updates, one pop per cycle.

@@ -13,7 +13,6 @@ package ruo_ref_pkg;
   // ==========================================================================
 
   localparam logic [31:0] FP_QNAN  = 32'h7FC0_0000;
-  localparam int          RUN_MAX  = 16;
 
   localparam logic [2:0]  OP_ADD   = 3'd0;
   localparam logic [2:0]  OP_MIN   = 3'd1;
@@ -280,14 +279,19 @@ package ruo_ref_pkg;
       cut[0] = 0;
     endfunction
 
-    // Value of the run of count updates that starts at index start.
-    function logic [31:0] run_value(int start, int count);
+    // Values of the runs that start at index start, one per length from 1 to
+    // count, built in one pass.
+    function void run_values(int start, int count, ref logic [31:0] values[$]);
       logic [31:0] acc;
       logic [31:0] partial;
       bit          partial_used;
+      values.delete();
+      if (count <= 0)
+        return;
       acc          = reduce_first(reduction[start], operand[start]);
       partial      = 32'd0;
       partial_used = 0;
+      values.push_back(acc);
       for (int i = 1; i < count; i++) begin
         if (reduction[start] == OP_FADD) begin
           if (i % 2 == 1) begin
@@ -297,14 +301,20 @@ package ruo_ref_pkg;
           else begin
             acc = fp_add(acc, operand[start + i]);
           end
+          values.push_back(fp_add(acc, partial));
         end
         else begin
           acc = reduce_step(reduction[start], acc, operand[start + i]);
+          values.push_back(acc);
         end
       end
-      if (reduction[start] == OP_FADD && partial_used)
-        return fp_add(acc, partial);
-      return acc;
+    endfunction
+
+    // Value of the run of count updates that starts at index start.
+    function logic [31:0] run_value(int start, int count);
+      logic [31:0] values[$];
+      run_values(start, count, values);
+      return values[count - 1];
     endfunction
 
     function string describe();
@@ -483,16 +493,25 @@ package ruo_ref_pkg;
         return $sformatf("lane %0d atomic to 0x%016h (value 0x%08h, opcode 0x%02h) matches no accepted update",
                          lane, address, value, opcode);
 
+      // A run has no length limit: a flush-pending entry that is hit when its
+      // bucket is drained again carries on across the bucket end.
       key = keys[address];
       foreach (key.cut[c]) begin
-        start = key.cut[c];
-        for (int count = 1; count <= RUN_MAX && start + count <= key.operand.size(); count++) begin
-          index = start + count - 1;
+        logic [31:0] values[$];
+        int          length;
+        start  = key.cut[c];
+        length = 0;
+        if (start >= key.operand.size() || key.opcode[start] != opcode || key.lane[start] != lane[0])
+          continue;
+        for (index = start; index < key.operand.size(); index++) begin
           if (key.generation[index] != key.generation[start] || key.lane[index] != lane[0])
             break;
-          if (key.opcode[start] == opcode && key.run_value(start, count) == value)
-            reached[start + count] = 1;
+          length++;
         end
+        key.run_values(start, length, values);
+        foreach (values[i])
+          if (values[i] == value)
+            reached[start + i + 1] = 1;
       end
 
       if (reached.size() == 0) begin
