@@ -14,3 +14,5 @@ top_04_vss_straps,ruo_top,final,53.4,0.0,6.8,0,0,16962,1629.2,70.6,d6debe6,VSS s
 top_05_shift_timing,ruo_top,final,64.8,0.0,10.8,0,0,17055,1618.7,70.5,21c2297,shift hold checks in the layout constraints; axi_clk_out a clock in shift; sign-off slack passes in every mode
 top_06_final,ruo_top,final,55.1,0.0,10.0,0,0,17014,1626.1,70.6,21c2297,latest partition views and GDS merged; sign-off setup +52.3 ps and hold +5.0 ps
 top_07_clock_balance,ruo_top,final,53.8,0.0,12.1,0,0,17302,1646.0,70.6,37a00ec,one clock buffer ahead of the top's registers; sign-off setup +54.5 ps and hold +12.0 ps; IR estimate 1.21 % VDD and 1.35 % VSS
+signoff_partitions,ruo_bank,signoff,30.4,0.0,9.0,,0,19862,2784.2,61.2,43dd113,whole sign-off run: SIGNOFF PASS
+signoff_partitions,ruo_apply,signoff,18.8,0.0,14.4,,0,27783,4711.7,73.6,43dd113,whole sign-off run: SIGNOFF PASS

@@ -1,0 +1,25 @@
+name,figure,value
+ruo_apply,cell_area_um2,4711.7
+ruo_apply,core_area_um2,6456.02
+ruo_apply,die_area_um2,6839.3
+ruo_apply,excepted_endpoints,0
+ruo_apply,exceptions,2
+ruo_apply,hold_slack_ns,0.014396
+ruo_apply,period_ns,1.0666
+ruo_apply,power_mw,5.90342
+ruo_apply,setup_slack_ns,0.01884
+ruo_apply,synth_cells,20086
+ruo_apply,timed_endpoints,46886
+ruo_apply,wire_length_um,154770
+ruo_bank,cell_area_um2,2784.21
+ruo_bank,core_area_um2,8294.28
+ruo_bank,die_area_um2,8682.75
+ruo_bank,excepted_endpoints,0
+ruo_bank,exceptions,2
+ruo_bank,hold_slack_ns,0.008963
+ruo_bank,period_ns,1.0666
+ruo_bank,power_mw,17.4156
+ruo_bank,setup_slack_ns,0.030396
+ruo_bank,synth_cells,15528
+ruo_bank,timed_endpoints,23142
+ruo_bank,wire_length_um,164033
