@@ -91,16 +91,29 @@ final:     $(addprefix final-,$(LEVELS))
 # then the placed netlist proved against the RTL.
 ci-flow: $(BUILD)/ruo_bank/check.stamp equivalence
 
-# A landing also runs the sign-off command's quick groups on every level, its
-# early constraint checks on the placed bank and on the other levels'
-# netlists, and the floorplan and scan targets of the placed bank.
+# A landing also runs the model's tests, the sign-off command's function
+# groups on every level (mutants and coverage since RTL freeze), its early
+# constraint checks on the placed bank and on the other levels' netlists,
+# and the floorplan and scan targets of the placed bank. Every step runs,
+# and the last line counts them.
+CI_STEPS := \
+  "python3 -m pytest -q tests" \
+  "signoff run signoff/ruo_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_bank" \
+  "signoff run signoff/ruo_apply.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_apply" \
+  "signoff run signoff/ruo_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_top" \
+  "signoff run signoff/ruo_bank.toml --early $(BUILD)/ruo_bank/place/ruo_bank.def --out $(BUILD)/signoff/ci_early_ruo_bank" \
+  "signoff run signoff/ruo_apply.toml --early $(BUILD)/ruo_apply/synth/ruo_apply.v --out $(BUILD)/signoff/ci_early_ruo_apply" \
+  "signoff run signoff/ruo_top.toml --early $(BUILD)/ruo_top/synth/ruo_top.v --out $(BUILD)/signoff/ci_early_ruo_top" \
+  "python3 checks/floorplan_check.py ruo_bank $(BUILD)/ruo_bank/place/ruo_bank.def --config flow/ruo_bank/config.mk --floorplan-def $(BUILD)/ruo_bank/floorplan/ruo_bank.def"
+
 ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.v
-	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
-	signoff run signoff/ruo_bank.toml  --early $(BUILD)/ruo_bank/place/ruo_bank.def
-	signoff run signoff/ruo_apply.toml --early $(BUILD)/ruo_apply/synth/ruo_apply.v
-	signoff run signoff/ruo_top.toml   --early $(BUILD)/ruo_top/synth/ruo_top.v
-	python3 checks/floorplan_check.py ruo_bank $(BUILD)/ruo_bank/place/ruo_bank.def \
-	  --config flow/ruo_bank/config.mk --floorplan-def $(BUILD)/ruo_bank/floorplan/ruo_bank.def
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ============================================================================
 # Sign-off

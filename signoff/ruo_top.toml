@@ -82,21 +82,6 @@ output_ns = [0.0, 0.2133]
 # ----------------------------------------------------------------------
 
 [[allow]]
-what   = "constant_output"
-names  = [
-  "mem0_data[104]", "mem0_data[105]", "mem0_data[106]", "mem0_data[107]", "mem0_data[108]", "mem0_data[109]",
-  "mem0_data[110]", "mem0_data[111]", "mem0_data[112]", "mem0_data[113]", "mem0_data[114]", "mem0_data[115]",
-  "mem0_data[116]", "mem0_data[117]", "mem0_data[118]", "mem0_data[119]", "mem0_data[120]", "mem0_data[121]",
-  "mem0_data[122]", "mem0_data[123]", "mem0_data[124]", "mem0_data[125]", "mem0_data[126]", "mem0_data[127]",
-  "mem1_data[104]", "mem1_data[105]", "mem1_data[106]", "mem1_data[107]", "mem1_data[108]", "mem1_data[109]",
-  "mem1_data[110]", "mem1_data[111]", "mem1_data[112]", "mem1_data[113]", "mem1_data[114]", "mem1_data[115]",
-  "mem1_data[116]", "mem1_data[117]", "mem1_data[118]", "mem1_data[119]", "mem1_data[120]", "mem1_data[121]",
-  "mem1_data[122]", "mem1_data[123]", "mem1_data[124]", "mem1_data[125]", "mem1_data[126]", "mem1_data[127]",
-  "s_axi_bresp[0]", "s_axi_rresp[0]"
-]
-reason = "the egress word holds zeros above bit 103, and the slave answers only OKAY or SLVERR"
-
-[[allow]]
 what   = "unread_input"
 names  = [
   "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[1]", "s_axi_wstrb[2]",
