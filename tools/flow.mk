@@ -44,6 +44,7 @@ define layout_rule
 $(BUILD)/$(1)/$(2).stamp: $(6) $(BUILD)/$(1)/$(2).hash
 	mkdir -p $(call results,$(1)) $(BUILD)/$(1)/$(2)
 	for prefix in $(5); do rm -f $(call results,$(1))/$$$${prefix}_*; done
+	$(if $(filter final,$(2)),rm -f $(abspath $(BUILD))/$(1)/orfs/objects/asap7/$(1)/base/klayout.lyt)
 	cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
 	cp constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
 	$(call layout_flow,$(1)) $(3)
@@ -55,7 +56,10 @@ $(BUILD)/$(1)/$(2).stamp: $(6) $(BUILD)/$(1)/$(2).hash
 	touch $$@
 endef
 
-# The final stage also hands over its layout, netlist and parasitics.
+# The final stage also hands over its layout, netlist and parasitics. Its
+# GDS merge reads the LEF paths in klayout.lyt, which the flow writes once
+# and never renews, so the file is removed first: a top kept an old bank
+# LEF there and placed the mirrored banks 14.6 um too low.
 handoff_copy = for view in gds v spef sdc; do \
                  cp $(call results,$(1))/6_final.$$$$view $(BUILD)/$(1)/final/$(1).$$$$view || exit 1; \
                done
