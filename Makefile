@@ -178,6 +178,17 @@ handoff: final abstract-ruo_bank abstract-ruo_apply
 	done
 	cp $(BUILD)/ruo_bank/views/* $(BUILD)/ruo_apply/views/* $(HANDOFF)/
 
+# Layout pictures for the documents, drawn by OpenROAD from the final DEFs.
+.PHONY: pictures
+pictures:
+	for level in ruo_bank ruo_apply; do \
+	  PICTURE_DEF=$(BUILD)/$$level/final/$$level.def PICTURE_LEFS="" PICTURE_PNG=doc/$${level}_layout.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/layout_picture.tcl || exit 1; \
+	done
+	PICTURE_DEF=$(BUILD)/ruo_top/final/ruo_top.def PICTURE_PNG=doc/ruo_top_layout.png PICTURE_HIDE="M8 M9 V7 V8" \
+	  PICTURE_LEFS="$(BUILD)/ruo_bank/views/ruo_bank.lef $(BUILD)/ruo_apply/views/ruo_apply.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/layout_picture.tcl
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
