@@ -13,7 +13,7 @@ CHECK_TIMEOUT ?= 3600
 SIMULATOR := poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed $(CHECK_SEED)
 TIMER     := /usr/local/bin/laypnr -no_init -threads $(CHECK_THREADS) -exit
 
-.PHONY: check-xprop check-scan check-flat-timing
+.PHONY: check-xprop check-scan check-flat-timing check-netlist-sim
 
 # ============================================================================
 # Kit views
@@ -121,6 +121,56 @@ check-scan: $(CELL_VARIANTS) $(SCAN_NETLIST)
 	    echo "$$(grep -c "^PASS chain " $(SCAN_BUILD)/shift.log) passed, 1 failed"; exit 1; \
 	  fi; \
 	  echo "PASS chains: every one of the $$ports scan_in bits shifted"
+
+# ============================================================================
+# Netlist simulation
+# ============================================================================
+
+# The top-level bench on the final netlists of every level, zero delay: the
+# top, the bank (four instances) and the apply engine. The netlists are read
+# as they stand, never rebuilt here.
+NETSIM_NETLIST ?= $(foreach level,ruo_top ruo_bank ruo_apply,$(BUILD)/$(level)/final/$(level).v)
+NETSIM_TB      ?= tb/ruo_ref_pkg.sv tb/ruo_tb.sv
+NETSIM_TESTS   ?= mbist workload hot
+NETSIM_PERIOD  ?= 1.0666
+NETSIM_BUILD   ?= $(CHECKS_BUILD)/netlist_sim
+
+netsim_command = $(SIMULATOR) -nospecify $(NETLIST_MODELS) $(NETSIM_NETLIST) $(NETSIM_TB) \
+                   --top ruo_tb +test=$(1) +period_ns=$(NETSIM_PERIOD)
+
+# A run passes on exit status 0 with BENCH PASS as the bench's last verdict.
+# A missing file, a crash or a time-out fails it.
+define netsim_run
+	@log=$(NETSIM_BUILD)/$(1).log; \
+	  echo "$(call netsim_command,$(1))" > $$log; \
+	  missing=$$(for file in $(NETLIST_MODELS) $(NETSIM_NETLIST) $(NETSIM_TB); do [ -f $$file ] || echo $$file; done); \
+	  if [ -n "$$missing" ]; then \
+	    echo "FAIL $(1): cannot run, missing $$(echo $$missing)" | tee -a $$log; echo fail > $$log.result; exit 0; \
+	  fi; \
+	  timeout $(CHECK_TIMEOUT) $(call netsim_command,$(1)) >> $$log 2>&1; status=$$?; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	  figures=$$(grep -E "^FIGURE " $$log | sed "s/^FIGURE //" | paste -sd, -); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	    echo "PASS $(1): $${figures:-no figure}"; echo pass > $$log.result; \
+	  else \
+	    first=$$(tail -n +2 $$log | grep -m1 -iE "^(ERROR|BENCH FAIL)|error:"); \
+	    [ $$status -eq 124 ] && first="time-out after $(CHECK_TIMEOUT) s"; \
+	    echo "FAIL $(1): exit status $$status, $${verdict:-no verdict}, $${figures:-no figure}"; \
+	    echo "  first error: $${first:-none, see $$log}"; echo fail > $$log.result; \
+	  fi
+
+endef
+
+check-netlist-sim: $(CELL_VARIANTS)
+	@mkdir -p $(NETSIM_BUILD)
+	@rm -f $(NETSIM_BUILD)/*.log $(NETSIM_BUILD)/*.log.result
+	$(foreach test,$(NETSIM_TESTS),$(call netsim_run,$(test)))
+	@passed=0; failed=0; \
+	  for test in $(NETSIM_TESTS); do \
+	    if [ "$$(cat $(NETSIM_BUILD)/$$test.log.result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
+	  done; \
+	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ============================================================================
 # Flat timing
