@@ -13,7 +13,7 @@ Netlist Simulation of the Whole Engine
 The top-level bench passes all three runs on the final netlists of every
 level, with zero delay. MBIST of all 32 SRAMs ends in 2,836 core cycles
 (limit under 5,000), and both traffic runs hold 2.000 updates a cycle with
-no stall. The layout is that of commit ``8c4191f``.
+no stall. The layouts are those of commit ``43dd113``, unchanged at ``8c4191f``, where the run was made.
 
 2. Setup
 ========
