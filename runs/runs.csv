@@ -16,3 +16,4 @@ top_06_final,ruo_top,final,55.1,0.0,10.0,0,0,17014,1626.1,70.6,21c2297,latest pa
 top_07_clock_balance,ruo_top,final,53.8,0.0,12.1,0,0,17302,1646.0,70.6,37a00ec,one clock buffer ahead of the top's registers; sign-off setup +54.5 ps and hold +12.0 ps; IR estimate 1.21 % VDD and 1.35 % VSS
 signoff_partitions,ruo_bank,signoff,30.4,0.0,9.0,,0,19862,2784.2,61.2,43dd113,whole sign-off run: SIGNOFF PASS
 signoff_partitions,ruo_apply,signoff,18.8,0.0,14.4,,0,27783,4711.7,73.6,43dd113,whole sign-off run: SIGNOFF PASS
+signoff_top,ruo_top,signoff,54.5,0.0,12.0,0,664,17302,1646.0,70.6,43dd113,whole sign-off run: SIGNOFF FAIL on ir and drc; mutants open
