@@ -5,6 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
+# ceiling on synthesized cells, twice the specification's estimate of 20,000
 cells = 40000
 
 [limits]
@@ -32,3 +33,12 @@ name           = ["scan_clk"]
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.032]
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+
+# outline at the starting utilization of 56%
+[[goal]]
+figure = "die_area_um2"
+max    = 8700

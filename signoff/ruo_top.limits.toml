@@ -5,6 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
+# ceiling on synthesized cells, twice the specification's estimate of 10,000
 cells = 20000
 
 [limits]
@@ -93,3 +94,8 @@ min    = 2.0
 [[goal]]
 figure = "bench_mbist_cycles"
 max    = 4999
+
+# 2:1 outline around the partitions, channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max    = 55000
