@@ -74,7 +74,8 @@
       "+test=backpressure +seed=5",
       "+test=aged",
       "+test=sweep",
-      "+test=errors"
+      "+test=errors",
+      "+test=mbist_fault +sram_fault=0.0:sa0:64:0,1.2:sa1:127:63,1.7:cfin:100:17:90:5,2.3:cfid1:65:40:120:2,2.6:sa1:96:33,3.5:cfid0:126:8:77:8 +expect_mbist_fail=20488401"
     ],
     "timescale": "1ns/1ps"
   },

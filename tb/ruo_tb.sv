@@ -25,6 +25,7 @@ module ruo_tb;
   localparam int TRAFFIC_RANDOM    = 0;
   localparam int TRAFFIC_HOT       = 1;
   localparam int TRAFFIC_SWEEP     = 2;
+  localparam int TRAFFIC_LOW_HALF  = 3;
 
   // ==========================================================================
   // Design under test
@@ -464,6 +465,11 @@ module ruo_tb;
         sweep_hash = sweep_hash + 1;
         vid        = vid_for_hash(28'($urandom()), model.range_shift[4:0], hash);
         kid        = random_kernel();
+      end
+      TRAFFIC_LOW_HALF: begin
+        hash = 8'($urandom_range(0, 127));
+        vid  = vid_for_hash(28'($urandom()), model.range_shift[4:0], hash);
+        kid  = random_kernel();
       end
       default: begin
         if (recent_keys.size() != 0 && $urandom_range(0, 99) < 25) begin
@@ -1112,6 +1118,88 @@ module ruo_tb;
     wait_traffic_done(2000);
     drain_and_idle("mbist");
     check_counters("mbist");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // MBIST on SRAMs with injected faults (mbist_fault)
+  // --------------------------------------------------------------------------
+
+  // The faults are named by +sram_fault and must lie in rows 64 to 127, which
+  // hold buckets 32 to 63 of a bank. Traffic goes to buckets 0 to 31 alone, so
+  // no update is ever stored in a faulty word.
+  task automatic test_mbist_fault();
+    string       faults;
+    logic [31:0] expected;
+    logic [31:0] status;
+    logic [31:0] fail_bits;
+    int          id;
+    int          start;
+    int          done_cycle;
+    bit          busy_seen;
+
+    if (!$value$plusargs("sram_fault=%s", faults) || faults == "")
+      fail("no +sram_fault given, so no SRAM is faulty");
+    if (!$value$plusargs("expect_mbist_fail=%h", expected))
+      expected = 32'd0;
+    if (expected == 32'd0)
+      fail("+expect_mbist_fail names no failing SRAM");
+
+    setup("mbist_fault");
+    write_reg(ADDR_AGE_LIMIT, 32'd0);
+    write_reg(ADDR_LOW_WATER, 32'd0);
+    traffic(200, TRAFFIC_LOW_HALF);
+    wait_traffic_done(2000);
+    step(20);
+
+    // run with updates in storage
+    id = write_start(ADDR_MBIST_CTRL, 32'd1);
+    wait_request(id);
+    start      = request_accept_cycle[id];
+    done_cycle = -1;
+    busy_seen  = 0;
+    while (done_cycle < 0) begin
+      id = read_start(ADDR_STATUS);
+      wait_request(id);
+      status = request_data[id];
+      if (status[1] === 1'b1)
+        busy_seen = 1;
+      if (status[2] === 1'b1)
+        done_cycle = request_end_cycle[id];
+      if (cycle - start > 20000) begin
+        fail("MBIST not done within 20000 cycles");
+        finish_bench();
+      end
+    end
+    $display("INFO mbist_fault: done %0d cycles after the start", done_cycle - start);
+    if (done_cycle - start >= 5000)
+      fail($sformatf("MBIST took %0d core cycles, limit 4999", done_cycle - start));
+    if (!busy_seen)
+      fail("STATUS.mbist_busy never seen during the run");
+    if (status[3:1] !== 3'b010)
+      fail($sformatf("STATUS reads 0x%08h at the end of a failing run, expected done without busy or pass",
+                     status));
+
+    // exactly the faulty SRAMs
+    read_reg(ADDR_MBIST_FAIL, fail_bits);
+    $display("INFO mbist_fault: MBIST_FAIL 0x%08h, expected 0x%08h", fail_bits, expected);
+    for (int b = 0; b < 32; b++)
+      if (fail_bits[b] !== expected[b])
+        fail($sformatf("MBIST_FAIL bit %0d (u_bank%0d.u_sram%0d) is %b, expected %b", b, b / 8, b % 8,
+                       fail_bits[b], expected[b]));
+
+    // traffic after the run
+    write_reg(ADDR_AGE_LIMIT, 32'd64);
+    write_reg(ADDR_LOW_WATER, 32'd4);
+    traffic(4000, TRAFFIC_LOW_HALF);
+    wait_traffic_done(20000);
+    drain_and_idle("mbist_fault");
+    check_counters("mbist_fault");
+
+    // result kept through traffic
+    read_reg(ADDR_STATUS, status);
+    if (status[3:1] !== 3'b010)
+      fail($sformatf("STATUS reads 0x%08h after traffic, expected the failed run still shown", status));
+    expect_reg(ADDR_MBIST_FAIL, expected, "after traffic");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1884,6 +1972,7 @@ module ruo_tb;
       "workload":     test_workload();
       "hot":          test_hot();
       "mbist":        test_mbist();
+      "mbist_fault":  test_mbist_fault();
       "descriptor":   test_descriptor();
       "core_reset":   test_core_reset();
       "axi_reset":    test_axi_reset();
