@@ -107,6 +107,18 @@ set_input_delay  -clock axi_clk_out -min 0           $axi_inputs
 set_output_delay -clock axi_clk_out -max $axi_budget $axi_outputs
 set_output_delay -clock axi_clk_out -min 0           $axi_outputs
 
+# The five handshake outputs also pass a gate from axi_port_open, a flop on
+# core_clk that keeps them known through a reset. The gate closes only while
+# axi_rst_n holds the master in reset, and opens at an edge before which
+# the slave's handshake flops all held 0, so a pin first rises at an edge of
+# the register clock and is sampled at the next one. The path gets the two
+# core cycles of the register clock, and two RTL assertions check both
+# conditions in every simulation.
+set port_gate       [get_cells -hierarchical -filter "ref_name =~ SDF*" *axi_port_open*]
+set gated_handshake [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
+set_multicycle_path -setup -start 2 -from $port_gate -to $gated_handshake
+set_multicycle_path -hold -start 1  -from $port_gate -to $gated_handshake
+
 # Test ports carry no data outside shift. They run straight to the
 # partitions, whose own budgets leave 40 % of the period inside, so the
 # outside part is cut to 20 % to leave the top's route its share.

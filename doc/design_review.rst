@@ -257,3 +257,83 @@ the other changes sound.
      - apply bench ``window`` (bucket A of 8 keys, a bucket of the other
        bank, bucket A again: 17 updates, 13 atomics, runs across both
        drains accepted). The top-level checker accepts runs of any length.
+
+5 Review of the Reset Gate
+==========================
+
+A four-state simulation of the netlists left the AXI handshake outputs
+unknown inside the stretched reset, because the divider phase is unknown
+until a joint reset ends. The plan therefore gained ``axi_port_open``, a flop
+on ``core_clk`` that holds the five handshake outputs low through an AXI
+reset, and the exact cycles at which the readys close and reopen. The
+changed clock and reset plan was reviewed against the requirements alone.
+The review found no high fault and the following seven.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 26 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - A KDT_CONFIG or MBIST_CTRL write whose handshake is the last before a
+       reset takes effect or is lost depending on the phase of
+       ``axi_clk_out``, and in an AXI reset it can take effect without a
+       response, while the interface called it lost.
+     - medium
+     - No logic change. The interface states that such a write can take
+       effect or be lost, and that software repeats it after the reset.
+     - none; the outcome is stated as either
+   * - R4-2
+     - The row for the last handshake before a reset did not hold for B and
+       R, which continue through a core reset and can complete one edge
+       later in an AXI reset.
+     - low
+     - The interface gives AW, W and AR a row, B and R their own, and names
+       the pin of each.
+     - ``+test=axi_reset``, ``+test=core_reset``
+   * - R4-3
+     - In one phase the gate opens one core cycle before the slave's flops
+       leave reset, against the wording that it opens no earlier.
+     - low
+     - Reworded: the gate opens while the slave's flops still hold their
+       reset values. The RTL assertion ``gate_opens_while_low`` checks it.
+     - every top-level run (the assertion)
+   * - R4-4
+     - The interface said every output except ``axi_clk_out`` is driven by a
+       flop. The five handshake outputs now pass an AND gate and can pulse
+       between ``axi_clk_out`` edges.
+     - low
+     - The interface says so and that they are valid only at
+       ``axi_clk_out`` rising edges.
+     - none needed
+   * - R4-5
+     - The internal reset of a 16-cycle pulse lasts 21 core cycles at the
+       worst alignment, not the stated 23, and the AXI domain sees ten
+       edges, not more than ten.
+     - low
+     - The specification states 21 cycles and at least ten edges.
+     - ``+test=resets`` at the minimum length
+   * - R4-6
+     - The time at which the core domain takes the RW register values after
+       a reset is given only as a few core cycles.
+     - low
+     - Not changed. The registers are read by software, which waits for
+       the readys.
+     - none
+   * - R4-7
+     - The duty cycle of ``axi_clk_out`` was not stated. It is high for
+       533 ps, not half its period.
+     - low
+     - The interface states the high and low times.
+     - none needed
+
+The review also worked the path from ``axi_port_open`` to the pins, which
+has about 185 ps at the slow corner in one core cycle. The layout missed it
+by 1.4 ps (runs/top_08.rst), so the path has a two-cycle exception, proven
+by the assertions ``gate_closes_in_reset`` and ``gate_opens_while_low``.
+Both assertions were seen to fail on changed RTL: a gate that also closes in
+a core reset, and a gate that opens eight cycles late.

@@ -13,7 +13,10 @@ Serin-RUO Interface
 ``ruo_top`` receives updates on a 128-bit valid/ready stream on the west
 edge, sends memory atomics on two 128-bit streams on the east edge, and is
 controlled through an AXI4-Lite slave on the north edge. Every output port
-except ``axi_clk_out`` is driven by a flop. The ports are listed below. A
+is driven by a flop, except ``axi_clk_out`` and the five AXI handshake
+outputs, which are a flop of the AXI domain ANDed with a flop on ``clk``
+(section 6). Those five are valid only at rising edges of ``axi_clk_out``.
+The ports are listed below. A
 port marked async is sampled through a synchronizer.
 
 =======================  ===  =====  ===============  ====================================================
@@ -57,7 +60,8 @@ Port                     Dir  Width  Clock            Description
 
 The AXI4-Lite slave has no PROT signals. Its port timing is referred to
 ``axi_clk_out`` at its pin, and the AXI master must be clocked by that
-output. The scan chain allocation is given in the test description
+output. ``axi_clk_out`` is high for one high phase of ``clk`` (533 ps) and
+low for 1.6 ns, so the master must accept a high time of 533 ps. The scan chain allocation is given in the test description
 (Serin-RUO Test Description, section 1).
 
 2 Handshakes
@@ -332,25 +336,65 @@ before the reset
 ``axi_clk_out``         keeps running at half rate       keeps running at half rate
 ======================  ===============================  ===============================
 
-A joint reset has both effects. The divider phase is set once as it ends,
-which can lengthen one ``axi_clk_out`` phase and never shortens one.
+A joint reset has both effects.
 
 The resets are asynchronous at the pins and take effect through the
-synchronizers. ``rx_ready`` and the AXI readys fall within 8 core cycles of a
-reset pin falling. They rise no earlier than 11 core cycles after the pin
-rises, and an access offered from the first cycle after the pin rises is
-accepted once they do. A beat accepted between the pin falling and
-``rx_ready`` falling is discarded with the rest.
+synchronizers. ``rx_ready`` falls within 8 core cycles of ``rst_n`` falling
+and rises no earlier than 11 core cycles after it rises. A beat accepted
+between the pin falling and ``rx_ready`` falling is discarded with the rest.
+
+The AXI4-Lite outputs follow the cycles below. Core edge 0 is the first
+rising edge of ``clk`` at which the reset pin is seen at its new level, and
+the readys are ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``.
+The times hold for either reset alone and for a joint reset. A reset pulse
+shorter than its minimum length has no specified effect.
+
+==============================  ==============================================
+Event                           Cycle
+==============================  ==============================================
+last AW, W or AR handshake      at the first ``axi_clk_out`` rising edge at or
+before a reset                  after core edge 3 after either pin falls (the
+                                earlier pin, in a joint reset)
+readys low                      from the next ``axi_clk_out`` rising edge on
+last B or R handshake before    at the first ``axi_clk_out`` rising edge at or
+an AXI reset                    after core edge 4 after ``axi_rst_n`` falls
+``s_axi_bvalid``,               low from core edge 5 after ``axi_rst_n``
+``s_axi_rvalid``                falls, until the first response after the reset
+readys high again               after the first ``axi_clk_out`` rising edge at
+                                or after core edge 13 after the pin rises (the
+                                later pin, in a joint reset)
+first handshake after a reset   at the next ``axi_clk_out`` rising edge, when
+                                the master is then valid
+==============================  ==============================================
+
+During a reset of the AXI domain, alone or joint, and from power-up until
+the first joint reset ends, the five handshake outputs (the readys,
+``s_axi_bvalid`` and ``s_axi_rvalid``) are low from core edge 5 of the reset
+on. They are held low by a flop on ``clk``, so they are known in a
+four-state simulation even while the divider phase is not. A core reset
+alone closes only the readys, and a response already pending is still given.
+``s_axi_bresp``, ``s_axi_rresp`` and
+``s_axi_rdata`` are undefined while the valids are low.
+
+``axi_clk_out`` keeps running at half the rate of ``clk`` through a reset
+of either domain alone. During a joint reset it also runs, from a phase that
+is unknown until the joint reset ends. As the joint reset ends the phase is
+set to a known value, which can lengthen one low phase of ``axi_clk_out`` by
+one core period and never shortens one. No ``axi_clk_out`` cycle is ever
+shorter than 2.1333 ns.
 
 An AXI transfer in flight at a core reset completes with its normal response.
 A read returns the value of its register at the sample edge, which may be a
-cleared counter. A write to a register of the AXI domain takes effect. A write
-accepted just before a core reset that commits a descriptor (KDT_CONFIG) or
-starts MBIST is lost, because its pulse in the core domain is held in reset.
-Software repeats such a write after the reset. Descriptors committed earlier
-are kept. An AXI transfer in flight at an AXI reset is lost, and the AXI
-master must be reset with it. After either reset, the core domain takes the
-values of the RW registers within a few core cycles.
+cleared counter. A write to a register of the AXI domain takes effect.
+
+A KDT_CONFIG or MBIST_CTRL write whose handshake falls within the last two
+``axi_clk_out`` cycles before the readys close can take effect or be lost,
+depending on the phase of ``axi_clk_out`` against the reset, and in an AXI
+reset it can take effect without a response. Software repeats such a write
+after the reset. Descriptors committed earlier are kept. Any other AXI
+transfer in flight at an AXI reset is lost, and the AXI master must be reset
+with it. After either reset, the core domain takes the values of the RW
+registers within a few core cycles.
 
 7 SRAM Model
 ============

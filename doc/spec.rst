@@ -476,7 +476,16 @@ clocked through every reset.
 
 In a four-state simulation ``div_phase`` is unknown until the first joint
 reset ends. A simulation must therefore start with both resets asserted
-together.
+together. The AXI domain's flops are unknown with it, so the five AXI
+handshake outputs pass an AND gate with ``axi_port_open``, a flop on
+``core_clk`` that follows ``axi_rst_n_internal`` one core cycle later. The
+outputs are then low and known from the fifth core edge of an AXI reset.
+The gate closes only while ``axi_rst_n`` holds the AXI master in reset, and
+it opens while the slave's handshake flops still hold their reset value of
+0, so a pin first rises at an ``axi_clk`` edge and is sampled by the master
+at the next one. The path from ``axi_port_open`` to the pins therefore has a
+multicycle exception of two core cycles, the period of ``axi_clk_out``, and
+two RTL assertions check both conditions in every simulation.
 
 5.3 Resets
 ----------
@@ -497,8 +506,8 @@ internal reset asserts. The pending flag of the core reset closes
 transfer in the cycles just before the logic behind it is reset.
 
 Each reset must be held for at least 16 core cycles at its pin with ``clk``
-running. The internal reset then lasts at least 23 core cycles, and the AXI
-domain sees more than ten ``axi_clk`` edges in reset. This clears every
+running. The internal reset then lasts at least 21 core cycles, and the AXI
+domain sees at least ten ``axi_clk`` edges in reset. This clears every
 pipeline and handshake of either domain, since each is reset synchronously
 in one edge. Two resets count as a joint reset when their pin assertions
 overlap by at least 2 core cycles.

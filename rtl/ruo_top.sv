@@ -58,6 +58,12 @@ module ruo_top
   logic                        axi_reset_pending;
   logic                        axi_rst_n_internal;
   logic                        axi_accept_enable;
+  logic                        axi_port_open;
+  logic                        slave_awready;
+  logic                        slave_wready;
+  logic                        slave_bvalid;
+  logic                        slave_arready;
+  logic                        slave_rvalid;
 
   // ingress and banks
   logic [BANKS-1:0][1:0]       enq_valid;
@@ -407,20 +413,20 @@ module ruo_top
     .accept_enable  (axi_accept_enable),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
-    .s_axi_awready  (s_axi_awready),
+    .s_axi_awready  (slave_awready),
     .s_axi_wdata    (s_axi_wdata),
     .s_axi_wstrb    (s_axi_wstrb),
     .s_axi_wvalid   (s_axi_wvalid),
-    .s_axi_wready   (s_axi_wready),
+    .s_axi_wready   (slave_wready),
     .s_axi_bresp    (s_axi_bresp),
-    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bvalid   (slave_bvalid),
     .s_axi_bready   (s_axi_bready),
     .s_axi_araddr   (s_axi_araddr),
     .s_axi_arvalid  (s_axi_arvalid),
-    .s_axi_arready  (s_axi_arready),
+    .s_axi_arready  (slave_arready),
     .s_axi_rdata    (s_axi_rdata),
     .s_axi_rresp    (s_axi_rresp),
-    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rvalid   (slave_rvalid),
     .s_axi_rready   (s_axi_rready),
     .write_enable   (write_enable),
     .write_address  (write_address),
@@ -431,6 +437,36 @@ module ruo_top
     .read_data      (read_data),
     .read_error     (read_error)
   );
+
+  // The handshake outputs are held low by a core clock flop until the AXI
+  // domain has left its reset. The divided clock is unknown in a four-state
+  // simulation until a joint reset ends, and this keeps the outputs known
+  // through the whole reset. The flop follows the internal AXI reset one
+  // core cycle later, so it opens no earlier than the slave's own flops.
+  always_ff @(posedge clk) begin
+    axi_port_open <= axi_rst_n_internal;
+  end
+
+  assign s_axi_awready = slave_awready & axi_port_open;
+  assign s_axi_wready  = slave_wready & axi_port_open;
+  assign s_axi_bvalid  = slave_bvalid & axi_port_open;
+  assign s_axi_arready = slave_arready & axi_port_open;
+  assign s_axi_rvalid  = slave_rvalid & axi_port_open;
+
+  // The constraints give the path from axi_port_open to the pins two core
+  // cycles. That holds because the gate closes only while axi_rst_n holds
+  // the master in reset, and opens at an edge before which every handshake
+  // output of the slave was low. A pin can then first rise at an edge of
+  // axi_clk, launched with the slave's flop, and the master samples it at
+  // the next one.
+  gate_closes_in_reset: assert property (
+    @(posedge clk) disable iff (scan_mode) $fell(axi_port_open) |-> !axi_rst_n
+  ) else $error("axi_port_open closed while axi_rst_n was high");
+
+  gate_opens_while_low: assert property (
+    @(posedge clk) disable iff (scan_mode)
+      $rose(axi_port_open) |-> !$past(slave_awready | slave_wready | slave_bvalid | slave_arready | slave_rvalid)
+  ) else $error("axi_port_open opened while a slave handshake output was high");
 
   ruo_regs u_regs (
     .clk              (axi_clk),
