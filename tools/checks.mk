@@ -13,7 +13,7 @@ CHECK_TIMEOUT ?= 3600
 SIMULATOR := poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed $(CHECK_SEED)
 TIMER     := /usr/local/bin/laypnr -no_init -threads $(CHECK_THREADS) -exit
 
-.PHONY: check-xprop check-scan check-flat-timing check-netlist-sim
+.PHONY: check-xprop check-scan check-flat-timing check-netlist-sim check-drain-latency
 
 # ============================================================================
 # Kit views
@@ -171,6 +171,43 @@ check-netlist-sim: $(CELL_VARIANTS)
 	    else failed=$$((failed + 1)); fi; \
 	  done; \
 	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ============================================================================
+# Drain latency on the bank
+# ============================================================================
+
+# The bank bench's latency runs on the bank's netlist of DRAIN_STAGE, zero
+# delay, or on its RTL with DRAIN_VIEW=rtl. The bench reaches the bank at its
+# ports alone, so the netlist needs only the package of sizes beside it.
+# DRAIN_ARGS passes plusargs, for example +grant_limit=N.
+DRAIN_VIEW    ?= netlist
+DRAIN_STAGE   ?= final
+DRAIN_NETLIST ?= $(CHECKS_BUILD)/netlists/ruo_bank/$(DRAIN_STAGE)/ruo_bank.v
+DRAIN_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ruo_bank.json"))["files"]))')
+DRAIN_TESTS   ?= latency credits
+DRAIN_ARGS    ?=
+DRAIN_BUILD   ?= $(CHECKS_BUILD)/drain_latency/$(DRAIN_VIEW)
+
+drain_sources_netlist = -nospecify $(NETLIST_MODELS) rtl/ruo_pkg.sv $(DRAIN_NETLIST)
+drain_sources_rtl     = $(DRAIN_RTL) models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.sv
+drain_logs            = $(foreach test,$(DRAIN_TESTS),$(DRAIN_BUILD)/$(test).log)
+
+define drain_run
+$(call run_check,$(DRAIN_BUILD)/$(1).log,$(SIMULATOR) $(drain_sources_$(DRAIN_VIEW)) tb/ruo_bank_tb.sv --top ruo_bank_tb +test=$(1) $(DRAIN_ARGS))
+
+endef
+
+# Every run must end with a count line and exit 0. The runs together must
+# also have measured at least one grant at the ports.
+check-drain-latency: $(if $(filter netlist,$(DRAIN_VIEW)),$(CELL_VARIANTS) $(DRAIN_NETLIST))
+	@rm -f $(drain_logs)
+	$(foreach test,$(DRAIN_TESTS),$(call drain_run,$(test)))
+	@grants=$$(grep -h "^grant to port:" $(drain_logs) | awk '{count += $$8} END {print count + 0}'); \
+	  worst=$$(grep -h "^grant to port:" $(drain_logs) | awk '$$5 > worst {worst = $$5} END {print worst + 0}'); \
+	  if [ "$$grants" -eq 0 ]; then \
+	    echo "FAIL grant to port: no grant measured"; echo "0 passed, 1 failed"; exit 1; \
+	  fi; \
+	  echo "PASS grant to port: worst $$worst cycles over $$grants grants"
 
 # ============================================================================
 # Flat timing
