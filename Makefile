@@ -33,8 +33,12 @@ final_scripts_ruo_bank      := $(SCRIPTS)/final_stage.tcl $(SCRIPTS)/report_stag
 final_scripts_ruo_apply     := $(SCRIPTS)/final_stage.tcl $(SCRIPTS)/report_stage.tcl
 final_scripts_ruo_top       := $(SCRIPTS)/mesh_rc.tcl
 
+# A level's synthesis reads the RTL files that its design description lists,
+# so a change to another level's RTL leaves it alone.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
 define stage_inputs
-$(BUILD)/$(1)/synth.hash:     HASH_INPUTS = $(RTL) tools/synth.tcl constraints/$(1).sdc
+$(BUILD)/$(1)/synth.hash:     HASH_INPUTS = $(call design_files,$(1)) tools/synth.tcl constraints/$(1).sdc
 $(BUILD)/$(1)/floorplan.hash: HASH_INPUTS = $(BUILD)/$(1)/synth/$(1).v constraints/$(1).sdc \
                                             flow/$(1)/config.mk $(floorplan_scripts_$(1))
 $(BUILD)/$(1)/place.hash:     HASH_INPUTS = $(place_scripts_$(1)) $(SCRIPTS)/report_stage.tcl
@@ -159,24 +163,107 @@ own-checks: final
 	  echo "== scan shift $$level"; \
 	  $(MAKE) --no-print-directory check-scan LEVEL=$$level SCAN_STAGE=final || failed="$$failed scan-$$level"; \
 	done; \
+	echo "== drain latency"; $(MAKE) --no-print-directory check-drain-latency DRAIN_STAGE=final || failed="$$failed drain-latency"; \
 	echo "== flat timing"; \
 	$(MAKE) --no-print-directory check-flat-timing FLAT_STAGE=final || failed="$$failed flat-timing"; \
 	if [ -n "$$failed" ]; then echo "own checks failing:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-# Hand-off views of every level: GDS, LEF, Liberty per corner, netlist,
-# parasitics and the SDC of each mode.
-HANDOFF := $(BUILD)/handoff
-handoff: final abstract-ruo_bank abstract-ruo_apply
-	mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v \
-	     $(BUILD)/$$level/final/$$level.spef $(HANDOFF)/$$level/; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_mbist.sdc \
-	     constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# Views of every level for chip integration: GDS, LEF, Liberty per corner,
+# netlist, parasitics, the plain SDC of each mode and, for the partitions,
+# the budgets that the top's timing leaves them. The views are checked
+# against the layout and the netlist before the target passes.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(HANDOFF)/work
+HANDOFF_MODES   := func mbist shift
+HANDOFF_CORNERS := slow fast typical
+STA             := sta -no_init -exit
+
+handoff_views_ruo_bank  := $(BUILD)/ruo_bank/views
+handoff_views_ruo_apply := $(BUILD)/ruo_apply/views
+handoff_views_ruo_top   := $(TOP_VIEWS)
+handoff_stamp_ruo_bank  := $(BUILD)/ruo_bank/abstract.stamp
+handoff_stamp_ruo_apply := $(BUILD)/ruo_apply/abstract.stamp
+handoff_stamp_ruo_top   := $(TOP_VIEWS)/abstract.stamp
+
+# Libraries of level $(1) at corner $(2); the top links the partitions'
+# timing views.
+handoff_liberty = $(liberty_$(2)) $(if $(filter ruo_top,$(1)),\
+                    $(foreach block,ruo_bank ruo_apply,$(handoff_views_$(block))/$(block)_$(2).lib))
+
+define handoff_level
+$(HANDOFF_WORK)/$(1)_views.stamp: $(BUILD)/$(1)/final.stamp $(handoff_stamp_$(1))
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)
+	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef $(HANDOFF)/$(1)/
+	cp $(handoff_views_$(1))/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(handoff_views_$(1))/$(1)_$(corner).lib) \
+	   $(HANDOFF)/$(1)/
+	touch $$@
+
+# The mode's constraints resolved on the final layout, then read alone
+# against the final netlist.
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(HANDOFF_WORK)/$(1)_views.stamp \
+                            checks/handoff_sdc.tcl checks/sdc_read_check.tcl checks/handoff_sdc_gaps.tsv
+	mkdir -p $(HANDOFF_WORK)/sdc
+	SDC_LIBERTY_SLOW="$(call handoff_liberty,$(1),slow)" SDC_LIBERTY_FAST="$(call handoff_liberty,$(1),fast)" \
+	  SDC_ODB=$(BUILD)/$(1)/final/$(1).odb SDC_SPEF=$(BUILD)/$(1)/final/$(1).spef SDC_SOURCE=$$< SDC_OUT=$$@ \
+	  $(TIMER) checks/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1)_$$*.log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/sdc/$(1)_$$*.log; rm -f $$@; exit 1)
+	! grep -E "WARNING STA-[0-9]+.*(not found|matches nothing|no match|does nothing)" \
+	  $(HANDOFF_WORK)/sdc/$(1)_$$*.log || (rm -f $$@; exit 1)
+	READ_LIBERTY="$(call handoff_liberty,$(1),slow)" READ_NETLIST=$(HANDOFF)/$(1)/$(1).v READ_DESIGN=$(1) \
+	  READ_SDC=$$@ READ_EXPLAINED=checks/handoff_sdc_gaps.tsv \
+	  $(STA) checks/sdc_read_check.tcl > $(HANDOFF_WORK)/sdc/$(1)_$$*_read.log 2>&1; status=$$$$?; \
+	  grep -E "^(PASS|FAIL|  )|passed, " $(HANDOFF_WORK)/sdc/$(1)_$$*_read.log; \
+	  if [ $$$$status -ne 0 ]; then rm -f $$@; exit 1; fi
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The top's timing at every partition pin, slow for setup and fast for hold.
+define handoff_pins
+$(HANDOFF_WORK)/pins/$(1)_$(2).tsv: $(HANDOFF)/ruo_top/ruo_top_$(1).sdc checks/partition_budgets.tcl
+	mkdir -p $$(@D)
+	BUDGET_CORNER=$(2) BUDGET_LIBERTY="$(call handoff_liberty,ruo_top,$(2))" \
+	  BUDGET_ODB=$(BUILD)/ruo_top/final/ruo_top.odb BUDGET_SPEF=$(BUILD)/ruo_top/final/ruo_top.spef \
+	  BUDGET_SDC=$$< BUDGET_OUT=$$@ $(TIMER) checks/partition_budgets.tcl > $$@.log 2>&1 \
+	  || (tail -5 $$@.log; rm -f $$@; exit 1)
+	tail -1 $$@.log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(eval $(call handoff_pins,$(mode),$(corner)))))
+
+$(HANDOFF_WORK)/budgets.stamp: checks/partition_budgets.py \
+                               $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/pins/$(mode)_slow.tsv \
+                                 $(HANDOFF_WORK)/pins/$(mode)_fast.tsv \
+                                 $(foreach block,ruo_bank ruo_apply,$(HANDOFF)/$(block)/$(block)_$(mode).sdc))
+	python3 checks/partition_budgets.py --handoff $(HANDOFF) --pins $(HANDOFF_WORK)/pins \
+	  --modes $(HANDOFF_MODES) --table $(HANDOFF_WORK)/partition_budgets.tsv
+	for block in ruo_bank ruo_apply; do \
+	  for mode in $(HANDOFF_MODES); do \
+	    READ_LIBERTY="$(liberty_slow)" READ_NETLIST=$(HANDOFF)/$$block/$$block.v READ_DESIGN=$$block \
+	      READ_SDC=$(HANDOFF)/$$block/$${block}_$${mode}_budget.sdc READ_EXPLAINED=checks/handoff_sdc_gaps.tsv \
+	      $(STA) checks/sdc_read_check.tcl > $(HANDOFF_WORK)/sdc/$${block}_$${mode}_budget_read.log 2>&1 \
+	      || { grep -E "^FAIL|passed, " $(HANDOFF_WORK)/sdc/$${block}_$${mode}_budget_read.log; exit 1; }; \
+	    tail -1 $(HANDOFF_WORK)/sdc/$${block}_$${mode}_budget_read.log; \
+	  done; \
 	done
-	cp $(BUILD)/ruo_bank/views/* $(BUILD)/ruo_apply/views/* $(HANDOFF)/
+	touch $@
+
+handoff: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)_views.stamp \
+           $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc)) \
+         $(HANDOFF_WORK)/budgets.stamp
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  echo "== views of $$level"; \
+	  python3 checks/abstract_check.py $$level --lef $(HANDOFF)/$$level/$$level.lef \
+	    --def $(BUILD)/$$level/final/$$level.def --netlist $(HANDOFF)/$$level/$$level.v \
+	    $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF)/$$level/$${level}_$(corner).lib) \
+	    || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hand-off views disagree:$$failed"; exit 1; fi; \
+	echo "hand-off views agree with the layouts and netlists"
 
 # Layout pictures for the documents, drawn by OpenROAD from the final DEFs.
 .PHONY: pictures

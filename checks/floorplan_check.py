@@ -41,6 +41,16 @@ SCAN_INPUT = re.compile(r"scan_in\[(\d+)\]")
 PARTITIONS = {"ruo_bank", "ruo_apply"}
 BUFFER_DEPTH = 32
 
+# top regions
+ROW_HEIGHT = 0.27
+TOLERANCE_UM = 0.001
+REGION_MIN_UM = 2.0
+REGION_UTILIZATION_LIMIT_PCT = 70.0
+STRAP_OVERLAP_UM = 1.0
+STRAP_LAYERS = {"vertical": ("M5", "M7"), "horizontal": ("M5", "M6")}
+RAILS = ("VDD", "VSS")
+PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
+
 
 class CheckError(Exception):
     pass
@@ -229,6 +239,176 @@ def chain_lengths(components, pins, nets):
     return chains, len(scan_flops)
 
 
+# ----------------------------------------------------------------------------
+# top regions
+# ----------------------------------------------------------------------------
+
+def overlap(low_a, high_a, low_b, high_b):
+    return min(high_a, high_b) - max(low_a, low_b)
+
+
+def placed_box(location, size):
+    x, y, orientation = location
+    width, height = size
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def row_boxes(rows, scale):
+    boxes = []
+    for x, y, count_x, count_y, step_x, step_y in rows:
+        x0, y0 = float(x) / scale, float(y) / scale
+        boxes.append((x0, y0, x0 + int(count_x) * float(step_x) / scale,
+                      y0 + (int(count_y) - 1) * float(step_y) / scale + ROW_HEIGHT))
+    return boxes
+
+
+def read_straps(path):
+    text = open(path, errors="replace").read()
+    scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    section = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    straps = []
+    if not section:
+        return straps
+    for entry in section.group(1).split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        for piece in re.split(r"\b(?:ROUTED|FIXED|COVER|NEW)\b", entry)[1:]:
+            words = piece.split()
+            shape = re.search(r"\+\s*SHAPE\s+(\S+)", piece)
+            if len(words) < 2 or not words[1].isdigit() or int(words[1]) == 0:
+                continue
+            if not shape or shape.group(1) != "STRIPE":
+                continue
+
+            # A '*' repeats the coordinate of the point before it.
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece):
+                last = points[-1] if points else (None, None)
+                points.append((last[0] if x == "*" else float(x) / scale, last[1] if y == "*" else float(y) / scale))
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                straps.append((name.group(1), words[0], min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return straps
+
+
+def free_boxes(core, blocks):
+    # The core outside the partitions is cut into columns at every partition
+    # edge, and each column into the gaps between the partitions it meets.
+    # Pieces of equal height that abut are joined again.
+    edges = sorted({core[0], core[2]} | {min(max(x, core[0]), core[2]) for box in blocks for x in (box[0], box[2])})
+    pieces = []
+    for x0, x1 in zip(edges, edges[1:]):
+        if x1 - x0 < TOLERANCE_UM:
+            continue
+        covered = sorted((box[1], box[3]) for box in blocks if overlap(box[0], box[2], x0, x1) > TOLERANCE_UM)
+        y = core[1]
+        for low, high in covered + [(core[3], core[3])]:
+            if min(low, core[3]) - y > TOLERANCE_UM:
+                pieces.append((x0, y, x1, min(low, core[3])))
+            y = max(y, high)
+
+    merged = []
+    for piece in sorted(pieces, key=lambda box: (box[1], box[3], box[0])):
+        last = merged[-1] if merged else None
+        if last and abs(last[1] - piece[1]) < TOLERANCE_UM and abs(last[3] - piece[3]) < TOLERANCE_UM and \
+                abs(last[2] - piece[0]) < TOLERANCE_UM:
+            merged[-1] = (last[0], last[1], piece[2], last[3])
+        else:
+            merged.append(piece)
+    return sorted(merged, key=lambda box: (box[0], box[1]))
+
+
+def touching(box, blocks, side):
+    found = []
+    for name, other in sorted(blocks.items()):
+        if side in "WE":
+            edge = other[2] - box[0] if side == "W" else other[0] - box[2]
+            span = overlap(other[1], other[3], box[1], box[3])
+        else:
+            edge = other[3] - box[1] if side == "S" else other[1] - box[3]
+            span = overlap(other[0], other[2], box[0], box[2])
+        if abs(edge) < TOLERANCE_UM and span > TOLERANCE_UM:
+            found.append(name)
+    return "/".join(found)
+
+
+def region_name(box, core, blocks):
+    west, east, south, north = (touching(box, blocks, side) for side in "WESN")
+    kind = "margin" if min(box[2] - box[0], box[3] - box[1]) < REGION_MIN_UM else "strip"
+    if south and north:
+        return f"centre channel between {south} and {north}"
+    if south:
+        return f"{kind} north of {south}"
+    if north:
+        return f"{kind} south of {north}"
+    if west and east:
+        return f"channel between {west} and {east}"
+    if east and abs(box[0] - core[0]) < TOLERANCE_UM:
+        return "west column"
+    if west and abs(box[2] - core[2]) < TOLERANCE_UM:
+        return "east column"
+    return "margin"
+
+
+def top_regions(rows, scale, components, sizes):
+    boxes = row_boxes(rows, scale)
+    core = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+    blocks = {}
+    for name, (master, location) in components.items():
+        if master not in PARTITIONS:
+            continue
+        if location is None:
+            raise CheckError(f"partition {name} is not placed")
+        if master not in sizes:
+            raise CheckError(f"no LEF size for {master}")
+        blocks[name] = placed_box(location, sizes[master])
+    if not blocks:
+        raise CheckError("no partition instances")
+
+    regions = []
+    for box in free_boxes(core, list(blocks.values())):
+        holds_rows = any(overlap(row[0], row[2], box[0], box[2]) > TOLERANCE_UM and
+                         overlap(row[1], row[3], box[1], box[3]) > TOLERANCE_UM for row in boxes)
+        regions.append({"name": region_name(box, core, blocks), "box": box, "rows": holds_rows,
+                        "direction": "vertical" if box[3] - box[1] >= box[2] - box[0] else "horizontal",
+                        "cells": 0.0, "physical": 0.0})
+    return regions
+
+
+def fill_regions(regions, components, sizes, classes):
+    unplaced = 0
+    for master, location in components.values():
+        if classes.get(master) != "CORE" or master not in sizes:
+            continue
+        if location is None:
+            unplaced += 1
+            continue
+        cell = placed_box(location, sizes[master])
+        key = "physical" if master.startswith(PHYSICAL_CELLS) else "cells"
+        for region in regions:
+            box = region["box"]
+            width = overlap(cell[0], cell[2], box[0], box[2])
+            height = overlap(cell[1], cell[3], box[1], box[3])
+            if width > 0 and height > 0:
+                region[key] += width * height
+    return unplaced
+
+
+def strap_count(straps, box, layer, rail):
+    count = 0
+    for net, strap_layer, x0, y0, x1, y1 in straps:
+        if net != rail or strap_layer != layer:
+            continue
+        if x0 == x1 and box[0] < x0 < box[2] and overlap(y0, y1, box[1], box[3]) > STRAP_OVERLAP_UM:
+            count += 1
+        elif y0 == y1 and box[1] < y0 < box[3] and overlap(x0, x1, box[0], box[2]) > STRAP_OVERLAP_UM:
+            count += 1
+    return count
+
+
 def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets of a placed level")
     parser.add_argument("level", choices=sorted(TARGETS))
@@ -309,6 +489,65 @@ def main():
             failures.append(f"MAX_ROUTING_LAYER is {setting.group(1) if setting else 'unset'}, wanted {targets['top_layer']}")
         else:
             passes += 1
+
+    # top regions
+    if arguments.level == "ruo_top" and not arguments.lef:
+        print("regions not checked: no partition LEFs given (--lef)")
+    elif arguments.level == "ruo_top":
+        try:
+            regions = top_regions(rows, scale, components, sizes)
+        except CheckError as error:
+            failures.append(f"regions: {error}")
+            regions = []
+        unplaced = fill_regions(regions, components, sizes, classes)
+        name_width = max([len(region["name"]) for region in regions] + [len("region")])
+        if regions:
+            print(f"{'region':<{name_width}}  {'x0':>7} {'y0':>7} {'x1':>7} {'y1':>7} {'width':>7} "
+                  f"{'area':>8} {'cells':>8} {'util':>6} {'physical':>8}")
+        total_area = total_cells = total_physical = 0.0
+        for region in regions:
+            x0, y0, x1, y1 = region["box"]
+            area = (x1 - x0) * (y1 - y0)
+            utilization = 100.0 * region["cells"] / area
+            print(f"{region['name']:<{name_width}}  {x0:7.3f} {y0:7.3f} {x1:7.3f} {y1:7.3f} "
+                  f"{min(x1 - x0, y1 - y0):7.3f} {area:8.1f} {region['cells']:8.1f} {utilization:5.1f}% "
+                  f"{region['physical']:8.1f}")
+            total_area += area
+            total_cells += region["cells"]
+            total_physical += region["physical"]
+
+            # Utilization over 70% fails as a routability guard, because the
+            # nets between the partitions also cross these regions.
+            if utilization > REGION_UTILIZATION_LIMIT_PCT:
+                failures.append(f"region {region['name']}: utilization {utilization:.1f}% over "
+                                f"{REGION_UTILIZATION_LIMIT_PCT:g}%")
+        if regions:
+            print(f"{'total':<{name_width}}  {'':>39} {total_area:8.1f} {total_cells:8.1f} "
+                  f"{100.0 * total_cells / total_area:5.1f}% {total_physical:8.1f}")
+        if unplaced:
+            print(f"unplaced cells {unplaced}")
+
+        # supply straps by region
+        straps = read_straps(arguments.def_file)
+        for region in regions:
+            x0, y0, x1, y1 = region["box"]
+            label = f"straps {region['name']:<{name_width}}"
+            if min(x1 - x0, y1 - y0) < REGION_MIN_UM:
+                print(f"{label}  skipped, {min(x1 - x0, y1 - y0):.3f} um is under {REGION_MIN_UM:g} um")
+                continue
+            if not region["rows"]:
+                print(f"{label}  skipped, holds no rows")
+                continue
+            counts = []
+            for layer in STRAP_LAYERS[region["direction"]]:
+                for rail in RAILS:
+                    count = strap_count(straps, region["box"], layer, rail)
+                    counts.append(f"{layer} {rail} {count:2d}")
+                    if count:
+                        passes += 1
+                    else:
+                        failures.append(f"region {region['name']}: no {rail} strap on {layer}")
+            print(f"{label}  {region['direction']:<10}  " + "  ".join(counts))
 
     # scan chains
     chains, flops = chain_lengths(components, pins, nets)

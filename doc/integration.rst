@@ -7,11 +7,32 @@
 Serin-RUO Integration Notes
 =============================
 
-1 Clocks
+1 Block
+=======
+
+The engine is handed over as one hard block, ``ruo_top``, built in ASAP7 and
+timed at 937.5 MHz at the SS corner (0.63 V, 100 C) with 5% OCV, and for
+hold also at the FF corner. Its two partitions are hardened inside it and
+merged into its GDS, so the chip needs the top's views alone. The partitions'
+views are handed over as well, so that a partition can be timed or checked
+on its own against the budgets that the top leaves it (section 9). The
+levels are listed below.
+
+=============  ============================  =========================================
+Level          Instances                     Views handed over
+=============  ============================  =========================================
+``ruo_top``    one                           block views for the chip (section 10)
+``ruo_bank``   ``u_bank0`` to ``u_bank3``    partition views and budget SDC
+``ruo_apply``  ``u_apply``                   partition views and budget SDC
+=============  ============================  =========================================
+
+The block is not signed off. The open items are listed in section 12.
+
+2 Clocks
 ========
 
 The engine takes one clock on ``clk``. In function it must be 937.5 MHz
-(1.0666 ns) and run whenever either reset is asserted. During scan shift the
+(1.0666 ns) and run whenever either reset is asserted. During scan the
 tester drives the same pin at 200 MHz.
 
 The engine divides ``clk`` by two with a clock gate and forwards the result
@@ -19,34 +40,42 @@ on ``axi_clk_out``. The AXI4-Lite master must be clocked by ``axi_clk_out``
 and by nothing else, because the AXI ports are timed against it at the pin.
 The master then runs at 468.75 MHz. When a joint reset ends, one low phase of
 ``axi_clk_out`` can be longer than usual. No phase is ever shorter than one
-core period.
+core period. The clocks at the pins are given below.
 
-The ingress and egress ports are timed on ``clk`` at the pin. The port
-budgets below are the part of the period that lies outside the engine, for
-inputs and outputs alike. Every port is modelled as driven by a
-``BUFx2_ASAP7_75t_R`` and loaded with 8 fF.
+================  =========  ==============================  ===============================
+Pin               Dir        Function and memory BIST        Scan
+================  =========  ==============================  ===============================
+``clk``           in         ``core_clk``, 937.5 MHz         ``scan_clk``, 200 MHz (5.0 ns)
+                             (1.0666 ns)
+``axi_clk_out``   out        ``clk`` divided by 2,           ``clk`` forwarded at 200 MHz,
+                             468.75 MHz (2.1333 ns)          not strobed
+================  =========  ==============================  ===============================
 
-=========================  ===============  ===============
-Ports                      Clock            Outside budget
-=========================  ===============  ===============
-``rx_*``                   ``clk``          480 ps
-``mem0_*``, ``mem1_*``     ``clk``          533 ps
-``s_axi_*``                ``axi_clk_out``  850 ps
-every port in scan shift   ``clk``          2.5 ns
-=========================  ===============  ===============
+``axi_clk_out`` is a generated clock at the pin and carries no data timing.
+Inside the engine every register is clocked from ``clk`` through the block's
+own clock tree, whose insertion delay is part of the Liberty view.
 
-2 Resets
+3 Resets
 ========
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
 active low and asynchronous at the pins, and the engine synchronizes them on
-``clk``. Each must be held low for at least 16 core cycles with ``clk``
-running. At power-up both must be asserted together, overlapping by at least
-2 core cycles, because the divider phase is known only after such a joint
-reset. The AXI master must be reset whenever ``axi_rst_n`` is asserted,
-since a transfer in flight at an AXI reset is lost. The effect of each
-reset alone is given in the interface document (Serin-RUO Interface,
-section 6).
+``clk``. The minimum lengths are given below, all with ``clk`` running at
+937.5 MHz.
+
+=================  ============  ===============================================
+Reset              Domain        Minimum
+=================  ============  ===============================================
+``rst_n``          core          16 core cycles low (17.1 ns)
+``axi_rst_n``      AXI           16 core cycles low (17.1 ns)
+joint reset        both          both low, overlapping by at least 2 core cycles
+=================  ============  ===============================================
+
+At power-up both resets must be asserted together as a joint reset, because
+the divider phase is known only after one. The AXI master must be reset
+whenever ``axi_rst_n`` is asserted, since a transfer in flight at an AXI
+reset is lost. The effect of each reset alone is given in the interface
+document (Serin-RUO Interface, section 6).
 
 The descriptor table has no reset and keeps its contents through a core
 reset. After power-up, software must commit every descriptor it uses before
@@ -56,7 +85,97 @@ descriptor or RANGE_SHIFT only while the engine is idle (Serin-RUO Interface,
 section 5.2). A descriptor commit or MBIST start written just before a core
 reset is lost and must be written again after the reset.
 
-3 Memory Engine Atomics
+4 Power
+=======
+
+4.1 Supply Pins
+---------------
+
+The engine has one supply pair and no power domains. Its LEF abstract
+carries two supply pins, ``VDD`` (USE POWER) and ``VSS`` (USE GROUND), whose
+shapes are the straps of the top mesh on M8 and M9. The partitions and the
+SRAMs draw from the same pair through the mesh.
+
+4.2 Bumps and IR Share
+----------------------
+
+The top mesh is on M8 and M9 and is fed from the bumps over the block. The
+IR analysis of the top uses the bumps below, with pads of 16 um, measured
+from the lower left corner of the outline. The chip bump plan must give at
+least this density over the block.
+
+======  ========  ======================  =================================
+Rail    Pitch     First bump (x, y)       Bumps over 353.16 x 176.58 um
+======  ========  ======================  =================================
+VDD     50 um     25 um, 25 um            7 columns x 4 rows = 28
+VSS     50 um     50 um, 50 um            7 columns x 3 rows = 21
+======  ========  ======================  =================================
+
+The two rails are offset by 25 um in x and y, which puts each VSS bump at
+the centre of a square of the VDD grid. The mesh straps are laid on this
+grid, and the IR estimate holds for bumps at these positions. The top row of
+VDD bumps (y = 175 um) and the east column of VSS bumps (x = 350 um) lie
+close to the edge, and their pads reach past the outline.
+
+The static IR-drop limit of 2% of the supply is shared as 1.5% for the top
+mesh and 0.5% inside each partition. The drop between the chip's supply and
+the bumps is outside this budget. The analysis assumes every SRAM draws
+1.5 mW beyond its Liberty power, as all 32 do during MBIST (an estimate, from
+the SRAM's typical-only library). The top's estimated drop is given in
+section 9.3 of the specification (Serin-RUO Specification).
+
+5 Pins
+======
+
+5.1 Outline and Edges
+---------------------
+
+The outline of the block is 353.16 x 176.58 um (62,361 um2), a 2:1
+rectangle frozen with the RTL. The pins are placed on its edges according
+to the data flow.
+
+========  ====================================================  =======================
+Edge      Pins                                                  Faces
+========  ====================================================  =======================
+west      ``rx_valid``, ``rx_ready``, ``rx_data``               receive packet engine
+east      ``mem0_*`` (north half), ``mem1_*`` (south half)      memory engine
+north     ``clk``, ``rst_n``, ``axi_rst_n``, ``axi_clk_out``,   control and test
+          ``s_axi_*``, ``scan_en``, ``scan_mode``,
+          ``scan_in``, ``scan_out``
+========  ====================================================  =======================
+
+Signals of the engine use M1 to M7 and its supplies M8 and M9. Because the
+block uses every metal layer, chip signals must not be routed over it.
+
+5.2 Pin Map
+-----------
+
+The signal pins of the LEF abstract are listed below by edge, with their
+layer. The exact pin positions are those of the LEF abstract, which the
+hand-off check holds to the layout (section 10).
+
+========  ==========================================  =====  =======
+Edge      Ports                                       Pins   Layer
+========  ==========================================  =====  =======
+west      ``rx_data[127:0]``, ``rx_valid``,           130    M4
+          ``rx_ready``
+east      ``mem0_data[127:0]``, ``mem0_valid``,       130    M4
+          ``mem0_ready`` (north of ``mem1_*``)
+east      ``mem1_data[127:0]``, ``mem1_valid``,       130    M4
+          ``mem1_ready``
+north     ``clk``, ``rst_n``, ``axi_rst_n``,          4      M5
+          ``axi_clk_out``
+north     ``s_axi_*`` (19 ports of the AXI4-Lite      106    M5
+          slave, without PROT)
+north     ``scan_en``, ``scan_mode``,                 134    M5
+          ``scan_in[65:0]``, ``scan_out[65:0]``
+========  ==========================================  =====  =======
+
+The supply pins ``VDD`` and ``VSS`` are not in this count (section 4.1). The
+scan ports are allocated to the chains as the test description gives
+(Serin-RUO Test Description, section 1).
+
+6 Memory Engine Atomics
 =======================
 
 An update can reach memory either combined with others or in an atomic of
@@ -86,74 +205,285 @@ any case. The engine fixes its own summation order (Serin-RUO Specification,
 section 2.8), but the grouping follows the traffic, and a sum in memory can
 differ in its last bits between runs.
 
-4 Power
-=======
+7 Port Budgets
+==============
 
-The engine has one supply pair, VDD and VSS. The top mesh is on M8 and M9
-and is fed from the bumps over the block. The IR analysis of the top uses
-the bumps below, with pads of 16 um, measured from the lower left corner of
-the outline. The chip bump plan must give at least this density over the
-block.
+The ingress and egress ports are timed on ``clk`` and the AXI ports against
+``axi_clk_out``, both at the pin. The budgets below are the part of the
+period that lies outside the engine, for inputs and outputs alike, with a
+minimum of 0 for hold. Every port is modelled as driven by a
+``BUFx2_ASAP7_75t_R`` and loaded with 8 fF.
 
-======  ========  ======================  =================================
-Rail    Pitch     First bump (x, y)       Bumps over 353.16 x 176.58 um
-======  ========  ======================  =================================
-VDD     50 um     25 um, 25 um            7 columns x 4 rows = 28
-VSS     50 um     50 um, 50 um            7 columns x 3 rows = 21
-======  ========  ======================  =================================
+=========================  ===============  =====================================
+Ports                      Clock            Outside budget
+=========================  ===============  =====================================
+``rx_*``                   ``clk``          480 ps
+``mem0_*``, ``mem1_*``     ``clk``          533 ps
+``s_axi_*``                ``axi_clk_out``  850 ps
+``scan_*``                 ``clk``          213.3 ps in function and memory BIST
+every port in scan         ``clk``          2.5 ns
+=========================  ===============  =====================================
 
-The two rails are offset by 25 um in x and y, which puts each VSS bump at
-the centre of a square of the VDD grid. The mesh straps are laid on this grid, and the IR
-estimate holds for bumps at these positions. The top row of VDD bumps
-(y = 175 um) and the east column of VSS bumps (x = 350 um) lie close to the
-edge, and their pads reach past the outline.
+A budget on ``clk`` counts from the clock at the engine's registers, not
+from the pin. The constraints take one register of the top whose clock
+arrival lies nearest the mean of all, and the hand-off SDC names it with
+its arrival in the file header. On the current top layout it is clocked
+430 to 494 ps after ``clk`` at the slow corner and 237 to 270 ps at the fast
+corner (early to late). A chip that times the block by its Liberty view
+must add this insertion to the budgets above, or take the arrival from the
+view's clock tree path. Both resets are bounded by a maximum delay of one
+core period to their synchronizers and have no hold check.
 
-The static IR-drop limit of 2% of the supply is shared as 1.5% for the top
-mesh and 0.5% inside each partition. The drop between the chip's supply and
-the bumps is outside this budget. The analysis assumes every SRAM draws
-1.5 mW beyond its Liberty power, as all 32 do during MBIST (an estimate, from
-the SRAM's typical-only library). The top's estimated drop is given in
-section 9.3 of the specification (Serin-RUO Specification).
+8 Constraints per Mode
+======================
 
-5 Pins
-======
+8.1 Modes
+---------
 
-The outline of the block is 353.16 x 176.58 um (62,361 um2), a 2:1
-rectangle frozen with the RTL. The pins are placed on its edges according
-to the data flow.
+The block is timed in three modes, each with its own SDC. Every mode has a
+clock uncertainty of 32 ps for setup and 8 ps for hold, derates of 0.95 and
+1.05 on cells and nets, and the port model of section 7. The modes differ
+as follows.
 
-========  ====================================================  =======================
-Edge      Pins                                                  Faces
-========  ====================================================  =======================
-west      ``rx_valid``, ``rx_ready``, ``rx_data``               receive packet engine
-east      ``mem0_*`` (north half), ``mem1_*`` (south half)      memory engine
-north     ``clk``, ``rst_n``, ``axi_rst_n``, ``axi_clk_out``,   control and test
-          ``s_axi_*``, ``scan_en``, ``scan_mode``,
-          ``scan_in``, ``scan_out``
-========  ====================================================  =======================
+=======  ===============================  ================================  ===========================
+Mode     Clocks                           Held by case analysis             Port delays
+=======  ===============================  ================================  ===========================
+func     ``core_clk`` on ``clk``,         ``scan_en`` 0, ``scan_mode`` 0,   section 7, resets bounded
+         ``axi_clk`` at the divider's     ``bist_sel`` 0 at every bank      by one core period
+         gate, ``axi_clk_out`` at the
+         pin
+mbist    as func                          as func, ``bist_sel`` 1           as func
+shift    ``scan_clk`` on ``clk``,         ``scan_mode`` 1                   2.5 ns on every port but
+         ``axi_clk_out`` at the pin                                         ``axi_clk_out``
+=======  ===============================  ================================  ===========================
 
-Signals of the engine use M1 to M7 and its supplies M8 and M9. Because the
-block uses every metal layer, chip signals must not be routed over it.
+In every mode, bits [127:104] of both egress words are held at 0, because
+the apply engine ties them low and its timing view cannot show it. In shift
+``scan_en`` stays a timed input, so the gated registers keep their hold
+checks.
 
-6 Hand-Off Views
-================
+8.2 Hand-Off SDC
+----------------
 
-The Makefile builds the hand-off views from a clean checkout with
-``make handoff``, which runs the flow of every level first where needed. The
-views of the top contain the partitions. The views below are produced.
+The project's constraints find some objects by query and take their port
+budgets from a helper of the sign-off command. The hand-off SDC of each
+level and mode is therefore resolved on the final layout and written as
+plain SDC, with every object named and every value filled in. It sources no
+file and uses no procedure. Its port delays count from the register named
+in its header (``-reference_pin``), so it is read against the final netlist
+of its level, together with the partitions' Liberty views at the top.
 
-===================  =============================================================
-View                 Contents
-===================  =============================================================
-GDS                  layout of ``ruo_top`` with both partitions merged
-LEF                  abstract of ``ruo_top`` (outline, pins, obstructions M1 to M7)
-Liberty              timing model of ``ruo_top`` per corner, slow and fast
-netlist              routed Verilog netlist with scan chains stitched
-SPEF                 extracted parasitics per corner
-SDC                  constraints per mode (func, mbist, shift)
-===================  =============================================================
+Each file is read alone in OpenSTA against the final netlist by ``make
+handoff``, which fails on an object that matches nothing and on a gap of
+``check_setup`` that is not explained. The gaps below are explained and
+remain in the top's files. The partitions' files have none.
 
-Timing of paths through the SRAMs rests on the SRAM's typical-only library.
-Liberty figures for those paths, the IR figures and the SRAM power are
-estimates. The scan chain lengths are taken from the flow's report, and the
-tester procedures are in the test description (Serin-RUO Test Description).
+==============================================  ============  ==============================================
+Object                                          Modes         Reason
+==============================================  ============  ==============================================
+``rst_n``, ``axi_rst_n``, no input delay        func, mbist   asynchronous, bounded by a maximum delay to
+                                                              their synchronizers
+first stage of each reset synchronizer,         func, mbist   reached only from the reset pins, bounded by
+unconstrained                                                 the same maximum delay
+``axi_clk_out``, no output delay,               all           generated clock at the pin, no data output
+unconstrained
+==============================================  ============  ==============================================
+
+9 Partition Budgets
+===================
+
+The partitions were closed with the port budgets of the specification
+(Serin-RUO Specification, section 10.1). The budgets that the top was
+closed with are taken from the top's own timing, with the partitions' Liberty
+views, at every partition pin. Maximum delays come from the latest input
+arrival and the earliest output required time at the slow corner, and
+minimum delays from the earliest arrival and the latest required time at the
+fast corner. Each is turned into a port delay
+of the partition's own SDC form, counted from the same reference register
+as the partition's constraints, so that the partition timed alone sees the
+slack that the top gives it. The bank's budget is the worst over
+``u_bank0`` to ``u_bank3``. ``make handoff`` writes them as
+``ruo_bank_MODE_budget.sdc`` and ``ruo_apply_MODE_budget.sdc``, one for
+each mode.
+
+The following tables give the worst budget of each port group against the
+budget the partition was closed with, as maximum and minimum delay in ps.
+func and mbist give the same figures, and in shift every port was closed
+with 2,500 ps maximum. A port held constant at the top (``-``) keeps its
+closure budget. The figures are those of the current top layout.
+
+=====================  ====  ==============  =================  =================
+``ruo_bank``           Dir   Closed with     Top, func and      Top, shift
+port group                   (func, mbist)   mbist (max / min)  (max / min)
+=====================  ====  ==============  =================  =================
+``enq_valid``          in    640 / 0         487 / 57           487 / 57
+``enq_data``           in    640 / 0         398 / 36           398 / 36
+``enq_bucket``         in    640 / 0         527 / 37           527 / 37
+``enq_credit``         out   640 / 0         193 / 41           193 / 41
+``drn_valid``          out   640 / 0         562 / 32           562 / 32
+``drn_data``           out   640 / 0         712 / 30           712 / 30
+``drn_last``           out   640 / 0         499 / 33           499 / 33
+``drn_credit``         in    640 / 0         466 / 68           466 / 68
+``cfg_age_limit``      in    640 / 0         440 / 44           440 / 44
+``cfg_low_water``      in    640 / 0         480 / 50           480 / 50
+``cfg_drain_all``      in    640 / 0         398 / 48           398 / 48
+``bist_sel``           in    640 / 0         310 / 92           310 / 92
+``bist_start``         in    640 / 0         277 / 71           277 / 71
+``bist_clear``         in    640 / 0         342 / 51           342 / 51
+``bist_done``          out   640 / 0         207 / 50           207 / 50
+``bist_fail``          out   640 / 0         277 / 26           277 / 26
+``stat_idle``          out   640 / 0         170 / 33           170 / 33
+``rst_n``              in    320 / 0         296 / 69           296 / 69
+``scan_en``            in    640 / 0         ``-``              2,732 / 38
+``scan_mode``          in    640 / 0         ``-``              ``-``
+``scan_in``            in    640 / 0         393 / 12           2,678 / 14
+``scan_out``           out   640 / 0         502 / 45           2,790 / 43
+=====================  ====  ==============  =================  =================
+
+The apply engine's four ``drnN_*`` groups are given as one, worst over
+``N`` = 0 to 3.
+
+=====================  ====  ==============  =================  =================
+``ruo_apply``          Dir   Closed with     Top, func and      Top, shift
+port group                   (func, mbist)   mbist (max / min)  (max / min)
+=====================  ====  ==============  =================  =================
+``drnN_valid``         in    640 / 0         529 / 71           529 / 71
+``drnN_data``          in    640 / 0         655 / 67           655 / 67
+``drnN_last``          in    640 / 0         507 / 69           507 / 69
+``drnN_credit``        out   640 / 0         454 / 72           454 / 72
+``mem0_valid``         out   573 / 0         648 / 49           2,616 / 48
+``mem0_data``          out   573 / 0         712 / 43           2,681 / 41
+``mem0_ready``         in    573 / 0         575 / -8           2,540 / -6
+``mem1_valid``         out   573 / 0         693 / 64           2,662 / 62
+``mem1_data``          out   573 / 0         721 / 24           2,689 / 22
+``mem1_ready``         in    573 / 0         571 / -10          2,536 / -8
+``kdt_we``             in    640 / 0         112 / 22           112 / 22
+``kdt_index``          in    640 / 0         121 / 24           121 / 24
+``kdt_data``           in    640 / 0         147 / 23           147 / 23
+``stat_combined``      out   640 / 0         303 / 92           303 / 92
+``stat_sent``          out   640 / 0         232 / 41           232 / 41
+``stat_idle``          out   640 / 0         168 / 57           168 / 57
+``rst_n``              in    320 / 0         402 / 153          402 / 153
+``scan_en``            in    640 / 0         ``-``              2,795 / 116
+``scan_mode``          in    640 / 0         ``-``              ``-``
+``scan_in``            in    640 / 0         358 / 16           2,642 / 18
+``scan_out``           out   640 / 0         400 / 63           2,688 / 61
+=====================  ====  ==============  =================  =================
+
+A maximum above the closure budget, or a minimum below it, means that the
+top leaves the partition less than it was closed with. This holds for the
+bank's ``drn_data`` (712 ps, at ``u_bank2``), the apply engine's
+``drnN_data`` (655 ps), its egress outputs (648 to 721 ps against 573 ps),
+its ``mem*_ready`` inputs (up to 575 ps, and 8 to 10 ps early for hold) and
+its ``rst_n`` (402 ps against 320 ps), and in shift for the scan ports and
+the egress ports. The egress route from the apply engine's pins to the top's
+pins takes about 170 ps of buffers, against the 40 ps that the egress budget
+allows for it, and the route from a bank's ``drn_*`` pins to the apply
+engine about 400 ps, against 213 ps. These paths meet in the top's own
+timing and in flat timing across both levels (setup +13.7 ps, hold
++11.9 ps, Project Checks on the Final Layouts, section 2), because the
+partitions' own delays on them are shorter than their budgets assumed. A
+partition that is changed and closed again must therefore be closed against
+its budget SDC, not against its own constraints alone.
+
+10 Hand-Off Views
+=================
+
+``make handoff`` builds the views of every level from the final layouts
+into ``build/handoff/LEVEL/``. It runs the layout of a level first where
+that is out of date. The views of the top contain the partitions. The
+views are listed below.
+
+=============  ===============================  ==================================================
+View           Files                            Contents
+=============  ===============================  ==================================================
+GDS            ``LEVEL.gds``                    final layout, at the top with both partitions
+                                                merged
+LEF            ``LEVEL.lef``                    abstract with outline, pins, supply pins and
+                                                obstructions on every layer in use
+Liberty        ``LEVEL_slow.lib``,              timing model per corner (SS, FF, TT), written in
+               ``LEVEL_fast.lib``,              a session of its own from the final layout and
+               ``LEVEL_typical.lib``            parasitics
+netlist        ``LEVEL.v``                      final Verilog netlist with the scan chains
+                                                stitched
+SPEF           ``LEVEL.spef``                   parasitics of the final layout, one extraction
+                                                for every corner
+SDC            ``LEVEL_func.sdc``,              resolved plain SDC per mode (section 8.2)
+               ``LEVEL_mbist.sdc``,
+               ``LEVEL_shift.sdc``
+budget SDC     ``LEVEL_MODE_budget.sdc``        partitions only, budgets from the top's timing
+                                                (section 9)
+=============  ===============================  ==================================================
+
+Before it passes, ``make handoff`` checks every view against its source.
+The LEF must have the layout's die size, the layout's signal pins by name,
+direction and edge, and both supply pins. Every Liberty view must have one
+cell of the level's name whose ports match the final netlist by name,
+direction and width. Every SDC must read alone as section 8.2 gives. The
+sizes of the views and the result of the checks are recorded in the
+hand-off record (Hand-Off Views, section 2).
+
+11 Estimates
+============
+
+The SRAM (``fakeregfile_128x64``) has a typical-only Liberty view, a LEF
+abstract and no layout. The figures below rest on these views and are
+estimates.
+
+====================================================  ===================================================
+Figure                                                Rests on
+====================================================  ===================================================
+SRAM read access (218 ps) and every SRAM arc in the   typical-only SRAM library, derated by 10% each way
+bank's and the top's Liberty views at every corner    in place of the 5% OCV of other cells
+setup and hold slack of every path through an SRAM,   the same library
+in the partitions' and the top's timing
+SRAM power, partition and top power, static IR drop   SRAM Liberty power plus 1.5 mW for each SRAM
+(section 4.2)
+DRC and LVS inside the 32 SRAM outlines               the SRAM's LEF abstract, since the GDS holds the
+                                                      SRAM as an empty cell, to be replaced by its
+                                                      real layout
+MBIST cycle count and fault reporting                 the project's simulation model of the SRAM
+====================================================  ===================================================
+
+12 Known Limitations
+====================
+
+The block is not signed off. The sign-off command ends in SIGNOFF FAIL on
+the top, and every miss stands in the sign-off's list of open items with
+its figure. The open rows are given below.
+
+=====================  =======================================================================
+Item                   Figure and cause
+=====================  =======================================================================
+``ruo_top:ir``         static IR drop VDD 2.73% in the east column and VSS 1.66% in
+                       ``u_bank2``, against 1.5%, with the east column 24 um beyond the
+                       last VDD bump column
+``ruo_top:drc``        M7.W.2 (73 markers) and V6.S.1-2-3 (591) in the top mesh's M6 to M7
+                       via arrays in the east column, 130 of 648 windows checked
+``ruo_top:mutants``    25 of 30 mutants caught, 26 needed
+``xprop_netlist``      five AXI handshake outputs unknown in the four-state reset check on
+                       the final netlists, inside the stretched reset, while the RTL run
+                       passes
+=====================  =======================================================================
+
+The following limitations apply to the hand-off views.
+
+* The top is being floorplanned again. Its views, its hand-off SDC and the
+  partition budgets were made from the top layout of the recorded commit
+  and will be made again on the final top layout, with new figures in
+  sections 7 and 9.
+* The partitions' budgets from the top exceed their closure budgets on the
+  ports named in section 9.
+* In the bank's func and mbist constraints the collar select is held on
+  the flop that samples ``bist_sel``, which a search of three cells from the
+  port finds. On the final bank netlist a hold buffer lies on that path, the
+  search ends short of the flop, and the bank's hand-off SDC of both modes
+  holds no collar select. Both modes therefore time both collar states,
+  which adds paths and removes none.
+* The SPEF is one extraction, used at every corner.
+* The Liberty views of the top and of the partitions are written from the
+  layout's constraints, which time the scan paths with the functional
+  ones, and not from the constraints of one mode.
+* The hand-off SDC counts port delays from a register inside the level and
+  reads only against the netlist. A chip timed with the Liberty view uses
+  the budgets of section 7 instead.

@@ -13,82 +13,122 @@ Serin-RUO Test Description
 1.1 Chains
 ----------
 
-Every flop of the engine is a scan flop (``SDFHx1``) on one of 66 chains.
-A chain never leaves its level except through ports, so each partition's
-chains run straight from the top's ``scan_in`` ports to its own and back to
-the top's ``scan_out`` ports. The chains are allocated to the top ports as
-follows.
+Every flop of the engine is a scan flop (``SDFHx1``) on one of 66 chains,
+the ``SCAN_CHAINS`` of the package ``ruo_pkg``: 10 in each bank
+(``BANK_CHAINS``), 18 in the apply engine (``APPLY_CHAINS``) and 8 in the
+top (``TOP_CHAINS``). A chain never leaves its level except through ports,
+so each partition chain runs straight from a top ``scan_in`` port to the
+partition and back to the top ``scan_out`` port of the same bit. The
+following table gives the allocation of the top ports and the chain lengths
+measured on the final layouts (Project Checks on the Final Layouts,
+section 3).
 
-===================  ===============================  =================
-Top port bits        Chains                           Level
-===================  ===============================  =================
-``scan_*[9:0]``      ``u_bank0`` chains 0 to 9        ``ruo_bank``
-``scan_*[19:10]``    ``u_bank1`` chains 0 to 9        ``ruo_bank``
-``scan_*[29:20]``    ``u_bank2`` chains 0 to 9        ``ruo_bank``
-``scan_*[39:30]``    ``u_bank3`` chains 0 to 9        ``ruo_bank``
-``scan_*[57:40]``    ``u_apply`` chains 0 to 17       ``ruo_apply``
-``scan_*[65:58]``    top chains 0 to 7                ``ruo_top``
-===================  ===============================  =================
+===================  ===============================  =============  ===================
+Top port bits        Chains                           Level          Lengths (flops)
+===================  ===============================  =============  ===================
+``scan_*[9:0]``      ``u_bank0`` chains 0 to 9        ``ruo_bank``   9 x 294, 1 x 292
+``scan_*[19:10]``    ``u_bank1`` chains 0 to 9        ``ruo_bank``   9 x 294, 1 x 292
+``scan_*[29:20]``    ``u_bank2`` chains 0 to 9        ``ruo_bank``   9 x 294, 1 x 292
+``scan_*[39:30]``    ``u_bank3`` chains 0 to 9        ``ruo_bank``   9 x 294, 1 x 292
+``scan_*[57:40]``    ``u_apply`` chains 0 to 17       ``ruo_apply``  17 x 364, 1 x 349
+``scan_*[65:58]``    top chains 0 to 7                ``ruo_top``    7 x 194, 1 x 191
+===================  ===============================  =============  ===================
 
 Top bit ``n`` of a partition's slice connects to bit ``n`` minus the slice's
 lowest bit of the partition's ``scan_in`` and ``scan_out`` (for example
-``scan_in[12]`` is ``u_bank1.scan_in[2]``). A chain holds at most 400 flops.
-The exact length of every chain is given by the flow's stitching report for
-each level, and the tester patterns are built from that report.
+``scan_in[12]`` is ``u_bank1.scan_in[2]``). The engine holds 19,838 scan
+flops (4 x 2,938 in the banks, 6,537 in the apply engine and 1,549 in the
+top). The longest chain has 364 flops against the limit of 400, so one
+complete load or unload takes 364 shift cycles, 1.82 us at the scan clock.
 
 ``SDFHx1`` has only an inverted output, and the flow stitches each chain
 from QN to the next scan input. Every flop therefore inverts the bit it
-passes on. A bit shifted in on ``scan_in`` leaves ``scan_out`` inverted when
-the chain has an odd number of flops.
+passes on, and so may a buffer or inverter that the flow placed between
+two flops. A tester must take the polarity of each chain from its stitched
+netlist, not from its length.
 
 1.2 Shift and Capture
 ---------------------
 
-Scan runs with ``clk`` at 200 MHz (``scan_clk``, 5.0 ns). Every port is
-applied and measured with a 2.5 ns budget against ``clk``.
+Scan runs with ``clk`` at 200 MHz (``scan_clk``, 5.0 ns) in shift and in
+capture. The tester applies and strobes every port with a budget of 2.5 ns
+against ``clk``, as the shift constraints give (Serin-RUO Integration
+Notes, section 8). The test pins take the values below.
 
-* ``scan_mode`` is 1 for the whole scan test. It holds both internal resets
-  inactive, so the reset pins have no effect while it is 1.
-* ``scan_en`` is 1 during shift and 0 during capture. While it is 1, every
-  clock gate passes every edge, including the divider's gate, so the AXI
-  domain shifts on ``clk`` with the rest.
-* During capture the clock gates follow their functional enables, and the
-  AXI domain is clocked on every second edge of ``clk``.
+=============  ===========  =============  ====================================
+Pin            Shift        Capture        Note
+=============  ===========  =============  ====================================
+``scan_mode``  1            1              holds both internal resets inactive
+``scan_en``    1            0              test enable of every clock gate
+``clk``        200 MHz      200 MHz        one capture pulse or more
+``scan_in``    chain data   don't care
+``scan_out``   chain data   not strobed
+``rst_n``,     don't care   don't care     no effect while ``scan_mode`` is 1
+``axi_rst_n``
+=============  ===========  =============  ====================================
 
-After a scan test, ``scan_mode`` must return to 0 and both resets must be
-asserted together before functional use.
+A pattern is applied as follows.
+
+1. Set ``scan_mode`` to 1 and keep it there for the whole scan test.
+2. Set ``scan_en`` to 1 and shift with ``clk`` for as many cycles as the
+   longest chain in use. While ``scan_en`` is 1 every clock gate passes
+   every edge, the divider's gate included, so the AXI domain shifts on
+   ``clk`` with the rest.
+3. Set ``scan_en`` to 0 and pulse ``clk`` to capture. The clock gates then
+   follow their functional enables, and the AXI domain is clocked on every
+   second edge of ``clk``.
+4. Set ``scan_en`` to 1 and unload while the next pattern is loaded.
+
+``axi_clk_out`` forwards the scan clock in shift and is not strobed. After
+a scan test, ``scan_mode`` must return to 0 and both resets must be asserted
+together before functional use.
 
 1.3 Shift Check
 ---------------
 
 The project's scan shift simulation (``make check-scan LEVEL=...``, Serin-RUO
 Own Checks, section 3) runs on the stitched netlist of each level with
-``scan_mode`` and ``scan_en`` at 1. It shifts 64 random bits through every
-chain and takes the length of a chain from the first bit that leaves its
-``scan_out``, and the polarity from that bit. A chain passes when every bit
-then arrives in order with that polarity and the length is at most 400. A
-``scan_out`` that no flop drives fails. The floorplan check also traces the
-chains of the placed design and holds each to 400 flops and to its own
-``scan_out``.
+``scan_mode`` and ``scan_en`` at 1 and the clock at 5 ns. It shifts 64
+random bits through every chain and takes the length of a chain from the
+first bit that leaves its ``scan_out``, and the polarity from that bit. A
+chain passes when every bit then arrives in order with that polarity and the
+length is at most 400. A ``scan_out`` that no flop drives fails. The
+floorplan check also traces the chains of the placed design and holds each
+to 400 flops and to its own ``scan_out``. On the final netlists every chain
+of every level shifted intact (10 of 10, 18 of 18 and 66 of 66), and the
+floorplan check measured the same lengths (Project Checks on the Final
+Layouts, sections 1 and 3).
 
 2 Memory BIST
 =============
 
-2.1 Tester Sequence
--------------------
+2.1 Sequence and Register Map
+-----------------------------
 
 The memory BIST runs in function at speed, with ``scan_mode`` and
 ``scan_en`` at 0 and ``clk`` at 937.5 MHz. The tester controls it through
-the AXI4-Lite port, clocked by ``axi_clk_out``. The sequence is as follows.
+the AXI4-Lite port, clocked by ``axi_clk_out``. The registers below take
+part (Serin-RUO Interface, section 4.1).
+
+=======  ============  ======  ==================================================
+Address  Register      Access  Fields used
+=======  ============  ======  ==================================================
+0x004    STATUS        RO      [1] mbist_busy, [2] mbist_done, [3] mbist_pass
+0x020    MBIST_CTRL    W       [0] write 1 to start, ignored while busy
+0x024    MBIST_FAIL    RO      [31:0] bit 8b + s set when SRAM s of bank b failed
+=======  ============  ======  ==================================================
+
+Bit 0 of STATUS (idle) is not part of the result. mbist_done is cleared by
+the next start, and mbist_pass and MBIST_FAIL are valid while mbist_done is
+set. The sequence is as follows.
 
 1. Hold ``rst_n`` and ``axi_rst_n`` low together for at least 16 core cycles,
    then release both.
-2. Write 0x00000001 to MBIST_CTRL (0x020). The response is OKAY.
-3. Read STATUS (0x004) until bit 2 (mbist_done) is 1. Bit 1 (mbist_busy) is
-   1 while the run is in progress.
+2. Write 0x00000001 to MBIST_CTRL. The response is OKAY.
+3. Read STATUS until bit 2 (mbist_done) is 1. Bit 1 (mbist_busy) is 1 while
+   the run is in progress.
 4. Read STATUS once more and check bit 3 (mbist_pass).
-5. Read MBIST_FAIL (0x024). Bit 8b + s set means that SRAM ``u_sram<s>`` of
-   bank ``u_bank<b>`` failed.
+5. Read MBIST_FAIL for the result of each SRAM.
 
 The register accesses of a passing part are listed below.
 
@@ -101,19 +141,93 @@ Step        Access       Address    Data            Expected
 5           read         0x024      all             0x00000000
 ==========  ===========  =========  ==============  =========================
 
-Bit 0 of STATUS (idle) is not part of the result. The run takes under 5,000
-core cycles (5.33 us) from the write to mbist_done. A tester that sees no
-mbist_done after that time fails the part.
+A failing part reads 010 in STATUS bits [3:1], and every set bit of
+MBIST_FAIL names one SRAM. Bit 8b + s belongs to the SRAM instance
+``u_bank<b>/u_sram<s>.u_mem`` of the final netlists (``u_sram<s>`` of bank
+``b`` in the RTL), as the following table gives.
 
-2.2 What the Run Covers
------------------------
+==============  ============  ==========================================
+MBIST_FAIL      Bank          SRAM instances
+==============  ============  ==========================================
+[7:0]           ``u_bank0``   ``u_sram0`` to ``u_sram7``, bit s for SRAM s
+[15:8]          ``u_bank1``   ``u_sram0`` to ``u_sram7``
+[23:16]         ``u_bank2``   ``u_sram0`` to ``u_sram7``
+[31:24]         ``u_bank3``   ``u_sram0`` to ``u_sram7``
+==============  ============  ==========================================
 
-All 32 SRAMs are tested at once, eight per bank, with March C- on two
-backgrounds (20 operations per word, 2,560 cycles). The algorithm, the
-quiesce before the test and the clearing of the buckets after it are
-described in the specification (Serin-RUO Specification, section 6). A
-failing bit in any word of an SRAM sets its MBIST_FAIL bit. The run does not
-locate the failing word.
+A tester that sees no mbist_done within 5,000 core cycles (5.33 us) of the
+start write fails the part.
+
+2.2 Algorithm and Cycle Count
+-----------------------------
+
+All 32 SRAMs are tested at once, eight per bank, each bank by its own
+controller. The controller runs March C- over rows 0 to 127 with one
+operation per cycle, in these six elements.
+
+.. code-block:: text
+
+   up(w0)  up(r0,w1)  up(r1,w0)  down(r0,w1)  down(r1,w0)  up(r0)
+
+The test runs twice. In the first pass "0" is the all-zero word. In the
+second pass "0" is a checkerboard, 0x5555555555555555 at even rows and
+0xAAAAAAAAAAAAAAAA at odd rows, and "1" is its complement. This makes 20
+operations per word and 2,560 cycles of operations, and a bank reports done
+2,564 cycles after its start. The sequencer adds a quiesce of at least 16
+idle cycles before the test and the clearing of every bucket after it
+(Serin-RUO Specification, sections 6.3 and 6.5). A failing bit in any word
+of an SRAM sets its MBIST_FAIL bit, and the run does not locate the failing
+word.
+
+The measured count from the start write to mbist_done is given below,
+against the limit of 5,000 core cycles.
+
+==================  ======  =====================================================
+Design              Cycles  Run record
+==================  ======  =====================================================
+RTL                 2,844   Whole Sign-off Run of the Top Level, section 1
+final netlists      2,836   Netlist Simulation of the Whole Engine, section 3
+==================  ======  =====================================================
+
+Both runs start MBIST with 200 beats held in partly filled buckets. With
+storage full and egress always ready, the drain before the test adds about
+2,100 cycles, and the planned total of about 4,800 cycles still fits the
+limit.
+
+2.3 Fault Injection
+-------------------
+
+The simulation model of the SRAM can hold stuck-at and coupling faults, so
+that a testbench can show a faulty SRAM being reported. Faults are selected
+at time 0 by the plusarg ``+sram_fault=FAULT[,FAULT...]``, and without it
+the model behaves as a fault-free SRAM. Each instance takes its bank ``B``
+and SRAM ``S`` from the digits after ``u_bank`` and ``u_sram`` in its
+instance path, which holds on the RTL and on the netlists. An entry that
+cannot be read stops the run with an error. The forms of a fault are listed
+below, with ``ROW`` from 0 to 127 and ``BIT`` from 0 to 63.
+
+==================================  ==========================================================
+Fault                               Effect
+==================================  ==========================================================
+``B.S:sa0:ROW:BIT``                 cell (``ROW``, ``BIT``) reads 0
+``B.S:sa1:ROW:BIT``                 cell (``ROW``, ``BIT``) reads 1
+``B.S:cfin:ROW:BIT:VROW:VBIT``      every write that changes cell (``ROW``, ``BIT``) inverts
+                                    cell (``VROW``, ``VBIT``)
+``B.S:cfid0:ROW:BIT:VROW:VBIT``     as ``cfin``, but the write forces the victim cell to 0
+``B.S:cfid1:ROW:BIT:VROW:VBIT``     as ``cfin``, but the write forces the victim cell to 1
+==================================  ==========================================================
+
+An SRAM holds at most 8 coupling faults. The top-level run
+``+test=mbist_fault`` places six faults of all five forms, at least one per
+bank, in SRAMs 0, 2, 3, 5, 6 and 7. The expected MBIST_FAIL is given apart from the faults, as
+``+expect_mbist_fail=20488401`` (hexadecimal), so a lost or misplaced fault
+fails the run. A run without ``+sram_fault`` or with an expected value of 0
+fails as well. The run stores 200 beats, starts MBIST, and expects STATUS
+bits [3:1] to read 010 (done, neither busy nor pass) and every MBIST_FAIL bit
+to match. It then sends 4,000 beats, checks every atomic and the counters,
+and expects STATUS and MBIST_FAIL unchanged. The faults must lie in rows 64
+to 127, which hold buckets 32 to 63, because the run sends traffic to buckets
+0 to 31 alone and a fault in a used row would corrupt the stored updates.
 
 3 Testbench Runs
 ================
@@ -148,6 +262,8 @@ Run                       Checks
                           traffic is offered, a second start while busy, no beat
                           accepted while busy, pass and MBIST_FAIL of 0, ``FIGURE
                           mbist_cycles`` under 5,000, every update delivered after
+``+test=mbist_fault``     six SRAMs with injected faults reported in MBIST_FAIL and
+                          STATUS, then traffic delivered (section 2.3)
 ``+test=descriptor``      the words of an unused kernel written while others run, KDT
                           registers reading 0, then after a drain and idle an FP32-add
                           kernel rewritten as int32 OR at a new base and an add
@@ -258,3 +374,42 @@ utilization, pin sides, macro orientation, routing layers and chains. The
 SLVT share, the channel widths and flat timing across both levels have a
 script each. The sign-off command runs the three testbenches on the RTL and
 on the netlists.
+
+3.4 Results
+-----------
+
+The following table gives the results of the test runs on the final
+layouts of commit 43dd113 and the run record of each.
+
+==============================  ==============================  ==========================================
+Run                             Result                          Run record
+==============================  ==============================  ==========================================
+scan shift, ``ruo_bank``        10 of 10 chains intact          Project Checks on the Final Layouts, 1
+scan shift, ``ruo_apply``       18 of 18 chains intact          Project Checks on the Final Layouts, 1
+scan shift, ``ruo_top``         66 of 66 chains intact          Project Checks on the Final Layouts, 1
+top bench on the netlists       ``mbist``, ``workload`` and     Netlist Simulation of the Whole Engine, 3
+                                ``hot`` pass, MBIST in 2,836
+                                cycles, 2.000 updates a cycle
+top sign-off, benches           gate simulation 22 of 22 and    Whole Sign-off Run of the Top Level, 1
+                                goals pass, MBIST in 2,844
+                                cycles
+partition sign-off, benches     pass on both partitions         Whole Sign-off Runs of the Partitions, 1
+four-state reset, RTL           pass                            Project Checks on the Final Layouts, 4
+four-state reset, netlists      fail, five AXI outputs          Project Checks on the Final Layouts, 4
+                                unknown inside the reset
+==============================  ==============================  ==========================================
+
+4 Not Done
+==========
+
+No scan patterns have been generated, and there is no fault coverage
+figure for stuck-at or transition faults. The scan shift simulation moves
+data through the chains and checks their length and polarity. It does not
+simulate a capture, and no capture has been simulated on the netlists.
+Capture is timed at the scan clock of 200 MHz only, so an at-speed capture
+with ``clk`` at 937.5 MHz and ``scan_mode`` at 1 is not covered by any
+constraint. No tester program (pattern file, timing sets or chain
+description for a pattern generator) has been written. The memory BIST
+reports a failing SRAM and not the failing word or bit, and it has no
+retention test. The SRAM is a simulation model with a typical-only library,
+so MBIST has never run against a silicon SRAM model with its own timing.
