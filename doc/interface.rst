@@ -248,7 +248,9 @@ below.
 =====================================  ==============================================================
 Case                                   Outcome
 =====================================  ==============================================================
-two updates of one beat to one bucket  both are stored, update 0 first, and drain in that order
+two updates of one beat to one bucket  both are stored, update 0 first, and drain in that order. With
+                                       15 updates already in the bucket, update 1 waits for room as
+                                       an update to a full bucket does.
 two updates to one SRAM in a cycle     the writes are serialised, the older update first
 update to a full bucket                enqueue of that bank waits, and no later update of that bank
                                        passes it. The bank's credits run out and the ingress stops
@@ -272,8 +274,10 @@ atomics of one key                     in the order of the key's updates, on the
 ---------------------------------
 
 RANGE_SHIFT and the descriptors may change only while the engine is idle.
-Software sets CTRL.drain_all, waits for STATUS.idle, writes, and clears
-CTRL.drain_all. The other registers may be written at any time.
+The sender stops sending first, then software sets CTRL.drain_all, waits for
+STATUS.idle, writes, and clears CTRL.drain_all. CTRL.drain_all does not
+lower ``rx_ready``, and STATUS.idle is not reached while updates keep
+arriving. The other registers may be written at any time.
 
 ==============================  =================================================================
 Case                            Outcome

@@ -137,6 +137,13 @@ the older one goes first. An update whose bucket is full (count 16) waits,
 and nothing behind it passes. The count of a bucket rises when its write is
 issued.
 
+When both updates at the head go to one bucket, the younger one is checked
+against the count after the older one's write. At a count of 15 only the
+older one is written, and the younger one stays at the FIFO head, where it
+finds the bucket full in the next cycle. A read lowers the count only from
+the cycle after it issues, so the slot it frees is written no earlier than
+the cycle after the SRAM has read it.
+
 2.5 Drain
 ---------
 
@@ -159,14 +166,22 @@ bucket rises by one and saturates at 255. The age of a bucket restarts from
 never used.
 
 Eligible buckets are granted in four classes, and a class is served only
-while no bucket of an earlier one is eligible: full buckets, buckets holding
-12 or more under the low-water rule, aged and drain-all buckets, then the
-other low-water buckets. A full bucket stops the in-order input FIFO at its
-next update, and a bucket near full soon will. Served late, either can use
-up the top's credits for the bank and stop the ingress. Within a class, a
-64-way rotating-priority arbiter grants one bucket at a time, with priority
-starting just after the last granted bucket. The drain of a bucket granted
-in cycle g proceeds as follows.
+while no bucket of an earlier one is eligible:
+
+1. full buckets, and aged or drain-all buckets whose age has reached 255,
+2. buckets holding 12 or more under the low-water rule,
+3. the other aged and drain-all buckets,
+4. the other low-water buckets.
+
+A full bucket stops the in-order input FIFO at its next update, and a bucket
+near full soon will. Served late, either can use up the top's credits for
+the bank and stop the ingress. A bucket that is being read is refilled from
+the FIFO as its reads free slots, however, so hot buckets can keep the first
+two classes busy for as long as their traffic lasts. A due bucket therefore
+joins the full ones once its age saturates. Within a class, a 64-way
+rotating-priority arbiter grants one bucket at a time, with priority starting
+just after the last granted bucket. The drain of a bucket granted in cycle g
+proceeds as follows.
 
 =====  ==================================================================
 Cycle  Step
@@ -199,6 +214,70 @@ update has claimed, so the arbiter grants in one of two cases:
 The second case lets consecutive buckets read back to back. Because a grant
 always finds its first credit free, the first update reaches the port at g+4
 with any credit pattern.
+
+The time that an update spends in a bank is bounded while ``cfg_age_limit``
+is not 0 or ``cfg_drain_all`` is 1. The bound uses the terms below.
+
+=====  ==================================================================
+Term   Meaning
+=====  ==================================================================
+T      core cycles per age tick (16)
+A      saturated age (255 ticks)
+B      buckets per bank (64)
+S      slots per bucket (16)
+r      rate at which the lane serves the bank, in updates per cycle
+k      updates ahead of the update in the input FIFO (0 to 15)
+=====  ==================================================================
+
+With egress always ready, r is 1 while the other bank of the lane has
+nothing to drain and 1/2 while it has, because the lane then takes up to one
+bucket of the other bank after each bucket of this one (section 2.7). A
+grant of n updates is followed by the next grant within n/r cycles. An
+update accepted at ``enq_*`` in cycle t, which meets no full bucket at the
+FIFO head, reaches ``drn_*`` by
+
+.. code-block:: text
+
+   t + T*A + B*S/r + k + 7
+
+The update leaves the FIFO by t + k + 1. The age of its bucket was cleared by
+then, by the update itself or by the last grant of the bucket, so it
+saturates within T*A + 1 more cycles, and the bucket requests in the first
+class one cycle later. It keeps requesting until it is granted, and the
+rotation reaches it after at most B - 1 other grants, or after the drain in
+progress and B - 2 others. This takes at most (B - 1)*S/r cycles, plus 1/r
+cycles for a credit when the drain is idle. The update is at most the 16th
+of its snapshot, so it reaches the port within 4 + (S - 1)/r cycles of the
+grant.
+
+A full bucket at the FIFO head holds the update back as well. Such a bucket
+is in the first class, so it is granted within the same (B - 1)*S/r + 1/r
+cycles of its request, and the head moves on two cycles after the grant,
+once the first read has lowered the count. Each block thus lasts at most
+B*S/r + 3 cycles, and an update meets at most k + 1 blocks, one for each
+update ahead of it and one for its own bucket.
+
+The bound does not depend on ``cfg_age_limit``, so it is the same at the
+reset value of 64 and at the largest value, 255. The table below gives it for
+an update that finds the FIFO empty and meets no block, and for the worst
+case of k = 15 with 16 blocks. A rate of 1/4 stands for a lane that takes
+one update of the bank every four cycles.
+
+=====  ===========================  ===========================
+r      FIFO empty                   worst case
+=====  ===========================  ===========================
+1      5,111 cycles (5.45 us)       21,558 cycles (22.99 us)
+1/2    6,135 cycles (6.54 us)       38,966 cycles (41.56 us)
+1/4    8,183 cycles (8.73 us)       73,782 cycles (78.70 us)
+=====  ===========================  ===========================
+
+A due bucket joins the full ones only at the saturated age, because a full
+bucket must still go ahead of aged buckets under sustained traffic. Served
+in one class with every aged and drain-all bucket, full buckets wait longer,
+the input FIFO stops more often behind them, and the sustained rate falls
+below two updates per cycle at some settings of the age limit and the
+low-water rule. The bank bench run ``age_bound`` checks the bound above with
+hot buckets beside an aged one.
 
 2.6 Credit Loop
 ---------------

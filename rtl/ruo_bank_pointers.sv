@@ -60,8 +60,10 @@ module ruo_bank_pointers
   logic [BUCKETS-1:0]                aged;
   logic [BUCKETS-1:0]                due;
   logic [BUCKETS-1:0]                above_low_water;
+  logic [BUCKETS-1:0]                overdue;
   logic [BUCKETS-1:0]                urgent;
   logic [BUCKETS-1:0]                near_full;
+  logic                              ageing;
 
   logic [SLOT_BITS-1:0]              next_head;
   logic [TICK_BITS-1:0]              tick_count;
@@ -170,6 +172,8 @@ module ruo_bank_pointers
   // Eligibility
   // --------------------------------------------------------------------------
 
+  assign ageing = (age_limit != '0) || drain_all;
+
   // The bucket in the grant stage or still being read is left out, because
   // its count includes updates that the drain has already claimed.
   always_comb begin
@@ -179,7 +183,8 @@ module ruo_bank_pointers
       aged[b]             = (age_limit != '0) && (age[b] >= age_limit);
       due[b]              = nonempty[b] && !masked[b] && (full[b] || aged[b] || drain_all);
       above_low_water[b]  = nonempty[b] && !masked[b] && (low_water != '0) && (count[b] >= low_water);
-      urgent[b]           = full[b] && !masked[b];
+      overdue[b]          = ageing && nonempty[b] && (age[b] == '1);
+      urgent[b]           = !masked[b] && (full[b] || overdue[b]);
       near_full[b]        = above_low_water[b] && (count[b] >= (SLOT_BITS + 1)'(HIGH_WATER));
     end
   end
@@ -193,6 +198,10 @@ module ruo_bank_pointers
   // top's credits for this bank. Full buckets therefore go first, and with
   // the low-water rule on, buckets near full (HIGH_WATER or more) go ahead
   // of aged ones.
+  //
+  // Hot buckets can keep the first two classes busy for good, so a due
+  // bucket whose age has saturated joins the full ones. The rotation then
+  // reaches it within 63 other grants.
   always_ff @(posedge clk) begin
     if (!rst_n || clear)
       eligible <= '0;
