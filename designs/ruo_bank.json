@@ -44,7 +44,8 @@
       "+test=low_water",
       "+test=bist",
       "+test=reset",
-      "+test=buckets"
+      "+test=buckets",
+      "+test=age_bound"
     ],
     "timescale": "1ns/1ps"
   },

@@ -24,9 +24,17 @@ module ruo_bank_tb;
   localparam int CREDIT_TO_NEXT     = 6;
   // The same when a new bucket must be granted first.
   localparam int CREDIT_TO_GRANTED  = 8;
+  // grant to the first update at drn_*
+  localparam int GRANT_TO_PORT      = 6;
   // An update whose credit came back this long before a run started has
   // been written, so the run's count snapshot holds it.
   localparam int SNAPSHOT_MARGIN    = 12;
+  // Time in a bank: T*A + B*S/r + k + 7 for an update with k updates ahead
+  // of it in the input FIFO, plus B*S/r + 3 for each full bucket that holds
+  // the FIFO head on the way.
+  localparam int SATURATED_AGE      = (1 << AGE_BITS) - 1;
+  localparam int BANK_WAIT_MARGIN   = 7;
+  localparam int BLOCK_MARGIN       = 3;
   // bist_done rises this many cycles after the cycle of bist_start
   localparam int BIST_CYCLES        = 2564;
   localparam int IDLE_LAG           = 6;
@@ -104,6 +112,9 @@ module ruo_bank_tb;
     longint      issue_cycle;
     longint      credit_cycle;
     bit          credit_clean;
+    int          ahead_in_bucket;
+    int          drained_before;
+    int          wait_limit;
   } update_t;
 
   typedef struct {
@@ -161,6 +172,11 @@ module ruo_bank_tb;
   longint   credit_deadline = -1;
   longint   credit_started = 0;
   int       credit_latency_max = 0;
+  longint   grant_earliest = -1;
+  int       grant_limit = GRANT_TO_PORT;
+  int       grant_latency_max = 0;
+  int       grant_samples = 0;
+  int       bounds_held = 0;
   longint   release_cycle = 0;
   longint   last_issue_cycle = 0;
   longint   drain_all_changed = -100;
@@ -168,6 +184,23 @@ module ruo_bank_tb;
   longint   busy_cycles = 0;
   longint   quiet_cycles = 0;
   bit       idle_checks = 1'b1;
+
+  // time in the bank
+  bit       wait_watch = 1'b0;
+  int       lane_divisor = 1;
+  int       bucket_drained[BUCKETS];
+  longint   wait_deadline = 0;
+  int       case_worst_wait = 0;
+  int       case_worst_limit = 0;
+  int       case_worst_bucket = 0;
+  int       case_least_margin = 0;
+  int       waits_over_limit = 0;
+  int       waits_measured = 0;
+  int       tagged_serial = -1;
+  int       tagged_wait = -1;
+  int       run_worst_wait = 0;
+  int       run_worst_limit = 0;
+  string    run_worst_case = "";
 
   // ==========================================================================
   // Helpers
@@ -201,6 +234,16 @@ module ruo_bank_tb;
     if (credit_latency_max != 0)
       $display("longest wait from a credit, with none held, to the next update: %0d cycles",
                credit_latency_max);
+    if (grant_samples != 0)
+      $display("grant to port: worst %0d cycles over %0d grants, limit %0d",
+               grant_latency_max, grant_samples, grant_limit);
+    if (run_worst_limit != 0) begin
+      $display("time in the bank: worst %0d cycles in case %s, limit of that update %0d",
+               run_worst_wait, run_worst_case, run_worst_limit);
+      $display("FIGURE bank_wait_cycles %0d", run_worst_wait);
+    end
+    if (bounds_held != 0 || errors != 0)
+      $display("%0d passed, %0d failed", bounds_held, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -216,6 +259,7 @@ module ruo_bank_tb;
       bucket_queue[b].delete();
       pending[b] = 0;
       planned_count[b] = 0;
+      bucket_drained[b] = 0;
       previous_first[b] = -1000;
     end
     credit_order.delete();
@@ -306,6 +350,7 @@ module ruo_bank_tb;
     pop_hold        = 0;
     in_run          = 1'b0;
     credit_deadline = -1;
+    grant_earliest  = -1;
     busy_cycles     = 0;
     quiet_cycles    = 0;
   endtask
@@ -354,12 +399,17 @@ module ruo_bank_tb;
     if (credit_deadline >= 0 && drn_valid) begin
       if (cycle - credit_started > credit_latency_max)
         credit_latency_max = int'(cycle - credit_started);
+      bounds_held++;
+      if (grant_earliest >= 0)
+        check_grant(int'(cycle - grant_earliest));
       credit_deadline = -1;
+      grant_earliest  = -1;
     end
     if (credit_deadline >= 0 && cycle >= credit_deadline) begin
       fail($sformatf("bank out of lane credits got one in cycle %0d, no update at drn by cycle %0d",
                      credit_started, credit_deadline));
       credit_deadline = -1;
+      grant_earliest  = -1;
     end
     if (!drn_valid)
       return;
@@ -369,7 +419,7 @@ module ruo_bank_tb;
     drn_outstanding++;
     lane_buffer.push_back(int'(drn_last));
 
-    serial = int'(drn_data[31:6]);
+    serial = int'(drn_data[59:28]);
     if (!updates.exists(serial) || updates[serial].data !== drn_data) begin
       fail($sformatf("drained update %h was never enqueued, or was discarded", drn_data));
     end else begin
@@ -391,6 +441,9 @@ module ruo_bank_tb;
                        updates[bucket_queue[bucket][0]].data));
       end else begin
         void'(bucket_queue[bucket].pop_front());
+        bucket_drained[bucket]++;
+        if (wait_watch)
+          record_wait(serial, bucket);
         if (updates[serial].issue_cycle >= run_first)
           fail($sformatf("bucket %0d: update issued in cycle %0d joined the run that began in cycle %0d",
                          bucket, updates[serial].issue_cycle, run_first));
@@ -408,6 +461,38 @@ module ruo_bank_tb;
     end
   endtask
 
+  task automatic record_wait(int serial, int bucket);
+    int waited = int'(cycle - updates[serial].issue_cycle);
+    int limit = updates[serial].wait_limit;
+    waits_measured++;
+    if (serial == tagged_serial)
+      tagged_wait = waited;
+    if (waited > case_worst_wait) begin
+      case_worst_wait   = waited;
+      case_worst_limit  = limit;
+      case_worst_bucket = bucket;
+    end
+    if (limit - waited < case_least_margin)
+      case_least_margin = limit - waited;
+    if (waited > limit)
+      waits_over_limit++;
+  endtask
+
+  // With every credit at the lane, the next grant cannot come before the
+  // cycle after the drn_credit pulse. The wait from that cycle to the first
+  // update is therefore an upper bound on the grant-to-port latency, and it
+  // is measured at the ports alone.
+  task automatic check_grant(int latency);
+    grant_samples++;
+    if (latency > grant_latency_max)
+      grant_latency_max = latency;
+    if (latency > grant_limit)
+      fail($sformatf("first update of a new grant at drn %0d cycles after the credit was usable, limit %0d",
+                     latency, grant_limit));
+    else
+      bounds_held++;
+  endtask
+
   // A pop in one cycle returns its credit in the next, as the lane's
   // registered drn_credit does.
   task automatic drive_lane();
@@ -419,8 +504,10 @@ module ruo_bank_tb;
         credit_started = cycle;
         if (in_run)
           credit_deadline = cycle + CREDIT_TO_NEXT;
-        else if (!bist_sel && eligible_known(cycle))
+        else if (!bist_sel && eligible_known(cycle)) begin
           credit_deadline = cycle + CREDIT_TO_GRANTED;
+          grant_earliest  = cycle + 1;
+        end
       end
       drn_outstanding--;
     end
@@ -432,6 +519,7 @@ module ruo_bank_tb;
       case (pop_policy)
         0:       pop = 1'b1;
         1:       pop = chance(pop_percent);
+        3:       pop = cycle % 4 == 0;
         default: begin
           pop = chance(pop_percent);
           if (chance(3))
@@ -468,6 +556,7 @@ module ruo_bank_tb;
     int           needed;
     logic [127:0] data;
     logic [11:0]  buckets;
+    logic [31:0]  noise;
 
     enq_valid <= '0;
     if (beat_queue.size() == 0 || !chance(issue_percent))
@@ -482,11 +571,18 @@ module ruo_bank_tb;
       if (beat.valid[slot]) begin
         int      bucket = slot ? beat.bucket1 : beat.bucket0;
         update_t entry;
-        entry.data         = {random32(), next_serial[25:0], bucket[5:0]};
-        entry.bucket       = bucket;
-        entry.issue_cycle  = cycle;
-        entry.credit_cycle = -1;
-        entry.credit_clean = 1'b0;
+        // the serial goes in the operand field
+        noise                 = random32();
+        entry.data            = {noise[31:28], next_serial[31:0], noise[21:0], bucket[5:0]};
+        entry.bucket          = bucket;
+        entry.issue_cycle     = cycle;
+        entry.credit_cycle    = -1;
+        entry.credit_clean    = 1'b0;
+        entry.ahead_in_bucket = bucket_queue[bucket].size();
+        entry.drained_before  = bucket_drained[bucket];
+        entry.wait_limit      = wait_watch ? limit_at_acceptance(entry) : 0;
+        if (wait_watch && cycle + 2 * entry.wait_limit > wait_deadline)
+          wait_deadline = cycle + 2 * entry.wait_limit;
         updates[next_serial] = entry;
         bucket_queue[bucket].push_back(next_serial);
         credit_order.push_back(next_serial);
@@ -698,6 +794,8 @@ module ruo_bank_tb;
       if (first - filled > FILL_TO_FIRST)
         fail($sformatf("filled bucket reached drn after %0d cycles, limit %0d",
                        first - filled, FILL_TO_FIRST));
+      else
+        bounds_held++;
       wait_drained(400);
       wait_cycles(random_below(20));
     end
@@ -712,9 +810,13 @@ module ruo_bank_tb;
       while (!drn_valid && cycle - filled < 100)
         @(tick);
       first = cycle;
+      $display("drain_all set in cycle %0d, first drained in cycle %0d (%0d cycles)",
+               filled, first, first - filled);
       if (first - filled > DRAIN_ALL_TO_FIRST)
         fail($sformatf("drain_all reached drn after %0d cycles, limit %0d",
                        first - filled, DRAIN_ALL_TO_FIRST));
+      else
+        bounds_held++;
       wait_drained(400);
       set_config(0, 0, 1'b0);
       wait_cycles(10);
@@ -783,7 +885,56 @@ module ruo_bank_tb;
     drain_everything();
   endtask
 
+  // A bucket at 15 receives a beat with both updates for it. The pair's
+  // slots (4 and 5 with the head at 5, 15 and 0 with it at 0) fall in
+  // different SRAMs, so both writes could issue together and the second
+  // would overwrite the oldest update. The bucket must take the older one
+  // alone, drain 16 in order, and keep the younger one for a later grant.
+  task automatic check_pair_into_fifteen(int bucket, int head);
+    int runs_before;
+
+    set_config(0, 0, 1'b0);
+    if (pending[bucket] != 0)
+      fail($sformatf("bucket %0d not empty before the pair case", bucket));
+
+    // move the head
+    if (head != 0) begin
+      for (int i = 0; i < head; i++)
+        add_beat(2'b01, bucket, 0);
+      wait_enqueued();
+      wait_cycles(SNAPSHOT_MARGIN);
+      set_config(0, 0, 1'b1);
+      wait_drained(200);
+      set_config(0, 0, 1'b0);
+    end
+
+    // fill to 15
+    for (int i = 0; i < (SLOTS - 1) / 2; i++)
+      add_beat(2'b11, bucket, bucket);
+    add_beat(2'b01, bucket, 0);
+    wait_enqueued();
+    wait_cycles(SNAPSHOT_MARGIN);
+    runs_before = run_order.size();
+
+    add_beat(2'b11, bucket, bucket);
+    wait_enqueued(400);
+    wait_cycles(40);
+    $display("pair into bucket %0d at 15, head %0d: %0d runs, %0d updates left in the bucket",
+             bucket, head, run_order.size() - runs_before, pending[bucket]);
+    if (run_order.size() != runs_before + 1 || run_lengths[runs_before] != SLOTS
+        || pending[bucket] != 1)
+      fail($sformatf("pair into bucket %0d at 15, head %0d: expected one run of %0d and 1 update left",
+                     bucket, head, SLOTS));
+    else
+      bounds_held++;
+    drain_everything();
+  endtask
+
   task automatic run_conflict();
+    pop_policy = 0;
+    check_pair_into_fifteen(40, 5);
+    check_pair_into_fifteen(12, 0);
+
     pop_policy = 1;
     pop_percent = 90;
     set_config(2, 0, 1'b0);
@@ -1002,12 +1153,128 @@ module ruo_bank_tb;
   endtask
 
   // ==========================================================================
+  // Time in the bank
+  // ==========================================================================
+
+  localparam int TAGGED_BUCKET = 9;
+  localparam int HOT_FIRST     = 10;
+  localparam int HOT_SECOND    = 20;
+
+  // An update can stop at the FIFO head only while at least a bucket's worth
+  // of older updates of its bucket has not reached drn_*.
+  function automatic bit may_block(update_t entry);
+    return entry.ahead_in_bucket - (bucket_drained[entry.bucket] - entry.drained_before) >= SLOTS;
+  endfunction
+
+  // Updates whose credit is still on its way count as ahead, which loosens
+  // the limit by at most two cycles.
+  function automatic int limit_at_acceptance(update_t entry);
+    int rotation = BUCKETS * SLOTS * lane_divisor;
+    int ahead = credit_order.size();
+    int blocks = int'(may_block(entry));
+    foreach (credit_order[i])
+      if (updates.exists(credit_order[i]) && may_block(updates[credit_order[i]]))
+        blocks++;
+    return AGE_TICK * SATURATED_AGE + rotation + ahead + BANK_WAIT_MARGIN
+           + blocks * (rotation + BLOCK_MARGIN);
+  endfunction
+
+  // One tagged update into a bucket that then only ages, one update into
+  // every other cold bucket, then hot traffic in batches of 16 for as long as
+  // the input FIFO credits allow, until the tagged update is past its limit.
+  task automatic run_wait_case(int hot_count, int divisor, int age_limit, int low_water);
+    string  name = $sformatf("%0d hot, r = 1/%0d, age limit %0d, low water %0d",
+                             hot_count, divisor, age_limit, low_water);
+    int     hot[2] = '{HOT_FIRST, HOT_SECOND};
+    int     cold[$];
+    int     hot_index = 0;
+    int     tagged_limit;
+    longint traffic_end;
+
+    apply_reset(RESET_CYCLES);
+    set_config(age_limit, low_water, 1'b0);
+    pop_policy        = divisor == 4 ? 3 : 0;
+    pause_after_last  = divisor == 2;
+    issue_percent     = 100;
+    lane_divisor      = divisor;
+    wait_watch        = 1'b1;
+    wait_deadline     = 0;
+    case_worst_wait   = 0;
+    case_least_margin = 1 << 30;
+    waits_over_limit  = 0;
+    waits_measured    = 0;
+    tagged_wait       = -1;
+
+    // tagged update on an empty FIFO
+    tagged_serial = next_serial;
+    add_beat(2'b01, TAGGED_BUCKET, 0);
+    while (beat_queue.size() != 0)
+      @(tick);
+    tagged_limit = updates[tagged_serial].wait_limit;
+
+    // Traffic runs past the tagged update's limit, so a starved update
+    // fails on the limit rather than draining once the traffic stops.
+    traffic_end = last_issue_cycle + tagged_limit + 256;
+
+    // cold buckets
+    for (int b = 0; b < BUCKETS; b++)
+      if (b != TAGGED_BUCKET && b != HOT_FIRST && !(hot_count == 2 && b == HOT_SECOND))
+        cold.push_back(b);
+    for (int i = 0; i + 1 < cold.size(); i += 2)
+      add_beat(2'b11, cold[i], cold[i + 1]);
+    if (cold.size() % 2 != 0)
+      add_beat(2'b01, cold[cold.size() - 1], 0);
+
+    // hot traffic
+    while (cycle < traffic_end) begin
+      if (beat_queue.size() < SLOTS / 2) begin
+        for (int i = 0; i < SLOTS / 2; i++)
+          add_beat(2'b11, hot[hot_index], hot[hot_index]);
+        hot_index = (hot_index + 1) % hot_count;
+      end
+      @(tick);
+    end
+    beat_queue.delete();
+
+    // anything left after twice its own limit is lost
+    while (engine_busy() && cycle < wait_deadline)
+      @(tick);
+    wait_watch = 1'b0;
+
+    $display("case %s: worst %0d cycles (bucket %0d, limit %0d), least margin %0d, tagged update %0d (limit %0d), %0d updates",
+             name, case_worst_wait, case_worst_bucket, case_worst_limit, case_least_margin, tagged_wait,
+             tagged_limit, waits_measured);
+    if (waits_over_limit != 0 || pending_total != 0)
+      fail($sformatf("case %s: %0d updates over their limit, by up to %0d cycles, %0d not drained within twice their limit",
+                     name, waits_over_limit, -case_least_margin, pending_total));
+    else
+      bounds_held++;
+    if (run_worst_limit == 0 || case_worst_wait > run_worst_wait) begin
+      run_worst_wait  = case_worst_wait;
+      run_worst_limit = case_worst_limit;
+      run_worst_case  = name;
+    end
+  endtask
+
+  task automatic run_age_bound();
+    watchdog_cycles = 1000000;
+    for (int config_index = 0; config_index < 4; config_index++)
+      for (int hot_count = 2; hot_count >= 1; hot_count--)
+        for (int divisor = 1; divisor <= 4; divisor *= 2)
+          run_wait_case(hot_count, divisor, config_index % 2 ? 255 : 64, config_index < 2 ? 4 : 0);
+    apply_reset(RESET_CYCLES);
+    pop_policy       = 0;
+    pause_after_last = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("grant_limit=%d", grant_limit));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     if (random_state == 0)
       random_state = 1;
@@ -1028,6 +1295,7 @@ module ruo_bank_tb;
       "bist":      run_bist();
       "reset":     run_reset();
       "buckets":   run_buckets();
+      "age_bound": run_age_bound();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
