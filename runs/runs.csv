@@ -17,3 +17,4 @@ top_07_clock_balance,ruo_top,final,53.8,0.0,12.1,0,0,17302,1646.0,70.6,37a00ec,o
 signoff_partitions,ruo_bank,signoff,30.4,0.0,9.0,,0,19862,2784.2,61.2,43dd113,whole sign-off run: SIGNOFF PASS
 signoff_partitions,ruo_apply,signoff,18.8,0.0,14.4,,0,27783,4711.7,73.6,43dd113,whole sign-off run: SIGNOFF PASS
 signoff_top,ruo_top,signoff,54.5,0.0,12.0,0,664,17302,1646.0,70.6,43dd113,whole sign-off run: SIGNOFF FAIL on ir and drc; mutants open
+bank_07_grant_straps,ruo_bank,signoff,30.3,0.0,15.3,,0,18936,2730.5,60.6,a4afdf9,saturated due buckets in the first class; M5 straps of 0.408 um; whole sign-off passes all but the record
