@@ -131,9 +131,23 @@ signoff: $(addprefix signoff-,$(LEVELS)) own-checks
 
 signoff-ruo_bank:  final-ruo_bank abstract-ruo_bank
 signoff-ruo_apply: final-ruo_apply abstract-ruo_apply signoff-ruo_bank
-signoff-ruo_top:   final-ruo_top signoff-ruo_apply
+signoff-ruo_top:   final-ruo_top signoff-ruo_apply bumps-current
 $(addprefix signoff-,$(LEVELS)):
 	signoff run signoff/$(@:signoff-%=%).toml -j 4
+
+# The top's IR analysis is fed under the chip's bumps, at points on its M9
+# straps. make bumps writes them from the top's layout, and the sign-off
+# of the top stops when the committed file no longer matches the layout.
+BUMPS := signoff/ruo_top_bumps.toml
+.PHONY: bumps bumps-current
+bumps: final-ruo_top
+	python3 flow/scripts/bump_sources.py $(BUILD)/ruo_top/final/ruo_top.def --out $(BUMPS)
+
+bumps-current: final-ruo_top
+	@mkdir -p $(BUILD)/checks
+	python3 flow/scripts/bump_sources.py $(BUILD)/ruo_top/final/ruo_top.def --out $(BUILD)/checks/ruo_top_bumps.toml
+	@cmp -s $(BUILD)/checks/ruo_top_bumps.toml $(BUMPS) || \
+	  (echo "FAIL $(BUMPS) does not match the top's layout: run make bumps"; exit 1)
 
 # The targets that the sign-off command does not measure. Every check runs,
 # and the target fails at the end if any of them failed.

@@ -99,23 +99,32 @@ SRAMs draw from the same pair through the mesh.
 4.2 Bumps and IR Share
 ----------------------
 
-The top mesh is on M8 and M9 and is fed from the bumps over the block. The
-IR analysis of the top uses the bumps below, with pads of 16 um, measured
-from the lower left corner of the outline. The chip bump plan must give at
-least this density over the block.
+The top mesh is on M8 and M9 and is fed from the chip's bumps over the
+block. The chip places the block on its bump grid as the table below gives,
+with positions measured from the lower left corner of the outline. Each
+rail has its own square grid, and the two are offset by 25 um in x and y,
+so each bump of one rail sits at the centre of a square of the other. With
+this alignment both rails have the same 7 columns over the 331.56 um width
+and 3 full rows over the 165.78 um height, and the pattern is symmetric
+about the outline's centre.
 
-======  ========  ======================  =================================
-Rail    Pitch     First bump (x, y)       Bumps over 353.16 x 176.58 um
-======  ========  ======================  =================================
-VDD     50 um     25 um, 25 um            7 columns x 4 rows = 28
-VSS     50 um     50 um, 50 um            7 columns x 3 rows = 21
-======  ========  ======================  =================================
+======  ========  ======================  =======  ==========================
+Rail    Pitch     Bump (x, y), i, j >= 0  Pads     Over the outline
+======  ========  ======================  =======  ==========================
+VDD     50 um     3.28 + 50i, 20.39 + 50j  16 um   7 columns x 3 rows, and a
+                                                   fourth row in part
+VSS     50 um     28.28 + 50i, 45.39 + 50j 16 um   7 columns x 3 rows, and a
+                                                   row below in part
+======  ========  ======================  =======  ==========================
 
-The two rails are offset by 25 um in x and y, which puts each VSS bump at
-the centre of a square of the VDD grid. The mesh straps are laid on this
-grid, and the IR estimate holds for bumps at these positions. The top row of
-VDD bumps (y = 175 um) and the east column of VSS bumps (x = 350 um) lie
-close to the edge, and their pads reach past the outline.
+The west column of VDD bumps and the east column of VSS bumps lie 3.28 um
+inside the outline, and the top row of VDD and the bottom row of VSS reach
+past it, so their pads land on the block only in part. A pad feeds every M9
+strap of its rail that lies wholly under it, along the strap's length under
+the pad. The IR analysis models this with feed points 2 um apart on those
+straps (``signoff/ruo_top_bumps.toml``, written by
+``flow/scripts/bump_sources.py`` from the top's DEF). No other point feeds
+the mesh.
 
 The static IR-drop limit of 2% of the supply is shared as 1.5% for the top
 mesh and 0.5% inside each partition. The drop between the chip's supply and
@@ -130,9 +139,8 @@ section 9.3 of the specification (Serin-RUO Specification).
 5.1 Outline and Edges
 ---------------------
 
-The outline of the block is 353.16 x 176.58 um (62,361 um2), a 2:1
-rectangle frozen with the RTL. The pins are placed on its edges according
-to the data flow.
+The outline of the block is 331.56 x 165.78 um (54,966 um2), a 2:1
+rectangle. The pins are placed on its edges according to the data flow.
 
 ========  ====================================================  =======================
 Edge      Pins                                                  Faces
@@ -163,15 +171,19 @@ east      ``mem0_data[127:0]``, ``mem0_valid``,       130    M4
           ``mem0_ready`` (north of ``mem1_*``)
 east      ``mem1_data[127:0]``, ``mem1_valid``,       130    M4
           ``mem1_ready``
-north     ``clk``, ``rst_n``, ``axi_rst_n``,          4      M5
+north     ``clk``, ``rst_n``, ``axi_rst_n``,          4      M7
           ``axi_clk_out``
-north     ``s_axi_*`` (19 ports of the AXI4-Lite      106    M5
+north     ``s_axi_*`` (19 ports of the AXI4-Lite      106    M7
           slave, without PROT)
-north     ``scan_en``, ``scan_mode``,                 134    M5
+north     ``scan_en``, ``scan_mode``,                 134    M7
           ``scan_in[65:0]``, ``scan_out[65:0]``
 ========  ==========================================  =====  =======
 
-The supply pins ``VDD`` and ``VSS`` are not in this count (section 4.1). The
+The clock, reset and AXI4-Lite pins take the western quarter of the north
+edge, above the west column and the first bank column, and the scan pins
+the rest of it, above the partitions whose chains they feed. The north pins
+are on M7 because they lie over the banks, which keep M1 to M5. The supply
+pins ``VDD`` and ``VSS`` are not in this count (section 4.1). The
 scan ports are allocated to the chains as the test description gives
 (Serin-RUO Test Description, section 1).
 

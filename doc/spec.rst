@@ -232,9 +232,9 @@ k      updates ahead of the update in the input FIFO (0 to 15)
 With egress always ready, r is 1 while the other bank of the lane has
 nothing to drain and 1/2 while it has, because the lane then takes up to one
 bucket of the other bank after each bucket of this one (section 2.7). A
-grant of n updates is followed by the next grant within n/r cycles. An
-update accepted at ``enq_*`` in cycle t, which meets no full bucket at the
-FIFO head, reaches ``drn_*`` by
+grant is followed by the next within S/r cycles. An update accepted at
+``enq_*`` in cycle t, which meets no full bucket at the FIFO head, reaches
+``drn_*`` by
 
 .. code-block:: text
 
@@ -753,7 +753,7 @@ Level          Die (um)         Die area    Core (um)        Core corners (um)
 =============  ===============  ==========  ===============  ==============================
 ``ruo_bank``   112.05 x 77.49   8,683 um2   110.106 x 75.33  0.972, 1.08 to 111.078, 76.41
 ``ruo_apply``  46.224 x 147.96  6,839 um2   44.28 x 145.8    0.972, 1.08 to 45.252, 146.88
-``ruo_top``    353.16 x 176.58  62,361 um2  351.0 x 174.42   1.08, 1.08 to 352.08, 175.5
+``ruo_top``    331.56 x 165.78  54,966 um2  329.4 x 163.62   1.08, 1.08 to 330.48, 164.7
 =============  ===============  ==========  ===============  ==============================
 
 Starting utilization counts the cells and macros of the floorplan over the
@@ -777,38 +777,66 @@ brings the bank to its target. The apply engine holds 6,537 flops and no
 macro. Its core height of 145.8 um covers the ``drn_*`` pins of both bank
 rows at the top, and the width of 44.28 um follows from the target.
 
-The top's outline was derived from the first bank shape, 135 um wide. A west
-column of 14 um, two banks, two channels of 8.1 um, the apply engine, an
-east column and the core margins gave a width of 353.16 um, and the 2:1
-ratio a height of 176.58 um, which holds the apply engine and a control
-strip above it. The outline was frozen at that size. The frozen banks are
-23 um narrower, and the west column takes the width they gave up. The five
-partitions cover 41,570 um2 of the die.
+The top's outline is derived from the frozen partitions. Two bank rows of
+77.49 um and the centre channel of 8.1 um take 163.08 um, which the core
+height of 163.62 um holds with the 1.08 um core margins, so the outline has
+no strip of its own above the banks and is 165.78 um high. The 2:1 ratio
+then gives 331.56 um of width (54,966 um2, within the 55,000 um2 goal). Two
+banks of 112.05 um, the apply engine of 46.224 um, two channels and an east
+column of 8.1 um each take 294.65 um of the core width of 329.4 um, which
+leaves the west column 34.8 um. The control logic has no region of its own:
+it is placed in the west column, the channels and the strips above and
+below the apply engine, near the partition pins it drives, and its pins
+take the north edge over the west column and the first bank column. The
+first outline of 353.16 x 176.58 um (62,361 um2) had a north strip of 10 um
+for that logic, in which its cells took under 8% of the area outside the
+partitions.
 
 8.2 Regions
 -----------
 
 The top follows the data flow from west to east. The partitions are packed
-against an east column of 4.32 um, which holds the egress port buffers
+against an east column of 8.1 um, which holds the egress port buffers
 beside the ``mem*`` pins of the apply engine, with channels of 8.1 um between
 them. The west column takes the rest of the width and holds the ingress
-logic. The strip above the partitions holds the AXI4-Lite registers, the
-MBIST sequencer, the divider, the resets and the test control. The following
-table gives the placement of the final layout (run ``top_07_clock_balance``).
+logic. The AXI4-Lite registers, the MBIST sequencer, the divider, the resets
+and the test control are placed by timing in the west column, the channels
+and the strips beside the apply engine. The following table gives the
+placement of the final layout (run ``top_08_outline``).
 
 ====================  ==============================  ==================  ==================
 Region                Place                           x (um)              y (um)
 ====================  ==============================  ==================  ==================
-ingress logic         west column                     1.08 to 61.248      1.08 to 175.5
-control and test      north strip over the banks      61.248 to 301.536   165.282 to 175.5
-control and test      north strip over ``u_apply``    301.536 to 352.08   150.12 to 175.5
-``u_bank0``           north row, west, N              61.248 to 173.298   87.792 to 165.282
-``u_bank1``           north row, east, N              181.392 to 293.442  87.792 to 165.282
-``u_bank2``           south row, west, FS             61.248 to 173.298   2.166 to 79.656
-``u_bank3``           south row, east, FS             181.392 to 293.442  2.166 to 79.656
-``u_apply``           east of the banks, N            301.536 to 347.76   2.16 to 150.12
-egress port buffers   east column                     347.76 to 352.08    1.08 to 150.12
+ingress logic         west column                     1.08 to 35.856      1.08 to 164.7
+control and test      channels, strips and the west   as placed           as placed
+                      column
+``u_bank0``           north row, west, N              35.856 to 147.906   86.688 to 164.178
+``u_bank1``           north row, east, N              156.048 to 268.098  86.688 to 164.178
+``u_bank2``           south row, west, FS             35.856 to 147.906   1.11 to 78.6
+``u_bank3``           south row, east, FS             156.048 to 268.098  1.11 to 78.6
+``u_apply``           east of the banks, N, centred   276.192 to 322.416  8.64 to 156.6
+                      on the centre channel
+egress port buffers   east column                     322.416 to 330.48   1.08 to 164.7
 ====================  ==============================  ==================  ==================
+
+The floorplan check reports the top's own cells by region on the final
+layout (run ``top_08_outline``), as the table below gives. The strip north
+of the apply engine holds the descriptor and configuration registers beside
+the engine's ``kdt_`` and ``cfg_`` pins.
+
+===========================================  ==========  ==========  ===========
+Region                                       Area (um2)  Cells (um2) Utilization
+===========================================  ==========  ==========  ===========
+west column                                  5,690       633         11.1%
+centre channel, west                         906         260         28.7%
+centre channel, east                         906         136         15.0%
+channel between the bank columns             1,332       284         21.3%
+channel between the banks and ``u_apply``    1,324       40          3.0%
+strip north of ``u_apply``                   374         184         49.1%
+strip south of ``u_apply``                   350         0           0.0%
+east column                                  1,319       46          3.5%
+all regions                                  12,326      1,582       12.8%
+===========================================  ==========  ==========  ===========
 
 Banks 0 and 1 are drained by lane 0 and banks 2 and 3 by lane 1. The south
 banks are mirrored about the x axis (FS), so that the channel-side pins of
@@ -818,16 +846,17 @@ regions.
 
 The channels are set to 8.1 um, and placement on its grid gives the widths
 below. The channel check measured them on the final layout (run
-``top_07_clock_balance``), and all are under the limit of 10 um.
+``top_08_outline``), and all are under the limit of 10 um.
 
 ==========================================  ==============
 Channel                                     Width (um)
 ==========================================  ==============
-between the bank columns                    8.094
+between the bank columns                    8.142
 between the east banks and ``u_apply``      8.094
-between the bank rows (centre channel)      8.136
-east column, ``u_apply`` to the core edge   4.320
-partitions to the south core edge           1.080 to 1.086
+between the bank rows (centre channel)      8.088
+east column, ``u_apply`` to the core edge   8.064
+``u_apply`` to the south core edge          7.560
+banks to the south core edge                0.030
 ==========================================  ==============
 
 8.3 Bank
@@ -902,8 +931,8 @@ Level          Pins                         Edge
                                             in the north row
 ``ruo_apply``  ``drn0_*`` to ``drn3_*``     west
 ``ruo_apply``  ``mem0_*``, ``mem1_*``       east, lane 0 in the north half
-``ruo_apply``  all others                   north, facing the top's control
-                                            strip
+``ruo_apply``  all others                   north, facing the strip above
+                                            it
 =============  ===========================  ==================================
 
 9 Power
@@ -924,46 +953,57 @@ which would judge the grid at 3.4 times the stated SRAM power.
 9.2 Grid
 --------
 
-The supply pins of a bank are its M5 straps of 0.12 um, and those of the
-apply engine its M6 straps of 0.288 um, both at a pitch of 5.4 um.
+The supply pins of a bank are its M5 straps of 0.408 um, and those of the
+apply engine its M6 straps of 0.288 um, both at a pitch of 5.4 um. The top's
+IR analysis takes a partition's whole current into each of its straps at
+the partition's middle, from where it runs along the strap to the nearest
+via stacks. On the bank's first straps of 0.12 um that stretch and its
+stacks held about 9 mV of the drop (run ``top_08_outline``), so the straps
+are the widest that the layer allows below its 0.48 um limit, for about 16%
+of the bank's M5 tracks.
 
-The top's mesh on M8 and M9 has straps of 2.0 um in VDD and VSS pairs at a
-pitch of 6.25 um, as wide and dense as the layers allow. The pitch divides
-the 50 um bump pitch, so the mesh is laid on the bump grid. The VSS straps
-are centred on multiples of 6.25 um from the die origin, and each VDD
-partner lies 3 um further on. Each VSS bump pad then covers three straps of its rail
-and each VDD pad two. VSS has the centred straps because it has fewer bumps.
-Over the frozen outline the grid holds 28 VDD and 21 VSS bumps (Serin-RUO
-Integration Notes, section 4).
+The top's own straps are on M5, M6 and M7 at one pitch of 5.4 um, and every
+column, channel and strip of the top is at least 7.5 um wide, so each holds
+a strap of each rail on each layer. The floorplan check holds every region
+to this. The first outline's east column of 4.32 um held no VSS strap on M6
+over most of its height and dropped 2.73% on VDD (run ``top_07_clock_balance``).
 
-Via stacks join the mesh to the partitions, from M8 to the M5 straps of a
-bank and from M9 to the M6 straps of the apply engine. The stacks are cut
-to four rows of vias (bank) or four columns (apply engine). A full stack under a
+The top's mesh on M8 and M9 has straps of 2.0 um in VDD and VSS pairs, as
+wide and dense as the layers allow. The M9 pitch of 6.25 um puts two or three
+straps of each rail under every 16 um bump pad (Serin-RUO Integration Notes,
+section 4.2). The M8 pitch is set close to 6.25 um so that a whole number of
+pitches, 14 of 6.112 um, separates the middles of the two bank rows, and a
+strap of each rail passes a quarter pitch from the middle of every bank.
+
+Via stacks join the mesh to the partitions. A bank's M5 straps meet the M8
+mesh through stacks cut to four rows of vias, because a full stack under a
 2 um strap closed about 30 of the M6 tracks that the top routes over the
-banks and left global routing with overflow (run ``top_02_bump_mesh``).
+banks and left global routing with overflow (run ``top_02_bump_mesh``). The
+apply engine gets M7 straps of its own at the core pitch, a pair of them
+centred on its middle, joined to its M6 straps and to the M8 mesh. Its first
+stacks from M6 straight to M9 left M7 landings over the deck's maximum width
+of 0.64 um and cut spacing under 45 nm (run ``top_07_clock_balance``).
 
 9.3 IR-Drop Estimate
 --------------------
 
-The grid analysis of the top runs at the typical corner (0.7 V), fed at the
-bumps, with the power estimate of run ``top_01_first_pass`` (185.4 mW in
-all, SRAMs included at 1.5 mW beyond their Liberty power). The following
-table gives the drop of the final layout (run ``top_07_clock_balance``).
+The sign-off command's IR check runs at the typical corner (0.7 V), fed at
+the bumps of the chip's grid only, with the power of the sustained workload
+and each partition at the power of its own sign-off run. The following table
+gives the drop of the final layout (run ``top_08_outline``).
 
-=====  ======  ======  ==================================
+=====  ======  ======  ============================================
 Rail   Drop    Limit   Worst at
-=====  ======  ======  ==================================
-VDD    1.21%   1.5%    east column, beside ``u_apply``
-VSS    1.35%   1.5%    ``u_apply``
-=====  ======  ======  ==================================
+=====  ======  ======  ============================================
+VDD    0.57%   1.5%    ``u_bank2`` and ``u_bank3``, at their middles
+VSS    0.61%   1.5%    ``u_bank0`` and ``u_bank1``, at their middles
+=====  ======  ======  ============================================
 
-Both figures are estimates, because the partitions' power is estimated and
-the SRAM has a typical view only. The VSS drop does not change over the
-range of the bank estimate (26 to 41 mW a bank), because it is set at the
-apply engine (run ``top_04_vss_straps``). The IR check of the sign-off
-command has not been run at any level, since it needs a power run on the
-final netlists, and the drop inside the partitions has not been analysed
-against their 0.5%.
+Both figures are estimates, because the SRAM has a typical view only and
+each SRAM counts with 1.5 mW beyond its Liberty power (80.7 mW in all). The
+first outline dropped 2.73% on VDD in its east column and 1.66% on VSS at
+the banks (run ``top_07_clock_balance``). Inside the partitions the drop is
+0.19% or less, judged by each partition's own run against its 0.5%.
 
 10 Partition Budgets
 ====================
@@ -1027,27 +1067,25 @@ own run (runs ``bank_06_hold`` and ``apply_02_hold``).
 10.3 Clock Balance
 ------------------
 
-The clock tree of the top balances its registers against the partitions'
-clock pins plus the insertion delay of their views, which clocks the top's
-registers with the partitions' earliest internal clock. A buffer
-(``BUFx12_ASAP7_75t_R``) is therefore placed ahead of the branch that holds
-the top's registers, the divider's gate included. It moves their clock to
-within 20 ps of the middle of the partitions' clock arrivals at their
-registers, so paths into and out of a partition see about the same skew. The
+The clock tree of the top does not balance its registers against the
+partitions' internal clocks by itself. After the tree is built, the layout
+measures at the slow corner the mean clock arrival at the top's registers
+and, for each partition, the arrival at its clock pin plus the middle of
+the internal insertion delay of its view (``min_clock_tree_path`` and
+``max_clock_tree_path``). Each group more than 40 ps earlier than the latest
+gets a ``BUFx12_ASAP7_75t_R`` ahead of it, at most three rounds in all, so
+that paths into and out of a partition see about the same skew. The
 following table gives the arrivals of the final layout (run
-``top_07_clock_balance``). A partition's arrival is its pin arrival plus the
-insertion range of its view.
+``top_08_outline``), by the layout's placement estimate.
 
-================  ===========  ===========
-Registers         Slow (ps)    Fast (ps)
-================  ===========  ===========
-top               411 to 431   230 to 239
-``u_bank0..3``    404 to 466   225 to 257
-``u_apply``       420 to 466   241 to 265
-================  ===========  ===========
-
-The top's registers lie 13 to 20 ps before the middle of the partitions'
-ranges at the slow corner and 7 to 19 ps before it at the fast corner.
+================  ==============  ==============
+Registers         Before (ps)     After (ps)
+================  ==============  ==============
+top               652             652
+``u_bank0``, 2    606             638
+``u_bank1``, 3    585             617
+``u_apply``       596             628
+================  ==============  ==============
 
 11 Targets
 ==========

@@ -38,14 +38,16 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* \
 # Floorplan
 # ============================================================================
 
-# The 2:1 outline of 353.16 x 176.58 um is frozen. The partitions are packed
-# against an east column of 4.32 um for the egress port buffers, with
-# channels of 8.1 um. Banks of 112.05 x 77.49 um and the apply engine of
-# 46.22 x 147.96 um then leave a west column of about 60 um for the ingress
-# logic, and a north strip of 10.3 um over the banks and 25 um over the apply
-# engine for the registers, the sequencer, the divider and the resets.
-export DIE_AREA          = 0 0 353.16 176.58
-export CORE_AREA         = 1.08 1.08 352.08 175.5
+# The 2:1 outline of 331.56 x 165.78 um holds the partitions with no north
+# strip. The banks of 112.05 x 77.49 um fill the core's height with the
+# centre channel of 8.1 um between the rows. East of them lie a channel of
+# 8.1 um, the apply engine of 46.22 x 147.96 um and an east column of 8.1 um
+# for the egress port buffers. The west column of 34.8 um takes the ingress
+# logic, and the control logic shares it and the channels. Every column and
+# channel is at least 8.1 um wide, so each one holds a pair of supply straps
+# on M5 and M7 at their 5.4 um pitch.
+export DIE_AREA          = 0 0 331.56 165.78
+export CORE_AREA         = 1.08 1.08 330.48 164.7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 1
@@ -67,8 +69,11 @@ export PDN_TCL             = $(SCRIPTS)/top_pdn.tcl
 export PLACE_DENSITY                 = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(SCRIPTS)/top_pins.tcl
+
+# The north pins lie over the banks, which use M1 to M5, so they are drawn
+# on M7.
 export IO_PLACER_H                   = M4
-export IO_PLACER_V                   = M5
+export IO_PLACER_V                   = M7
 export POST_DETAIL_PLACE_TCL         = $(SCRIPTS)/report_stage.tcl
 
 # ============================================================================
@@ -84,9 +89,11 @@ export POST_CTS_TCL           = $(SCRIPTS)/top_clock.tcl
 # Repair
 # ============================================================================
 
-# Margins are in ps, the libraries' unit.
+# Margins are in ps, the libraries' unit. The hold margin covers the step
+# from the placement estimate to the extracted wires, which took up to 11 ps
+# from the port paths into the apply engine (runs/top_08.rst).
 export SETUP_SLACK_MARGIN  = 0
-export HOLD_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN   = 20
 export TNS_END_PERCENT     = 100
 export SKIP_REPORT_METRICS = 1
 

@@ -6,9 +6,9 @@
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 
-set east_column [ord::microns_to_dbu 4.32]
 set channel     [ord::microns_to_dbu 8.1]
-set margin      [ord::microns_to_dbu 1.08]
+set east_column $channel
+set row         [ord::microns_to_dbu 0.27]
 set site        [ord::microns_to_dbu 0.054]
 
 set banks {}
@@ -30,7 +30,8 @@ if {[llength $banks] != 4 || $apply eq ""} {
 
 # The partitions are packed against the east column with fixed channels, so
 # the west column takes whatever width the outline leaves for the ingress
-# logic and no channel grows when a partition changes size.
+# logic and no channel grows when a partition changes size. The two rows of
+# banks and the centre channel fill the core's height.
 set apply_width [[$apply getMaster] getWidth]
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width  [$bank_master getWidth]
@@ -39,7 +40,10 @@ set east  [expr {[$core xMax] - $east_column - $apply_width}]
 set east  [expr {$east - $east % $site}]
 set west  [expr {$east - 2 * ($bank_width + $channel)}]
 set west  [expr {$west - $west % $site}]
-set south [expr {[$core yMin] + $margin}]
+set south [$core yMin]
+if {$south + 2 * $bank_height + $channel > [$core yMax]} {
+  utl::error FLW 33 "the banks and the centre channel are taller than the core"
+}
 if {$west < [$core xMin] + $channel} {
   utl::error FLW 32 "the partitions leave no west column"
 }
@@ -67,10 +71,14 @@ foreach name $banks index {0 1 2 3} {
 # Apply engine
 # ============================================================================
 
-# East of the banks, spanning both rows, so that lane 0 faces the north
-# banks and lane 1 the south banks.
+# East of the banks, spanning both rows and centred on the centre channel,
+# so that lane 0 faces the north banks and lane 1 the south banks. The strips
+# left above and below it hold top cells and get their own straps.
+set apply_height [[$apply getMaster] getHeight]
+set apply_south  [expr {$south + $bank_height + $channel / 2 - $apply_height / 2}]
+set apply_south  [expr {$apply_south - $apply_south % $row}]
 place_macro -macro_name [$apply getName] -orientation R0 \
-  -location [list [ord::dbu_to_microns $east] [ord::dbu_to_microns $south]]
+  -location [list [ord::dbu_to_microns $east] [ord::dbu_to_microns $apply_south]]
 $apply setPlacementStatus FIRM
 
 foreach inst [concat [lmap name $banks { $block findInst $name }] [list $apply]] {
