@@ -76,6 +76,30 @@ Constant          Value  Meaning
 The bank storage holds 4 x 64 x 16 = 4,096 updates. The input FIFOs, lane
 buffers, windows and ingress stages add about 120 more.
 
+The requirements estimate the cells of each level, and the locked limits
+allow twice that number after synthesis. The following table gives the
+estimates against the cells of synthesis and of the final layouts (runs
+``bank_07_grant_straps``, ``apply_02_hold`` and ``top_08_outline``, counted
+by ``checks/cell_breakdown.py``, fill, tap and decap cells left out).
+
+=============  ==========  ===========  ============  ==================
+Level          Estimate    Synthesis    Placed        Placed, all copies
+=============  ==========  ===========  ============  ==================
+``ruo_bank``   20,000      14,879       18,936        75,744 (four)
+``ruo_apply``  23,000      20,086       27,783        27,783
+``ruo_top``    10,000      5,425        12,680        12,680
+engine         113,000                                116,207
+=============  ==========  ===========  ============  ==================
+
+The bank lies under its estimate because its storage is in SRAMs and its
+pointers take fewer gates than estimated. The apply engine lies above it
+after layout by its 5,217 hold buffers, which its short paths between scan
+flops need at the fast corner. The
+top holds few cells of its own logic (3,868 and 1,551 flops), and layout
+more than doubles it with the buffers that drive its long wires to the
+partitions (4,779 repair buffers and 456 port buffers) and 1,928 hold
+buffers on its port paths and the partition inputs.
+
 2 Data Path
 ===========
 
