@@ -83,8 +83,9 @@ set passed 0
 set failed 0
 
 # A copy whose SPEF was not read would be timed without wires. A driver
-# whose net has no load (an unused adder carry or a spare tie cell) has no
-# wire to extract, so it is counted apart and not failed. A partly
+# whose net has no load, or that has no net at all (an unused adder carry or
+# a spare tie cell), has no wire to extract, so it is counted apart and not
+# failed. A partly
 # annotated driver always fails.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -112,7 +113,7 @@ foreach line [split $annotation "\n"] {
   if {$driver eq ""} { set driver [get_ports -quiet $pattern] }
   set net [get_nets -quiet -of_objects $driver]
   set terminals [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
-  if {$driver ne "" && $net ne "" && $terminals <= 1} {
+  if {$driver ne "" && ($net eq "" || $terminals <= 1)} {
     incr unloaded
   } else {
     lappend unannotated $name

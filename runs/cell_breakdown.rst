@@ -49,8 +49,7 @@ same. Its long wires from the west column and the channels to the
 partitions' pins take 690 more repair buffers, because the control logic no
 longer has a strip beside the pins it drives. Its hold buffers rise by 589,
 from the hold margin of 20 ps in place of 10 ps and the ports' paths into
-the apply engine. Port buffers fall by 98, since fewer port paths need a
-second buffer on the shorter north edge.
+the apply engine. The port buffers fall by 98.
 
 The engine places 12,680 + 4 x 18,936 + 27,783 = 116,207 cells against the
 estimate of about 113,000.
