@@ -36,11 +36,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_case_analysis 0 [get_ports scan_en]
 
 # The collars see bist_sel only through the flop that samples the port,
-# behind its port buffer and reset gate, so the select value is held on that
-# flop's output (QN carries it inverted).
+# behind its port buffer, reset gate and any hold buffers, so the select
+# value is held on that flop's output (QN carries it inverted). The search
+# goes six cells deep and stops the constraints if it finds no flop.
 set bist_select 1
 set frontier [get_pins -of_objects [get_nets bist_sel] -filter "direction == input"]
-for {set depth 0} {$depth < 3} {incr depth} {
+set held 0
+for {set depth 0} {$depth < 6} {incr depth} {
   set next {}
   foreach pin $frontier {
     set cell [get_cells -of_objects $pin]
@@ -50,6 +52,7 @@ for {set depth 0} {$depth < 3} {incr depth} {
         set value [expr {[get_property $output lib_pin_name] eq "QN" ? !$bist_select : $bist_select}]
         # Collar select held at the BIST value.
         set_case_analysis $value $output
+        incr held
       }
       continue
     }
@@ -58,6 +61,9 @@ for {set depth 0} {$depth < 3} {incr depth} {
     }
   }
   set frontier $next
+}
+if {$held == 0} {
+  error "no flop samples bist_sel within six cells"
 }
 
 # ============================================================================
