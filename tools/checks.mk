@@ -131,12 +131,17 @@ check-scan: $(CELL_VARIANTS) $(SCAN_NETLIST)
 # as they stand, never rebuilt here.
 NETSIM_NETLIST ?= $(foreach level,ruo_top ruo_bank ruo_apply,$(BUILD)/$(level)/final/$(level).v)
 NETSIM_TB      ?= tb/ruo_ref_pkg.sv tb/ruo_tb.sv
-NETSIM_TESTS   ?= mbist workload hot
+NETSIM_TESTS   ?= mbist workload hot mbist_fault
 NETSIM_PERIOD  ?= 1.0666
 NETSIM_BUILD   ?= $(CHECKS_BUILD)/netlist_sim
 
+# A run takes the plusargs of its entry in the top's design description, so
+# the fault run injects the same SRAM faults as on the RTL.
+netsim_plusargs = $(shell python3 -c 'import json, sys; \
+  runs = json.load(open("designs/ruo_top.json"))["bench"]["plusargs"]; \
+  print(next((run for run in runs if run.split()[0] == "+test=" + sys.argv[1]), "+test=" + sys.argv[1]))' $(1))
 netsim_command = $(SIMULATOR) -nospecify $(NETLIST_MODELS) $(NETSIM_NETLIST) $(NETSIM_TB) \
-                   --top ruo_tb +test=$(1) +period_ns=$(NETSIM_PERIOD)
+                   --top ruo_tb $(call netsim_plusargs,$(1)) +period_ns=$(NETSIM_PERIOD)
 
 # A run passes on exit status 0 with BENCH PASS as the bench's last verdict.
 # A missing file, a crash or a time-out fails it.
