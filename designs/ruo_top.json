@@ -75,7 +75,7 @@
       "+test=aged",
       "+test=sweep",
       "+test=errors",
-      "+test=mbist_fault +sram_fault=0.0:sa0:64:0,1.2:sa1:127:63,1.7:cfin:100:17:90:5,2.3:cfid1:65:40:120:2,2.6:sa1:96:33,3.5:cfid0:126:8:77:8 +expect_mbist_fail=20488401"
+      "+test=mbist_fault +sram_fault=0.0:sa0:64:0,0.3:sa1:70:3,0.6:cfin:72:9:110:44,1.1:sa0:127:0,1.2:sa1:127:63,1.4:cfid0:99:63:64:1,1.7:cfin:100:17:90:5,2.0:sa0:88:21,2.3:cfid1:65:40:120:2,2.5:cfid1:120:7:121:7,2.6:sa1:96:33,3.1:sa1:64:62,3.2:sa0:105:50,3.4:sa0:80:12,3.5:cfid0:126:8:77:8,3.7:cfin:91:30:92:31 +expect_mbist_fail=b6699649"
     ],
     "timescale": "1ns/1ps"
   },

@@ -218,10 +218,10 @@ Fault                               Effect
 ==================================  ==========================================================
 
 An SRAM holds at most 8 coupling faults. The top-level run
-``+test=mbist_fault`` places six faults of all five forms, at least one per
-bank, in SRAMs 0, 2, 3, 5, 6 and 7. The expected MBIST_FAIL is given apart from the faults, as
-``+expect_mbist_fail=20488401`` (hexadecimal), so a lost or misplaced fault
-fails the run. A run without ``+sram_fault`` or with an expected value of 0
+``+test=mbist_fault`` places sixteen faults of all five forms, four in each
+bank and two at each SRAM index. The expected MBIST_FAIL is given apart from
+the faults, as ``+expect_mbist_fail=b6699649`` (hexadecimal), so a lost or
+misplaced fault fails the run. A run without ``+sram_fault`` or with an expected value of 0
 fails as well. The run stores 200 beats, starts MBIST, and expects STATUS
 bits [3:1] to read 010 (done, neither busy nor pass) and every MBIST_FAIL bit
 to match. It then sends 4,000 beats, checks every atomic and the counters,
@@ -246,8 +246,45 @@ expects ``rx_ready`` and ``mem*_valid`` low, and during either reset the AXI
 readys low, from 8 core cycles after the pin falls until 11 core cycles
 after it rises. After each drain it waits for STATUS.idle, expects every
 accepted update in an atomic, and checks ACCEPTED, SENT and COMBINED
-(accepted less sent). The runs are listed below, with the seed where a run
-takes one (``+seed=N``).
+(accepted less sent).
+
+At every reset, the power-on reset included, the testbench also measures the
+five AXI4-Lite handshake outputs at the ports against the reset cycles of the
+interface (Serin-RUO Interface, section 6) and fails on a difference of one
+edge. Core edges are counted from edge 0, the first rising edge of ``clk``
+that sees a reset pin at its new level, which the testbench knows because it
+drives the pins itself. A channel is free when no transfer taken on it is
+still waiting for its response. The measurements are listed below.
+
+=============================  ==============================================================
+Event                          Pass condition
+=============================  ==============================================================
+last handshake before a reset  the ready of every free channel is high at the stated edge,
+                               and every ready is low from the next ``axi_clk_out`` edge
+                               until the readys are high again
+last B or R handshake          a response valid at an ``axi_clk_out`` edge from edge 0 of
+                               ``axi_rst_n`` on is still valid at the stated edge
+``s_axi_bvalid``,              low and known from edge 5 of ``axi_rst_n`` until the first
+``s_axi_rvalid``               handshake after the reset
+readys high again              the ready of every free channel is high after the stated edge
+                               and at the next ``axi_clk_out`` edge
+first handshake after a reset  a request offered from the first cycle after the release is
+                               taken at the next ``axi_clk_out`` edge after the readys are
+                               high again
+=============================  ==============================================================
+
+At power-on only the levels from edge 5 and the release are judged, because
+the readys were never open before. Each reset prints one ``INFO`` line with
+the measured edges, and each of the three reset runs fails unless it has
+measured every case that it lists, which covers both phases of
+``axi_clk_out`` at each pin. The AXI master of the testbench is reset with
+``axi_rst_n`` and drops the requests it has queued. In the two 16-cycle
+resets of ``+test=axi_reset`` it keeps running for six core edges after the
+pin falls, as a master behind its own reset synchronizer would, so that
+handshakes at the last edges before the reset can be offered.
+
+The runs are listed below, with the seed where a run takes one
+(``+seed=N``).
 
 ========================  ============================================================
 Run                       Checks
@@ -262,31 +299,49 @@ Run                       Checks
                           traffic is offered, a second start while busy, no beat
                           accepted while busy, pass and MBIST_FAIL of 0, ``FIGURE
                           mbist_cycles`` under 5,000, every update delivered after
-``+test=mbist_fault``     six SRAMs with injected faults reported in MBIST_FAIL and
-                          STATUS, then traffic delivered (section 2.3)
+``+test=mbist_fault``     sixteen SRAMs with injected faults, four in each bank and
+                          two at each SRAM index, reported in MBIST_FAIL and STATUS,
+                          then traffic delivered (section 2.3)
 ``+test=descriptor``      the words of an unused kernel written while others run, KDT
                           registers reading 0, then after a drain and idle an FP32-add
                           kernel rewritten as int32 OR at a new base and an add
                           rewritten as max, each atomic under the right descriptor
 ``+test=core_reset``      core reset in mid-traffic just after a read address is
                           taken, the read completing with its value, a write offered
-                          during the reset accepted only after it, a beat taken soon
-                          after the release, RW registers and descriptors kept
+                          during the reset and a read offered in the first cycle after
+                          it both taken at the first edge after the reset, a beat
+                          taken soon after the release, RW registers kept, then two
+                          16-cycle core resets in traffic with edge 0 on and off an
+                          ``axi_clk_out`` edge, each with a request taken at the last
+                          edge before the readys close and its response held through
+                          the reset, descriptors kept through all three resets
 ``+test=axi_reset``       AXI reset with a write address taken and its data held
-                          back, the write lost, ingress running on, a read in the
-                          first cycle after the release, registers and the shadow
-                          back to their reset values
+                          back and a read response held, both lost, ingress running
+                          on, a read and a write in the first cycle after the release,
+                          registers and the shadow back to their reset values, then
+                          two 16-cycle AXI resets in traffic in both phases, each with
+                          a response taken at the last B or R edge and a request taken
+                          at the last edge before the readys close and lost
 ``+test=resets``, seed 3  16-cycle resets of four kinds (core alone, AXI alone, both,
-                          AXI 4 cycles after core) at 8 offsets after a RANGE_SHIFT
-                          write, the core copy of RANGE_SHIFT probed by lane, then each
-                          kind from a random start state with traffic, backpressure
-                          and a read in flight
+                          AXI 4 cycles after core) at 13 offsets from the handshake of
+                          a RANGE_SHIFT write, from 5 cycles before it to 7 after, the
+                          core copy of RANGE_SHIFT probed by lane, a KDT_CONFIG commit
+                          at the same offsets from a core reset, twelve joint resets
+                          in traffic in every order of fall and release and in both
+                          phases, each with a response held at the fall, then five
+                          kinds from a random start state with traffic, backpressure
+                          and a read in flight, and a read in the first cycle after
+                          every reset
 ``+test=backpressure``,   6,000 beats with ``mem*_ready`` 45%, ``rx_valid`` 80% and AXI
 seed 5                    response ready 60% of cycles, no loss or duplication
 ``+test=aged``            a full bucket draining at its 16th update through window
                           evictions, 15 updates staying with ageing and low water off,
-                          an age limit of 3 ticks, a low-water mark of 5, drain_all on
-                          partly filled buckets, and ages saturating at 255
+                          an age limit of 3 ticks, one update in every bucket under a
+                          limit of 6 ticks with none drained within 5 ticks, a
+                          low-water mark of 5, drain_all on partly filled buckets, ages
+                          saturating at 255 in every bucket, and a full bucket of
+                          paired updates in every bucket, each drained at the same
+                          latency after its last beat
 ``+test=sweep``           20,000 beats that visit the 256 buckets in turn with an age
                           limit of 255, ``FIGURE sweep_updates_per_cycle`` of at least
                           2.00
@@ -296,6 +351,31 @@ seed 5                    response ready 60% of cycles, no loss or duplication
                           responses, and FP32 and integer corner operands of every
                           reduction against fixed expected values
 ========================  ============================================================
+
+The KDT_CONFIG commit of ``+test=resets`` must take effect at every offset
+except where its handshake fell at one of the last two ``axi_clk_out`` edges
+before the readys closed. The interface lets such a commit be lost, so the
+run then writes the descriptor again, as software must, before it sends
+updates of that kernel. The reset requirements of the specification are
+covered by the runs in the following table.
+
+=======================================  =============================================
+Requirement                              Runs
+=======================================  =============================================
+each reset alone in mid-traffic          ``core_reset``, ``axi_reset``, and kinds 0 and
+                                         1 of ``resets`` from a random start
+both resets together                     ``resets``: kinds 2 and 3 at every offset,
+                                         twelve joint resets in traffic, kinds 2 to 4
+                                         from a random start
+minimum length of 16 core cycles         two resets each of ``core_reset`` and
+                                         ``axi_reset``, every reset of ``resets``
+random start state                       ``resets``, five kinds
+every cycle of a transfer between        ``resets``: RANGE_SHIFT with four kinds and
+clocks                                   KDT_CONFIG with a core reset, at offsets -5
+                                         to 7 from the handshake
+access in the first cycle after a reset  ``core_reset``, ``axi_reset``, every reset of
+                                         ``resets``
+=======================================  =============================================
 
 3.2 Partition Testbenches
 -------------------------

@@ -21,6 +21,8 @@ module ruo_tb;
   localparam int IDLE_LIMIT    = 20000;
   localparam int AXI_LIMIT     = 400;
   localparam int ERROR_PRINTS  = 40;
+  localparam int AGE_TICK      = 16;
+  localparam int AGED_SPREAD   = 300;   // 256 one-update buckets need 128 cycles of both lanes
 
   localparam int TRAFFIC_RANDOM    = 0;
   localparam int TRAFFIC_HOT       = 1;
@@ -160,6 +162,7 @@ module ruo_tb;
   int           axi_assert_cycle;
   int           axi_release_cycle;
   bit           clock_check_on;
+  int           master_reset_edges;
 
   // samples taken just before each core edge
   logic         sampled_rx_ready;
@@ -187,6 +190,35 @@ module ruo_tb;
   int           axi_rise_seen;
   longint       axi_rise_time;
   bit           axi_rise_known;
+  int           last_axi_edge;
+
+  // reset span at the AXI ports, counted in core edges
+  bit           span_on;
+  bit           span_power_on;
+  int           span_fall_edge;
+  int           span_core_fall_edge;
+  int           span_axi_fall_edge;
+  int           span_core_rise_edge;
+  int           span_axi_rise_edge;
+  int           span_rise_edge;
+  int           span_close_edge;
+  int           span_response_edge;
+  int           span_open_edge;
+  bit           span_b_waiting;
+  bit           span_r_waiting;
+  bit           span_response_held;
+  bit           span_close_handshake;
+  bit           span_response_handshake;
+  bit           span_open_handshake;
+  int           last_close_edge;
+  int           last_response_edge;
+  int           last_open_edge;
+  bit           span_seen[string];
+
+  // slave channels as seen at the ports: a transfer taken, its response not yet
+  bit           slave_aw_taken;
+  bit           slave_w_taken;
+  bit           slave_ar_taken;
 
   // ingress
   logic [127:0] beat_queue[$];
@@ -212,6 +244,11 @@ module ruo_tb;
   int           measure_updates;
   int           measure_stalls;
   int           measure_first_stall;
+
+  // accept and first atomic cycle of each key while record_times is set
+  bit           record_times;
+  int           accept_time[logic [63:0]];
+  int           atomic_time[logic [63:0]];
 
   // egress
   int           ready_percent;
@@ -358,6 +395,10 @@ module ruo_tb;
       message = model.accept(rx_data[127:64]);
       if (message != "")
         fail(message);
+      if (record_times) begin
+        accept_time[model.address_of(rx_data[27:0], rx_data[63:60])]    = cycle;
+        accept_time[model.address_of(rx_data[91:64], rx_data[127:124])] = cycle;
+      end
       if (measuring) begin
         if (measure_first < 0)
           measure_first = cycle;
@@ -386,6 +427,8 @@ module ruo_tb;
       if (sampled_mem_valid[lane] === 1'b1 && sampled_mem_ready[lane] === 1'b1) begin
         word              = sampled_mem_data[lane];
         last_atomic_cycle = cycle;
+        if (record_times && !atomic_time.exists(word[63:0]))
+          atomic_time[word[63:0]] = cycle;
         atomic_count++;
         lane_atomics[lane]++;
         message = model.atomic(lane, word);
@@ -403,6 +446,7 @@ module ruo_tb;
 
     axi_edge      = axi_rise_count != axi_rise_seen;
     axi_rise_seen = axi_rise_count;
+    span_edge(axi_edge);
     if (axi_edge)
       axi_master_edge();
 
@@ -545,12 +589,15 @@ module ruo_tb;
     logic [3:0]  strobe;
     int          aw_delay;
     int          w_delay;
+    int          not_before;
   } axi_request_t;
 
   axi_request_t write_queue[$];
   axi_request_t read_queue[$];
   int           next_request_id;
   int           response_percent;
+  bit           hold_b;
+  bit           hold_r;
 
   bit           write_busy;
   axi_request_t write_now;
@@ -577,6 +624,7 @@ module ruo_tb;
     s_axi_rready  = 1'b0;
   endfunction
 
+  // A master in reset forgets what it had queued as well.
   function automatic void axi_abort();
     if (write_busy) begin
       request_done[write_now.id]    = 1;
@@ -586,6 +634,16 @@ module ruo_tb;
       request_done[read_now.id]    = 1;
       request_aborted[read_now.id] = 1;
     end
+    foreach (write_queue[i]) begin
+      request_done[write_queue[i].id]    = 1;
+      request_aborted[write_queue[i].id] = 1;
+    end
+    foreach (read_queue[i]) begin
+      request_done[read_queue[i].id]    = 1;
+      request_aborted[read_queue[i].id] = 1;
+    end
+    write_queue.delete();
+    read_queue.delete();
     write_busy          = 0;
     read_busy           = 0;
     previous_bvalid_waiting = 0;
@@ -623,8 +681,8 @@ module ruo_tb;
 
   // Handshakes of the edge just passed are judged on the pre-edge samples.
   function automatic void axi_master_edge();
-    if (axi_pin_low) begin
-      axi_abort();
+    if (axi_pin_low && cycle - axi_assert_cycle > master_reset_edges) begin
+      axi_master_reset();
       return;
     end
 
@@ -671,7 +729,7 @@ module ruo_tb;
     end
 
     // next write
-    if (!write_busy && write_queue.size() != 0) begin
+    if (!write_busy && write_queue.size() != 0 && cycle >= write_queue[0].not_before) begin
       write_now  = write_queue.pop_front();
       write_busy = 1;
       aw_done    = 0;
@@ -702,7 +760,7 @@ module ruo_tb;
     end
 
     // next read
-    if (!read_busy && read_queue.size() != 0) begin
+    if (!read_busy && read_queue.size() != 0 && cycle >= read_queue[0].not_before) begin
       read_now      = read_queue.pop_front();
       read_busy     = 1;
       ar_done       = 0;
@@ -710,8 +768,8 @@ module ruo_tb;
       s_axi_araddr  = read_now.address;
     end
 
-    s_axi_bready = $urandom_range(0, 99) < response_percent;
-    s_axi_rready = $urandom_range(0, 99) < response_percent;
+    s_axi_bready = ($urandom_range(0, 99) < response_percent) && !hold_b;
+    s_axi_rready = ($urandom_range(0, 99) < response_percent) && !hold_r;
   endfunction
 
   // ==========================================================================
@@ -725,27 +783,31 @@ module ruo_tb;
     end
   endtask
 
+  // not_before holds the request back until that core edge, so that its
+  // valids first meet the slave at the next axi_clk_out edge after it.
   function automatic int write_start(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
-                                     int aw_delay = 0, int w_delay = 0);
+                                     int aw_delay = 0, int w_delay = 0, int not_before = 0);
     axi_request_t request;
-    request.id       = ++next_request_id;
-    request.address  = address;
-    request.data     = data;
-    request.strobe   = strobe;
-    request.aw_delay = aw_delay;
-    request.w_delay  = w_delay;
+    request.id         = ++next_request_id;
+    request.address    = address;
+    request.data       = data;
+    request.strobe     = strobe;
+    request.aw_delay   = aw_delay;
+    request.w_delay    = w_delay;
+    request.not_before = not_before;
     write_queue.push_back(request);
     return request.id;
   endfunction
 
-  function automatic int read_start(logic [11:0] address);
+  function automatic int read_start(logic [11:0] address, int not_before = 0);
     axi_request_t request;
-    request.id       = ++next_request_id;
-    request.address  = address;
-    request.data     = 32'd0;
-    request.strobe   = 4'h0;
-    request.aw_delay = 0;
-    request.w_delay  = 0;
+    request.id         = ++next_request_id;
+    request.address    = address;
+    request.data       = 32'd0;
+    request.strobe     = 4'h0;
+    request.aw_delay   = 0;
+    request.w_delay    = 0;
+    request.not_before = not_before;
     read_queue.push_back(request);
     return request.id;
   endfunction
@@ -900,27 +962,68 @@ module ruo_tb;
     rst_n             = 1'b0;
     core_pin_low      = 1;
     core_assert_cycle = cycle;
+    span_pin_fell(0);
   endfunction
 
   function automatic void core_reset_release();
     rst_n              = 1'b1;
     core_pin_low       = 0;
     core_release_cycle = cycle;
+    span_pin_rose(0);
   endfunction
 
+  // The AXI master is reset with the pin, or master_reset_edges core edges
+  // later, as a master behind its own reset synchronizer would be.
   function automatic void axi_reset_assert();
     axi_rst_n        = 1'b0;
     axi_pin_low      = 1;
     axi_assert_cycle = cycle;
-    model.reset_axi();
-    axi_abort();
+    span_pin_fell(1);
+    if (master_reset_edges == 0)
+      axi_master_reset();
   endfunction
 
   function automatic void axi_reset_release();
     axi_rst_n         = 1'b1;
     axi_pin_low       = 0;
     axi_release_cycle = cycle;
+    span_pin_rose(1);
   endfunction
+
+  function automatic void axi_master_reset();
+    model.reset_axi();
+    axi_abort();
+  endfunction
+
+  // Joint reset in which axi_rst_n falls assert_gap cycles after rst_n and
+  // rises release_gap cycles after it (before it where negative). Each pin
+  // stays low for at least RESET_CYCLES.
+  task automatic joint_reset(int assert_gap, int release_gap);
+    int core_fall;
+    int axi_fall;
+    int core_rise;
+    int axi_rise;
+
+    core_fall = (assert_gap < 0) ? -assert_gap : 0;
+    axi_fall  = (assert_gap > 0) ? assert_gap : 0;
+    core_rise = core_fall + RESET_CYCLES;
+    if (axi_fall + RESET_CYCLES - release_gap > core_rise)
+      core_rise = axi_fall + RESET_CYCLES - release_gap;
+    axi_rise = core_rise + release_gap;
+
+    for (int t = 0; t <= core_rise || t <= axi_rise; t++) begin
+      if (t > 0)
+        step();
+      if (t == core_fall)
+        core_reset_assert();
+      if (t == axi_fall)
+        axi_reset_assert();
+      if (t == core_rise)
+        core_reset_release();
+      if (t == axi_rise)
+        axi_reset_release();
+    end
+  endtask
 
   // Offers traffic across the release and expects a beat to be taken soon.
   task automatic expect_ingress_back(string what);
@@ -939,9 +1042,279 @@ module ruo_tb;
   endtask
 
   // ==========================================================================
+  // Reset timing at the AXI4-Lite ports
+  // ==========================================================================
+
+  // A span runs from the first reset pin falling to the first axi_clk_out
+  // edge at which the readys allow a handshake again. Edge 0 is the first
+  // rising edge of clk that sees a pin at its new level, and the bench drives
+  // the pins itself a fraction of a cycle after an edge, so edge 0 is always
+  // the next one.
+  function automatic void span_pin_fell(bit axi);
+    if (!span_on) begin
+      span_on                 = 1;
+      span_power_on           = 0;
+      span_fall_edge          = cycle + 1;
+      span_core_fall_edge     = -1;
+      span_axi_fall_edge      = -1;
+      span_core_rise_edge     = -1;
+      span_axi_rise_edge      = -1;
+      span_close_edge         = -1;
+      span_response_edge      = -1;
+      span_open_edge          = -1;
+      span_b_waiting          = 0;
+      span_r_waiting          = 0;
+      span_response_held      = 0;
+      span_close_handshake    = 0;
+      span_response_handshake = 0;
+      span_open_handshake     = 0;
+    end
+    if (axi && span_axi_fall_edge < 0)
+      span_axi_fall_edge = cycle + 1;
+    if (!axi && span_core_fall_edge < 0)
+      span_core_fall_edge = cycle + 1;
+    span_rise_edge = -1;
+  endfunction
+
+  function automatic void span_pin_rose(bit axi);
+    if (!span_on)
+      return;
+    if (axi)
+      span_axi_rise_edge = cycle + 1;
+    else
+      span_core_rise_edge = cycle + 1;
+    if (!core_pin_low && !axi_pin_low)
+      span_rise_edge = cycle + 1;
+  endfunction
+
+  function automatic string span_kind();
+    if (span_power_on)
+      return "power-on";
+    if (span_core_fall_edge >= 0 && span_axi_fall_edge >= 0)
+      return "joint";
+    return (span_axi_fall_edge >= 0) ? "AXI only" : "core only";
+  endfunction
+
+  function automatic void span_fail(string message);
+    fail($sformatf("%s reset from edge %0d: %s", span_kind(), span_fall_edge, message));
+  endfunction
+
+  function automatic string order(int core_edge, int axi_edge);
+    if (core_edge == axi_edge)
+      return "together";
+    return (core_edge < axi_edge) ? "core first" : "AXI first";
+  endfunction
+
+  // Called after every core edge with the samples taken just before it.
+  function automatic void span_edge(bit axi_edge);
+    logic [2:0] readys;
+    logic [2:0] free;
+    bit         handshake;
+
+    readys    = {sampled_awready, sampled_wready, sampled_arready};
+    free      = {!slave_aw_taken, !slave_w_taken, !slave_ar_taken};
+    handshake = (s_axi_awvalid && sampled_awready === 1'b1) || (s_axi_wvalid && sampled_wready === 1'b1) ||
+                (s_axi_arvalid && sampled_arready === 1'b1);
+    if (axi_edge)
+      last_axi_edge = cycle;
+
+    if (span_on) begin
+      // levels before this edge
+      if (span_axi_fall_edge >= 0 && cycle >= span_axi_fall_edge + 6 &&
+          {sampled_bvalid, sampled_rvalid} !== 2'b00)
+        span_fail($sformatf("bvalid %b rvalid %b before edge +%0d of axi_rst_n, expected low from edge 5",
+                            sampled_bvalid, sampled_rvalid, cycle - span_axi_fall_edge));
+      if (span_close_edge >= 0 && cycle >= span_close_edge + 2 && (span_open_edge < 0 || cycle <= span_open_edge) &&
+          readys !== 3'b000)
+        span_fail($sformatf("awready, wready, arready %b before edge +%0d, expected low from edge +%0d",
+                            readys, cycle - span_fall_edge, span_close_edge + 2 - span_fall_edge));
+      if (span_open_edge >= 0 && cycle == span_open_edge + 1 && readys !== free)
+        span_fail($sformatf("awready, wready, arready %b after the edge +%0d of the later pin, expected %b",
+                            readys, span_open_edge - span_rise_edge, free));
+
+      if (axi_edge) begin
+        // last edge with a handshake possible
+        if (span_close_edge < 0 && cycle >= span_fall_edge + 3) begin
+          span_close_edge      = cycle;
+          span_close_handshake = handshake;
+          if (readys !== free)
+            span_fail($sformatf("awready, wready, arready %b at the last edge +%0d before the reset, expected %b",
+                                readys, cycle - span_fall_edge, free));
+        end
+
+        // last B or R edge before an AXI reset, responses held until then
+        if (span_axi_fall_edge >= 0 && span_response_edge < 0 && cycle >= span_axi_fall_edge) begin
+          if (span_b_waiting && sampled_bvalid !== 1'b1)
+            span_fail($sformatf("bvalid dropped at edge +%0d of axi_rst_n, before the last B edge",
+                                cycle - span_axi_fall_edge));
+          if (span_r_waiting && sampled_rvalid !== 1'b1)
+            span_fail($sformatf("rvalid dropped at edge +%0d of axi_rst_n, before the last R edge",
+                                cycle - span_axi_fall_edge));
+          span_b_waiting = sampled_bvalid === 1'b1 && !s_axi_bready;
+          span_r_waiting = sampled_rvalid === 1'b1 && !s_axi_rready;
+          if (cycle >= span_axi_fall_edge + 4) begin
+            span_response_edge      = cycle;
+            span_response_held      = sampled_bvalid === 1'b1 || sampled_rvalid === 1'b1;
+            span_response_handshake = (sampled_bvalid === 1'b1 && s_axi_bready) ||
+                                      (sampled_rvalid === 1'b1 && s_axi_rready);
+          end
+        end
+
+        // readys back and the first handshake after the reset
+        if (span_rise_edge >= 0 && span_open_edge < 0 && cycle >= span_rise_edge + 13) begin
+          span_open_edge = cycle;
+        end
+        else if (span_open_edge >= 0 && cycle == span_open_edge + 2) begin
+          span_open_handshake = handshake;
+          if (readys !== free)
+            span_fail($sformatf("awready, wready, arready %b at the first edge +%0d after the reset, expected %b",
+                                readys, cycle - span_rise_edge, free));
+          span_finish();
+        end
+      end
+    end
+
+    // The slave holds its channels busy from a handshake to its response,
+    // and forgets them as its own reset takes hold at edge 5.
+    if (axi_edge) begin
+      if (sampled_bvalid === 1'b1 && s_axi_bready) begin
+        slave_aw_taken = 0;
+        slave_w_taken  = 0;
+      end
+      if (sampled_rvalid === 1'b1 && s_axi_rready)
+        slave_ar_taken = 0;
+      if (s_axi_awvalid && sampled_awready === 1'b1)
+        slave_aw_taken = 1;
+      if (s_axi_wvalid && sampled_wready === 1'b1)
+        slave_w_taken = 1;
+      if (s_axi_arvalid && sampled_arready === 1'b1)
+        slave_ar_taken = 1;
+      if (span_on && span_axi_fall_edge >= 0 && cycle >= span_axi_fall_edge + 5) begin
+        slave_aw_taken = 0;
+        slave_w_taken  = 0;
+        slave_ar_taken = 0;
+      end
+    end
+  endfunction
+
+  function automatic void span_finish();
+    string kind;
+    string response;
+
+    kind               = span_kind();
+    last_close_edge    = span_close_edge;
+    last_response_edge = span_response_edge;
+    last_open_edge     = span_open_edge;
+    span_on            = 0;
+    response           = "";
+    if (span_axi_fall_edge >= 0 && !span_power_on)
+      response = $sformatf(", B and R last at +%0d of axi_rst_n%s", span_response_edge - span_axi_fall_edge,
+                           span_response_handshake ? " (taken)" : span_response_held ? " (held)" : "");
+    $display("INFO %s reset at edge %0d: readys last at +%0d%s, back after +%0d of the later pin, first edge +%0d%s%s",
+             kind, span_fall_edge, span_close_edge - span_fall_edge, response, span_open_edge - span_rise_edge,
+             span_open_edge + 2 - span_rise_edge, span_close_handshake ? ", taken at the last edge" : "",
+             span_open_handshake ? ", taken at the first edge" : "");
+    if (span_power_on)
+      return;
+
+    span_seen[$sformatf("%s close +%0d", kind, span_close_edge - span_fall_edge)] = 1;
+    span_seen[$sformatf("%s open +%0d", kind, span_open_edge - span_rise_edge)]   = 1;
+    if (span_close_handshake)
+      span_seen[{kind, " handshake at the last edge"}] = 1;
+    if (span_open_handshake)
+      span_seen[{kind, " handshake at the first edge"}] = 1;
+    if (span_response_held)
+      span_seen[{kind, " response at the last edge"}] = 1;
+    if (span_response_handshake)
+      span_seen[{kind, " response taken at the last edge"}] = 1;
+    if (kind == "joint") begin
+      span_seen[{"joint asserted ", order(span_core_fall_edge, span_axi_fall_edge)}] = 1;
+      span_seen[{"joint released ", order(span_core_rise_edge, span_axi_rise_edge)}] = 1;
+    end
+  endfunction
+
+  // Every case that a run must have measured, or the run fails.
+  function automatic void expect_spans(string cases[$]);
+    foreach (cases[i])
+      if (!span_seen.exists(cases[i]))
+        fail($sformatf("reset timing never measured for: %s", cases[i]));
+  endfunction
+
+  // First rising edge of axi_clk_out at or after core edge edge_index. The
+  // divider phase only moves as a joint reset ends.
+  function automatic int axi_edge_from(int edge_index);
+    return (((edge_index - last_axi_edge) & 1) != 0) ? edge_index + 1 : edge_index;
+  endfunction
+
+  // Edge 0 for a pin driven at least lead edges from now, on or off an edge
+  // of axi_clk_out. The pin is then driven after edge 0 - 1.
+  function automatic int plan_edge0(int lead, bit on_axi_edge);
+    int edge0;
+    edge0 = cycle + lead;
+    if ((axi_edge_from(edge0) == edge0) != on_axi_edge)
+      edge0++;
+    return edge0;
+  endfunction
+
+  task automatic step_to_edge0(int edge0);
+    if (edge0 - 1 < cycle)
+      fail($sformatf("reset planned for edge %0d at cycle %0d", edge0, cycle));
+    step(edge0 - 1 - cycle);
+  endtask
+
+  task automatic wait_axi_idle();
+    int waited;
+    waited = 0;
+    while (write_busy || read_busy || write_queue.size() != 0 || read_queue.size() != 0) begin
+      step();
+      waited++;
+      if (waited > AXI_LIMIT) begin
+        fail($sformatf("AXI master still busy after %0d cycles", AXI_LIMIT));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_span_done();
+    int waited;
+    waited = 0;
+    while (span_on) begin
+      step();
+      waited++;
+      if (waited > RELEASE_LIMIT) begin
+        fail($sformatf("readys not back within %0d cycles of the last reset release", RELEASE_LIMIT));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // A request offered from the first cycle after a reset ends must be taken
+  // at the first axi_clk_out edge after the readys are back.
+  task automatic expect_first_edge(int id, string what);
+    wait_request(id, 80);
+    wait_span_done();
+    if (request_aborted.exists(id) || !request_accept_cycle.exists(id))
+      fail($sformatf("%s: request %0d offered after the reset was not taken", what, id));
+    else if (request_accept_cycle[id] != last_open_edge + 2)
+      fail($sformatf("%s: request offered after the reset taken at edge %0d, expected %0d", what,
+                     request_accept_cycle[id], last_open_edge + 2));
+  endtask
+
+  task automatic expect_last_edge(int id, string what);
+    wait_span_done();
+    if (!request_accept_cycle.exists(id))
+      fail($sformatf("%s: request offered at the last edge before the reset was not taken", what));
+    else if (request_accept_cycle[id] != last_close_edge)
+      fail($sformatf("%s: request offered at the last edge before the reset taken at edge %0d, expected %0d",
+                     what, request_accept_cycle[id], last_close_edge));
+  endtask
+
+  // ==========================================================================
   // Common start
   // ==========================================================================
 
+  // The readys were never open before power-on, so the span starts closed
+  // and only the levels from edge 5 and the release are judged.
   task automatic power_on();
     rst_n          = 1'b0;
     axi_rst_n      = 1'b0;
@@ -949,6 +1322,11 @@ module ruo_tb;
     axi_pin_low    = 1;
     core_assert_cycle = 0;
     axi_assert_cycle  = 0;
+    span_pin_fell(0);
+    span_pin_fell(1);
+    span_power_on      = 1;
+    span_close_edge    = span_fall_edge + 4;
+    span_response_edge = span_fall_edge + 4;
     step(2 * RESET_CYCLES);
     core_reset_release();
     axi_reset_release();
@@ -1242,9 +1620,65 @@ module ruo_tb;
   // Core reset alone in mid-traffic (core_reset)
   // --------------------------------------------------------------------------
 
+  task automatic wait_accept(int id, string what);
+    int waited;
+    waited = 0;
+    while (!request_accept_cycle.exists(id)) begin
+      step();
+      waited++;
+      if (waited > AXI_LIMIT) begin
+        fail($sformatf("%s: request %0d not taken within %0d cycles", what, id, AXI_LIMIT));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Minimum-length core reset with edge 0 on or off an axi_clk_out edge. The
+  // slave meets one request at the last edge before the readys close, and
+  // its response is held back until the reset ends. A second request is
+  // offered from the next edge and waits through the reset, and a third
+  // comes in the first cycle after the release.
+  task automatic core_phase_probe(bit on_axi_edge);
+    int    edge0;
+    int    last_id;
+    int    waiting_id;
+    int    after_id;
+    string what;
+
+    what = $sformatf("core reset, edge 0 %s an axi_clk_out edge", on_axi_edge ? "on" : "off");
+    wait_axi_idle();
+    edge0 = plan_edge0(6, on_axi_edge);
+    if (on_axi_edge) begin
+      last_id    = read_start(ADDR_LOW_WATER, edge0 + 1);
+      waiting_id = write_start(ADDR_AGE_LIMIT, 32'd25, 4'hF, 0, 0, edge0 + 3);
+      hold_r     = 1;
+    end
+    else begin
+      last_id    = write_start(ADDR_AGE_LIMIT, 32'd35, 4'hF, 0, 0, edge0 + 1);
+      waiting_id = read_start(ADDR_LOW_WATER, edge0 + 3);
+      hold_b     = 1;
+    end
+    step_to_edge0(edge0);
+    core_reset_assert();
+    step(RESET_CYCLES);
+    core_reset_release();
+    after_id = on_axi_edge ? read_start(ADDR_RANGE_SHIFT) : write_start(ADDR_CTRL, 32'd0);
+    hold_b   = 0;
+    hold_r   = 0;
+
+    expect_ingress_back(what);
+    wait_request(last_id, 80);
+    if (request_aborted.exists(last_id))
+      fail($sformatf("%s: request taken before the readys closed was lost", what));
+    expect_last_edge(last_id, what);
+    expect_first_edge(waiting_id, what);
+    expect_first_edge(after_id, what);
+  endtask
+
   task automatic test_core_reset();
     int read_id;
     int write_id;
+    int after_id;
     logic [31:0] data;
 
     setup("core_reset");
@@ -1276,8 +1710,10 @@ module ruo_tb;
 
     // first cycle after release
     core_reset_release();
+    after_id = read_start(ADDR_RANGE_SHIFT);
     expect_ingress_back("core_reset");
-    wait_request(write_id, 80);
+    expect_first_edge(write_id, "core_reset write offered during the reset");
+    expect_first_edge(after_id, "core_reset");
     step(500);
     traffic_left = 0;
     wait_traffic_done(4000);
@@ -1290,20 +1726,76 @@ module ruo_tb;
     if (data[3:0] !== 4'b0001)
       fail($sformatf("STATUS reads 0x%08h after the core reset and a drain, expected idle only", data));
 
-    // descriptors survive a core reset
-    traffic(300);
-    wait_traffic_done(2000);
+    // minimum-length resets in both phases, descriptors kept through them
+    traffic(100000);
+    step(200);
+    core_phase_probe(1);
+    step(200);
+    core_phase_probe(0);
+    step(200);
+    traffic_left = 0;
+    wait_traffic_done(4000);
     drain_and_idle("core_reset");
     check_counters("core_reset");
+    expect_spans('{"core only close +3", "core only close +4", "core only open +13", "core only open +14",
+                   "core only handshake at the last edge", "core only handshake at the first edge"});
   endtask
 
   // --------------------------------------------------------------------------
   // AXI reset alone in mid-traffic and mid-transfer (axi_reset)
   // --------------------------------------------------------------------------
 
+  // Minimum-length AXI reset with edge 0 on or off an axi_clk_out edge. The
+  // master keeps running for six core edges after the pin falls, as a master
+  // behind its own reset synchronizer would. One request is placed so that
+  // its response is taken at the last B or R edge, four edges after its
+  // handshake, and another so that the slave takes it at the last edge
+  // before the readys close and loses it.
+  task automatic axi_phase_probe(bit on_axi_edge);
+    int    edge0;
+    int    response_id;
+    int    lost_id;
+    int    read_id;
+    int    write_id;
+    string what;
+
+    what = $sformatf("AXI reset, edge 0 %s an axi_clk_out edge", on_axi_edge ? "on" : "off");
+    wait_axi_idle();
+    edge0 = plan_edge0(6, on_axi_edge);
+    if (on_axi_edge) begin
+      response_id = write_start(ADDR_LOW_WATER, 32'd11, 4'hF, 0, 0, edge0 - 2);
+      lost_id     = read_start(ADDR_AGE_LIMIT, edge0 + 1);
+    end
+    else begin
+      response_id = read_start(ADDR_AGE_LIMIT, edge0 - 1);
+      lost_id     = write_start(ADDR_LOW_WATER, 32'd12, 4'hF, 0, 0, edge0 + 1);
+    end
+    master_reset_edges = 6;
+    step_to_edge0(edge0);
+    axi_reset_assert();
+    step(RESET_CYCLES);
+    axi_reset_release();
+    master_reset_edges = 0;
+    read_id  = read_start(ADDR_AGE_LIMIT);
+    write_id = write_start(ADDR_LOW_WATER, 32'd13);
+
+    expect_first_edge(read_id, what);
+    expect_first_edge(write_id, what);
+    if (request_aborted.exists(response_id) || !request_end_cycle.exists(response_id))
+      fail($sformatf("%s: response due at the last B or R edge was lost", what));
+    else if (request_end_cycle[response_id] != last_response_edge)
+      fail($sformatf("%s: response taken at edge %0d, expected at the last B or R edge %0d", what,
+                     request_end_cycle[response_id], last_response_edge));
+    expect_last_edge(lost_id, what);
+    if (!request_aborted.exists(lost_id))
+      fail($sformatf("%s: request taken at the last edge before the readys closed was answered", what));
+  endtask
+
   task automatic test_axi_reset();
     int write_id;
     int read_id;
+    int held_id;
+    int after_id;
     int accepts_before;
 
     setup("axi_reset");
@@ -1315,26 +1807,40 @@ module ruo_tb;
     traffic(100000);
     step(400);
 
-    // address taken, data held back
+    // address taken, data held back, a read response held
+    hold_r   = 1;
+    held_id  = read_start(ADDR_AGE_LIMIT);
     write_id = write_start(ADDR_LOW_WATER, 32'd9, 4'hF, 0, 60);
     while (!aw_done || !write_busy) begin
       step();
       if (request_done.exists(write_id))
         break;
     end
+    step(4);
     axi_reset_assert();
+    hold_r = 0;
     accepts_before = accept_count;
     step(RESET_CYCLES + 4);
     if (accept_count == accepts_before)
       fail("ingress stopped during an AXI reset alone");
     if (!request_aborted.exists(write_id))
       fail("write not aborted by the AXI reset");
+    if (!request_aborted.exists(held_id))
+      fail("read not aborted by the AXI reset");
 
     // first cycle after release
     axi_reset_release();
-    read_id = read_start(ADDR_LOW_WATER);
-    wait_request(read_id, 80);
+    read_id  = read_start(ADDR_LOW_WATER);
+    after_id = write_start(ADDR_CTRL, 32'd0);
+    expect_first_edge(read_id, "axi_reset");
+    expect_first_edge(after_id, "axi_reset");
     check_defaults("axi_reset");
+
+    // minimum-length resets in both phases
+    step(200);
+    axi_phase_probe(1);
+    step(200);
+    axi_phase_probe(0);
     step(300);
     traffic_left = 0;
     wait_traffic_done(4000);
@@ -1353,14 +1859,18 @@ module ruo_tb;
     wait_traffic_done(2000);
     drain_and_idle("axi_reset");
     check_counters("axi_reset");
+    expect_spans('{"AXI only close +3", "AXI only close +4", "AXI only open +13", "AXI only open +14",
+                   "AXI only response at the last edge", "AXI only response taken at the last edge",
+                   "AXI only handshake at the last edge", "AXI only handshake at the first edge"});
   endtask
 
   // --------------------------------------------------------------------------
   // Minimum-length resets alone and together (resets)
   // --------------------------------------------------------------------------
 
-  // Kinds are core alone (0), AXI alone (1), both at once (2) and AXI four
-  // cycles after core (3).
+  // Kinds are core alone (0), AXI alone (1), both at once (2), AXI four
+  // cycles after core (3), and core three cycles after AXI and released five
+  // cycles after it (4).
   task automatic pulse_resets(int kind);
     case (kind)
       0: begin
@@ -1373,22 +1883,9 @@ module ruo_tb;
         step(RESET_CYCLES);
         axi_reset_release();
       end
-      2: begin
-        core_reset_assert();
-        axi_reset_assert();
-        step(RESET_CYCLES);
-        core_reset_release();
-        axi_reset_release();
-      end
-      default: begin
-        core_reset_assert();
-        step(4);
-        axi_reset_assert();
-        step(RESET_CYCLES - 4);
-        core_reset_release();
-        step(4);
-        axi_reset_release();
-      end
+      2:       joint_reset(0, 0);
+      3:       joint_reset(4, 4);
+      default: joint_reset(-3, -5);
     endcase
   endtask
 
@@ -1406,30 +1903,98 @@ module ruo_tb;
     drain_and_idle(what);
   endtask
 
+  // Updates of one kernel only, so an atomic under an old descriptor shows
+  // as an unknown address or a wrong opcode.
+  task automatic descriptor_probe(logic [3:0] kid, string what);
+    for (int i = 0; i < 8; i++)
+      push_beat(pack_update(28'($urandom()), $urandom(), kid), pack_update(28'($urandom()), $urandom(), kid));
+    wait_traffic_done(2000);
+    drain_and_idle(what);
+  endtask
+
+  // A response is held at the slave across the fall, and a read and a write
+  // are offered in the first cycle after the release.
+  task automatic joint_probe(int assert_gap, int release_gap, bit on_axi_edge, bit hold_write);
+    int    held_id;
+    int    read_id;
+    int    write_id;
+    int    edge0;
+    string what;
+
+    what = $sformatf("joint reset, axi_rst_n %0d cycles after rst_n, released %0d after it", assert_gap,
+                     release_gap);
+    wait_axi_idle();
+    if (hold_write) begin
+      hold_b  = 1;
+      held_id = write_start(ADDR_LOW_WATER, 32'd5);
+    end
+    else begin
+      hold_r  = 1;
+      held_id = read_start(ADDR_LOW_WATER);
+    end
+    wait_accept(held_id, what);
+    edge0 = plan_edge0(6, on_axi_edge);
+    step_to_edge0(edge0);
+    joint_reset(assert_gap, release_gap);
+    read_id  = read_start(ADDR_AGE_LIMIT);
+    write_id = write_start(ADDR_CTRL, 32'd0);
+    hold_b   = 0;
+    hold_r   = 0;
+
+    expect_ingress_back(what);
+    if (!request_aborted.exists(held_id))
+      fail($sformatf("%s: request in flight at the reset was answered", what));
+    expect_first_edge(read_id, what);
+    expect_first_edge(write_id, what);
+  endtask
+
   task automatic test_resets();
     int          write_id;
+    int          after_id;
+    int          handshake;
     logic [4:0]  shift;
     logic [4:0]  expected;
+    logic [63:0] base;
+    logic [7:0]  opcode;
+    logic [2:0]  reduction;
+    logic [31:0] fields;
     string       what;
+    int          gaps [12][2];
 
     setup("resets");
 
-    // a reset at each offset from a RANGE_SHIFT write
+    // A reset at each offset from the handshake of a RANGE_SHIFT write. At
+    // negative offsets the write is placed so that its handshake falls that
+    // many cycles after the pin, so the internal reset lands in every cycle
+    // of its way into the core domain.
     for (int kind = 0; kind < 4; kind++) begin
-      for (int offset = 0; offset < 8; offset++) begin
-        what  = $sformatf("reset kind %0d offset %0d", kind, offset);
-        shift = 5'($urandom_range(1, 27));
-        write_id = write_start(ADDR_RANGE_SHIFT, {27'd0, shift});
-        while (!request_accept_cycle.exists(write_id) && !request_done.exists(write_id))
-          step();
-        step(offset);
+      for (int offset = -5; offset < 8; offset++) begin
+        what      = $sformatf("reset kind %0d offset %0d", kind, offset);
+        shift     = 5'($urandom_range(1, 27));
+        handshake = -1;
+        if (offset < 0) begin
+          handshake = axi_edge_from(cycle + 8);
+          write_id  = write_start(ADDR_RANGE_SHIFT, {27'd0, shift}, 4'hF, 0, 0, handshake - 2);
+          step(handshake + offset - cycle);
+        end
+        else begin
+          write_id = write_start(ADDR_RANGE_SHIFT, {27'd0, shift});
+          while (!request_accept_cycle.exists(write_id) && !request_done.exists(write_id))
+            step();
+          step(offset);
+        end
         pulse_resets(kind);
+        after_id = read_start(ADDR_LOW_WATER);
         if (kind == 0) begin
           wait_request(write_id, 80);
           if (request_aborted.exists(write_id))
             fail($sformatf("%s: write aborted by a core reset", what));
+          else if (handshake >= 0 && request_accept_cycle[write_id] != handshake)
+            fail($sformatf("%s: write taken at edge %0d, expected %0d", what, request_accept_cycle[write_id],
+                           handshake));
         end
         expect_ingress_back(what);
+        expect_first_edge(after_id, what);
         drain_and_idle(what);
         expected = model.range_shift[4:0];
         expect_reg(ADDR_RANGE_SHIFT, {27'd0, expected}, what);
@@ -1438,8 +2003,71 @@ module ruo_tb;
       end
     end
 
+    // A descriptor commit at each offset from a core reset. A commit taken
+    // at one of the last two edges before the readys close may be lost, and
+    // software writes it again after the reset. Every other commit must
+    // take effect.
+    for (int offset = -5; offset < 8; offset++) begin
+      what      = $sformatf("descriptor commit, core reset offset %0d", offset);
+      base      = 64'h0000_0E00_0000_0000 + (64'(offset + 8) << 28);
+      opcode    = 8'hB0 + 8'(offset + 8);
+      reduction = (offset % 2 == 0) ? OP_ADD : OP_OR;
+      fields    = {16'd0, opcode, 2'b00, 2'd2, 1'b0, reduction};
+      write_reg(ADDR_KDT + 12'h0D0, base[31:0]);
+      write_reg(ADDR_KDT + 12'h0D4, base[63:32]);
+      handshake = -1;
+      if (offset < 0) begin
+        handshake = axi_edge_from(cycle + 8);
+        write_id  = write_start(ADDR_KDT + 12'h0D8, fields, 4'hF, 0, 0, handshake - 2);
+        step(handshake + offset - cycle);
+      end
+      else begin
+        write_id = write_start(ADDR_KDT + 12'h0D8, fields);
+        wait_accept(write_id, what);
+        step(offset);
+      end
+      pulse_resets(0);
+      after_id = read_start(ADDR_LOW_WATER);
+      wait_request(write_id, 80);
+      expect_ingress_back(what);
+      expect_first_edge(after_id, what);
+      if (request_aborted.exists(write_id) || !request_accept_cycle.exists(write_id)) begin
+        fail($sformatf("%s: commit aborted by a core reset", what));
+      end
+      else begin
+        if (handshake >= 0 && request_accept_cycle[write_id] != handshake)
+          fail($sformatf("%s: commit taken at edge %0d, expected %0d", what, request_accept_cycle[write_id],
+                         handshake));
+        if (request_accept_cycle[write_id] >= last_close_edge - 2) begin
+          $display("INFO %s: commit taken %0d edges before the readys closed, written again", what,
+                   last_close_edge - request_accept_cycle[write_id]);
+          write_descriptor(13, reduction, 2'd2, opcode, base);
+        end
+      end
+      descriptor_probe(4'd13, what);
+      check_counters(what);
+    end
+
+    // joint resets in traffic, in every order of fall and rise and in both
+    // phases of axi_clk_out at each pin
+    gaps = '{'{0, 0}, '{0, 0}, '{4, 4}, '{3, -5}, '{-4, -4}, '{-5, 3},
+             '{2, 1}, '{-1, -2}, '{0, 5}, '{0, -3}, '{4, 0}, '{-3, 0}};
+    write_reg(ADDR_RANGE_SHIFT, 32'd0);
+    ready_percent = 70;
+    traffic(100000);
+    foreach (gaps[i]) begin
+      step(100);
+      joint_probe(gaps[i][0], gaps[i][1], i % 2 == 0, (i / 2) % 2 == 1);
+    end
+    step(100);
+    traffic_left = 0;
+    wait_traffic_done(4000);
+    ready_percent = 100;
+    drain_and_idle("joint resets");
+    check_counters("joint resets");
+
     // random start states
-    for (int kind = 0; kind < 4; kind++) begin
+    for (int kind = 0; kind < 5; kind++) begin
       what = $sformatf("random start, reset kind %0d", kind);
       if (kind == 0)
         write_reg(ADDR_RANGE_SHIFT, $urandom_range(0, 31));
@@ -1455,7 +2083,9 @@ module ruo_tb;
       void'(read_start(ADDR_AGE_LIMIT));
       step($urandom_range(0, 3));
       pulse_resets(kind);
+      after_id = read_start(ADDR_LOW_WATER);
       expect_ingress_back(what);
+      expect_first_edge(after_id, what);
       step(200);
       traffic_left         = 0;
       rx_valid_percent = 100;
@@ -1464,6 +2094,15 @@ module ruo_tb;
       drain_and_idle(what);
       check_counters(what);
     end
+
+    expect_spans('{"core only close +3", "core only close +4", "core only open +13", "core only open +14",
+                   "AXI only close +3", "AXI only close +4", "AXI only open +13", "AXI only open +14",
+                   "joint close +3", "joint close +4", "joint open +13", "joint open +14",
+                   "joint asserted together", "joint asserted core first", "joint asserted AXI first",
+                   "joint released together", "joint released core first", "joint released AXI first",
+                   "joint response at the last edge", "core only handshake at the last edge",
+                   "core only handshake at the first edge", "AXI only handshake at the first edge",
+                   "joint handshake at the first edge"});
   endtask
 
   // --------------------------------------------------------------------------
@@ -1543,6 +2182,8 @@ module ruo_tb;
   task automatic test_aged();
     int          sent_at;
     int          base_atomics;
+    int          full_latency;
+    logic [27:0] vid;
     logic [31:0] status;
     logic [27:0] window_vids [10];
     int          window_order [15];
@@ -1594,6 +2235,16 @@ module ruo_tb;
     step(100);
     drain_and_idle("aged");
 
+    // A limit of 6 ticks in every bucket, one update each. No bucket can
+    // reach it within 5 ticks of its update, while one whose age counts
+    // wrong drains long before its neighbours.
+    write_reg(ADDR_AGE_LIMIT, 32'd6);
+    base_atomics = atomic_count;
+    send_every_bucket(4'd8);
+    expect_atomics_by(cycle + AGED_SPREAD, base_atomics + 256, "aged buckets");
+    expect_latency(5 * AGE_TICK, "aged bucket");
+    drain_and_idle("aged");
+
     // low water of 5 updates
     write_reg(ADDR_AGE_LIMIT, 32'd0);
     write_reg(ADDR_LOW_WATER, 32'd5);
@@ -1617,16 +2268,63 @@ module ruo_tb;
     expect_no_atomics(300, "partly filled buckets");
     drain_and_idle("aged");
 
-    // age saturates at 255 ticks instead of wrapping
+    // ages saturate at 255 ticks instead of wrapping, in every bucket
+    write_reg(ADDR_AGE_LIMIT, 32'd0);
     base_atomics = atomic_count;
-    push_beat(pack_update(vid_for_hash(28'h0246802, 5'd0, 8'h66), 32'd3, 4'd0),
-              pack_update(vid_for_hash(28'h0135791, 5'd0, 8'hA7), 32'd4, 4'd8));
-    wait_traffic_done(200);
+    send_every_bucket(4'd0);
+    record_times = 0;
     expect_no_atomics(260 * 16, "buckets with ageing disabled");
     write_reg(ADDR_AGE_LIMIT, 32'd250);
-    expect_atomics_by(cycle + 120, base_atomics + 2, "buckets older than 255 ticks");
+    expect_atomics_by(cycle + AGED_SPREAD, base_atomics + 256, "buckets older than 255 ticks");
+    drain_and_idle("aged");
+
+    // A full bucket of paired updates drains at the same latency in every
+    // bucket, because the two updates of a beat are written together.
+    full_latency = -1;
+    for (int h = 0; h < 256; h++) begin
+      vid = vid_for_hash(28'($urandom()), 5'd0, 8'(h));
+      base_atomics = atomic_count;
+      for (int i = 0; i < 8; i++)
+        push_beat(pack_update(vid, 32'(2 * i), 4'd0), pack_update(vid, 32'(2 * i + 1), 4'd0));
+      wait_traffic_done(200);
+      sent_at = last_accept_cycle;
+      expect_atomics_by(sent_at + 200, base_atomics + 1, $sformatf("full bucket 0x%02h", h));
+      if (full_latency < 0)
+        full_latency = last_atomic_cycle - sent_at;
+      else if (last_atomic_cycle - sent_at != full_latency)
+        fail($sformatf("full bucket 0x%02h drained %0d cycles after its last beat, bucket 0x00 took %0d", h,
+                       last_atomic_cycle - sent_at, full_latency));
+    end
+    $display("INFO full bucket of paired updates drained %0d cycles after its last beat", full_latency);
     drain_and_idle("aged");
     check_counters("aged");
+  endtask
+
+  // One update to every bucket, with the times of each recorded.
+  task automatic send_every_bucket(logic [3:0] kid);
+    accept_time.delete();
+    atomic_time.delete();
+    record_times = 1;
+    for (int h = 0; h < 256; h += 2)
+      push_beat(pack_update(vid_for_hash(28'($urandom()), 5'd0, 8'(h)), 32'(h), kid),
+                pack_update(vid_for_hash(28'($urandom()), 5'd0, 8'(h + 1)), 32'(h + 1), kid));
+    wait_traffic_done(400);
+  endtask
+
+  task automatic expect_latency(int minimum, string what);
+    int longest;
+    longest = 0;
+    foreach (accept_time[address]) begin
+      if (!atomic_time.exists(address))
+        fail($sformatf("%s 0x%016h: no atomic", what, address));
+      else if (atomic_time[address] - accept_time[address] < minimum)
+        fail($sformatf("%s 0x%016h drained %0d cycles after its update, expected %0d or more", what, address,
+                       atomic_time[address] - accept_time[address], minimum));
+      else if (atomic_time[address] - accept_time[address] > longest)
+        longest = atomic_time[address] - accept_time[address];
+    end
+    $display("INFO %s: %0d keys, longest %0d cycles from update to atomic", what, accept_time.size(), longest);
+    record_times = 0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1903,10 +2601,41 @@ module ruo_tb;
     axi_assert_cycle    = 0;
     axi_release_cycle   = 0;
     clock_check_on      = 0;
+    master_reset_edges  = 0;
     axi_rise_count      = 0;
     axi_rise_seen       = 0;
     axi_rise_time       = 0;
     axi_rise_known      = 0;
+    last_axi_edge       = 0;
+    span_on             = 0;
+    span_power_on       = 0;
+    span_fall_edge      = -1;
+    span_core_fall_edge = -1;
+    span_axi_fall_edge  = -1;
+    span_core_rise_edge = -1;
+    span_axi_rise_edge  = -1;
+    span_rise_edge      = -1;
+    span_close_edge     = -1;
+    span_response_edge  = -1;
+    span_open_edge      = -1;
+    span_b_waiting      = 0;
+    span_r_waiting      = 0;
+    span_response_held  = 0;
+    span_close_handshake    = 0;
+    span_response_handshake = 0;
+    span_open_handshake     = 0;
+    last_close_edge     = -1;
+    last_response_edge  = -1;
+    last_open_edge      = -1;
+    span_seen.delete();
+    slave_aw_taken      = 0;
+    slave_w_taken       = 0;
+    slave_ar_taken      = 0;
+    hold_b              = 0;
+    hold_r              = 0;
+    record_times        = 0;
+    accept_time.delete();
+    atomic_time.delete();
     beat_pending        = 0;
     traffic_mode            = TRAFFIC_RANDOM;
     traffic_left            = 0;
