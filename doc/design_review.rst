@@ -337,3 +337,53 @@ by 1.4 ps (runs/top_08.rst), so the path has a two-cycle exception, proven
 by the assertions ``gate_closes_in_reset`` and ``gate_opens_while_low``.
 Both assertions were seen to fail on changed RTL: a gate that also closes in
 a core reset, and a gate that opens eight cycles late.
+
+6 Review of the Grant Order
+===========================
+
+The bank's grant order (full buckets, then near-full ones under the
+low-water rule, then due buckets, then the other low-water buckets) was
+added after the third review. It was reviewed once against the requirements
+and the specification alone, with the case of a hot bucket beside an aged
+one as the first to work. The review found three faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 26 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - Two hot buckets of one bank, fed in batches of 16, are full or
+       refilled at every arbitration, so the full class never empties and a
+       bucket holding one aged update is never granted. With one hot
+       bucket and a slow lane the same holds. The update never drains while
+       the traffic lasts.
+     - high
+     - A due or drain-all bucket whose age has saturated at 255 joins the
+       full buckets, so the rotation reaches it within 63 other grants. The
+       specification bounds an update's time in a bank at
+       T*A + B*S/r + k + 7 cycles (5,111 at r = 1 with an empty FIFO). One
+       class of full and due buckets, as the review proposed, lost rate at
+       some age limits and failed the bank bench's ``buckets`` run.
+     - bank bench ``age_bound`` (24 cases, worst 5,058 cycles against
+       6,135; 18 cases failed before the fix)
+   * - R5-2
+     - Two updates of one beat to a bucket at count 15 could both be
+       written, the second over the oldest update.
+     - medium
+     - None needed in the RTL: the younger update is checked against the
+       count after the older one's write and waits at count 15. The
+       specification now states the rule.
+     - bank bench ``conflict`` (head at slots 5 and 0), seen to fail on an
+       RTL copy without the rule
+   * - R5-3
+     - The drain-all procedure waits for STATUS.idle, which never comes
+       while the sender keeps sending.
+     - low
+     - The interface states that the sender stops before software waits
+       for idle.
+     - none needed
