@@ -35,10 +35,15 @@ tracks.
 2. Result
 =========
 
-The bank was laid out again at commit a4afdf9 with the wide straps, and the
-whole sign-off run passed every check except the record of its figures,
-which the change moved. The record was then renewed with ``--record`` for
-the bench, size and routing figures.
+The bank was laid out again at commit a4afdf9 with the wide straps. Its
+first whole sign-off run passed every check except the record of its
+figures, which the change moved. After the collar select of commit 1bf8133
+added two case-analysis exceptions, a whole run with ``--record`` gave
+SIGNOFF PASS and renewed the figures.
+
+.. code-block:: text
+
+   SIGNOFF PASS ruo_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. table:: Bank before and after
 

@@ -12,17 +12,17 @@ ruo_apply,synth_cells,20086
 ruo_apply,timed_endpoints,46886
 ruo_apply,wire_length_um,154770
 ruo_bank,bench_bank_wait_cycles,5058
-ruo_bank,cell_area_um2,2784.21
+ruo_bank,cell_area_um2,2730.5
 ruo_bank,core_area_um2,8294.28
 ruo_bank,die_area_um2,8682.75
 ruo_bank,excepted_endpoints,0
-ruo_bank,exceptions,2
-ruo_bank,hold_slack_ns,0.008963
+ruo_bank,exceptions,4
+ruo_bank,hold_slack_ns,0.015268
 ruo_bank,period_ns,1.0666
-ruo_bank,power_mw,17.4156
-ruo_bank,setup_slack_ns,0.030396
+ruo_bank,power_mw,17.2586
+ruo_bank,setup_slack_ns,0.03026
 ruo_bank,synth_cells,14871
-ruo_bank,timed_endpoints,23142
+ruo_bank,timed_endpoints,23140
 ruo_bank,wire_length_um,159259
 ruo_top,bench_mbist_cycles,2844
 ruo_top,bench_sweep_updates_per_cycle,2
