@@ -132,8 +132,10 @@ signoff: $(addprefix signoff-,$(LEVELS)) own-checks
 signoff-ruo_bank:  final-ruo_bank abstract-ruo_bank
 signoff-ruo_apply: final-ruo_apply abstract-ruo_apply signoff-ruo_bank
 signoff-ruo_top:   final-ruo_top signoff-ruo_apply bumps-current
+# SIGNOFF_FLAGS=--release applies the release bars at every level.
+SIGNOFF_FLAGS ?=
 $(addprefix signoff-,$(LEVELS)):
-	signoff run signoff/$(@:signoff-%=%).toml -j 4
+	signoff run signoff/$(@:signoff-%=%).toml -j 4 $(SIGNOFF_FLAGS)
 
 # The top's IR analysis is fed under the chip's bumps, at points on its M9
 # straps. make bumps writes them from the top's layout, and the sign-off
