@@ -68,3 +68,39 @@ um, which lies 24 um beyond the last VDD bump column at x = 325 um, and
 1.66% for VSS inside ``u_bank2``. Both stand in ``signoff/pending``. Feed
 straps for the east column, or a denser VDD mesh over it, are the next
 step, followed by a new sign-off run.
+
+5. Second Whole Run
+===================
+
+The top of commit 43a689d, on the outline of run ``top_08_outline`` with the
+banks of run ``bank_07_grant_straps``, was judged by a whole run with
+``--record`` (``signoff run signoff/ruo_top.toml -j 4 --record``, 37
+minutes).
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 116 of the die's 578 windows; --seed draws others
+   PASS  levels       2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS ruo_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. table:: First and second whole run of the top
+
+   ======================== ==================== ====================
+   Figure                   first run            second run
+   ======================== ==================== ====================
+   verdict                  SIGNOFF FAIL         SIGNOFF PASS
+   die area                 62,361 um2           54,966 um2
+   setup / hold slack       +54.5 / +12.0 ps     +43.8 / +5.2 ps
+   IR drop VDD / VSS        2.73% / 1.66%        0.57% / 0.61%
+   DRC markers judged       664                  0
+   mutants caught           25 of 30             29 of 30
+   power                    81.4 mW              80.7 mW
+   ======================== ==================== ====================
+
+The DRC check draws 116 of the die's 578 windows of 10 um. The rest of the
+die was not checked by the sign-off command in this run.
