@@ -180,6 +180,7 @@ own-checks: final
 	  $(MAKE) --no-print-directory check-scan LEVEL=$$level SCAN_STAGE=final || failed="$$failed scan-$$level"; \
 	done; \
 	echo "== drain latency"; $(MAKE) --no-print-directory check-drain-latency DRAIN_STAGE=final || failed="$$failed drain-latency"; \
+	echo "== netlist simulation"; $(MAKE) --no-print-directory check-netlist-sim || failed="$$failed netlist-sim"; \
 	echo "== flat timing"; \
 	$(MAKE) --no-print-directory check-flat-timing FLAT_STAGE=final || failed="$$failed flat-timing"; \
 	if [ -n "$$failed" ]; then echo "own checks failing:$$failed"; exit 1; fi; \
