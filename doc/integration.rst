@@ -108,14 +108,14 @@ this alignment both rails have the same 7 columns over the 331.56 um width
 and 3 full rows over the 165.78 um height, and the pattern is symmetric
 about the outline's centre.
 
-======  ========  ======================  =======  ==========================
-Rail    Pitch     Bump (x, y), i, j >= 0  Pads     Over the outline
-======  ========  ======================  =======  ==========================
-VDD     50 um     3.28 + 50i, 20.39 + 50j  16 um   7 columns x 3 rows, and a
-                                                   fourth row in part
-VSS     50 um     28.28 + 50i, 45.39 + 50j 16 um   7 columns x 3 rows, and a
-                                                   row below in part
-======  ========  ======================  =======  ==========================
+======  ========  ========================  =======  ==========================
+Rail    Pitch     Bump (x, y), i, j >= 0    Pads     Over the outline
+======  ========  ========================  =======  ==========================
+VDD     50 um     3.28 + 50i, 20.39 + 50j   16 um    7 columns x 3 rows, and a
+                                                     fourth row in part
+VSS     50 um     28.28 + 50i, 45.39 + 50j  16 um    7 columns x 3 rows, and a
+                                                     row below in part
+======  ========  ========================  =======  ==========================
 
 The west column of VDD bumps and the east column of VSS bumps lie 3.28 um
 inside the outline, and the top row of VDD and the bottom row of VSS reach
@@ -460,38 +460,20 @@ MBIST cycle count and fault reporting                 the project's simulation m
 12 Known Limitations
 ====================
 
-The block is not signed off. The sign-off command ends in SIGNOFF FAIL on
-the top, and every miss stands in the sign-off's list of open items with
-its figure. The open rows are given below.
+Every level gives SIGNOFF PASS in the release run, whose verdicts the README
+gives with the run that made them. The sign-off command's list of open
+items holds no row of its own checks. The following limitations remain.
 
-=====================  =======================================================================
-Item                   Figure and cause
-=====================  =======================================================================
-``ruo_top:ir``         static IR drop VDD 2.73% in the east column and VSS 1.66% in
-                       ``u_bank2``, against 1.5%, with the east column 24 um beyond the
-                       last VDD bump column
-``ruo_top:drc``        M7.W.2 (73 markers) and V6.S.1-2-3 (591) in the top mesh's M6 to M7
-                       via arrays in the east column, 130 of 648 windows checked
-``ruo_top:mutants``    25 of 30 mutants caught, 26 needed
-``xprop_netlist``      five AXI handshake outputs unknown in the four-state reset check on
-                       the final netlists, inside the stretched reset, while the RTL run
-                       passes
-=====================  =======================================================================
-
-The following limitations apply to the hand-off views.
-
-* The top is being floorplanned again. Its views, its hand-off SDC and the
-  partition budgets were made from the top layout of the recorded commit
-  and will be made again on the final top layout, with new figures in
-  sections 7 and 9.
+* The sign-off command's DRC draws about a fifth of each die's 10 um
+  windows (116 of the top's 578, 36 of the bank's 96), weighted to the
+  windows with the most wires, and finds no marker beyond the rules that
+  the kit's cells break. No DRC deck has covered the rest of the die. A
+  flat run of the flow's deck on the metal and via layers of the whole top
+  finished V0 to M2 and did not end in the session (runs/drc_whole_die.rst).
+  This stands in ``signoff/pending`` as ``drc_whole_die``.
 * The partitions' budgets from the top exceed their closure budgets on the
-  ports named in section 9.
-* In the bank's func and mbist constraints the collar select is held on
-  the flop that samples ``bist_sel``, which a search of three cells from the
-  port finds. On the final bank netlist a hold buffer lies on that path, the
-  search ends short of the flop, and the bank's hand-off SDC of both modes
-  holds no collar select. Both modes therefore time both collar states,
-  which adds paths and removes none.
+  ports named in section 9. The top's own timing and the flat timing of
+  both levels pass on them.
 * The SPEF is one extraction, used at every corner.
 * The Liberty views of the top and of the partitions are written from the
   layout's constraints, which time the scan paths with the functional
@@ -499,3 +481,6 @@ The following limitations apply to the hand-off views.
 * The hand-off SDC counts port delays from a register inside the level and
   reads only against the netlist. A chip timed with the Liberty view uses
   the budgets of section 7 instead.
+* A KDT_CONFIG or MBIST_CTRL write in the last two ``axi_clk_out`` cycles
+  before a reset can take effect or be lost (Serin-RUO Interface, section
+  6), and software repeats it after the reset.

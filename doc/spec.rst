@@ -848,19 +848,19 @@ layout (run ``top_08_outline``), as the table below gives. The strip north
 of the apply engine holds the descriptor and configuration registers beside
 the engine's ``kdt_`` and ``cfg_`` pins.
 
-===========================================  ==========  ==========  ===========
-Region                                       Area (um2)  Cells (um2) Utilization
-===========================================  ==========  ==========  ===========
-west column                                  5,690       633         11.1%
-centre channel, west                         906         260         28.7%
-centre channel, east                         906         136         15.0%
-channel between the bank columns             1,332       284         21.3%
-channel between the banks and ``u_apply``    1,324       40          3.0%
-strip north of ``u_apply``                   374         184         49.1%
-strip south of ``u_apply``                   350         0           0.0%
-east column                                  1,319       46          3.5%
-all regions                                  12,326      1,582       12.8%
-===========================================  ==========  ==========  ===========
+===========================================  ==========  ===========  ===========
+Region                                       Area (um2)  Cells (um2)  Utilization
+===========================================  ==========  ===========  ===========
+west column                                  5,690       633          11.1%
+centre channel, west                         906         260          28.7%
+centre channel, east                         906         136          15.0%
+channel between the bank columns             1,332       284          21.3%
+channel between the banks and ``u_apply``    1,324       40           3.0%
+strip north of ``u_apply``                   374         184          49.1%
+strip south of ``u_apply``                   350         0            0.0%
+east column                                  1,319       46           3.5%
+all regions                                  12,326      1,582        12.8%
+===========================================  ==========  ===========  ===========
 
 Banks 0 and 1 are drained by lane 0 and banks 2 and 3 by lane 1. The south
 banks are mirrored about the x axis (FS), so that the channel-side pins of

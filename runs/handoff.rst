@@ -7,8 +7,39 @@
 Hand-Off Views
 ================
 
-1. Result
-=========
+1. Release Build
+================
+
+``make handoff`` ran on the build of the release run (runs/release_1_0.rst,
+commit abe0bae), after ``make signoff``, in 2 min 27 s, and exited 0. Every
+view agrees with its layout and netlist, and every SDC reads alone in
+OpenSTA against its final netlist. The views are those of the final layouts
+of every level.
+
+.. code-block:: text
+
+   12 passed, 0 failed
+   hand-off views agree with the layouts and netlists
+
+.. table:: View sizes of the release build (bytes)
+
+   ==================  ============  ============  ============
+   View                ruo_top       ruo_bank      ruo_apply
+   ==================  ============  ============  ============
+   GDS                 90,178,078    30,776,808    37,923,600
+   LEF                 106,699       42,008        103,870
+   SPEF                16,637,924    29,840,770    29,386,830
+   netlist             1,299,441     2,365,246     3,558,948
+   Liberty, slow       1,532,782     674,799       1,598,227
+   SDC, func           259,814       119,894       287,504
+   budget SDC, func    none          118,068       284,252
+   ==================  ============  ============  ============
+
+The sections below record the first build of the target, on an earlier
+layout of the top.
+
+2. First Build
+==============
 
 ``make handoff`` built the views of all three levels from the tree of
 commit 0a69bdd, with the hand-off scripts of this change, in 2 min 30 s.
@@ -41,7 +72,7 @@ The following lines close the build.
    12 passed, 0 failed
    hand-off views agree with the layouts and netlists
 
-2. Views
+3. Views
 ========
 
 The views are in ``build/handoff/LEVEL/``. Their sizes in bytes are given
@@ -85,7 +116,7 @@ have none. The budget derivation found the ports beyond their closure
 budgets that the integration notes list (Serin-RUO Integration Notes,
 section 9).
 
-3. Check of the Check
+4. Check of the Check
 =====================
 
 A copy of the bank's LEF without the pin ``drn_last`` and a copy of its slow
@@ -114,7 +145,7 @@ added that names a missing pin.
    FAIL read: Warning 473: bad_func.sdc line 816, no valid objects specified for -to.
    0 passed, 2 failed
 
-4. Failed and Not Checked
+5. Failed and Not Checked
 =========================
 
 At commit 2cf744b the top's func and mbist constraints hold a multicycle

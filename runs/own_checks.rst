@@ -7,6 +7,12 @@
 Project Checks on the Final Layouts
 =====================================
 
+The project's own checks were run again on the final layouts of the
+release run (commit abe0bae), where all of them pass, the four-state check
+on the netlists included. Their figures are in runs/release_1_0.rst,
+section 3. The sections below record their first run, on the layouts of
+commit 43dd113.
+
 1. Result
 =========
 
