@@ -467,10 +467,11 @@ items holds no row of its own checks. The following limitations remain.
 * The sign-off command's DRC draws about a fifth of each die's 10 um
   windows (116 of the top's 578, 36 of the bank's 96), weighted to the
   windows with the most wires, and finds no marker beyond the rules that
-  the kit's cells break. No DRC deck has covered the rest of the die. A
-  flat run of the flow's deck on the metal and via layers of the whole top
-  finished V0 to M2 and did not end in the session (runs/drc_whole_die.rst).
-  This stands in ``signoff/pending`` as ``drc_whole_die``.
+  the kit's cells break. No DRC deck has judged the rest of the die. Runs of
+  the flow's deck over the whole top, flat and in eight strips on its metal
+  and via layers, did not end or were not judged in the session
+  (runs/drc_whole_die.rst). This stands in ``signoff/pending`` as
+  ``drc_whole_die``.
 * The partitions' budgets from the top exceed their closure budgets on the
   ports named in section 9. The top's own timing and the flat timing of
   both levels pass on them.

@@ -42,20 +42,32 @@ partitions' layouts merged in.
    metal and via layers only, in tiles    6 set,     deck line 262 after 10 minutes,
                                           1 used     stopped
    metal and via layers only, flat        2          deck line 322 (M3.S.6) after 110
-                                                     minutes, still running at the end of
-                                                     the session
+                                                     minutes, stopped
+   metal and via layers only, cut into    8 runs of  seven strips finished in 25 to 35
+   8 vertical strips of 41.4 um with      1 each     minutes, the eighth (the apply
+   2 um margins, run side by side                    engine's) reached deck line 328
    =====================================  =========  ======================================
 
-The last two runs keep the layers from V0 up (``checks/metal_layers.py``), so
-the device and local interconnect rules, which see only the kit's cells,
-find empty layers. The flat one's V0, M1 and M2 rules finished over the whole die, the
-layers on which the layout's own cells and wires are densest. Their marker
-counts were not read, because the deck writes its report only at the end.
+The last three runs keep the layers from V0 up (``checks/metal_layers.py``),
+so the device and local interconnect rules, which see only the kit's cells,
+find empty layers. The strips were cut from that copy with KLayout's clip,
+which is hierarchical, and each strip was run flat.
+
+The seven finished strips reported markers in 26 rules. Those of the V0
+rules (43,941 of V0.AUX.1-2 alone) mark the copy, since V0 must land on the
+local interconnect that the copy leaves out. The others, among them width
+and area rules of M1 to M3 and V1 that the sign-off windows never met, were
+not judged in the session: some of their markers are given in the
+coordinates of the clipped subcells, not of the die, so they could not be
+placed in their strips, told apart from the clip edges at the margins, or
+matched to the sign-off run's rules that the kit's cells break.
 
 3. Result
 =========
 
-No DRC deck covered the whole top die in this session. The whole-die check
-stays open in ``signoff/pending`` as ``drc_whole_die``. A run of the metal
-and via rules in tiles on more cores, or on the top without its partitions'
-interiors (which their own runs judge), is the next attempt.
+No DRC deck has judged the whole top die. The sign-off command's DRC passes
+on the 116 windows it draws, and the strip run finished seven of its eight
+strips, but its markers were not judged. The check stays open in
+``signoff/pending`` as ``drc_whole_die``. The next attempt runs the strips
+on the full layer set, with the deck's report read in die coordinates and
+the margins and the sign-off run's stock rules taken out.
