@@ -11,7 +11,7 @@ Hand-Off Views
 ================
 
 ``make handoff`` ran on the build of the release run (runs/release_1_0.rst,
-commit abe0bae), after ``make signoff``, in 2 min 27 s, and exited 0. Every
+commit 321c773), after ``make signoff``, and exited 0. Every
 view agrees with its layout and netlist, and every SDC reads alone in
 OpenSTA against its final netlist. The views are those of the final layouts
 of every level.

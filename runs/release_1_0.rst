@@ -10,32 +10,37 @@ Release 1.0 Run from a Clean Checkout
 1. Run
 ======
 
-Commit abe0bae was cloned into an empty folder with an empty build folder,
-and the whole build and sign-off ran in one command with the release bars
-of the sign-off command at every level.
+Commit 321c773 was cloned into an empty folder with an empty build folder,
+beside a link to the lock folder, and the whole build and sign-off ran in
+one command with the release bars of the sign-off command at every level.
 
 .. code-block:: sh
 
-   git clone ... && git checkout abe0bae && ln -s EMPTY_FOLDER build
-   make -k signoff SIGNOFF_FLAGS=--release      # 70 minutes, exit 0
-   make check-netlist-sim                       # on the same build, exit 0
+   git clone ... && git checkout 321c773 && ln -s EMPTY_FOLDER build
+   make -k signoff SIGNOFF_FLAGS=--release      # 69 minutes, exit 0
    make handoff                                 # on the same build
 
 ``make signoff`` synthesized and laid out the three levels, wrote the
 partitions' views, ran ``signoff run signoff/LEVEL.toml -j 4 --release`` on
 the bank, the apply engine and the top in that order, and then the
-project's own checks. The clone had no ``../shared`` beside it at first, so
-the lock check of the bank and the apply engine read N/A. With the lock
-folder linked beside the clone, the top's run and a lock run of each
-partition (``--only lock``) passed it.
+project's own checks, the whole-engine netlist simulation among them.
+
+A first clean run of commit abe0bae gave the same three verdicts. CI in a
+fresh clone of that commit then failed one step: the constraint check of
+the top's synthesized netlist found no flop for the AXI port gate's
+multicycle path, whose query named the scan flop's master, which exists
+only after the layout's scan swap. Commit 321c773 takes any flop master in
+the func and mbist constraints, and CI in a fresh clone of it passed all 8
+steps in 14.5 minutes. The change leaves the layouts alone: the final DEFs
+of both runs are equal byte for byte.
 
 2. Verdicts
 ===========
 
 .. code-block:: text
 
-   SIGNOFF PASS ruo_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS ruo_apply: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ruo_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ruo_apply: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS ruo_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    own checks passed
 
@@ -56,9 +61,9 @@ partition (``--only lock``) passed it.
    DRC markers judged        0             0             0
    ========================  ============  ============  ============
 
-The bank and the top layouts are the same as those of runs
-``bank_07_grant_straps`` and ``top_08_outline``: their final DEFs are equal
-byte for byte, and only the GDS headers differ.
+The layouts are those of runs ``bank_07_grant_straps``,
+``apply_02_hold`` and ``top_08_outline``: the final DEFs of all three levels
+are equal byte for byte to theirs, and only the GDS headers differ.
 
 3. Own checks
 =============
@@ -89,8 +94,7 @@ byte for byte, and only the GDS headers differ.
 ==============
 
 The sign-off DRC drew 116 of the top's 578 windows, 36 of the bank's 96 and
-a fifth of the apply engine's, and no deck covered the rest of the top die
+a fifth of the apply engine's, and no deck judged the rest of the top die
 (runs/drc_whole_die.rst, ``drc_whole_die`` in ``signoff/pending``). SRAM
 timing, power and IR drop rest on the SRAM's typical-only view and are
-estimates. The netlist simulation ran after ``make signoff``, on the same
-build, because the own-checks target of the release commit did not hold it.
+estimates.
