@@ -26,7 +26,8 @@ Level          Instances                     Views handed over
 ``ruo_apply``  ``u_apply``                   partition views and budget SDC
 =============  ============================  =========================================
 
-The block is not signed off. The open items are listed in section 12.
+Every level gives SIGNOFF PASS in the release run of commit 321c773.
+Section 12 lists what was not checked and the known limitations.
 
 2 Clocks
 ========
@@ -239,12 +240,13 @@ every port in scan         ``clk``          2.5 ns
 A budget on ``clk`` counts from the clock at the engine's registers, not
 from the pin. The constraints take one register of the top whose clock
 arrival lies nearest the mean of all, and the hand-off SDC names it with
-its arrival in the file header. On the current top layout it is clocked
-430 to 494 ps after ``clk`` at the slow corner and 237 to 270 ps at the fast
-corner (early to late). A chip that times the block by its Liberty view
-must add this insertion to the budgets above, or take the arrival from the
-view's clock tree path. Both resets are bounded by a maximum delay of one
-core period to their synchronizers and have no hold check.
+its arrival in the file header. In the hand-off views of the release build
+it is clocked 509 to 580 ps after ``clk`` at the slow corner and 292 to
+331 ps at the fast corner, early to late (hand-off record, Hand-Off Views,
+section 1). A chip that times the block by its Liberty view must add this
+insertion to the budgets above, or take the arrival from the view's clock
+tree path. Both resets are bounded by a maximum delay of one core period to
+their synchronizers and have no hold check.
 
 8 Constraints per Mode
 ======================
@@ -322,34 +324,36 @@ The following tables give the worst budget of each port group against the
 budget the partition was closed with, as maximum and minimum delay in ps.
 func and mbist give the same figures, and in shift every port was closed
 with 2,500 ps maximum. A port held constant at the top (``-``) keeps its
-closure budget. The figures are those of the current top layout.
+closure budget. The figures are those of the budget SDC that ``make
+handoff`` wrote on the build of the release run (hand-off record, Hand-Off
+Views, section 1).
 
 =====================  ====  ==============  =================  =================
 ``ruo_bank``           Dir   Closed with     Top, func and      Top, shift
 port group                   (func, mbist)   mbist (max / min)  (max / min)
 =====================  ====  ==============  =================  =================
-``enq_valid``          in    640 / 0         487 / 57           487 / 57
-``enq_data``           in    640 / 0         398 / 36           398 / 36
-``enq_bucket``         in    640 / 0         527 / 37           527 / 37
-``enq_credit``         out   640 / 0         193 / 41           193 / 41
-``drn_valid``          out   640 / 0         562 / 32           562 / 32
-``drn_data``           out   640 / 0         712 / 30           712 / 30
-``drn_last``           out   640 / 0         499 / 33           499 / 33
-``drn_credit``         in    640 / 0         466 / 68           466 / 68
-``cfg_age_limit``      in    640 / 0         440 / 44           440 / 44
-``cfg_low_water``      in    640 / 0         480 / 50           480 / 50
-``cfg_drain_all``      in    640 / 0         398 / 48           398 / 48
-``bist_sel``           in    640 / 0         310 / 92           310 / 92
-``bist_start``         in    640 / 0         277 / 71           277 / 71
-``bist_clear``         in    640 / 0         342 / 51           342 / 51
-``bist_done``          out   640 / 0         207 / 50           207 / 50
-``bist_fail``          out   640 / 0         277 / 26           277 / 26
-``stat_idle``          out   640 / 0         170 / 33           170 / 33
-``rst_n``              in    320 / 0         296 / 69           296 / 69
-``scan_en``            in    640 / 0         ``-``              2,732 / 38
+``enq_valid``          in    640 / 0         400 / 20           400 / 20
+``enq_data``           in    640 / 0         200 / 4            200 / 4
+``enq_bucket``         in    640 / 0         175 / 7            175 / 7
+``enq_credit``         out   640 / 0         304 / 63           304 / 63
+``drn_valid``          out   640 / 0         670 / 87           670 / 87
+``drn_data``           out   640 / 0         699 / 38           699 / 38
+``drn_last``           out   640 / 0         652 / 85           652 / 85
+``drn_credit``         in    640 / 0         402 / 52           402 / 52
+``cfg_age_limit``      in    640 / 0         334 / 31           334 / 31
+``cfg_low_water``      in    640 / 0         277 / 45           277 / 45
+``cfg_drain_all``      in    640 / 0         266 / 41           266 / 41
+``bist_sel``           in    640 / 0         318 / 6            318 / 6
+``bist_start``         in    640 / 0         356 / 18           356 / 18
+``bist_clear``         in    640 / 0         248 / 38           248 / 38
+``bist_done``          out   640 / 0         227 / 50           227 / 50
+``bist_fail``          out   640 / 0         228 / 29           228 / 29
+``stat_idle``          out   640 / 0         338 / 39           338 / 39
+``rst_n``              in    320 / 0         349 / 64           349 / 64
+``scan_en``            in    640 / 0         ``-``              2,760 / 83
 ``scan_mode``          in    640 / 0         ``-``              ``-``
-``scan_in``            in    640 / 0         393 / 12           2,678 / 14
-``scan_out``           out   640 / 0         502 / 45           2,790 / 43
+``scan_in``            in    640 / 0         573 / 12           2,859 / 13
+``scan_out``           out   640 / 0         658 / 69           2,945 / 69
 =====================  ====  ==============  =================  =================
 
 The apply engine's four ``drnN_*`` groups are given as one, worst over
@@ -359,44 +363,46 @@ The apply engine's four ``drnN_*`` groups are given as one, worst over
 ``ruo_apply``          Dir   Closed with     Top, func and      Top, shift
 port group                   (func, mbist)   mbist (max / min)  (max / min)
 =====================  ====  ==============  =================  =================
-``drnN_valid``         in    640 / 0         529 / 71           529 / 71
-``drnN_data``          in    640 / 0         655 / 67           655 / 67
-``drnN_last``          in    640 / 0         507 / 69           507 / 69
-``drnN_credit``        out   640 / 0         454 / 72           454 / 72
-``mem0_valid``         out   573 / 0         648 / 49           2,616 / 48
-``mem0_data``          out   573 / 0         712 / 43           2,681 / 41
-``mem0_ready``         in    573 / 0         575 / -8           2,540 / -6
-``mem1_valid``         out   573 / 0         693 / 64           2,662 / 62
-``mem1_data``          out   573 / 0         721 / 24           2,689 / 22
-``mem1_ready``         in    573 / 0         571 / -10          2,536 / -8
-``kdt_we``             in    640 / 0         112 / 22           112 / 22
-``kdt_index``          in    640 / 0         121 / 24           121 / 24
-``kdt_data``           in    640 / 0         147 / 23           147 / 23
-``stat_combined``      out   640 / 0         303 / 92           303 / 92
-``stat_sent``          out   640 / 0         232 / 41           232 / 41
-``stat_idle``          out   640 / 0         168 / 57           168 / 57
-``rst_n``              in    320 / 0         402 / 153          402 / 153
-``scan_en``            in    640 / 0         ``-``              2,795 / 116
+``drnN_valid``         in    640 / 0         583 / 102          583 / 102
+``drnN_data``          in    640 / 0         693 / 54           693 / 54
+``drnN_last``          in    640 / 0         628 / 88           628 / 88
+``drnN_credit``        out   640 / 0         425 / 70           425 / 70
+``mem0_valid``         out   573 / 0         651 / 43           2,618 / 43
+``mem0_data``          out   573 / 0         714 / 38           2,681 / 37
+``mem0_ready``         in    573 / 0         571 / -16          2,538 / -16
+``mem1_valid``         out   573 / 0         675 / 52           2,642 / 52
+``mem1_data``          out   573 / 0         718 / 33           2,685 / 33
+``mem1_ready``         in    573 / 0         579 / -12          2,546 / -12
+``kdt_we``             in    640 / 0         110 / 16           110 / 16
+``kdt_index``          in    640 / 0         120 / 18           120 / 18
+``kdt_data``           in    640 / 0         197 / 16           197 / 16
+``stat_combined``      out   640 / 0         367 / 132          367 / 132
+``stat_sent``          out   640 / 0         301 / 99           301 / 99
+``stat_idle``          out   640 / 0         296 / 112          296 / 112
+``rst_n``              in    320 / 0         315 / 112          315 / 112
+``scan_en``            in    640 / 0         ``-``              2,820 / 105
 ``scan_mode``          in    640 / 0         ``-``              ``-``
-``scan_in``            in    640 / 0         358 / 16           2,642 / 18
-``scan_out``           out   640 / 0         400 / 63           2,688 / 61
+``scan_in``            in    640 / 0         340 / 0            2,627 / 1
+``scan_out``           out   640 / 0         375 / 53           2,662 / 53
 =====================  ====  ==============  =================  =================
 
 A maximum above the closure budget, or a minimum below it, means that the
-top leaves the partition less than it was closed with. This holds for the
-bank's ``drn_data`` (712 ps, at ``u_bank2``), the apply engine's
-``drnN_data`` (655 ps), its egress outputs (648 to 721 ps against 573 ps),
-its ``mem*_ready`` inputs (up to 575 ps, and 8 to 10 ps early for hold) and
-its ``rst_n`` (402 ps against 320 ps), and in shift for the scan ports and
-the egress ports. The egress route from the apply engine's pins to the top's
-pins takes about 170 ps of buffers, against the 40 ps that the egress budget
-allows for it, and the route from a bank's ``drn_*`` pins to the apply
-engine about 400 ps, against 213 ps. These paths meet in the top's own
-timing and in flat timing across both levels (setup +13.7 ps, hold
-+11.9 ps, Project Checks on the Final Layouts, section 2), because the
-partitions' own delays on them are shorter than their budgets assumed. A
-partition that is changed and closed again must therefore be closed against
-its budget SDC, not against its own constraints alone.
+top leaves the partition less than it was closed with. In func and mbist
+this holds for the bank's ``drn_valid``, ``drn_data`` and ``drn_last``
+(652 to 699 ps against 640 ps), its ``scan_out`` (658 ps) and its ``rst_n``
+(349 ps against 320 ps), and for the apply engine's ``drnN_data`` (693 ps),
+its egress outputs (651 to 718 ps against 573 ps), its ``mem1_ready`` input
+(579 ps) and both ``mem*_ready`` inputs for hold (12 to 16 ps early). In
+shift it holds for the scan ports of both partitions and the egress ports
+of the apply engine. The egress route from the apply engine's pins to the
+top's pins takes more than the 40 ps that the egress budget allows for it,
+and the route from a bank's ``drn_*`` pins to the apply engine more than
+its 213 ps. These paths meet in the top's own timing and in flat timing
+across both levels (setup +13.7 ps, hold +6.5 ps in run ``release_1_0``,
+Release 1.0 Run from a Clean Checkout, section 3), because the partitions'
+own delays on them are shorter than their budgets assumed. A partition
+that is changed and closed again must therefore be closed against its
+budget SDC, not against its own constraints alone.
 
 10 Hand-Off Views
 =================
@@ -462,16 +468,16 @@ MBIST cycle count and fault reporting                 the project's simulation m
 
 Every level gives SIGNOFF PASS in the release run, whose verdicts the README
 gives with the run that made them. The sign-off command's list of open
-items holds no row of its own checks. The following limitations remain.
+items is empty. The following limitations remain.
 
-* The sign-off command's DRC draws about a fifth of each die's 10 um
-  windows (116 of the top's 578, 36 of the bank's 96), weighted to the
-  windows with the most wires, and finds no marker beyond the rules that
-  the kit's cells break. No DRC deck has judged the rest of the die. Runs of
-  the flow's deck over the whole top, flat and in eight strips on its metal
-  and via layers, did not end or were not judged in the session
-  (runs/drc_whole_die.rst). This stands in ``signoff/pending`` as
-  ``drc_whole_die``.
+* The sign-off command's DRC runs the platform's deck on a draw of each
+  die's windows of at most 10 um, weighted to the windows with the most
+  wires. The release run's draw and the further seeds of run
+  ``drc_seeds`` covered 220 of the top's 578 windows (38%), 50 of the
+  bank's 96 (52%) and 52 of the apply engine's 75 (69%), and found no
+  marker beyond the rules that the kit's own blocks break (Sign-off DRC
+  Draws on the Release Layouts, section 3). The rest of each die was not
+  checked by DRC.
 * The partitions' budgets from the top exceed their closure budgets on the
   ports named in section 9. The top's own timing and the flat timing of
   both levels pass on them.

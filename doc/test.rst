@@ -20,8 +20,8 @@ top (``TOP_CHAINS``). A chain never leaves its level except through ports,
 so each partition chain runs straight from a top ``scan_in`` port to the
 partition and back to the top ``scan_out`` port of the same bit. The
 following table gives the allocation of the top ports and the chain lengths
-measured on the final layouts (Project Checks on the Final Layouts,
-section 3).
+that the scan shift measured on the netlists of run ``release_1_0``
+(Release 1.0 Run from a Clean Checkout, section 3).
 
 ===================  ===============================  =============  ===================
 Top port bits        Chains                           Level          Lengths (flops)
@@ -31,13 +31,13 @@ Top port bits        Chains                           Level          Lengths (fl
 ``scan_*[29:20]``    ``u_bank2`` chains 0 to 9        ``ruo_bank``   9 x 294, 1 x 292
 ``scan_*[39:30]``    ``u_bank3`` chains 0 to 9        ``ruo_bank``   9 x 294, 1 x 292
 ``scan_*[57:40]``    ``u_apply`` chains 0 to 17       ``ruo_apply``  17 x 364, 1 x 349
-``scan_*[65:58]``    top chains 0 to 7                ``ruo_top``    7 x 194, 1 x 191
+``scan_*[65:58]``    top chains 0 to 7                ``ruo_top``    7 x 194, 1 x 192
 ===================  ===============================  =============  ===================
 
 Top bit ``n`` of a partition's slice connects to bit ``n`` minus the slice's
 lowest bit of the partition's ``scan_in`` and ``scan_out`` (for example
-``scan_in[12]`` is ``u_bank1.scan_in[2]``). The engine holds 19,838 scan
-flops (4 x 2,938 in the banks, 6,537 in the apply engine and 1,549 in the
+``scan_in[12]`` is ``u_bank1.scan_in[2]``). The engine holds 19,839 scan
+flops (4 x 2,938 in the banks, 6,537 in the apply engine and 1,550 in the
 top). The longest chain has 364 flops against the limit of 400, so one
 complete load or unload takes 364 shift cycles, 1.82 us at the scan clock.
 
@@ -94,10 +94,10 @@ first bit that leaves its ``scan_out``, and the polarity from that bit. A
 chain passes when every bit then arrives in order with that polarity and the
 length is at most 400. A ``scan_out`` that no flop drives fails. The
 floorplan check also traces the chains of the placed design and holds each
-to 400 flops and to its own ``scan_out``. On the final netlists every chain
-of every level shifted intact (10 of 10, 18 of 18 and 66 of 66), and the
-floorplan check measured the same lengths (Project Checks on the Final
-Layouts, sections 1 and 3).
+to 400 flops and to its own ``scan_out``. In run ``release_1_0`` every chain
+of every level shifted intact on the final netlists (10 of 10, 18 of 18 and
+66 of 66), and the floorplan check measured the same lengths (Release 1.0
+Run from a Clean Checkout, section 3).
 
 2 Memory BIST
 =============
@@ -183,10 +183,11 @@ The measured count from the start write to mbist_done is given below,
 against the limit of 5,000 core cycles.
 
 ==================  ======  =====================================================
-Design              Cycles  Run record
+Design              Cycles  Run
 ==================  ======  =====================================================
-RTL                 2,844   Whole Sign-off Run of the Top Level, section 1
-final netlists      2,836   Netlist Simulation of the Whole Engine, section 3
+RTL                 2,844   ``release_1_0``, sign-off goals of ``ruo_top``
+final netlists      2,836   ``release_1_0``, netlist simulation (Release 1.0 Run
+                            from a Clean Checkout, section 3)
 ==================  ======  =====================================================
 
 Both runs start MBIST with 200 beats held in partly filled buckets. With
@@ -458,26 +459,25 @@ on the netlists.
 3.4 Results
 -----------
 
-The following table gives the results of the test runs on the final
-layouts of commit 43dd113 and the run record of each.
+The following table gives the results of the test runs of run
+``release_1_0`` (commit 321c773) on the final layouts, from its record
+(Release 1.0 Run from a Clean Checkout).
 
-==============================  ==============================  ==========================================
-Run                             Result                          Run record
-==============================  ==============================  ==========================================
-scan shift, ``ruo_bank``        10 of 10 chains intact          Project Checks on the Final Layouts, 1
-scan shift, ``ruo_apply``       18 of 18 chains intact          Project Checks on the Final Layouts, 1
-scan shift, ``ruo_top``         66 of 66 chains intact          Project Checks on the Final Layouts, 1
-top bench on the netlists       ``mbist``, ``workload`` and     Netlist Simulation of the Whole Engine, 3
-                                ``hot`` pass, MBIST in 2,836
-                                cycles, 2.000 updates a cycle
-top sign-off, benches           gate simulation 22 of 22 and    Whole Sign-off Run of the Top Level, 1
-                                goals pass, MBIST in 2,844
-                                cycles
-partition sign-off, benches     pass on both partitions         Whole Sign-off Runs of the Partitions, 1
-four-state reset, RTL           pass                            Project Checks on the Final Layouts, 4
-four-state reset, netlists      fail, five AXI outputs          Project Checks on the Final Layouts, 4
-                                unknown inside the reset
-==============================  ==============================  ==========================================
+==============================  ==============================  =========================
+Run                             Result                          Section of the run record
+==============================  ==============================  =========================
+scan shift, ``ruo_bank``        10 of 10 chains intact          3
+scan shift, ``ruo_apply``       18 of 18 chains intact          3
+scan shift, ``ruo_top``         66 of 66 chains intact          3
+top bench on the netlists       ``mbist``, ``mbist_fault``,     3
+                                ``workload`` and ``hot`` pass,
+                                MBIST in 2,836 cycles, 2.000
+                                updates a cycle
+sign-off, every level           SIGNOFF PASS, benches, gate     2
+                                simulation and goals included
+four-state reset, RTL           pass                            3
+four-state reset, netlists      pass                            3
+==============================  ==============================  =========================
 
 4 Not Done
 ==========

@@ -20,3 +20,10 @@ signoff_top,ruo_top,signoff,54.5,0.0,12.0,0,664,17302,1646.0,70.6,43dd113,whole 
 bank_07_grant_straps,ruo_bank,signoff,30.3,0.0,15.3,,0,18936,2730.5,60.6,a4afdf9,saturated due buckets in the first class; M5 straps of 0.408 um; whole sign-off passes all but the record
 top_08_outline,ruo_top,final,43.0,0.0,6.1,0,0,17638,1724.8,80.3,aeae1ec,331.56 x 165.78 um outline; straps at 5.4 um on M5 to M7; banks with 0.408 um straps; sign-off setup +43.8 ps and hold +5.2 ps; IR 0.57 % VDD and 0.61 % VSS
 signoff_top_2,ruo_top,signoff,43.8,0.0,5.2,0,0,12680,1582.1,80.3,43a689d,second whole sign-off run with --record: SIGNOFF PASS
+drc_seeds,ruo_top,signoff,,,,,0,,,,321c773,drc check of the release run, default draw; 116 of 578 windows; PASS; 121284 stock markers not judged
+drc_seeds,ruo_top,signoff,,,,,0,,,,321c773,drc check alone with seed 7 on the release layouts; 116 of 578 windows; PASS; 123813 stock markers not judged
+drc_seeds,ruo_top,signoff,,,,,0,,,,321c773,drc check alone with seed 11 on the release layouts; 116 of 578 windows; PASS; 127432 stock markers not judged
+drc_seeds,ruo_bank,signoff,,,,,0,,,,321c773,drc check of the release run, default draw; 36 of 96 windows; PASS; 42937 stock markers not judged
+drc_seeds,ruo_bank,signoff,,,,,0,,,,321c773,drc check alone with seed 7 on the release layouts; 36 of 96 windows; PASS; 45902 stock markers not judged
+drc_seeds,ruo_apply,signoff,,,,,0,,,,321c773,drc check of the release run, default draw; 36 of 75 windows; PASS; 18809 stock markers not judged
+drc_seeds,ruo_apply,signoff,,,,,0,,,,321c773,drc check alone with seed 7 on the release layouts; 36 of 75 windows; PASS; 18737 stock markers not judged
