@@ -51,10 +51,13 @@ $(BUILD)/$(1)/$(2).stamp: $(6) $(BUILD)/$(1)/$(2).hash
 	STAGE_ODB=$(call results,$(1))/$(4) STAGE_DEF=$(BUILD)/$(1)/$(2)/$(1).def \
 	  $(LAYOUT) -exit flow/scripts/save_def.tcl > $(BUILD)/$(1)/$(2)/save_def.log 2>&1
 	cp $(call results,$(1))/$(4) $(BUILD)/$(1)/$(2)/$(1).odb
-	-cp $(call reports,$(1))/stage_$(2).rpt $(BUILD)/$(1)/$(2)/ 2>/dev/null
+	$(if $(filter $(report_stages),$(2)),cp $(call reports,$(1))/stage_$(2).rpt $(BUILD)/$(1)/$(2)/)
 	$(if $(filter final,$(2)),$(call handoff_copy,$(1)))
 	touch $$@
 endef
+
+# Stages whose hook writes a report of slack, area and threshold mix.
+report_stages := place cts final
 
 # The final stage also hands over its layout, netlist and parasitics. Its
 # GDS merge reads the LEF paths in klayout.lyt, which the flow writes once
@@ -63,6 +66,27 @@ endef
 handoff_copy = for view in gds v spef sdc; do \
                  cp $(call results,$(1))/6_final.$$$$view $(BUILD)/$(1)/final/$(1).$$$$view || exit 1; \
                done
+
+# ============================================================================
+# Hold ECO
+# ============================================================================
+
+# Hold repair on the routed database with extracted wires. It always starts
+# from the routed database of the route stage, and writes the flow's routed
+# database that the final stage reads.
+define eco_rule
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/eco.hash
+	mkdir -p $(BUILD)/$(1)/eco
+	rm -f $(call results,$(1))/6_*
+	cp $(BUILD)/$(1)/route/$(1).odb $(call results,$(1))/5_route.odb
+	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  > $(BUILD)/$(1)/eco/eco.log 2>&1 || (tail -20 $(BUILD)/$(1)/eco/eco.log; exit 1)
+	grep -E "^ECO:|^worst slack|^tns|repair$$$$" $(BUILD)/$(1)/eco/eco.log
+	STAGE_ODB=$(call results,$(1))/5_route.odb STAGE_DEF=$(BUILD)/$(1)/eco/$(1).def \
+	  $(LAYOUT) -exit flow/scripts/save_def.tcl > $(BUILD)/$(1)/eco/save_def.log 2>&1
+	cp $(call results,$(1))/5_route.odb $(BUILD)/$(1)/eco/$(1).odb
+	touch $$@
+endef
 
 # ============================================================================
 # Placement checks
