@@ -9,7 +9,7 @@ BUILD     ?= build
 LEVELS    := ruo_bank ruo_apply ruo_top
 RTL       := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan place cts route final ci ci-flow equivalence signoff clean FORCE
+.PHONY: all synth floorplan place cts route eco final ci ci-flow equivalence signoff clean FORCE
 all: place
 
 include tools/flow.mk
@@ -44,6 +44,7 @@ $(BUILD)/$(1)/floorplan.hash: HASH_INPUTS = $(BUILD)/$(1)/synth/$(1).v constrain
 $(BUILD)/$(1)/place.hash:     HASH_INPUTS = $(place_scripts_$(1)) $(SCRIPTS)/report_stage.tcl
 $(BUILD)/$(1)/cts.hash:       HASH_INPUTS = $(cts_scripts) $(SCRIPTS)/report_stage.tcl
 $(BUILD)/$(1)/route.hash:     HASH_INPUTS = flow/$(1)/config.mk $(route_scripts_$(1))
+$(BUILD)/$(1)/eco.hash:       HASH_INPUTS = flow/$(1)/config.mk $(SCRIPTS)/hold_eco.tcl
 $(BUILD)/$(1)/final.hash:     HASH_INPUTS = flow/$(1)/config.mk $(final_scripts_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call stage_inputs,$(level))))
@@ -67,14 +68,16 @@ $(call layout_rule,$(1),floorplan,floorplan,2_floorplan.odb,1 2 3 4 5 6,)
 $(call layout_rule,$(1),place,place,3_place.odb,3 4 5 6,$(BUILD)/$(1)/floorplan.stamp)
 $(call layout_rule,$(1),cts,cts,4_cts.odb,4 5 6,$(BUILD)/$(1)/place.stamp)
 $(call layout_rule,$(1),route,route,5_route.odb,5 6,$(BUILD)/$(1)/cts.stamp)
-$(call layout_rule,$(1),final,finish,6_final.odb,6,$(BUILD)/$(1)/route.stamp)
+$(call eco_rule,$(1))
+$(call layout_rule,$(1),final,finish,6_final.odb,6,$(BUILD)/$(1)/eco.stamp)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) abstract-$(1)
 synth-$(1):     $(BUILD)/$(1)/synth/$(1).v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.stamp
 place-$(1):     $(BUILD)/$(1)/place.stamp
 cts-$(1):       $(BUILD)/$(1)/cts.stamp
 route-$(1):     $(BUILD)/$(1)/route.stamp
+eco-$(1):       $(BUILD)/$(1)/eco.stamp
 final-$(1):     $(BUILD)/$(1)/final.stamp
 abstract-$(1):  $(BUILD)/$(1)/abstract.stamp
 endef
@@ -85,6 +88,7 @@ floorplan: $(addprefix floorplan-,$(LEVELS))
 place:     $(addprefix place-,$(LEVELS))
 cts:       $(addprefix cts-,$(LEVELS))
 route:     $(addprefix route-,$(LEVELS))
+eco:       $(addprefix eco-,$(LEVELS))
 final:     $(addprefix final-,$(LEVELS))
 
 # ============================================================================
@@ -183,6 +187,8 @@ own-checks: final
 	echo "== netlist simulation"; $(MAKE) --no-print-directory check-netlist-sim || failed="$$failed netlist-sim"; \
 	echo "== flat timing"; \
 	$(MAKE) --no-print-directory check-flat-timing FLAT_STAGE=final || failed="$$failed flat-timing"; \
+	echo "== partition budgets"; \
+	$(MAKE) --no-print-directory $(HANDOFF_WORK)/budgets.stamp || failed="$$failed partition-budgets"; \
 	if [ -n "$$failed" ]; then echo "own checks failing:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # partition_budgets.py
-# Partition port budgets from the top's timing
+# Partition port budgets from the top's timing, against closure
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -90,6 +90,7 @@ def derive(sdc, slow_rows, fast_rows, partition):
     reference_slow = sdc["arrival"]["slow"]
     reference_fast = sdc["arrival"]["fast"]
     budgets = {}
+    every = []
     for side, rows in (("max", slow_rows), ("min", fast_rows)):
         for row in rows:
             if row["partition"] != partition or row["value"] == "-":
@@ -104,12 +105,30 @@ def derive(sdc, slow_rows, fast_rows, partition):
                 budget = sdc["period"] + reference_slow[0] - sdc["setup"] - (value - clock_late)
             else:
                 budget = reference_fast[1] + sdc["hold"] - (value - clock_early)
+            every.append((row["instance"], row["pin"], side, budget))
             entry = budgets.setdefault(row["pin"], {"kind": row["direction"]})
             worst = max if side == "max" else min
             if side not in entry or worst(entry[side], budget) != entry[side]:
                 entry[side] = budget
                 entry[side + "_instance"] = row["instance"]
-    return budgets
+    return budgets, every
+
+
+def beyond_closure(sdc, every):
+    """Pins of every instance where the top takes more than the closure allowed.
+
+    A maximum is exceeded where the top's outside delay is larger, a minimum
+    where it is smaller. A pin with no closure delay on that side is counted
+    too, since its partition was closed without a budget there.
+    """
+    misses = []
+    for instance, port, side, budget in every:
+        closure = sdc["delays"].get(port, {}).get(side)
+        if closure is None:
+            misses.append((instance, port, side, budget, None))
+        elif (side == "max" and budget > closure + 0.05) or (side == "min" and budget < closure - 0.05):
+            misses.append((instance, port, side, budget, closure))
+    return misses
 
 
 def write_budget_sdc(path, partition, mode, sdc, budgets):
@@ -195,16 +214,29 @@ def main():
                 print(f"FAIL cannot run: {error}")
                 failed += 1
                 continue
-            budgets = derive(sdc, slow_rows, fast_rows, partition)
+            budgets, every = derive(sdc, slow_rows, fast_rows, partition)
             if not budgets:
                 print(f"FAIL {partition} {mode}: no pin of the partition in the top's timing")
                 failed += 1
                 continue
             out = handoff / partition / f"{partition}_{mode}_budget.sdc"
             kept = write_budget_sdc(out, partition, mode, sdc, budgets)
-            print(f"PASS {partition} {mode}: {len(budgets)} ports budgeted, "
-                  f"{len(kept)} untimed at the top, written to {out}")
-            passed += 1
+            misses = beyond_closure(sdc, every)
+            instances = len({instance for instance, *_ in every})
+            if misses:
+                print(f"FAIL {partition} {mode}: the top takes more than the closure budget at "
+                      f"{len(misses)} of {len(every)} pin budgets of {instances} instances")
+                for instance, port, side, budget, closure in sorted(misses, key=lambda miss: miss[:3])[:40]:
+                    allowed = "no closure budget" if closure is None else f"closure {closure:.1f} ps"
+                    print(f"  {instance}/{port} {side} {budget:.1f} ps, {allowed}")
+                if len(misses) > 40:
+                    print(f"  and {len(misses) - 40} more")
+                failed += 1
+            else:
+                print(f"PASS {partition} {mode}: {len(every)} pin budgets of {instances} instances "
+                      f"within the closure budgets, {len(kept)} ports untimed at the top")
+                passed += 1
+            print(f"  budgets written to {out}")
             for name, group in sorted(summary(sdc, budgets).items()):
                 closure, top, instance = group["closure"], group["top"], group["instance"]
                 cells = [mode, partition, name, group["kind"]]
@@ -212,12 +244,6 @@ def main():
                     cells += [f"{closure[side]:.1f}" if side in closure else "-",
                               f"{top[side]:.1f}" if side in top else "-", instance.get(side, "-")]
                 table.append("\t".join(cells))
-                over_max = "max" in top and top["max"] > closure.get("max", top["max"]) + 0.05
-                over_min = "min" in top and top["min"] < closure.get("min", top["min"]) - 0.05
-                for side, over in (("max", over_max), ("min", over_min)):
-                    if over:
-                        print(f"  beyond the closure budget: {name} {side} {top[side]:.1f} ps against "
-                              f"{closure[side]:.1f} ps ({instance[side]})")
     if arguments.table:
         Path(arguments.table).write_text("\n".join(table) + "\n")
     print(f"{passed} passed, {failed} failed")

@@ -4,9 +4,6 @@
 # ----------------------------------------------------------------------------
 
 set period            1066.6
-set partition_budget  [expr {0.60 * $period}]
-set reset_budget      [expr {0.30 * $period}]
-set egress_budget     573
 
 # ============================================================================
 # Clocks
@@ -43,48 +40,48 @@ set_load 8 [all_outputs]
 # Port budgets
 # ============================================================================
 
-# Every partition output leaves a flop and every input enters one behind at
-# most a short decode. Each side keeps 40 % of the period for its own
-# clock-to-output or setup, which leaves 20 % (213 ps) for the top's route to
-# the farthest bank (u_bank0, about 150 um away).
-#
-# The egress ports run straight to the top's pins beside this engine's east
-# edge. They take the top's 533 ps plus 40 ps for its port buffers and that
-# short route.
-#
-# rst_n comes straight from the top's reset stretch flop and fans out to
-# every register here, so the outside part is cut to 30 % to leave room for
-# the reset tree.
+# Outside delays in ps, the latest (max) and the earliest (min) that the top
+# gives each port group, worst over the four bank placements, with the
+# margins of the specification (section on partition budgets). The drain
+# inputs and the banks' drain outputs share one period between the bank's
+# clock-to-output, the top's route and this engine's setup, so their maxima
+# are set together. The egress ports take the top's 533 ps and its route
+# across the east column through the port buffers. mem?_ready reaches the
+# port before the mean clock arrival here, hence its negative minimum.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+proc port_budget {direction ports max min} {
+  global outside
+  set_${direction}_delay {*}$outside -max $max [get_ports $ports]
+  set_${direction}_delay {*}$outside -min $min [get_ports $ports]
+}
+
 # drain from the banks
-set drain_inputs [get_ports {drn?_valid drn?_data* drn?_last}]
-set_input_delay  {*}$outside -max $partition_budget $drain_inputs
-set_input_delay  {*}$outside -min 0                 $drain_inputs
-set_output_delay {*}$outside -max $partition_budget [get_ports drn?_credit]
-set_output_delay {*}$outside -min 0                 [get_ports drn?_credit]
+port_budget input  drn?_data*               780   55
+port_budget input  drn?_valid               660   60
+port_budget input  drn?_last                680   55
+port_budget output drn?_credit              775   60
 
 # egress
-set_output_delay {*}$outside -max $egress_budget [get_ports {mem?_valid mem?_data*}]
-set_output_delay {*}$outside -min 0              [get_ports {mem?_valid mem?_data*}]
-set_input_delay  {*}$outside -max $egress_budget [get_ports mem?_ready]
-set_input_delay  {*}$outside -min 0              [get_ports mem?_ready]
+port_budget output mem?_data*               690  -10
+port_budget output mem?_valid               690    5
+port_budget input  mem?_ready               600  -20
 
 # descriptor writes and status
-set_input_delay  {*}$outside -max $partition_budget [get_ports kdt_*]
-set_input_delay  {*}$outside -min 0                 [get_ports kdt_*]
-set_output_delay {*}$outside -max $partition_budget [get_ports stat_*]
-set_output_delay {*}$outside -min 0                 [get_ports stat_*]
+port_budget input  kdt_data*                430   10
+port_budget input  kdt_index*               400   10
+port_budget input  kdt_we                   400   10
+port_budget output stat_combined*           545   80
+port_budget output stat_idle                490   45
+port_budget output stat_sent*               515   30
 
 # reset
-set_input_delay  {*}$outside -max $reset_budget [get_ports rst_n]
-set_input_delay  {*}$outside -min 0             [get_ports rst_n]
+port_budget input  rst_n                    440  140
 
 # test
-set test_inputs [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay  {*}$outside -max $partition_budget $test_inputs
-set_input_delay  {*}$outside -min 0                 $test_inputs
-set_output_delay {*}$outside -max $partition_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0                 [get_ports scan_out*]
+port_budget input  scan_en                  590  105
+port_budget input  scan_mode                590    0
+port_budget input  scan_in*                 590    5
+port_budget output scan_out*                550   50

@@ -4,8 +4,6 @@
 # ----------------------------------------------------------------------------
 
 set period            1066.6
-set partition_budget  [expr {0.60 * $period}]
-set reset_budget      [expr {0.30 * $period}]
 
 # ============================================================================
 # Clocks
@@ -75,49 +73,53 @@ set_load 8 [all_outputs]
 
 # ============================================================================
 # Port budgets
+# ============================================================================
 
-# Every bank output leaves a flop and every input enters one behind at most a
-# short decode. Each side keeps 40 % of the period for its own clock-to-output
-# or setup, which leaves 20 % (213 ps) for the top's route between a bank and
-# the apply engine or the ingress. The farthest pair (u_bank0 to u_apply)
-# spans about 150 um, so the budget holds in every bank placement.
-#
-# rst_n comes straight from the top's reset stretch flop and fans out to
-# every register here, so the outside part is cut to 30 % to leave room for
-# the reset tree.
+# Outside delays in ps, the latest (max) and the earliest (min) that the top
+# gives each port group, worst over the four bank placements, with the
+# margins of the specification (section on partition budgets). The drain
+# outputs and the apply engine's drain inputs share one period between the
+# bank's clock-to-output, the top's route and the engine's setup, so their
+# maxima are set together. rst_n fans out to every register here and keeps
+# most of the period for the reset tree.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+proc port_budget {direction ports max min} {
+  global outside
+  set_${direction}_delay {*}$outside -max $max [get_ports $ports]
+  set_${direction}_delay {*}$outside -min $min [get_ports $ports]
+}
+
 # ingress
-set enqueue_inputs [get_ports {enq_valid* enq_data* enq_bucket*}]
-set_input_delay  {*}$outside -max $partition_budget $enqueue_inputs
-set_input_delay  {*}$outside -min 0                 $enqueue_inputs
-set_output_delay {*}$outside -max $partition_budget [get_ports enq_credit*]
-set_output_delay {*}$outside -min 0                 [get_ports enq_credit*]
+port_budget input  enq_bucket*              600   25
+port_budget input  enq_valid*               580   45
+port_budget input  enq_data*                545   25
+port_budget output enq_credit*              485   30
 
 # drain to the apply engine
-set drain_outputs [get_ports {drn_valid drn_data* drn_last}]
-set_output_delay {*}$outside -max $partition_budget $drain_outputs
-set_output_delay {*}$outside -min 0                 $drain_outputs
-set_input_delay  {*}$outside -max $partition_budget [get_ports drn_credit]
-set_input_delay  {*}$outside -min 0                 [get_ports drn_credit]
+port_budget output drn_data*                725   20
+port_budget output drn_valid                745   20
+port_budget output drn_last                 775   20
+port_budget input  drn_credit               520   55
 
 # configuration, BIST and status
-set control_inputs [get_ports {cfg_* bist_sel bist_start bist_clear}]
-set_input_delay  {*}$outside -max $partition_budget $control_inputs
-set_input_delay  {*}$outside -min 0                 $control_inputs
-set status_outputs [get_ports {bist_done bist_fail* stat_idle}]
-set_output_delay {*}$outside -max $partition_budget $status_outputs
-set_output_delay {*}$outside -min 0                 $status_outputs
+port_budget input  cfg_age_limit*           625   30
+port_budget input  cfg_drain_all            605   35
+port_budget input  cfg_low_water*           635   40
+port_budget input  bist_sel                 565   80
+port_budget input  bist_start               555   60
+port_budget input  bist_clear               590   40
+port_budget output bist_done                505   35
+port_budget output bist_fail*               510   15
+port_budget output stat_idle                500   20
 
 # reset
-set_input_delay  {*}$outside -max $reset_budget [get_ports rst_n]
-set_input_delay  {*}$outside -min 0             [get_ports rst_n]
+port_budget input  rst_n                    345   55
 
 # test
-set test_inputs [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay  {*}$outside -max $partition_budget $test_inputs
-set_input_delay  {*}$outside -min 0                 $test_inputs
-set_output_delay {*}$outside -max $partition_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0                 [get_ports scan_out*]
+port_budget input  scan_en                  595   25
+port_budget input  scan_mode                595    0
+port_budget input  scan_in*                 595    0
+port_budget output scan_out*                600   30

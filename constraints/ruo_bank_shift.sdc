@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 set period       5000
-set scan_budget  2500
+set scan_budget  3000
 
 # ============================================================================
 # Clocks
@@ -38,14 +38,50 @@ set_load 8 [all_outputs]
 # Port budgets
 # ============================================================================
 
-# The tester drives and samples every port with the scan timing. scan_en
-# is one of them, so the clock gates pass edges and the shift paths keep
-# their hold checks. scan_mode drives nothing inside a partition.
+# The tester drives and samples every port with the scan timing, and the
+# top adds its route to each partition port, so the latest outside delay
+# is 3 ns. The earliest delays do not depend on the period and are those of
+# function mode. scan_en is one of the ports, so the clock gates pass edges
+# and the shift paths keep their hold checks. scan_mode drives nothing
+# inside a partition.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
-set_input_delay  {*}$outside -max $scan_budget [all_inputs -no_clocks]
-set_input_delay  {*}$outside -min 0            [all_inputs -no_clocks]
-set_output_delay {*}$outside -max $scan_budget [all_outputs]
-set_output_delay {*}$outside -min 0            [all_outputs]
+proc port_budget {direction ports max min} {
+  global outside
+  set_${direction}_delay {*}$outside -max $max [get_ports $ports]
+  set_${direction}_delay {*}$outside -min $min [get_ports $ports]
+}
+
+# ingress
+port_budget input  enq_bucket*     $scan_budget   25
+port_budget input  enq_valid*      $scan_budget   45
+port_budget input  enq_data*       $scan_budget   25
+port_budget output enq_credit*     $scan_budget   30
+
+# drain to the apply engine
+port_budget output drn_data*       $scan_budget   20
+port_budget output drn_valid       $scan_budget   20
+port_budget output drn_last        $scan_budget   20
+port_budget input  drn_credit      $scan_budget   55
+
+# configuration, BIST and status
+port_budget input  cfg_age_limit*  $scan_budget   30
+port_budget input  cfg_drain_all   $scan_budget   35
+port_budget input  cfg_low_water*  $scan_budget   40
+port_budget input  bist_sel        $scan_budget   80
+port_budget input  bist_start      $scan_budget   60
+port_budget input  bist_clear      $scan_budget   40
+port_budget output bist_done       $scan_budget   35
+port_budget output bist_fail*      $scan_budget   15
+port_budget output stat_idle       $scan_budget   20
+
+# reset
+port_budget input  rst_n           $scan_budget   55
+
+# test
+port_budget input  scan_en         $scan_budget   25
+port_budget input  scan_mode       $scan_budget    0
+port_budget input  scan_in*        $scan_budget    0
+port_budget output scan_out*       $scan_budget   30

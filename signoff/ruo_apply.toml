@@ -31,22 +31,189 @@ sdc  = ["constraints/ruo_apply_shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------
 
-# Every output leaves a flop and every input enters one behind a short
-# decode, so each side of a partition boundary keeps 40% of the period and
-# the top's wiring between them the rest (specification, section 10).
+# Port budgets of the specification (section 10), one entry a port group
+# and mode: the SDC's -min is at most the first figure and its -max at
+# least the second. Shift gives every port 3 ns of the 5 ns period.
 
-# the reset fans out to every register here
+[[timing.port]]
+name      = ["drn?_data*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.055, 0.78]
+
+[[timing.port]]
+name      = ["drn?_data*"]
+modes     = ["shift"]
+input_ns  = [0.055, 3]
+
+[[timing.port]]
+name      = ["drn?_valid"]
+modes     = ["func", "mbist"]
+input_ns  = [0.06, 0.66]
+
+[[timing.port]]
+name      = ["drn?_valid"]
+modes     = ["shift"]
+input_ns  = [0.06, 3]
+
+[[timing.port]]
+name      = ["drn?_last"]
+modes     = ["func", "mbist"]
+input_ns  = [0.055, 0.68]
+
+[[timing.port]]
+name      = ["drn?_last"]
+modes     = ["shift"]
+input_ns  = [0.055, 3]
+
+[[timing.port]]
+name      = ["drn?_credit"]
+modes     = ["func", "mbist"]
+output_ns = [0.06, 0.775]
+
+[[timing.port]]
+name      = ["drn?_credit"]
+modes     = ["shift"]
+output_ns = [0.06, 3]
+
+[[timing.port]]
+name      = ["mem?_data*"]
+modes     = ["func", "mbist"]
+output_ns = [-0.01, 0.69]
+
+[[timing.port]]
+name      = ["mem?_data*"]
+modes     = ["shift"]
+output_ns = [-0.01, 3]
+
+[[timing.port]]
+name      = ["mem?_valid"]
+modes     = ["func", "mbist"]
+output_ns = [0.005, 0.69]
+
+[[timing.port]]
+name      = ["mem?_valid"]
+modes     = ["shift"]
+output_ns = [0.005, 3]
+
+[[timing.port]]
+name      = ["mem?_ready"]
+modes     = ["func", "mbist"]
+input_ns  = [-0.02, 0.6]
+
+[[timing.port]]
+name      = ["mem?_ready"]
+modes     = ["shift"]
+input_ns  = [-0.02, 3]
+
+[[timing.port]]
+name      = ["kdt_data*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.01, 0.43]
+
+[[timing.port]]
+name      = ["kdt_data*"]
+modes     = ["shift"]
+input_ns  = [0.01, 3]
+
+[[timing.port]]
+name      = ["kdt_index*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.01, 0.4]
+
+[[timing.port]]
+name      = ["kdt_index*"]
+modes     = ["shift"]
+input_ns  = [0.01, 3]
+
+[[timing.port]]
+name      = ["kdt_we"]
+modes     = ["func", "mbist"]
+input_ns  = [0.01, 0.4]
+
+[[timing.port]]
+name      = ["kdt_we"]
+modes     = ["shift"]
+input_ns  = [0.01, 3]
+
+[[timing.port]]
+name      = ["stat_combined*"]
+modes     = ["func", "mbist"]
+output_ns = [0.08, 0.545]
+
+[[timing.port]]
+name      = ["stat_combined*"]
+modes     = ["shift"]
+output_ns = [0.08, 3]
+
+[[timing.port]]
+name      = ["stat_idle"]
+modes     = ["func", "mbist"]
+output_ns = [0.045, 0.49]
+
+[[timing.port]]
+name      = ["stat_idle"]
+modes     = ["shift"]
+output_ns = [0.045, 3]
+
+[[timing.port]]
+name      = ["stat_sent*"]
+modes     = ["func", "mbist"]
+output_ns = [0.03, 0.515]
+
+[[timing.port]]
+name      = ["stat_sent*"]
+modes     = ["shift"]
+output_ns = [0.03, 3]
+
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.32]
+input_ns  = [0.14, 0.44]
 
-# egress leaves the engine at the top's ports, against the top's 533 ps
 [[timing.port]]
-name      = ["mem0_*", "mem1_*"]
+name      = ["rst_n"]
+modes     = ["shift"]
+input_ns  = [0.14, 3]
+
+[[timing.port]]
+name      = ["scan_en"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.573]
-output_ns = [0.0, 0.573]
+input_ns  = [0.105, 0.59]
+
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift"]
+input_ns  = [0.105, 3]
+
+[[timing.port]]
+name      = ["scan_mode"]
+modes     = ["func", "mbist"]
+input_ns  = [0, 0.59]
+
+[[timing.port]]
+name      = ["scan_mode"]
+modes     = ["shift"]
+input_ns  = [0, 3]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.005, 0.59]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.005, 3]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func", "mbist"]
+output_ns = [0.05, 0.55]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.05, 3]
 
 [[timing.port]]
 name      = ["*"]

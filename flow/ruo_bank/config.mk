@@ -90,11 +90,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/bank_pin_access.tcl
 # Repair
 # ============================================================================
 
-# Margins are in ps, the libraries' unit. Routing takes 4 to 8 ps of hold
-# from the repair's last estimate, and flat timing at the top reads hold
-# inside a block 4 to 6 ps worse than the block's own run, hence 16.
+# Margins are in ps, the libraries' unit. Hold repair on estimated wires
+# (after the tree and after global routing) mends only ends that miss: a
+# margin just under 0 keeps the repair from padding ends that already meet
+# hold, which at the top took 1,500 buffers for no miss. The hold ECO on
+# the routed database then repairs on extracted wires with 2 ps, which
+# covers both the change from the estimate (under 2.3 ps at 19 ends in
+# 20 on the layouts of release 1.0) and the 0.2 to 0.9 ps by which the
+# sign-off extraction differed from the flow's (runs/hold_recovery.rst).
 export SETUP_SLACK_MARGIN  = 0
-export HOLD_SLACK_MARGIN   = 16
+export HOLD_SLACK_MARGIN   = -0.01
+export ECO_HOLD_MARGIN     = 2
 export TNS_END_PERCENT     = 100
 export SKIP_REPORT_METRICS = 1
 

@@ -89,11 +89,17 @@ export POST_CTS_TCL           = $(SCRIPTS)/top_clock.tcl
 # Repair
 # ============================================================================
 
-# Margins are in ps, the libraries' unit. The hold margin covers the step
-# from the placement estimate to the extracted wires, which took up to 11 ps
-# from the port paths into the apply engine (runs/top_08.rst).
+# Margins are in ps, the libraries' unit. Hold repair on estimated wires
+# (after the tree and after global routing) mends only ends that miss: a
+# margin just under 0 keeps the repair from padding ends that already meet
+# hold, which at the top took 1,500 buffers for no miss. The hold ECO on
+# the routed database then repairs on extracted wires with 2 ps, which
+# covers both the change from the estimate (under 2.3 ps at 19 ends in
+# 20 on the layouts of release 1.0) and the 0.2 to 0.9 ps by which the
+# sign-off extraction differed from the flow's (runs/hold_recovery.rst).
 export SETUP_SLACK_MARGIN  = 0
-export HOLD_SLACK_MARGIN   = 20
+export HOLD_SLACK_MARGIN   = -0.01
+export ECO_HOLD_MARGIN     = 2
 export TNS_END_PERCENT     = 100
 export SKIP_REPORT_METRICS = 1
 
