@@ -59,29 +59,29 @@ proc port_budget {direction ports max min} {
 }
 
 # drain from the banks
-port_budget input  drn?_data*               780   55
+port_budget input  drn?_data*               780   25
 port_budget input  drn?_valid               660   60
-port_budget input  drn?_last                680   55
-port_budget output drn?_credit              775   60
+port_budget input  drn?_last                680   20
+port_budget output drn?_credit              775   25
 
 # egress
-port_budget output mem?_data*               690  -10
-port_budget output mem?_valid               690    5
-port_budget input  mem?_ready               600  -20
+port_budget output mem?_data*               760  -10
+port_budget output mem?_valid               760    5
+port_budget input  mem?_ready               600  -30
 
 # descriptor writes and status
 port_budget input  kdt_data*                430   10
 port_budget input  kdt_index*               400   10
 port_budget input  kdt_we                   400   10
-port_budget output stat_combined*           545   80
-port_budget output stat_idle                490   45
-port_budget output stat_sent*               515   30
+port_budget output stat_combined*           655   80
+port_budget output stat_idle                615   45
+port_budget output stat_sent*               615   30
 
 # reset
-port_budget input  rst_n                    440  140
+port_budget input  rst_n                    605  140
 
 # test
-port_budget input  scan_en                  590  105
+port_budget input  scan_en                  590   65
 port_budget input  scan_mode                590    0
-port_budget input  scan_in*                 590    5
-port_budget output scan_out*                550   50
+port_budget input  scan_in*                 590  -20
+port_budget output scan_out*                550    0

@@ -51,15 +51,15 @@ proc port_budget {direction ports max min} {
 }
 
 # drain from the banks
-port_budget input  drn?_data*      $scan_budget   55
+port_budget input  drn?_data*      $scan_budget   25
 port_budget input  drn?_valid      $scan_budget   60
-port_budget input  drn?_last       $scan_budget   55
-port_budget output drn?_credit     $scan_budget   60
+port_budget input  drn?_last       $scan_budget   20
+port_budget output drn?_credit     $scan_budget   25
 
 # egress
 port_budget output mem?_data*      $scan_budget  -10
 port_budget output mem?_valid      $scan_budget    5
-port_budget input  mem?_ready      $scan_budget  -20
+port_budget input  mem?_ready      $scan_budget  -30
 
 # descriptor writes and status
 port_budget input  kdt_data*       $scan_budget   10
@@ -73,7 +73,7 @@ port_budget output stat_sent*      $scan_budget   30
 port_budget input  rst_n           $scan_budget  140
 
 # test
-port_budget input  scan_en         $scan_budget  105
+port_budget input  scan_en         $scan_budget   65
 port_budget input  scan_mode       $scan_budget    0
-port_budget input  scan_in*        $scan_budget    5
-port_budget output scan_out*       $scan_budget   50
+port_budget input  scan_in*        $scan_budget  -20
+port_budget output scan_out*       $scan_budget    0

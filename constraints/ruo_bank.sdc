@@ -55,33 +55,33 @@ proc port_budget {direction ports max min} {
 }
 
 # ingress
-port_budget input  enq_bucket*              600   25
-port_budget input  enq_valid*               580   45
-port_budget input  enq_data*                545   25
-port_budget output enq_credit*              485   30
+port_budget input  enq_bucket*              600   -5
+port_budget input  enq_valid*               580    5
+port_budget input  enq_data*                545  -10
+port_budget output enq_credit*              485  -10
 
 # drain to the apply engine
-port_budget output drn_data*                725   20
+port_budget output drn_data*                725  -20
 port_budget output drn_valid                745   20
-port_budget output drn_last                 775   20
-port_budget input  drn_credit               520   55
+port_budget output drn_last                 775  -10
+port_budget input  drn_credit               520    5
 
 # configuration, BIST and status
-port_budget input  cfg_age_limit*           625   30
-port_budget input  cfg_drain_all            605   35
-port_budget input  cfg_low_water*           635   40
-port_budget input  bist_sel                 565   80
-port_budget input  bist_start               555   60
-port_budget input  bist_clear               590   40
-port_budget output bist_done                505   35
-port_budget output bist_fail*               510   15
-port_budget output stat_idle                500   20
+port_budget input  cfg_age_limit*           625    0
+port_budget input  cfg_drain_all            605   20
+port_budget input  cfg_low_water*           635    0
+port_budget input  bist_sel                 565   15
+port_budget input  bist_start               555   -5
+port_budget input  bist_clear               590   -5
+port_budget output bist_done                505   -5
+port_budget output bist_fail*               510  -10
+port_budget output stat_idle                500   -5
 
 # reset
-port_budget input  rst_n                    345   55
+port_budget input  rst_n                    415   55
 
 # test
 port_budget input  scan_en                  595   25
 port_budget input  scan_mode                595    0
-port_budget input  scan_in*                 595    0
-port_budget output scan_out*                600   30
+port_budget input  scan_in*                 730    0
+port_budget output scan_out*                655   30

@@ -55,27 +55,27 @@ proc port_budget {direction ports max min} {
 }
 
 # ingress
-port_budget input  enq_bucket*     $scan_budget   25
-port_budget input  enq_valid*      $scan_budget   45
-port_budget input  enq_data*       $scan_budget   25
-port_budget output enq_credit*     $scan_budget   30
+port_budget input  enq_bucket*     $scan_budget   -5
+port_budget input  enq_valid*      $scan_budget    5
+port_budget input  enq_data*       $scan_budget  -10
+port_budget output enq_credit*     $scan_budget  -10
 
 # drain to the apply engine
-port_budget output drn_data*       $scan_budget   20
+port_budget output drn_data*       $scan_budget  -20
 port_budget output drn_valid       $scan_budget   20
-port_budget output drn_last        $scan_budget   20
-port_budget input  drn_credit      $scan_budget   55
+port_budget output drn_last        $scan_budget  -10
+port_budget input  drn_credit      $scan_budget    5
 
 # configuration, BIST and status
-port_budget input  cfg_age_limit*  $scan_budget   30
-port_budget input  cfg_drain_all   $scan_budget   35
-port_budget input  cfg_low_water*  $scan_budget   40
-port_budget input  bist_sel        $scan_budget   80
-port_budget input  bist_start      $scan_budget   60
-port_budget input  bist_clear      $scan_budget   40
-port_budget output bist_done       $scan_budget   35
-port_budget output bist_fail*      $scan_budget   15
-port_budget output stat_idle       $scan_budget   20
+port_budget input  cfg_age_limit*  $scan_budget    0
+port_budget input  cfg_drain_all   $scan_budget   20
+port_budget input  cfg_low_water*  $scan_budget    0
+port_budget input  bist_sel        $scan_budget   15
+port_budget input  bist_start      $scan_budget   -5
+port_budget input  bist_clear      $scan_budget   -5
+port_budget output bist_done       $scan_budget   -5
+port_budget output bist_fail*      $scan_budget  -10
+port_budget output stat_idle       $scan_budget   -5
 
 # reset
 port_budget input  rst_n           $scan_budget   55

@@ -38,12 +38,12 @@ sdc  = ["constraints/ruo_apply_shift.sdc"]
 [[timing.port]]
 name      = ["drn?_data*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.055, 0.78]
+input_ns  = [0.025, 0.78]
 
 [[timing.port]]
 name      = ["drn?_data*"]
 modes     = ["shift"]
-input_ns  = [0.055, 3]
+input_ns  = [0.025, 3]
 
 [[timing.port]]
 name      = ["drn?_valid"]
@@ -58,27 +58,27 @@ input_ns  = [0.06, 3]
 [[timing.port]]
 name      = ["drn?_last"]
 modes     = ["func", "mbist"]
-input_ns  = [0.055, 0.68]
+input_ns  = [0.02, 0.68]
 
 [[timing.port]]
 name      = ["drn?_last"]
 modes     = ["shift"]
-input_ns  = [0.055, 3]
+input_ns  = [0.02, 3]
 
 [[timing.port]]
 name      = ["drn?_credit"]
 modes     = ["func", "mbist"]
-output_ns = [0.06, 0.775]
+output_ns = [0.025, 0.775]
 
 [[timing.port]]
 name      = ["drn?_credit"]
 modes     = ["shift"]
-output_ns = [0.06, 3]
+output_ns = [0.025, 3]
 
 [[timing.port]]
 name      = ["mem?_data*"]
 modes     = ["func", "mbist"]
-output_ns = [-0.01, 0.69]
+output_ns = [-0.01, 0.76]
 
 [[timing.port]]
 name      = ["mem?_data*"]
@@ -88,7 +88,7 @@ output_ns = [-0.01, 3]
 [[timing.port]]
 name      = ["mem?_valid"]
 modes     = ["func", "mbist"]
-output_ns = [0.005, 0.69]
+output_ns = [0.005, 0.76]
 
 [[timing.port]]
 name      = ["mem?_valid"]
@@ -98,12 +98,12 @@ output_ns = [0.005, 3]
 [[timing.port]]
 name      = ["mem?_ready"]
 modes     = ["func", "mbist"]
-input_ns  = [-0.02, 0.6]
+input_ns  = [-0.03, 0.6]
 
 [[timing.port]]
 name      = ["mem?_ready"]
 modes     = ["shift"]
-input_ns  = [-0.02, 3]
+input_ns  = [-0.03, 3]
 
 [[timing.port]]
 name      = ["kdt_data*"]
@@ -138,7 +138,7 @@ input_ns  = [0.01, 3]
 [[timing.port]]
 name      = ["stat_combined*"]
 modes     = ["func", "mbist"]
-output_ns = [0.08, 0.545]
+output_ns = [0.08, 0.655]
 
 [[timing.port]]
 name      = ["stat_combined*"]
@@ -148,7 +148,7 @@ output_ns = [0.08, 3]
 [[timing.port]]
 name      = ["stat_idle"]
 modes     = ["func", "mbist"]
-output_ns = [0.045, 0.49]
+output_ns = [0.045, 0.615]
 
 [[timing.port]]
 name      = ["stat_idle"]
@@ -158,7 +158,7 @@ output_ns = [0.045, 3]
 [[timing.port]]
 name      = ["stat_sent*"]
 modes     = ["func", "mbist"]
-output_ns = [0.03, 0.515]
+output_ns = [0.03, 0.615]
 
 [[timing.port]]
 name      = ["stat_sent*"]
@@ -168,7 +168,7 @@ output_ns = [0.03, 3]
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func", "mbist"]
-input_ns  = [0.14, 0.44]
+input_ns  = [0.14, 0.605]
 
 [[timing.port]]
 name      = ["rst_n"]
@@ -178,12 +178,12 @@ input_ns  = [0.14, 3]
 [[timing.port]]
 name      = ["scan_en"]
 modes     = ["func", "mbist"]
-input_ns  = [0.105, 0.59]
+input_ns  = [0.065, 0.59]
 
 [[timing.port]]
 name      = ["scan_en"]
 modes     = ["shift"]
-input_ns  = [0.105, 3]
+input_ns  = [0.065, 3]
 
 [[timing.port]]
 name      = ["scan_mode"]
@@ -198,22 +198,22 @@ input_ns  = [0, 3]
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.005, 0.59]
+input_ns  = [-0.02, 0.59]
 
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["shift"]
-input_ns  = [0.005, 3]
+input_ns  = [-0.02, 3]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func", "mbist"]
-output_ns = [0.05, 0.55]
+output_ns = [0, 0.55]
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["shift"]
-output_ns = [0.05, 3]
+output_ns = [0, 3]
 
 [[timing.port]]
 name      = ["*"]

@@ -38,52 +38,52 @@ sdc  = ["constraints/ruo_bank_shift.sdc"]
 [[timing.port]]
 name      = ["enq_bucket*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.025, 0.6]
+input_ns  = [-0.005, 0.6]
 
 [[timing.port]]
 name      = ["enq_bucket*"]
 modes     = ["shift"]
-input_ns  = [0.025, 3]
+input_ns  = [-0.005, 3]
 
 [[timing.port]]
 name      = ["enq_valid*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.045, 0.58]
+input_ns  = [0.005, 0.58]
 
 [[timing.port]]
 name      = ["enq_valid*"]
 modes     = ["shift"]
-input_ns  = [0.045, 3]
+input_ns  = [0.005, 3]
 
 [[timing.port]]
 name      = ["enq_data*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.025, 0.545]
+input_ns  = [-0.01, 0.545]
 
 [[timing.port]]
 name      = ["enq_data*"]
 modes     = ["shift"]
-input_ns  = [0.025, 3]
+input_ns  = [-0.01, 3]
 
 [[timing.port]]
 name      = ["enq_credit*"]
 modes     = ["func", "mbist"]
-output_ns = [0.03, 0.485]
+output_ns = [-0.01, 0.485]
 
 [[timing.port]]
 name      = ["enq_credit*"]
 modes     = ["shift"]
-output_ns = [0.03, 3]
+output_ns = [-0.01, 3]
 
 [[timing.port]]
 name      = ["drn_data*"]
 modes     = ["func", "mbist"]
-output_ns = [0.02, 0.725]
+output_ns = [-0.02, 0.725]
 
 [[timing.port]]
 name      = ["drn_data*"]
 modes     = ["shift"]
-output_ns = [0.02, 3]
+output_ns = [-0.02, 3]
 
 [[timing.port]]
 name      = ["drn_valid"]
@@ -98,117 +98,117 @@ output_ns = [0.02, 3]
 [[timing.port]]
 name      = ["drn_last"]
 modes     = ["func", "mbist"]
-output_ns = [0.02, 0.775]
+output_ns = [-0.01, 0.775]
 
 [[timing.port]]
 name      = ["drn_last"]
 modes     = ["shift"]
-output_ns = [0.02, 3]
+output_ns = [-0.01, 3]
 
 [[timing.port]]
 name      = ["drn_credit"]
 modes     = ["func", "mbist"]
-input_ns  = [0.055, 0.52]
+input_ns  = [0.005, 0.52]
 
 [[timing.port]]
 name      = ["drn_credit"]
 modes     = ["shift"]
-input_ns  = [0.055, 3]
+input_ns  = [0.005, 3]
 
 [[timing.port]]
 name      = ["cfg_age_limit*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.03, 0.625]
+input_ns  = [0, 0.625]
 
 [[timing.port]]
 name      = ["cfg_age_limit*"]
 modes     = ["shift"]
-input_ns  = [0.03, 3]
+input_ns  = [0, 3]
 
 [[timing.port]]
 name      = ["cfg_drain_all"]
 modes     = ["func", "mbist"]
-input_ns  = [0.035, 0.605]
+input_ns  = [0.02, 0.605]
 
 [[timing.port]]
 name      = ["cfg_drain_all"]
 modes     = ["shift"]
-input_ns  = [0.035, 3]
+input_ns  = [0.02, 3]
 
 [[timing.port]]
 name      = ["cfg_low_water*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.04, 0.635]
+input_ns  = [0, 0.635]
 
 [[timing.port]]
 name      = ["cfg_low_water*"]
 modes     = ["shift"]
-input_ns  = [0.04, 3]
+input_ns  = [0, 3]
 
 [[timing.port]]
 name      = ["bist_sel"]
 modes     = ["func", "mbist"]
-input_ns  = [0.08, 0.565]
+input_ns  = [0.015, 0.565]
 
 [[timing.port]]
 name      = ["bist_sel"]
 modes     = ["shift"]
-input_ns  = [0.08, 3]
+input_ns  = [0.015, 3]
 
 [[timing.port]]
 name      = ["bist_start"]
 modes     = ["func", "mbist"]
-input_ns  = [0.06, 0.555]
+input_ns  = [-0.005, 0.555]
 
 [[timing.port]]
 name      = ["bist_start"]
 modes     = ["shift"]
-input_ns  = [0.06, 3]
+input_ns  = [-0.005, 3]
 
 [[timing.port]]
 name      = ["bist_clear"]
 modes     = ["func", "mbist"]
-input_ns  = [0.04, 0.59]
+input_ns  = [-0.005, 0.59]
 
 [[timing.port]]
 name      = ["bist_clear"]
 modes     = ["shift"]
-input_ns  = [0.04, 3]
+input_ns  = [-0.005, 3]
 
 [[timing.port]]
 name      = ["bist_done"]
 modes     = ["func", "mbist"]
-output_ns = [0.035, 0.505]
+output_ns = [-0.005, 0.505]
 
 [[timing.port]]
 name      = ["bist_done"]
 modes     = ["shift"]
-output_ns = [0.035, 3]
+output_ns = [-0.005, 3]
 
 [[timing.port]]
 name      = ["bist_fail*"]
 modes     = ["func", "mbist"]
-output_ns = [0.015, 0.51]
+output_ns = [-0.01, 0.51]
 
 [[timing.port]]
 name      = ["bist_fail*"]
 modes     = ["shift"]
-output_ns = [0.015, 3]
+output_ns = [-0.01, 3]
 
 [[timing.port]]
 name      = ["stat_idle"]
 modes     = ["func", "mbist"]
-output_ns = [0.02, 0.5]
+output_ns = [-0.005, 0.5]
 
 [[timing.port]]
 name      = ["stat_idle"]
 modes     = ["shift"]
-output_ns = [0.02, 3]
+output_ns = [-0.005, 3]
 
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func", "mbist"]
-input_ns  = [0.055, 0.345]
+input_ns  = [0.055, 0.415]
 
 [[timing.port]]
 name      = ["rst_n"]
@@ -238,7 +238,7 @@ input_ns  = [0, 3]
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func", "mbist"]
-input_ns  = [0, 0.595]
+input_ns  = [0, 0.73]
 
 [[timing.port]]
 name      = ["scan_in*"]
@@ -248,7 +248,7 @@ input_ns  = [0, 3]
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func", "mbist"]
-output_ns = [0.03, 0.6]
+output_ns = [0.03, 0.655]
 
 [[timing.port]]
 name      = ["scan_out*"]
