@@ -5,6 +5,7 @@
 
 import pathlib
 import re
+import shutil
 import subprocess
 import sys
 
@@ -230,3 +231,44 @@ def test_flat_timing_resolves_queries_on_the_top(tmp_path):
     assert_passes(result)
     resolved = (tmp_path / "flat" / "query_slow.sdc").read_text()
     assert "rt_forward/Y" in resolved
+
+
+# -----------------------------------------------------------------------------
+# Partition budgets
+# -----------------------------------------------------------------------------
+
+def run_budgets(tmp_path, pins):
+    # Copy the hand-off folder first, because the check writes its budget
+    # SDCs beside the SDCs that it reads.
+    handoff = tmp_path / "handoff"
+    shutil.copytree(REPOSITORY / CASES / "budgets_handoff", handoff)
+    return run([sys.executable, "checks/partition_budgets.py", "--handoff", str(handoff),
+                "--pins", str(pins), "--modes", "func"])
+
+
+def test_budgets_pass_inside_closure(tmp_path):
+    result = run_budgets(tmp_path, REPOSITORY / CASES / "budgets_good")
+    assert_passes(result)
+    assert result[1:3] == (2, 0)
+    assert (tmp_path / "handoff" / "ruo_bank" / "ruo_bank_func_budget.sdc").exists()
+
+
+def test_budgets_fail_where_the_top_takes_more(tmp_path):
+    result = run_budgets(tmp_path, REPOSITORY / CASES / "budgets_bad")
+    assert_fails(result)
+    assert result[1:3] == (1, 1)
+    lines = result[3]
+    assert any(line.startswith("FAIL ruo_bank func: the top takes more than the closure budget at 2 of")
+               for line in lines)
+    assert "  u_bank1/enq_data[0] max 655.3 ps, closure 640.0 ps" in lines
+    assert "  u_bank0/drn_valid min -12.4 ps, closure 0.0 ps" in lines
+    assert any(line.startswith("PASS ruo_apply func") for line in lines)
+
+
+def test_budgets_fail_without_pins_file(tmp_path):
+    pins = tmp_path / "pins"
+    pins.mkdir()
+    shutil.copy(REPOSITORY / CASES / "budgets_good" / "func_slow.tsv", pins)
+    result = run_budgets(tmp_path, pins)
+    assert_fails(result)
+    assert any(line.startswith("FAIL cannot run") and "func_fast.tsv" in line for line in result[3])
