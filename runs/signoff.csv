@@ -1,29 +1,29 @@
 name,figure,value
-ruo_apply,cell_area_um2,4711.7
+ruo_apply,cell_area_um2,4389.4
 ruo_apply,core_area_um2,6456.02
 ruo_apply,die_area_um2,6839.3
 ruo_apply,excepted_endpoints,0
 ruo_apply,exceptions,2
-ruo_apply,hold_slack_ns,0.014396
+ruo_apply,hold_slack_ns,0.007983
 ruo_apply,period_ns,1.0666
-ruo_apply,power_mw,5.90342
-ruo_apply,setup_slack_ns,0.01884
-ruo_apply,synth_cells,20086
+ruo_apply,power_mw,5.4421
+ruo_apply,setup_slack_ns,0.022256
+ruo_apply,synth_cells,20269
 ruo_apply,timed_endpoints,46886
-ruo_apply,wire_length_um,154770
+ruo_apply,wire_length_um,142709
 ruo_bank,bench_bank_wait_cycles,5058
-ruo_bank,cell_area_um2,2730.5
+ruo_bank,cell_area_um2,2699.34
 ruo_bank,core_area_um2,8294.28
 ruo_bank,die_area_um2,8682.75
 ruo_bank,excepted_endpoints,0
 ruo_bank,exceptions,4
-ruo_bank,hold_slack_ns,0.015268
+ruo_bank,hold_slack_ns,0.008284
 ruo_bank,period_ns,1.0666
-ruo_bank,power_mw,17.2586
-ruo_bank,setup_slack_ns,0.03026
-ruo_bank,synth_cells,14871
+ruo_bank,power_mw,17.3124
+ruo_bank,setup_slack_ns,0.030635
+ruo_bank,synth_cells,14870
 ruo_bank,timed_endpoints,23140
-ruo_bank,wire_length_um,159259
+ruo_bank,wire_length_um,161072
 ruo_top,bench_mbist_cycles,2844
 ruo_top,bench_sweep_updates_per_cycle,2
 ruo_top,bench_updates_per_cycle,2

@@ -36,72 +36,72 @@ sdc  = ["constraints/ruo_apply_shift.sdc"]
 # least the second. Shift gives every port 3 ns of the 5 ns period.
 
 [[timing.port]]
-name      = ["drn?_data*"]
+name      = ["drn0_data*", "drn1_data*", "drn2_data*", "drn3_data*"]
 modes     = ["func", "mbist"]
 input_ns  = [0.025, 0.78]
 
 [[timing.port]]
-name      = ["drn?_data*"]
+name      = ["drn0_data*", "drn1_data*", "drn2_data*", "drn3_data*"]
 modes     = ["shift"]
 input_ns  = [0.025, 3]
 
 [[timing.port]]
-name      = ["drn?_valid"]
+name      = ["drn0_valid", "drn1_valid", "drn2_valid", "drn3_valid"]
 modes     = ["func", "mbist"]
 input_ns  = [0.06, 0.66]
 
 [[timing.port]]
-name      = ["drn?_valid"]
+name      = ["drn0_valid", "drn1_valid", "drn2_valid", "drn3_valid"]
 modes     = ["shift"]
 input_ns  = [0.06, 3]
 
 [[timing.port]]
-name      = ["drn?_last"]
+name      = ["drn0_last", "drn1_last", "drn2_last", "drn3_last"]
 modes     = ["func", "mbist"]
 input_ns  = [0.02, 0.68]
 
 [[timing.port]]
-name      = ["drn?_last"]
+name      = ["drn0_last", "drn1_last", "drn2_last", "drn3_last"]
 modes     = ["shift"]
 input_ns  = [0.02, 3]
 
 [[timing.port]]
-name      = ["drn?_credit"]
+name      = ["drn0_credit", "drn1_credit", "drn2_credit", "drn3_credit"]
 modes     = ["func", "mbist"]
 output_ns = [0.025, 0.775]
 
 [[timing.port]]
-name      = ["drn?_credit"]
+name      = ["drn0_credit", "drn1_credit", "drn2_credit", "drn3_credit"]
 modes     = ["shift"]
 output_ns = [0.025, 3]
 
 [[timing.port]]
-name      = ["mem?_data*"]
+name      = ["mem0_data*", "mem1_data*"]
 modes     = ["func", "mbist"]
 output_ns = [-0.01, 0.76]
 
 [[timing.port]]
-name      = ["mem?_data*"]
+name      = ["mem0_data*", "mem1_data*"]
 modes     = ["shift"]
 output_ns = [-0.01, 3]
 
 [[timing.port]]
-name      = ["mem?_valid"]
+name      = ["mem0_valid", "mem1_valid"]
 modes     = ["func", "mbist"]
 output_ns = [0.005, 0.76]
 
 [[timing.port]]
-name      = ["mem?_valid"]
+name      = ["mem0_valid", "mem1_valid"]
 modes     = ["shift"]
 output_ns = [0.005, 3]
 
 [[timing.port]]
-name      = ["mem?_ready"]
+name      = ["mem0_ready", "mem1_ready"]
 modes     = ["func", "mbist"]
 input_ns  = [-0.03, 0.6]
 
 [[timing.port]]
-name      = ["mem?_ready"]
+name      = ["mem0_ready", "mem1_ready"]
 modes     = ["shift"]
 input_ns  = [-0.03, 3]
 
