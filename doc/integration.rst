@@ -306,103 +306,36 @@ unconstrained
 9 Partition Budgets
 ===================
 
-The partitions were closed with the port budgets of the specification
-(Serin-RUO Specification, section 10.1). The budgets that the top was
-closed with are taken from the top's own timing, with the partitions' Liberty
-views, at every partition pin. Maximum delays come from the latest input
-arrival and the earliest output required time at the slow corner, and
-minimum delays from the earliest arrival and the latest required time at the
-fast corner. Each is turned into a port delay
-of the partition's own SDC form, counted from the same reference register
-as the partition's constraints, so that the partition timed alone sees the
-slack that the top gives it. The bank's budget is the worst over
-``u_bank0`` to ``u_bank3``. ``make handoff`` writes them as
-``ruo_bank_MODE_budget.sdc`` and ``ruo_apply_MODE_budget.sdc``, one for
-each mode.
+The partitions are closed with the port budgets of the specification
+(Serin-RUO Specification, section 10.1), a latest and an earliest outside
+delay for each port group, derived from the top's routes and set so that
+the top keeps them in all four bank placements. The budgets that the top
+leaves each partition are taken from the top's own timing, with the
+partitions' Liberty views, at every partition pin. Maximum delays come from
+the latest input arrival and the earliest output required time at the slow
+corner, and minimum delays from the earliest arrival and the latest
+required time at the fast corner. Each is turned into a port delay of the
+partition's own SDC form, counted from the same reference register as the
+partition's constraints, so that the partition timed alone sees the slack
+that the top gives it. ``make handoff`` writes them as
+``ruo_bank_MODE_budget.sdc`` and ``ruo_apply_MODE_budget.sdc``, worst over
+the instances, one for each mode.
 
-The following tables give the worst budget of each port group against the
-budget the partition was closed with, as maximum and minimum delay in ps.
-func and mbist give the same figures, and in shift every port was closed
-with 2,500 ps maximum. A port held constant at the top (``-``) keeps its
-closure budget. The figures are those of the budget SDC that ``make
-handoff`` wrote on the build of the release run (hand-off record, Hand-Off
-Views, section 1).
+The budget check compares the top's budget at every pin of every instance
+with the budget that the partition was closed with, and fails where the
+top takes more: a larger maximum or a smaller minimum. It runs in ``make
+signoff`` and passed on the layouts of release 1.1 in all three modes
+(2,072 pin budgets of the four banks and 1,208 of the apply engine in func,
+run ``release_1_1``). The specification's table gives what the top took on
+release 1.0 and release 1.1 for each group. On the release 1.0 hand-off the
+check fails in all six partition modes (run ``hold_recovery``), because
+those partitions were closed with 640 ps and 0 ps on most ports.
 
-=====================  ====  ==============  =================  =================
-``ruo_bank``           Dir   Closed with     Top, func and      Top, shift
-port group                   (func, mbist)   mbist (max / min)  (max / min)
-=====================  ====  ==============  =================  =================
-``enq_valid``          in    640 / 0         400 / 20           400 / 20
-``enq_data``           in    640 / 0         200 / 4            200 / 4
-``enq_bucket``         in    640 / 0         175 / 7            175 / 7
-``enq_credit``         out   640 / 0         304 / 63           304 / 63
-``drn_valid``          out   640 / 0         670 / 87           670 / 87
-``drn_data``           out   640 / 0         699 / 38           699 / 38
-``drn_last``           out   640 / 0         652 / 85           652 / 85
-``drn_credit``         in    640 / 0         402 / 52           402 / 52
-``cfg_age_limit``      in    640 / 0         334 / 31           334 / 31
-``cfg_low_water``      in    640 / 0         277 / 45           277 / 45
-``cfg_drain_all``      in    640 / 0         266 / 41           266 / 41
-``bist_sel``           in    640 / 0         318 / 6            318 / 6
-``bist_start``         in    640 / 0         356 / 18           356 / 18
-``bist_clear``         in    640 / 0         248 / 38           248 / 38
-``bist_done``          out   640 / 0         227 / 50           227 / 50
-``bist_fail``          out   640 / 0         228 / 29           228 / 29
-``stat_idle``          out   640 / 0         338 / 39           338 / 39
-``rst_n``              in    320 / 0         349 / 64           349 / 64
-``scan_en``            in    640 / 0         ``-``              2,760 / 83
-``scan_mode``          in    640 / 0         ``-``              ``-``
-``scan_in``            in    640 / 0         573 / 12           2,859 / 13
-``scan_out``           out   640 / 0         658 / 69           2,945 / 69
-=====================  ====  ==============  =================  =================
-
-The apply engine's four ``drnN_*`` groups are given as one, worst over
-``N`` = 0 to 3.
-
-=====================  ====  ==============  =================  =================
-``ruo_apply``          Dir   Closed with     Top, func and      Top, shift
-port group                   (func, mbist)   mbist (max / min)  (max / min)
-=====================  ====  ==============  =================  =================
-``drnN_valid``         in    640 / 0         583 / 102          583 / 102
-``drnN_data``          in    640 / 0         693 / 54           693 / 54
-``drnN_last``          in    640 / 0         628 / 88           628 / 88
-``drnN_credit``        out   640 / 0         425 / 70           425 / 70
-``mem0_valid``         out   573 / 0         651 / 43           2,618 / 43
-``mem0_data``          out   573 / 0         714 / 38           2,681 / 37
-``mem0_ready``         in    573 / 0         571 / -16          2,538 / -16
-``mem1_valid``         out   573 / 0         675 / 52           2,642 / 52
-``mem1_data``          out   573 / 0         718 / 33           2,685 / 33
-``mem1_ready``         in    573 / 0         579 / -12          2,546 / -12
-``kdt_we``             in    640 / 0         110 / 16           110 / 16
-``kdt_index``          in    640 / 0         120 / 18           120 / 18
-``kdt_data``           in    640 / 0         197 / 16           197 / 16
-``stat_combined``      out   640 / 0         367 / 132          367 / 132
-``stat_sent``          out   640 / 0         301 / 99           301 / 99
-``stat_idle``          out   640 / 0         296 / 112          296 / 112
-``rst_n``              in    320 / 0         315 / 112          315 / 112
-``scan_en``            in    640 / 0         ``-``              2,820 / 105
-``scan_mode``          in    640 / 0         ``-``              ``-``
-``scan_in``            in    640 / 0         340 / 0            2,627 / 1
-``scan_out``           out   640 / 0         375 / 53           2,662 / 53
-=====================  ====  ==============  =================  =================
-
-A maximum above the closure budget, or a minimum below it, means that the
-top leaves the partition less than it was closed with. In func and mbist
-this holds for the bank's ``drn_valid``, ``drn_data`` and ``drn_last``
-(652 to 699 ps against 640 ps), its ``scan_out`` (658 ps) and its ``rst_n``
-(349 ps against 320 ps), and for the apply engine's ``drnN_data`` (693 ps),
-its egress outputs (651 to 718 ps against 573 ps), its ``mem1_ready`` input
-(579 ps) and both ``mem*_ready`` inputs for hold (12 to 16 ps early). In
-shift it holds for the scan ports of both partitions and the egress ports
-of the apply engine. The egress route from the apply engine's pins to the
-top's pins takes more than the 40 ps that the egress budget allows for it,
-and the route from a bank's ``drn_*`` pins to the apply engine more than
-its 213 ps. These paths meet in the top's own timing and in flat timing
-across both levels (setup +13.7 ps, hold +6.5 ps in run ``release_1_0``,
-Release 1.0 Run from a Clean Checkout, section 3), because the partitions'
-own delays on them are shorter than their budgets assumed. A partition
-that is changed and closed again must therefore be closed against its
-budget SDC, not against its own constraints alone.
+A partition that is changed must be closed again against these budgets,
+and the check run on the new top. A partition closed with an earliest delay
+above what the top keeps uses its own hold slack, and the top's earliest
+arrival then falls, so the minima sit 10 ps or more under the top's
+earliest delay.
 
 10 Hand-Off Views
 =================
@@ -478,9 +411,12 @@ items is empty. The following limitations remain.
   marker beyond the rules that the kit's own blocks break (Sign-off DRC
   Draws on the Release Layouts, section 3). The rest of each die was not
   checked by DRC.
-* The partitions' budgets from the top exceed their closure budgets on the
-  ports named in section 9. The top's own timing and the flat timing of
-  both levels pass on them.
+* These draws ran on the layouts of release 1.0. On the layouts of release
+  1.1 only the release run's own draw ran (116 of the top's windows and 36
+  of each partition's).
+* The engine holds more hold buffers than half of release 1.0's, the aim of
+  release 1.1 (``hold_buffers`` in ``signoff/pending``). The earliest port
+  delays that the top keeps put hold delay into every copy of the bank.
 * The SPEF is one extraction, used at every corner.
 * The Liberty views of the top and of the partitions are written from the
   layout's constraints, which time the scan paths with the functional

@@ -1035,58 +1035,153 @@ the banks (run ``top_07_clock_balance``). Inside the partitions the drop is
 10.1 Port Budgets
 -----------------
 
-Every partition output is driven by a flop, and every partition input goes
-to a flop through no more than a short decode. A path between partitions is
-therefore flop to flop, through the sender's output logic, the top's channel
-wire and the receiver's input logic. The table splits the core period of
-1066.6 ps for such a path.
+Every partition output is driven by a flop, and every input goes to a flop
+through no more than a short decode. A path between partitions is
+therefore flop to flop, through the sender's output logic, the top's route
+and the receiver's input logic. The first plan split the core period into
+40% for each partition and 20% (213 ps) for the route. On the release 1.0
+top the routes took more: up to 447 ps from a bank's ``drn_data`` pins to
+the apply engine, and up to 137 ps from the apply engine's egress pins to
+the top's ports across the 8.1 um east column. The budgets below are
+therefore derived from the measured routes and the partitions' own times.
 
-==============================================  ========  ======
-Part of the path                                Time      Share
-==============================================  ========  ======
-sender, clock pin to output port                426.6 ps  40%
-top channel wire and repeaters                  213.3 ps  20%
-receiver, input port to flop, setup and         426.6 ps  40%
-uncertainty included
-==============================================  ========  ======
+The top takes, at each partition pin, an outside delay: the time from the
+reference register's clock to the pin's arrival, or from the pin to the
+far register's required time. Its latest value comes from the slow corner
+and its earliest from the fast corner, each worst over the four bank
+placements. A partition's own timing gives its inside time at the same
+pin. The period left for both is 1,066.6 ps less the 32 ps setup
+uncertainty, 1,034.6 ps. Each group's maximum is placed inside the window
+between the outside delay that the top takes and the period less the
+partition's inside time, near its middle and rounded to 5 ps, so that
+both sides keep a margin. Each group's minimum lies 10 ps or more under
+the earliest delay that the top keeps, rounded down to 5 ps. The SDC
+applies the same maximum and minimum at both corners, which is
+conservative: at the fast corner the top takes less than the slow
+corner's maximum, and at the slow corner it arrives later than the fast
+corner's minimum.
 
-Each partition is constrained with the far side of the path as its port
-delay. The output delay of a port covers the channel and the receiver, and
-the input delay covers the sender and the channel. Both come to 640 ps, 60%
-of the period. The budgets are set for the longest channel route, from the
-``drn0_*`` pins of ``u_apply`` to ``u_bank0``, so they hold in all four bank
-placements.
+On a drain path the bank's clock-to-output, the route and the apply
+engine's input time share one period, so each group's two budgets are set
+together from three allowances. The table gives the times of release 1.0
+and the allowances.
 
-The port groups of the partitions get the following budgets in func and
-mbist.
+.. table:: Drain path allowances (ps, slow corner)
 
-=============  =====================================================  ============  ============
-Partition      Port group                                             Input delay   Output delay
-=============  =====================================================  ============  ============
-``ruo_bank``   ``enq_*`` inputs, ``drn_credit``, ``cfg_*``,           60% (640 ps)
-               ``bist_sel``, ``bist_start``, ``bist_clear``
-``ruo_bank``   ``enq_credit``, ``drn_*`` outputs, ``bist_done``,                    60% (640 ps)
-               ``bist_fail``, ``stat_idle``
-``ruo_apply``  ``drn0_*`` to ``drn3_*`` inputs, ``kdt_*``             60% (640 ps)
-``ruo_apply``  ``drn0_credit`` to ``drn3_credit``, ``stat_*``                       60% (640 ps)
-``ruo_apply``  ``mem0_*``, ``mem1_*``                                 573 ps        573 ps
-both           ``rst_n``                                              30% (320 ps)
-=============  =====================================================  ============  ============
+   ==============  ==============  ==============  ==============  ==========  ==========
+   Group           Sender inside   Route           Receiver        Sender      Receiver
+                   (allowed)       (allowed)       inside          output      input
+                                                   (allowed)       delay       delay
+   ==============  ==============  ==============  ==============  ==========  ==========
+   ``drn_data``    300.5 (309.6)   447.2 (470.4)   338.1 (254.6)   725         780
+   ``drn_valid``   259.8 (290.0)   333.3 (370.0)   363.1 (374.6)   745         660
+   ``drn_last``    229.8 (260.0)   394.5 (420.0)   315.7 (354.6)   775         680
+   ``drn_credit``  226.1 (260.0)   229.4 (260.0)   235.1 (514.6)   775         520
+   ==============  ==============  ==============  ==============  ==========  ==========
 
-The ``rst_n`` input of a partition fans out to every register behind it, so
-its outside part is cut to 30% to leave room for the reset tree. The ``mem*``
-ports of the apply engine run straight to top pins beside its east edge.
-Their budget is the top's 533 ps plus 40 ps for the port buffers and that
-short route. In shift every partition port has an input and output delay of
-2.5 ns, the same as the top's ports. Hold at partition ports is checked in
-flat timing across both levels.
+The times in the table were measured on the final layouts of release 1.0.
+The apply engine's ``drnN_data`` input time of 338 ps held five hold
+buffers (222 ps at the slow corner), which its closure with a minimum
+input delay of 0 ps and a hold margin of 16 ps had put there, so its
+allowance is set for an input without them.
 
-10.2 Hold Margin
-----------------
+The egress route keeps its port buffer. The apply engine's output pin
+carries 10.7 fF of its internal wire, so its slew reaches 107 ps, and the
+top put a wire buffer at the pin, the port buffer and a slew buffer for
+the 8 fF port load, three buffers and up to 137 ps within 9 um. Without
+the port buffers the route took 130 ps less, but the ports then needed 4
+to 5 hold buffers a bit at the fast corner (1,024 in all), so the budget
+takes the route: the top's 533 ps plus 227 ps, 760 ps in all, which
+leaves the apply engine 274.6 ps for its clock-to-output of 249 ps. The
+top took up to 721 ps on release 1.1.
 
-Both partitions are repaired for hold with a margin of 16 ps, because flat
-timing at the top reads hold inside a block 4 to 6 ps worse than the block's
-own run (runs ``bank_06_hold`` and ``apply_02_hold``).
+The minima were found in three rounds. A partition closed with a minimum
+above what the top keeps uses its own hold slack, and the top then needs
+no hold buffer on that path, so its earliest arrival falls. Each round set
+the missed minima 10 ps under the top's new earliest delay, closed both
+partitions and the top again, and ran the budget check. The third round
+passed at every pin of every instance in all three modes.
+
+The following table gives every group's budgets in func and mbist. In
+shift every port has a latest outside delay of 3 ns of the 5 ns period,
+which covers the top's 2.5 ns and its route (up to 2,945 ps on release
+1.0 and 2,943 ps on release 1.1), and the earliest delays of the table.
+
+.. table:: Port budgets of the partitions (ps)
+
+   =============  ==================  =========  =====  =====  =========  =========  =========  =========
+   Partition      Group               Direction  Max    Min    1.0 top    1.0 top    1.1 top    1.1 top
+                                                               max        min        max        min
+   =============  ==================  =========  =====  =====  =========  =========  =========  =========
+   ``ruo_bank``   ``enq_bucket``      input      600    -5     174.8      6.9        190.5      21.5
+   ``ruo_bank``   ``enq_valid``       input      580    5      400.0      19.5       416.2      39.9
+   ``ruo_bank``   ``enq_data``        input      545    -10    199.8      4.0        447.7      21.1
+   ``ruo_bank``   ``enq_credit``      output     485    -10    303.8      63.1       249.5      1.8
+   ``ruo_bank``   ``drn_data``        output     725    -20    698.8      38.2       517.7      38.2
+   ``ruo_bank``   ``drn_valid``       output     745    20     670.0      87.4       545.5      93.8
+   ``ruo_bank``   ``drn_last``        output     775    -10    652.0      85.3       369.9      105.2
+   ``ruo_bank``   ``drn_credit``      input      520    5      401.9      51.7       336.3      39.0
+   ``ruo_bank``   ``cfg_age_limit``   input      625    0      334.4      30.8       488.0      39.3
+   ``ruo_bank``   ``cfg_drain_all``   input      605    20     265.8      41.2       374.3      67.3
+   ``ruo_bank``   ``cfg_low_water``   input      635    0      276.7      45.3       432.0      33.7
+   ``ruo_bank``   ``bist_sel``        input      565    15     317.5      5.8        360.5      46.0
+   ``ruo_bank``   ``bist_start``      input      555    -5     355.8      17.5       359.2      52.6
+   ``ruo_bank``   ``bist_clear``      input      590    -5     247.9      38.2       245.8      67.2
+   ``ruo_bank``   ``bist_done``       output     505    -5     227.1      49.7       234.8      38.4
+   ``ruo_bank``   ``bist_fail``       output     510    -10    228.2      29.2       253.1      3.0
+   ``ruo_bank``   ``stat_idle``       output     500    -5     338.1      39.1       322.9      13.0
+   ``ruo_bank``   ``rst_n``           input      415    55     348.6      64.4       327.1      69.5
+   ``ruo_bank``   ``scan_en``         input      595    25     ``-``      ``-``      ``-``      ``-``
+   ``ruo_bank``   ``scan_mode``       input      595    0      ``-``      ``-``      ``-``      ``-``
+   ``ruo_bank``   ``scan_in``         input      730    0      572.7      12.4       655.1      27.0
+   ``ruo_bank``   ``scan_out``        output     655    30     658.1      69.1       604.7      56.7
+   ``ruo_apply``  ``drnN_data``       input      780    25     693.4      53.7       592.5      75.4
+   ``ruo_apply``  ``drnN_valid``      input      660    60     582.8      102.5      446.6      126.2
+   ``ruo_apply``  ``drnN_last``       input      680    20     627.5      88.1       430.9      112.2
+   ``ruo_apply``  ``drnN_credit``     output     775    25     425.3      70.3       339.1      38.2
+   ``ruo_apply``  ``mem*_data``       output     760    -10    718.2      33.1       720.9      22.6
+   ``ruo_apply``  ``mem*_valid``      output     760    5      674.7      43.3       692.4      31.9
+   ``ruo_apply``  ``mem*_ready``      input      600    -30    579.2      -16.4      596.9      3.5
+   ``ruo_apply``  ``kdt_data``        input      430    10     196.5      16.4       210.1      38.6
+   ``ruo_apply``  ``kdt_index``       input      400    10     120.0      18.1       224.6      55.3
+   ``ruo_apply``  ``kdt_we``          input      400    10     110.3      16.4       191.2      54.8
+   ``ruo_apply``  ``stat_combined``   output     655    80     367.3      132.1      370.1      115.2
+   ``ruo_apply``  ``stat_idle``       output     615    45     295.8      112.4      413.3      154.9
+   ``ruo_apply``  ``stat_sent``       output     615    30     300.9      99.2       420.7      117.5
+   ``ruo_apply``  ``rst_n``           input      605    140    314.8      111.8      439.8      177.7
+   ``ruo_apply``  ``scan_en``         input      590    65     ``-``      ``-``      ``-``      ``-``
+   ``ruo_apply``  ``scan_mode``       input      590    0      ``-``      ``-``      ``-``      ``-``
+   ``ruo_apply``  ``scan_in``         input      590    -20    340.2      0.4        337.9      11.6
+   ``ruo_apply``  ``scan_out``        output     550    0      374.9      53.2       375.5      25.1
+   =============  ==================  =========  =====  =====  =========  =========  =========  =========
+
+The columns 1.0 and 1.1 give what the top took on the final layouts of
+release 1.0 and release 1.1, from the budget SDCs of ``make handoff``
+(func, which mbist equals). Release 1.0 would miss two of these budgets,
+the bank's ``scan_out`` maximum (658.1 against 655) and its ``bist_sel``
+minimum (5.8 against 15). The budget check (Serin-RUO Own Checks) compares
+the budgets that the top derives from its final layout with these at every
+pin of every instance and fails where the top takes more. A ``rst_n``
+input fans out to every register behind it and keeps most of the period
+for its reset tree. ``mem*_ready`` reaches the apply engine before its
+mean clock arrival, hence the negative minimum.
+
+10.2 Hold Margins
+-----------------
+
+Hold is repaired in three steps, each with the margin that its estimate of
+the wires needs. After the clock tree and after global routing the wires
+are estimated, and the repair mends only ends that miss (a margin of
+-0.01 ps, which also keeps the repair from padding ends that meet hold
+narrowly). The hold ECO on the routed database then extracts the wires,
+reads them at each corner, and repairs with 2 ps. On the routed layouts of
+release 1.0, the extracted wires took at most 2.3 ps from the placement
+estimate at 19 ends in 20 (4.3 ps at 99 in 100), and the sign-off
+extraction read hold 0.2 to 0.9 ps apart from the flow's. Flat timing of
+release 1.0 read the hold of every path inside a partition in shift at the
+fast corner equal to the partition's own run, so no margin is kept for
+the top. Only the port paths differ, and the port budgets cover them (run
+``hold_recovery``).
 
 10.3 Clock Balance
 ------------------

@@ -94,7 +94,8 @@ are equal byte for byte to theirs, and only the GDS headers differ.
 ==============
 
 The sign-off DRC drew 116 of the top's 578 windows, 36 of the bank's 96 and
-a fifth of the apply engine's, and no deck judged the rest of the top die
-(runs/drc_whole_die.rst, ``drc_whole_die`` in ``signoff/pending``). SRAM
+36 of the apply engine's 75, and the rest of each die was not checked by
+DRC. Further seeds on the same layouts covered 38%, 52% and 69% of the
+windows (runs/drc_seeds.rst). SRAM
 timing, power and IR drop rest on the SRAM's typical-only view and are
 estimates.

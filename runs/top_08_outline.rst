@@ -108,5 +108,5 @@ core cycles since commit 2cf744b.
 ==============
 
 The DRC check of the sign-off command draws 116 of the die's 578 windows.
-The whole die is checked by the flow's own KLayout deck in the release
-run, and its record gives what it found.
+The rest of the die was not checked by DRC on this layout (runs/drc_seeds.rst
+gives the windows that further draws on the release layouts covered).
