@@ -20,10 +20,19 @@ signoff_top,ruo_top,signoff,54.5,0.0,12.0,0,664,17302,1646.0,70.6,43dd113,whole 
 bank_07_grant_straps,ruo_bank,signoff,30.3,0.0,15.3,,0,18936,2730.5,60.6,a4afdf9,saturated due buckets in the first class; M5 straps of 0.408 um; whole sign-off passes all but the record
 top_08_outline,ruo_top,final,43.0,0.0,6.1,0,0,17638,1724.8,80.3,aeae1ec,331.56 x 165.78 um outline; straps at 5.4 um on M5 to M7; banks with 0.408 um straps; sign-off setup +43.8 ps and hold +5.2 ps; IR 0.57 % VDD and 0.61 % VSS
 signoff_top_2,ruo_top,signoff,43.8,0.0,5.2,0,0,12680,1582.1,80.3,43a689d,second whole sign-off run with --record: SIGNOFF PASS
-drc_seeds,ruo_top,signoff,,,,,0,,,,321c773,drc check of the release run, default draw; 116 of 578 windows; PASS; 121284 stock markers not judged
+drc_seeds,ruo_top,signoff,,,,,0,,,,321c773,drc check of the release run with the default draw; 116 of 578 windows; PASS; 121284 stock markers not judged
 drc_seeds,ruo_top,signoff,,,,,0,,,,321c773,drc check alone with seed 7 on the release layouts; 116 of 578 windows; PASS; 123813 stock markers not judged
 drc_seeds,ruo_top,signoff,,,,,0,,,,321c773,drc check alone with seed 11 on the release layouts; 116 of 578 windows; PASS; 127432 stock markers not judged
-drc_seeds,ruo_bank,signoff,,,,,0,,,,321c773,drc check of the release run, default draw; 36 of 96 windows; PASS; 42937 stock markers not judged
+drc_seeds,ruo_bank,signoff,,,,,0,,,,321c773,drc check of the release run with the default draw; 36 of 96 windows; PASS; 42937 stock markers not judged
 drc_seeds,ruo_bank,signoff,,,,,0,,,,321c773,drc check alone with seed 7 on the release layouts; 36 of 96 windows; PASS; 45902 stock markers not judged
-drc_seeds,ruo_apply,signoff,,,,,0,,,,321c773,drc check of the release run, default draw; 36 of 75 windows; PASS; 18809 stock markers not judged
+drc_seeds,ruo_apply,signoff,,,,,0,,,,321c773,drc check of the release run with the default draw; 36 of 75 windows; PASS; 18809 stock markers not judged
 drc_seeds,ruo_apply,signoff,,,,,0,,,,321c773,drc check alone with seed 7 on the release layouts; 36 of 75 windows; PASS; 18737 stock markers not judged
+hold_recovery_a,ruo_bank,final,44.5,0.0,11.0,,,17846,2699.5,59.6,,hold margin 2 ps at every step with the new ECO; first derived budgets; 628 hold buffers
+hold_recovery_a,ruo_apply,final,19.9,0.0,6.7,,,23449,4378.6,67.8,,as above; 1027 hold buffers
+hold_recovery_a,ruo_top,final,65.8,0.0,12.0,,,13273,,,,egress outputs without port buffers; 2696 hold buffers of which 970 at the egress ports; not kept
+hold_recovery_b,ruo_bank,final,25.6,0.0,9.4,,,17763,2692.4,,ca3a946,margin -0.01 ps on estimated wires and 2 ps in the ECO; 545 hold buffers; budget check fails
+hold_recovery_b,ruo_apply,final,23.7,0.0,5.6,,,23115,4347.6,,ca3a946,as above; 571 hold buffers; budget check fails
+hold_recovery_b,ruo_top,final,34.2,0.0,12.1,,,12553,1728.5,,ca3a946,port buffers kept; 1644 hold buffers
+hold_recovery_c,ruo_bank,final,25.1,0.0,8.9,,,18316,2747.2,,17c1bd6,minima of the third budget round; 1174 hold buffers; budget check passes
+hold_recovery_c,ruo_apply,final,14.1,0.0,7.9,,,24192,4428.8,,17c1bd6,as above; 1798 hold buffers; budget check passes
+hold_recovery_c,ruo_top,final,16.4,0.0,12.0,,,12079,1717.0,,17c1bd6,1547 hold buffers; flat timing +16.3 ps setup and +7.9 ps hold

@@ -27,17 +27,17 @@ ruo_bank,wire_length_um,161072
 ruo_top,bench_mbist_cycles,2844
 ruo_top,bench_sweep_updates_per_cycle,2
 ruo_top,bench_updates_per_cycle,2
-ruo_top,cell_area_um2,1582.12
+ruo_top,cell_area_um2,1567.51
 ruo_top,core_area_um2,53896.4
 ruo_top,die_area_um2,54966
 ruo_top,excepted_endpoints,28
 ruo_top,exceptions,18
-ruo_top,hold_slack_ns,0.005217
+ruo_top,hold_slack_ns,0.011597
 ruo_top,max_delays_ns,1.0666
 ruo_top,multicycles,3
 ruo_top,period_ns,1.0666
-ruo_top,power_mw,80.7151
-ruo_top,setup_slack_ns,0.043804
+ruo_top,power_mw,80.4847
+ruo_top,setup_slack_ns,0.00611
 ruo_top,synth_cells,5420
 ruo_top,timed_endpoints,14956
-ruo_top,wire_length_um,138228
+ruo_top,wire_length_um,144360
