@@ -78,27 +78,26 @@ buffers, windows and ingress stages add about 120 more.
 
 The requirements estimate the cells of each level, and the locked limits
 allow twice that number after synthesis. The following table gives the
-estimates against the cells of synthesis and of the final layouts (runs
-``bank_07_grant_straps``, ``apply_02_hold`` and ``top_08_outline``, counted
-by ``checks/cell_breakdown.py``, fill, tap and decap cells left out).
+estimates against the cells of synthesis and of the final layouts of
+release 1.1 (run ``release_1_1``, placed cells as the sign-off command
+counts them, fill, tap and decap cells left out).
 
 =============  ==========  ===========  ============  ==================
 Level          Estimate    Synthesis    Placed        Placed, all copies
 =============  ==========  ===========  ============  ==================
-``ruo_bank``   20,000      14,879       18,936        75,744 (four)
-``ruo_apply``  23,000      20,086       27,783        27,783
-``ruo_top``    10,000      5,425        12,680        12,680
-engine         113,000                                116,207
+``ruo_bank``   20,000      14,870       18,308        73,232 (four)
+``ruo_apply``  23,000      20,269       24,192        24,192
+``ruo_top``    10,000      5,420        12,079        12,079
+engine         113,000                                109,503
 =============  ==========  ===========  ============  ==================
 
 The bank lies under its estimate because its storage is in SRAMs and its
-pointers take fewer gates than estimated. The apply engine lies above it
-after layout by its 5,217 hold buffers, which its short paths between scan
-flops need at the fast corner. The
-top holds few cells of its own logic (3,868 and 1,551 flops), and layout
-more than doubles it with the buffers that drive its long wires to the
-partitions (4,779 repair buffers and 456 port buffers) and 1,928 hold
-buffers on its port paths and the partition inputs.
+pointers take fewer gates than estimated. The apply engine's layout adds
+1,798 hold buffers to its synthesized cells, 1,349 of them on scan links. The top holds few cells of its own logic (3,867 and 1,551 flops),
+and layout more than doubles it with the buffers that drive its long wires
+to the partitions (4,545 repair buffers and 474 port buffers) and 1,547 hold
+buffers on its port paths and the partition inputs (runs
+``hold_recovery`` and ``cell_breakdown``).
 
 2 Data Path
 ===========
