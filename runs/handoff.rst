@@ -7,8 +7,15 @@
 Hand-Off Views
 ================
 
-1. Release Build
-================
+1. Release Builds
+=================
+
+``make handoff`` ran on the build of the release 1.1 run
+(runs/release_1_1.rst, commit b35d99b) after ``make signoff``, which had
+already written the hand-off SDCs and the partition budgets for the budget
+check, and exited 0 with every view in agreement with its layout and
+netlist. The paragraphs below describe the same run on the release 1.0
+build.
 
 ``make handoff`` ran on the build of the release run (runs/release_1_0.rst,
 commit 321c773), after ``make signoff``, and exited 0. Every

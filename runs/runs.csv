@@ -36,3 +36,6 @@ hold_recovery_b,ruo_top,final,34.2,0.0,12.1,,,12553,1728.5,,ca3a946,port buffers
 hold_recovery_c,ruo_bank,final,25.1,0.0,8.9,,,18316,2747.2,,17c1bd6,minima of the third budget round; 1174 hold buffers; budget check passes
 hold_recovery_c,ruo_apply,final,14.1,0.0,7.9,,,24192,4428.8,,17c1bd6,as above; 1798 hold buffers; budget check passes
 hold_recovery_c,ruo_top,final,16.4,0.0,12.0,,,12079,1717.0,,17c1bd6,1547 hold buffers; flat timing +16.3 ps setup and +7.9 ps hold
+release_1_1,ruo_bank,signoff,30.6,0.0,8.3,,0,18308,2699.3,60.2,b35d99b,clean checkout with the release bars; SIGNOFF PASS 29 passed
+release_1_1,ruo_apply,signoff,22.3,0.0,8.0,,0,24192,4389.4,68.6,b35d99b,clean checkout with the release bars; SIGNOFF PASS 28 passed
+release_1_1,ruo_top,signoff,6.1,0.0,11.6,,0,12079,1567.5,,b35d99b,clean checkout with the release bars; SIGNOFF PASS 30 passed; own checks and hand-off pass
