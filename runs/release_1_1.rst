@@ -29,6 +29,10 @@ all three levels are equal byte for byte to those of the working build of
 run ``hold_recovery`` (attempt C), whose sign-off runs wrote the figures in
 runs/signoff.csv that the release run's ``record`` check compared with.
 
+CI (``.ci/run`` with an empty HOME) in a fresh clone of commit 93cd07c,
+whose changes after b35d99b are records only, passed all 8 steps in
+17 minutes (``ci: 8 passed, 0 failed``).
+
 A first try added ``--record`` to the release bars, and the sign-off
 command refused it at once (``SIGNOFF ERROR: CI and releases compare
 figures with the record; write it in a run of your own``), so the figures
