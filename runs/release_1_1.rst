@@ -31,7 +31,7 @@ runs/signoff.csv that the release run's ``record`` check compared with.
 
 CI (``.ci/run`` with an empty HOME) in a fresh clone of commit 93cd07c,
 whose changes after b35d99b are records only, passed all 8 steps in
-17 minutes (``ci: 8 passed, 0 failed``).
+16 minutes (``ci: 8 passed, 0 failed``).
 
 A first try added ``--record`` to the release bars, and the sign-off
 command refused it at once (``SIGNOFF ERROR: CI and releases compare
