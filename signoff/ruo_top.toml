@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------
 
 # The second file holds the supply feed points under the chip's bumps,
-# written from the top's layout by make bumps.
-include = ["signoff/ruo_top.limits.toml", "signoff/ruo_top_bumps.toml"]
+# written from the top's layout by make bumps, and the third the modes,
+# crossings, budgets and structure that the ECO's configuration shares.
+include = ["signoff/ruo_top.limits.toml", "signoff/ruo_top_bumps.toml", "signoff/ruo_top_checks.toml"]
 design  = "designs/ruo_top.json"
 patience = 3
 
@@ -13,22 +14,6 @@ patience = 3
 synth = "build/ruo_top/synth/ruo_top.v"
 def   = "build/ruo_top/final/ruo_top.def"
 gds   = "build/ruo_top/final/ruo_top.gds"
-
-# ----------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/ruo_top_func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/ruo_top_mbist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ruo_top_shift.sdc"]
 
 # ----------------------------------------------------------------------
 # Hardened partitions and memories
@@ -50,53 +35,3 @@ lib  = { slow = "build/ruo_apply/views/ruo_apply_slow.lib", fast = "build/ruo_ap
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
-
-# ----------------------------------------------------------------------
-# Resets and crossings
-# ----------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "axi_rst_n"]
-modes  = ["func", "mbist"]
-reason = "both resets are asynchronous at the pins and pass a synchronizer on core_clk"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "axi_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode holds the synchronized resets inactive in shift"
-
-# ----------------------------------------------------------------------
-# Port budgets
-# ----------------------------------------------------------------------
-
-# The scan ports still carry paths in func and mbist, where scan_en holds
-# them idle. The SDC times them there within a fifth of the core period.
-[[timing.port]]
-name      = ["scan_*"]
-modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.2133]
-output_ns = [0.0, 0.2133]
-
-# ----------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = [
-  "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[1]", "s_axi_wstrb[2]",
-  "s_axi_wstrb[3]"
-]
-reason = "registers are decoded on address bits 11:2, and every writable field lies in byte 0"
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "flops are swapped to scan flops and stitched into chains after placement"
