@@ -324,3 +324,28 @@ $(BUILD)/ruo_top/cts.hash:       HASH_INPUTS += $(SCRIPTS)/top_clock.tcl
 $(BUILD)/ruo_top/final.hash:     HASH_INPUTS += $(foreach block,$(top_blocks),$(wildcard \
                                                   $(BLOCK_BUILD)/$(block)/final/$(block).gds)) \
                                                 $(SCRIPTS)/final_stage.tcl $(SCRIPTS)/report_stage.tcl
+
+# ============================================================================
+# ECO: reduction code 7 as unsigned int32 minimum (release 1.2)
+# ============================================================================
+
+# The released RTL, model and benches stay as they are. The ECO's changes
+# are patches in eco/, applied here to a copy, which the ECO's synthesis,
+# benches and sign-off configurations read.
+ECO         := unsigned_min
+ECO_BUILD   := $(BUILD)/eco_$(ECO)
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPIED  := rtl tb model tests constraints models
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/patched.stamp
+
+$(ECO_SRC)/patched.stamp: $(ECO_PATCHES) $(foreach dir,$(ECO_COPIED),$(wildcard $(dir)/*))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
