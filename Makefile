@@ -341,7 +341,9 @@ ECO_COPIED  := rtl tb model tests constraints models
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/patched.stamp
 
-$(ECO_SRC)/patched.stamp: $(ECO_PATCHES) $(foreach dir,$(ECO_COPIED),$(wildcard $(dir)/*))
+$(ECO_BUILD)/src.hash: HASH_INPUTS = $(ECO_PATCHES) $(foreach dir,$(ECO_COPIED),$(wildcard $(dir)/*.*))
+
+$(ECO_SRC)/patched.stamp: $(ECO_BUILD)/src.hash
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
@@ -349,3 +351,10 @@ $(ECO_SRC)/patched.stamp: $(ECO_PATCHES) $(foreach dir,$(ECO_COPIED),$(wildcard 
 	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
+
+include tools/eco.mk
+
+.PHONY: eco-synth eco-apply eco-top
+eco-synth: $(ECO_APPLY)/synth/ruo_apply.v
+eco-apply: $(ECO_APPLY)/abstract.stamp
+eco-top:   $(ECO_TOP)/final.stamp

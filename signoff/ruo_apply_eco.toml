@@ -13,3 +13,37 @@ design  = "designs/ruo_apply_eco.json"
 synth = "build/eco_unsigned_min/ruo_apply/synth/ruo_apply.v"
 def   = "build/eco_unsigned_min/ruo_apply/final/ruo_apply.def"
 gds   = "build/eco_unsigned_min/ruo_apply/final/ruo_apply.gds"
+
+# ----------------------------------------------------------------------
+# Frozen scope
+# ----------------------------------------------------------------------
+
+# Against release 1.1's final layout of the level: the ECO adds cells in
+# free sites and changes no port, pin, outline, clock tree or placed cell.
+[frozen]
+start  = "build/ruo_apply/final/ruo_apply.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "a functional ECO on the routed database of release 1.1"
+
+# ----------------------------------------------------------------------
+# ECO goals
+# ----------------------------------------------------------------------
+
+# From the ECO plan (ECO of the Unsigned Minimum, section 2): 25 cells in
+# the two lanes, with room for five repair buffers; 52 nets whose pins
+# change, with room for the neighbours that the router moves.
+[[goal]]
+figure = "cells_added"
+max    = 30
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 80
