@@ -134,11 +134,12 @@ NETSIM_TB      ?= tb/ruo_ref_pkg.sv tb/ruo_tb.sv
 NETSIM_TESTS   ?= mbist workload hot mbist_fault
 NETSIM_PERIOD  ?= 1.0666
 NETSIM_BUILD   ?= $(CHECKS_BUILD)/netlist_sim
+NETSIM_DESIGN  ?= designs/ruo_top.json
 
 # A run takes the plusargs of its entry in the top's design description, so
 # the fault run injects the same SRAM faults as on the RTL.
 netsim_plusargs = $(shell python3 -c 'import json, sys; \
-  runs = json.load(open("designs/ruo_top.json"))["bench"]["plusargs"]; \
+  runs = json.load(open("$(NETSIM_DESIGN)"))["bench"]["plusargs"]; \
   print(next((run for run in runs if run.split()[0] == "+test=" + sys.argv[1]), "+test=" + sys.argv[1]))' $(1))
 netsim_command = $(SIMULATOR) -nospecify $(NETLIST_MODELS) $(NETSIM_NETLIST) $(NETSIM_TB) \
                    --top ruo_tb $(call netsim_plusargs,$(1)) +period_ns=$(NETSIM_PERIOD)

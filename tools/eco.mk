@@ -6,8 +6,6 @@
 # The ECO starts from release 1.1's final database of the apply engine, as
 # make rebuilds it, and works in folders of its own under $(ECO_BUILD), so
 # that the release's databases stay as they are.
-ECO_APPLY := $(ECO_BUILD)/ruo_apply
-ECO_TOP   := $(ECO_BUILD)/ruo_top
 ECO_BLOCK := $(ECO_BUILD)/blocks
 
 eco_results = $(abspath $(ECO_BUILD))/$(1)/orfs/results/asap7/$(1)/base

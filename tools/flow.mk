@@ -183,7 +183,7 @@ top_view_kit_slow    := SS
 top_view_kit_fast    := FF
 top_view_kit_typical := TT
 top_view_liberty = $(filter-out %/fakeregfile_128x64.lib,$(call kit_liberty,$(top_view_kit_$(1)))) \
-                   $(foreach block,ruo_bank ruo_apply,$(BLOCK_BUILD)/$(block)/views/$(block)_$(1).lib)
+                   $(foreach block,ruo_bank ruo_apply,$(call release_views,$(block))/$(block)_$(1).lib)
 
 define top_view_session
 	ABSTRACT_LIBERTY="$(call top_view_liberty,$(1))" ABSTRACT_ODB=$(BUILD)/ruo_top/final/ruo_top.odb \
