@@ -9,6 +9,14 @@ BUILD     ?= build
 LEVELS    := ruo_bank ruo_apply ruo_top
 RTL       := $(sort $(wildcard rtl/*.sv))
 
+# Release 1.2 is release 1.1 with the ECO that makes reduction code 7 the
+# unsigned minimum. The ECO works on copies in folders of its own.
+ECO       := unsigned_min
+ECO_BUILD := $(BUILD)/eco_$(ECO)
+ECO_SRC   := $(ECO_BUILD)/src
+ECO_APPLY := $(ECO_BUILD)/ruo_apply
+ECO_TOP   := $(ECO_BUILD)/ruo_top
+
 .PHONY: all synth floorplan place cts route eco final ci ci-flow equivalence signoff clean FORCE
 all: place
 
@@ -100,21 +108,24 @@ final:     $(addprefix final-,$(LEVELS))
 ci-flow: $(BUILD)/ruo_bank/check.stamp equivalence
 
 # A landing also runs the model's tests, the sign-off command's function
-# groups on every level (mutants and coverage since RTL freeze), its early
-# constraint checks on the placed bank and on the other levels' netlists,
-# and the floorplan and scan targets of the placed bank. Every step runs,
-# and the last line counts them.
+# groups on every level (mutants and coverage since RTL freeze), the ECO's
+# patched benches on its patched RTL, the command's early constraint checks
+# on the placed bank and on the other levels' netlists, and the floorplan
+# and scan targets of the placed bank. Every step runs, and the last line
+# counts them.
 CI_STEPS := \
   "python3 -m pytest -q tests" \
   "signoff run signoff/ruo_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_bank" \
   "signoff run signoff/ruo_apply.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_apply" \
   "signoff run signoff/ruo_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_top" \
+  "signoff run signoff/ruo_apply_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_ruo_apply_eco" \
+  "signoff run signoff/ruo_top_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_ruo_top_eco" \
   "signoff run signoff/ruo_bank.toml --early $(BUILD)/ruo_bank/place/ruo_bank.def --out $(BUILD)/signoff/ci_early_ruo_bank" \
   "signoff run signoff/ruo_apply.toml --early $(BUILD)/ruo_apply/synth/ruo_apply.v --out $(BUILD)/signoff/ci_early_ruo_apply" \
   "signoff run signoff/ruo_top.toml --early $(BUILD)/ruo_top/synth/ruo_top.v --out $(BUILD)/signoff/ci_early_ruo_top" \
   "python3 checks/floorplan_check.py ruo_bank $(BUILD)/ruo_bank/place/ruo_bank.def --config flow/ruo_bank/config.mk --floorplan-def $(BUILD)/ruo_bank/floorplan/ruo_bank.def"
 
-ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.v
+ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.v $(ECO_SRC)/patched.stamp
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
@@ -127,6 +138,31 @@ ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.
 # Sign-off
 # ============================================================================
 
+# make signoff and make handoff build release 1.2: the bank and the top's
+# own layout of release 1.1, and the apply engine with the ECO, whose GDS
+# the top merges again. RELEASE=1.1 gives release 1.1 alone.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.1)
+release_dir_ruo_apply := $(BUILD)/ruo_apply
+release_gds_ruo_top   := $(BUILD)/ruo_top
+release_src           := .
+release_design_ruo_top := designs/ruo_top.json
+release_config_ruo_apply := ruo_apply
+release_config_ruo_top   := ruo_top
+else
+release_dir_ruo_apply := $(ECO_APPLY)
+release_gds_ruo_top   := $(ECO_TOP)
+release_src           := $(ECO_SRC)
+release_design_ruo_top := designs/ruo_top_eco.json
+release_config_ruo_apply := ruo_apply_eco
+release_config_ruo_top   := ruo_top_eco
+endif
+release_dir_ruo_bank    := $(BUILD)/ruo_bank
+release_dir_ruo_top     := $(BUILD)/ruo_top
+release_config_ruo_bank := ruo_bank
+release_views            = $(release_dir_$(1))/views
+release_lefs            := $(foreach block,ruo_bank ruo_apply,$(call release_views,$(block))/$(block).lef)
+
 # The partitions sign off first, since the top's check of its levels reads
 # their reports. One whole run at a time: a run of the top takes most of the
 # machine's memory.
@@ -134,12 +170,16 @@ ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.
 signoff: $(addprefix signoff-,$(LEVELS)) own-checks
 
 signoff-ruo_bank:  final-ruo_bank abstract-ruo_bank
-signoff-ruo_apply: final-ruo_apply abstract-ruo_apply signoff-ruo_bank
-signoff-ruo_top:   final-ruo_top signoff-ruo_apply bumps-current
+signoff-ruo_apply: $(release_dir_ruo_apply)/abstract.stamp signoff-ruo_bank
+signoff-ruo_top:   final-ruo_top $(release_gds_ruo_top)/final.stamp signoff-ruo_apply bumps-current
+ifneq ($(RELEASE),1.1)
+signoff-ruo_apply: $(ECO_APPLY)/synth/ruo_apply.v $(ECO_SRC)/patched.stamp
+signoff-ruo_top:   $(ECO_SRC)/patched.stamp
+endif
 # SIGNOFF_FLAGS=--release applies the release bars at every level.
 SIGNOFF_FLAGS ?=
 $(addprefix signoff-,$(LEVELS)):
-	signoff run signoff/$(@:signoff-%=%).toml -j 4 $(SIGNOFF_FLAGS)
+	signoff run signoff/$(release_config_$(@:signoff-%=%)).toml -j 4 $(SIGNOFF_FLAGS)
 
 # The top's IR analysis is fed under the chip's bumps, at points on its M9
 # straps. make bumps writes them from the top's layout, and the sign-off
@@ -155,42 +195,71 @@ bumps-current: final-ruo_top
 	@cmp -s $(BUILD)/checks/ruo_top_bumps.toml $(BUMPS) || \
 	  (echo "FAIL $(BUMPS) does not match the top's layout: run make bumps"; exit 1)
 
-# The targets that the sign-off command does not measure. Every check runs,
-# and the target fails at the end if any of them failed.
-final_netlists = $(foreach level,$(LEVELS),$(CHECKS_BUILD)/netlists/$(level)/final/$(level).v)
+# The targets that the sign-off command does not measure, on the layouts of
+# the release. Every check runs, and the target fails at the end if any of
+# them failed.
+release_def      = $(release_dir_$(1))/final/$(1).def
+release_netlist  = $(CHECKS_BUILD)/netlists/$(patsubst $(BUILD)/%,%,$(release_dir_$(1)))/final/$(1).v
+final_netlists   = $(foreach level,$(LEVELS),$(call release_netlist,$(level)))
+scan_netlists    = $(if $(filter ruo_top,$(1)),$(final_netlists),$(call release_netlist,$(1)))
+release_xprop    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(release_design_ruo_top)"))["files"]))')
+release_checks   = PARTITION_LEF="$(release_lefs)"
+flat_abstracts   = $(foreach block,ruo_bank ruo_apply,$(call release_views,$(block))/$(block)_$(1).lib)
+flat_block_spefs = $(foreach bank,0 1 2 3,u_bank$(bank) $(BUILD)/ruo_bank/final/ruo_bank.spef) \
+                   u_apply $(release_dir_ruo_apply)/final/ruo_apply.spef
 
-own-checks: final
+own-checks: final $(release_dir_ruo_apply)/abstract.stamp $(release_gds_ruo_top)/final.stamp
 	@failed=""; \
 	for level in $(LEVELS); do \
 	  echo "== floorplan $$level"; \
 	  views=""; \
-	  if [ $$level = ruo_top ]; then views="--lef $(BUILD)/ruo_bank/views/ruo_bank.lef --lef $(BUILD)/ruo_apply/views/ruo_apply.lef"; fi; \
-	  python3 checks/floorplan_check.py $$level $(BUILD)/$$level/final/$$level.def $$views \
+	  if [ $$level = ruo_top ]; then views="$(addprefix --lef ,$(release_lefs))"; fi; \
+	  case $$level in \
+	    ruo_bank) def=$(call release_def,ruo_bank) ;; \
+	    ruo_apply) def=$(call release_def,ruo_apply) ;; \
+	    ruo_top) def=$(call release_def,ruo_top) ;; \
+	  esac; \
+	  python3 checks/floorplan_check.py $$level $$def $$views \
 	    --config flow/$$level/config.mk --floorplan-def $(BUILD)/$$level/floorplan/$$level.def \
 	    || failed="$$failed floorplan-$$level"; \
 	done; \
 	echo "== SLVT share"; \
-	python3 checks/vt_share.py $(BUILD)/ruo_top/final/ruo_top.def \
-	  $(BUILD)/ruo_bank/final/ruo_bank.def $(BUILD)/ruo_bank/final/ruo_bank.def \
-	  $(BUILD)/ruo_bank/final/ruo_bank.def $(BUILD)/ruo_bank/final/ruo_bank.def \
-	  $(BUILD)/ruo_apply/final/ruo_apply.def || failed="$$failed vt-share"; \
+	python3 checks/vt_share.py $(call release_def,ruo_top) \
+	  $(call release_def,ruo_bank) $(call release_def,ruo_bank) \
+	  $(call release_def,ruo_bank) $(call release_def,ruo_bank) \
+	  $(call release_def,ruo_apply) || failed="$$failed vt-share"; \
 	echo "== channels"; \
-	python3 checks/channel_check.py $(BUILD)/ruo_top/final/ruo_top.def \
-	  --lef $(BUILD)/ruo_bank/views/ruo_bank.lef --lef $(BUILD)/ruo_apply/views/ruo_apply.lef || failed="$$failed channels"; \
+	python3 checks/channel_check.py $(call release_def,ruo_top) \
+	  $(addprefix --lef ,$(release_lefs)) || failed="$$failed channels"; \
 	echo "== four-state reset"; \
-	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST="$(final_netlists)" || failed="$$failed xprop"; \
+	$(MAKE) --no-print-directory check-xprop $(release_checks) XPROP_RTL="$(release_xprop)" \
+	  XPROP_NETLIST="$(final_netlists)" || failed="$$failed xprop"; \
 	for level in $(LEVELS); do \
 	  echo "== scan shift $$level"; \
-	  $(MAKE) --no-print-directory check-scan LEVEL=$$level SCAN_STAGE=final || failed="$$failed scan-$$level"; \
+	  case $$level in \
+	    ruo_bank) netlists="$(call scan_netlists,ruo_bank)" ;; \
+	    ruo_apply) netlists="$(call scan_netlists,ruo_apply)" ;; \
+	    ruo_top) netlists="$(call scan_netlists,ruo_top)" ;; \
+	  esac; \
+	  $(MAKE) --no-print-directory check-scan $(release_checks) LEVEL=$$level SCAN_NETLIST="$$netlists" \
+	    || failed="$$failed scan-$$level"; \
 	done; \
-	echo "== drain latency"; $(MAKE) --no-print-directory check-drain-latency DRAIN_STAGE=final || failed="$$failed drain-latency"; \
-	echo "== netlist simulation"; $(MAKE) --no-print-directory check-netlist-sim || failed="$$failed netlist-sim"; \
+	echo "== drain latency"; \
+	$(MAKE) --no-print-directory check-drain-latency $(release_checks) DRAIN_STAGE=final \
+	  DRAIN_NETLIST=$(call release_netlist,ruo_bank) || failed="$$failed drain-latency"; \
+	echo "== netlist simulation"; \
+	$(MAKE) --no-print-directory check-netlist-sim $(release_checks) NETSIM_DESIGN=$(release_design_ruo_top) \
+	  NETSIM_NETLIST="$(foreach level,ruo_top ruo_bank ruo_apply,$(release_dir_$(level))/final/$(level).v)" \
+	  NETSIM_TB="$(release_src)/tb/ruo_ref_pkg.sv $(release_src)/tb/ruo_tb.sv" || failed="$$failed netlist-sim"; \
 	echo "== flat timing"; \
-	$(MAKE) --no-print-directory check-flat-timing FLAT_STAGE=final || failed="$$failed flat-timing"; \
+	$(MAKE) --no-print-directory check-flat-timing $(release_checks) FLAT_NETLISTS="$(final_netlists)" \
+	  FLAT_TOP_NETLIST=$(call release_netlist,ruo_top) FLAT_ABSTRACT_LEF="$(release_lefs)" \
+	  FLAT_ABSTRACTS_slow="$(call flat_abstracts,slow)" FLAT_ABSTRACTS_fast="$(call flat_abstracts,fast)" \
+	  FLAT_BLOCK_SPEF="$(flat_block_spefs)" || failed="$$failed flat-timing"; \
 	echo "== partition budgets"; \
 	$(MAKE) --no-print-directory $(HANDOFF_WORK)/budgets.stamp || failed="$$failed partition-budgets"; \
-	if [ -n "$$failed" ]; then echo "own checks failing:$$failed"; exit 1; fi; \
-	echo "own checks passed"
+	if [ -n "$$failed" ]; then echo "own checks of release $(RELEASE) failing:$$failed"; exit 1; fi; \
+	echo "own checks of release $(RELEASE) passed"
 
 # ============================================================================
 # Hand-off
@@ -206,12 +275,20 @@ HANDOFF_MODES   := func mbist shift
 HANDOFF_CORNERS := slow fast typical
 STA             := sta -no_init -exit
 
-handoff_views_ruo_bank  := $(BUILD)/ruo_bank/views
-handoff_views_ruo_apply := $(BUILD)/ruo_apply/views
+# The views are those of the release (RELEASE, under Sign-off).
+handoff_views_ruo_bank  := $(call release_views,ruo_bank)
+handoff_views_ruo_apply := $(call release_views,ruo_apply)
 handoff_views_ruo_top   := $(TOP_VIEWS)
-handoff_stamp_ruo_bank  := $(BUILD)/ruo_bank/abstract.stamp
-handoff_stamp_ruo_apply := $(BUILD)/ruo_apply/abstract.stamp
+handoff_stamp_ruo_bank  := $(release_dir_ruo_bank)/abstract.stamp
+handoff_stamp_ruo_apply := $(release_dir_ruo_apply)/abstract.stamp
 handoff_stamp_ruo_top   := $(TOP_VIEWS)/abstract.stamp
+handoff_gds_ruo_bank    := $(release_dir_ruo_bank)/final/ruo_bank.gds
+handoff_gds_ruo_apply   := $(release_dir_ruo_apply)/final/ruo_apply.gds
+handoff_gds_ruo_top     := $(release_gds_ruo_top)/final/ruo_top.gds
+handoff_final_ruo_top   := $(release_gds_ruo_top)/final.stamp
+
+# The top's own views link the partitions' views of the release.
+$(TOP_VIEWS)/abstract.stamp: $(handoff_stamp_ruo_bank) $(handoff_stamp_ruo_apply)
 
 # Libraries of level $(1) at corner $(2); the top links the partitions'
 # timing views.
@@ -219,9 +296,9 @@ handoff_liberty = $(liberty_$(2)) $(if $(filter ruo_top,$(1)),\
                     $(foreach block,ruo_bank ruo_apply,$(handoff_views_$(block))/$(block)_$(2).lib))
 
 define handoff_level
-$(HANDOFF_WORK)/$(1)_views.stamp: $(BUILD)/$(1)/final.stamp $(handoff_stamp_$(1))
+$(HANDOFF_WORK)/$(1)_views.stamp: $(release_dir_$(1))/final.stamp $(handoff_final_$(1)) $(handoff_stamp_$(1))
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)
-	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef $(HANDOFF)/$(1)/
+	cp $(handoff_gds_$(1)) $(release_dir_$(1))/final/$(1).v $(release_dir_$(1))/final/$(1).spef $(HANDOFF)/$(1)/
 	cp $(handoff_views_$(1))/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(handoff_views_$(1))/$(1)_$(corner).lib) \
 	   $(HANDOFF)/$(1)/
 	touch $$@
@@ -232,7 +309,7 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(HANDOFF_WORK)/$(1)_views.st
                             checks/handoff_sdc.tcl checks/sdc_read_check.tcl checks/handoff_sdc_gaps.tsv
 	mkdir -p $(HANDOFF_WORK)/sdc
 	SDC_LIBERTY_SLOW="$(call handoff_liberty,$(1),slow)" SDC_LIBERTY_FAST="$(call handoff_liberty,$(1),fast)" \
-	  SDC_ODB=$(BUILD)/$(1)/final/$(1).odb SDC_SPEF=$(BUILD)/$(1)/final/$(1).spef SDC_SOURCE=$$< SDC_OUT=$$@ \
+	  SDC_ODB=$(release_dir_$(1))/final/$(1).odb SDC_SPEF=$(release_dir_$(1))/final/$(1).spef SDC_SOURCE=$$< SDC_OUT=$$@ \
 	  $(TIMER) checks/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1)_$$*.log 2>&1 \
 	  || (tail -5 $(HANDOFF_WORK)/sdc/$(1)_$$*.log; rm -f $$@; exit 1)
 	! grep -E "WARNING STA-[0-9]+.*(not found|matches nothing|no match|does nothing)" \
@@ -278,25 +355,22 @@ handoff: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)_views.stamp \
            $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc)) \
          $(HANDOFF_WORK)/budgets.stamp
 	@failed=""; \
-	for level in $(LEVELS); do \
-	  echo "== views of $$level"; \
-	  python3 checks/abstract_check.py $$level --lef $(HANDOFF)/$$level/$$level.lef \
-	    --def $(BUILD)/$$level/final/$$level.def --netlist $(HANDOFF)/$$level/$$level.v \
-	    $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF)/$$level/$${level}_$(corner).lib) \
-	    || failed="$$failed $$level"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "hand-off views disagree:$$failed"; exit 1; fi; \
-	echo "hand-off views agree with the layouts and netlists"
+	$(foreach level,$(LEVELS),echo "== views of $(level)"; \
+	  python3 checks/abstract_check.py $(level) --lef $(HANDOFF)/$(level)/$(level).lef \
+	    --def $(call release_def,$(level)) --netlist $(HANDOFF)/$(level)/$(level).v \
+	    $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF)/$(level)/$(level)_$(corner).lib) \
+	    || failed="$$failed $(level)"; ) \
+	if [ -n "$$failed" ]; then echo "hand-off views of release $(RELEASE) disagree:$$failed"; exit 1; fi; \
+	echo "hand-off views of release $(RELEASE) agree with the layouts and netlists"
 
 # Layout pictures for the documents, drawn by OpenROAD from the final DEFs.
 .PHONY: pictures
 pictures:
-	for level in ruo_bank ruo_apply; do \
-	  PICTURE_DEF=$(BUILD)/$$level/final/$$level.def PICTURE_LEFS="" PICTURE_PNG=doc/$${level}_layout.png \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/layout_picture.tcl || exit 1; \
-	done
-	PICTURE_DEF=$(BUILD)/ruo_top/final/ruo_top.def PICTURE_PNG=doc/ruo_top_layout.png PICTURE_HIDE="M8 M9 V7 V8" \
-	  PICTURE_LEFS="$(BUILD)/ruo_bank/views/ruo_bank.lef $(BUILD)/ruo_apply/views/ruo_apply.lef" \
+	$(foreach level,ruo_bank ruo_apply,\
+	  PICTURE_DEF=$(call release_def,$(level)) PICTURE_LEFS="" PICTURE_PNG=doc/$(level)_layout.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/layout_picture.tcl || exit 1; )
+	PICTURE_DEF=$(call release_def,ruo_top) PICTURE_PNG=doc/ruo_top_layout.png PICTURE_HIDE="M8 M9 V7 V8" \
+	  PICTURE_LEFS="$(release_lefs)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/layout_picture.tcl
 
 clean:
@@ -332,9 +406,6 @@ $(BUILD)/ruo_top/final.hash:     HASH_INPUTS += $(foreach block,$(top_blocks),$(
 # The released RTL, model and benches stay as they are. The ECO's changes
 # are patches in eco/, applied here to a copy, which the ECO's synthesis,
 # benches and sign-off configurations read.
-ECO         := unsigned_min
-ECO_BUILD   := $(BUILD)/eco_$(ECO)
-ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_COPIED  := rtl tb model tests constraints models
 
