@@ -195,6 +195,10 @@ Address             Name               Access  Fields (reset value)             
 Here k runs from 0 to 15. Unused bits read as 0. Every other address is
 unmapped, including 0x10C + 16k. The reduction codes and the element sizes
 are listed in the specification (Serin-RUO Specification, section 2.9).
+Reduction code 7 is the unsigned int32 minimum from release 1.2, and in
+releases 1.0 and 1.1 it acts as int32 add. The atomic's operation at the
+memory engine follows the opcode field, so a kernel that uses code 7 is
+given the opcode of an unsigned minimum.
 
 STATUS.idle is 1 when the engine has been idle for 16 consecutive core
 cycles (Serin-RUO Specification, section 6.4). mbist_done is cleared by the

@@ -407,11 +407,17 @@ Field       Bits     Values
 ==========  =======  =====================================================
 reduction   [2:0]    0 int32 add, 1 int32 min (signed), 2 int32 max
                      (signed), 3 int32 OR, 4 FP32 add, 5 FP32 min,
-                     6 FP32 max, 7 reserved (acts as int32 add)
+                     6 FP32 max, 7 int32 min (unsigned, from release
+                     1.2)
 size_log2   [4:3]    element size of 1, 2, 4 or 8 bytes
 opcode      [12:5]   egress opcode
 base        [76:13]  64-bit base address
 ==========  =======  =====================================================
+
+Code 7 is the unsigned int32 minimum from release 1.2. In releases 1.0 and
+1.1 it is reserved and acts as int32 add. Like the other integer
+reductions it takes one ALU stage and forwards its result to the next
+update without a stall, and its operands are not made canonical.
 
 The atomic address is base + (vertex ID << size_log2), wrapping at 64 bits.
 The address and opcode come from the descriptor read as the atomic enters
@@ -445,7 +451,8 @@ egress stages.
 ============
 
 Integer reductions use two's complement with a wrapping add, signed min and
-max, and bitwise OR.
+max, and bitwise OR. Code 7 (from release 1.2) takes both values as
+unsigned 32-bit numbers, so 0xFFFFFFFF orders above every other value.
 
 Every FP32 operand is made canonical when it enters the window, at
 allocation or on a hit. A subnormal becomes a zero of the same sign, and any
@@ -466,10 +473,11 @@ use one associative and commutative operation. minimumNumber and
 maximumNumber are such operations once -0 is ordered below +0 and a NaN acts
 as an empty operand. An older minNum, or a min that may return either zero,
 would let the final memory value depend on whether two updates met in the
-window. The memory engine's FP32 atomics must follow these same rules,
-including the flush of subnormals to zero. FP32 add is the one exception,
-and its result depends on the grouping, which is why section 2.8 fixes the
-order of the additions.
+window. The unsigned minimum of code 7 is associative and commutative as
+well, so the rule holds for it too. The memory engine's FP32 atomics must
+follow these same rules, including the flush of subnormals to zero. FP32
+add is the one exception, and its result depends on the grouping, which is
+why section 2.8 fixes the order of the additions.
 
 4 Throughput
 ============
