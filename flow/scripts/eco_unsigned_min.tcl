@@ -750,10 +750,16 @@ puts "hold after the ECO"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# Worst setup and hold slack through each new cell, and the worst path
+# through each compare.
 foreach inst $new_cells {
-  puts "ECO: paths through [$inst getName]"
-  report_checks -through [get_pins [$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]] \
-    -path_delay max -format end -digits 1
+  set pin [get_pins [$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]]
+  set slacks {}
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -through $pin -path_delay $delay] 0]
+    lappend slacks [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+  }
+  puts [format "ECO: %-40s setup %7s ps, hold %7s ps" [$inst getName] {*}$slacks]
 }
 foreach {prefix net polarity} $compare_nets {
   report_checks -through [get_nets [$net getName]] -path_delay max -digits 1
