@@ -29,8 +29,8 @@ reason = "a functional ECO on the routed database of release 1.1"
 # ECO goals
 # ----------------------------------------------------------------------
 
-# From the ECO plan (ECO of the Unsigned Minimum, section 2): 25 cells in
-# the two lanes, with room for five repair buffers; 52 nets whose pins
+# From the ECO plan (ECO of the Unsigned Minimum, section 2): 26 cells in
+# the two lanes, with room for four repair buffers; 55 nets whose pins
 # change, with room for the neighbours that the router moves.
 [[goal]]
 figure = "cells_added"

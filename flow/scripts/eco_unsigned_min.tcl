@@ -117,31 +117,6 @@ proc fanin_cone {pins} {
   return $order
 }
 
-# The registers that a net reaches through combinational cells.
-proc fanout_registers {net} {
-  set registers [dict create]
-  set seen [dict create]
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set current [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      set inst [$iterm getInst]
-      if {[is_source $inst]} {
-        dict set registers [$inst getName] 1
-        continue
-      }
-      if {[dict exists $seen [$inst getName]]} { continue }
-      dict set seen [$inst getName] 1
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-      }
-    }
-  }
-  return [dict keys $registers]
-}
-
 # ============================================================================
 # Logic simulation of a cone
 # ============================================================================
@@ -355,10 +330,43 @@ proc flavour {inst} {
 # Register states of a lane
 # ============================================================================
 
-# Random states of every register of a lane's window write cone, with the
-# code register holding the given code in every vector and one entry
-# selected, so that the accumulator is that entry's partial0. Returns the
-# states by net, and the accumulator and operand of each vector.
+# Operand pairs of the vectors: first every ordered pair of the corner
+# values, then equal values, then pairs that agree above bit k and differ
+# below it for every k, so that a compare of the upper bits alone cannot
+# pass for the whole compare; the rest random.
+proc operand_pairs {} {
+  set corners {0x00000000 0x00000001 0x7FFFFFFF 0x80000000 0xFFFFFFFE 0xFFFFFFFF}
+  set pairs {}
+  foreach a $corners {
+    foreach b $corners { lappend pairs [list [expr {$a}] [expr {$b}]] }
+  }
+  set a [expr {[random_word] & 0xFFFFFFFF}]
+  lappend pairs [list $a $a]
+  for {set k 1} {$k < 32} {incr k} {
+    set a [expr {[random_word] & 0xFFFFFFFF}]
+    set low [expr {([random_word] % ((1 << $k) - 1)) + 1}]
+    lappend pairs [list $a [expr {$a ^ $low}]]
+  }
+  while {[llength $pairs] < $::vectors} {
+    lappend pairs [list [expr {[random_word] & 0xFFFFFFFF}] [expr {[random_word] & 0xFFFFFFFF}]]
+  }
+  return $pairs
+}
+
+# The word of one bit of a value over the vectors.
+proc bit_word {words bit} {
+  set word 0
+  for {set i 0} {$i < $::vectors} {incr i} {
+    set word [expr {$word | ((([lindex $words $i] >> $bit) & 1) << $i)}]
+  }
+  return $word
+}
+
+# States of every register of a lane's window write cone, with the code
+# register holding the given code in every vector and one entry selected,
+# so that the accumulator is that entry's partial0. The other registers are
+# random. Returns the states by net, and the accumulator and operand of
+# each vector.
 proc lane_states {prefix code} {
   set values [dict create]
   foreach bit {0 1 2} {
@@ -366,36 +374,28 @@ proc lane_states {prefix code} {
     set values [set_state $values [register_qn "$prefix.reduce_reduction\\\[$bit\\\]\$_DFF_P_"] $states]
   }
   set entries {}
-  for {set i 0} {$i < $::vectors} {incr i} {
+  set accumulators {}
+  set operands {}
+  foreach pair [operand_pairs] {
     lappend entries [expr {int(rand() * 8)}]
-  }
-  for {set entry 0} {$entry < 8} {incr entry} {
-    set states 0
-    for {set i 0} {$i < $::vectors} {incr i} {
-      if {[lindex $entries $i] == $entry} { set states [expr {$states | (1 << $i)}] }
-    }
-    set values [set_state $values [register_qn "$prefix.reduce_entry\\\[$entry\\\]\$_DFF_P_"] $states]
+    lappend accumulators [lindex $pair 0]
+    lappend operands [lindex $pair 1]
   }
 
-  set operands [lrepeat $::vectors 0]
   for {set bit 0} {$bit < 32} {incr bit} {
-    set states [random_word]
-    set values [set_state $values [register_qn "$prefix.reduce_operand\\\[$bit\\\]\$_DFF_P_"] $states]
-    for {set i 0} {$i < $::vectors} {incr i} {
-      lset operands $i [expr {[lindex $operands $i] | ([bit_of $states $i] << $bit)}]
-    }
+    set name "$prefix.reduce_operand\\\[$bit\\\]\$_DFF_P_"
+    set values [set_state $values [register_qn $name] [bit_word $operands $bit]]
   }
-  set accumulators [lrepeat $::vectors 0]
   for {set entry 0} {$entry < 8} {incr entry} {
+    set selected 0
+    for {set i 0} {$i < $::vectors} {incr i} {
+      if {[lindex $entries $i] == $entry} { set selected [expr {$selected | (1 << $i)}] }
+    }
+    set values [set_state $values [register_qn "$prefix.reduce_entry\\\[$entry\\\]\$_DFF_P_"] $selected]
     for {set bit 0} {$bit < 32} {incr bit} {
-      set states [random_word]
+      set states [expr {([bit_word $accumulators $bit] & $selected) | ([random_word] & ~$selected & $::all_ones)}]
       set name "$prefix.u_window.g_entry\\\[$entry\\\].partial0\\\[$bit\\\]\$_DFF_P_"
       set values [set_state $values [register_qn $name] $states]
-      for {set i 0} {$i < $::vectors} {incr i} {
-        if {[lindex $entries $i] == $entry} {
-          lset accumulators $i [expr {[lindex $accumulators $i] | ([bit_of $states $i] << $bit)}]
-        }
-      }
     }
   }
   return [list $values $accumulators $operands]
@@ -561,18 +561,29 @@ foreach lane {0 1} {
   # ------------------------------------------------------------------------
 
   # The cells of the compare's cone that read a sign, or a cell that does,
-  # see the inverted signs. Where such a cell also feeds another register
-  # (the FP32 adder shares gates with the compare), it keeps its place for
-  # that register and the compare takes a copy of it.
+  # see the inverted signs. A cell whose output is itself a sign (a buffer,
+  # an inverter or the accumulator select) passes the sign on and is left
+  # alone, so every sign is inverted once. Where such a cell also feeds
+  # logic outside the compare (the FP32 adder shares gates with it), it
+  # keeps its place for that logic and the compare takes a copy of it.
   set root_pins {}
   foreach {net polarity} $roots {
     lappend root_pins [lindex [outside_loads $net {}] 0]
+  }
+  set root_names [dict create]
+  foreach {net polarity} $roots {
+    dict set root_names [$net getName] 1
+  }
+  set compare_cells [fanin_cone $root_pins]
+  set compare_cone [dict create]
+  foreach inst $compare_cells {
+    dict set compare_cone [$inst getName] 1
   }
   set flipped_nets [dict create]
   set copies [dict create]
   set dependent [dict create]
   set index 0
-  foreach inst [fanin_cone $root_pins] {
+  foreach inst $compare_cells {
     set output [[$inst getFirstOutput] getNet]
     if {[dict exists $signs [$output getName]]} { continue }
     set inputs {}
@@ -598,9 +609,13 @@ foreach lane {0 1} {
     if {!$reads} { continue }
     dict set dependent [$output getName] 1
 
+    # A cell is the compare's own when every load of its output lies in the
+    # compare's cone, or its output is a compare net.
     set shared 0
-    foreach register [fanout_registers $output] {
-      if {![string match "$prefix.u_window.g_entry*partial0*" $register]} { set shared 1 }
+    if {![dict exists $root_names [$output getName]]} {
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && ![dict exists $compare_cone [[$load getInst] getName]]} { set shared 1 }
+      }
     }
     if {$shared} {
       set connections {}
@@ -612,7 +627,7 @@ foreach lane {0 1} {
       }
       set copy [add_cell [[$inst getMaster] getName] lane${lane}_compare$index $connections]
       dict set copies [$output getName] $copy
-      puts "ECO: $prefix [$inst getName] is shared with another register and copied"
+      puts "ECO: $prefix [$inst getName] also feeds logic outside the compare and is copied"
       incr index
     } else {
       foreach {pin net} $inputs {
