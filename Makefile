@@ -17,6 +17,10 @@ ECO_SRC   := $(ECO_BUILD)/src
 ECO_APPLY := $(ECO_BUILD)/ruo_apply
 ECO_TOP   := $(ECO_BUILD)/ruo_top
 
+# The model's tests, which the patched copy changes. The tests of the
+# project's own checks run on the repository alone.
+ECO_MODEL_TESTS := tests/test_model.py tests/test_checker.py tests/test_cases.py tests/test_fp32.py
+
 .PHONY: all synth floorplan place cts route eco final ci ci-flow equivalence signoff clean FORCE
 all: place
 
@@ -118,6 +122,7 @@ CI_STEPS := \
   "signoff run signoff/ruo_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_bank" \
   "signoff run signoff/ruo_apply.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_apply" \
   "signoff run signoff/ruo_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_top" \
+  "cd $(ECO_SRC) && python3 -m pytest -q $(ECO_MODEL_TESTS)" \
   "signoff run signoff/ruo_apply_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_ruo_apply_eco" \
   "signoff run signoff/ruo_top_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_ruo_top_eco" \
   "signoff run signoff/ruo_bank.toml --early $(BUILD)/ruo_bank/place/ruo_bank.def --out $(BUILD)/signoff/ci_early_ruo_bank" \
@@ -408,6 +413,7 @@ $(BUILD)/ruo_top/final.hash:     HASH_INPUTS += $(foreach block,$(top_blocks),$(
 # benches and sign-off configurations read.
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_COPIED  := rtl tb model tests constraints models
+
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/patched.stamp
