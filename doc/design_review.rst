@@ -387,3 +387,100 @@ one as the first to work. The review found three faults.
      - The interface states that the sender stops before software waits
        for idle.
      - none needed
+
+7 Review of the Release 1.2 ECO
+===============================
+
+The plan of the ECO that makes reduction code 7 the unsigned minimum (the
+change, the cells it touches in each lane, placement, routing, timing and
+the frozen scope) was reviewed once, against the requirements and the
+specification alone. The first version of the ECO script had already been
+run on the layout when the review took place, so the fixes below were made
+to that script afterwards (ECO of the Unsigned Minimum, section 4). The
+review found the following eight faults and risks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 26 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - A sign reaches the compare through an inverter (the operand
+       register has QN only) or the accumulator select. If both the
+       inverter and the compare gate behind it got an XOR, the sign would be
+       inverted twice: code 7 with accumulator 0x00000001 and operand
+       0x80000000 would write 0x80000000.
+     - medium
+     - A gate whose output is itself a sign passes it on and gets no XOR,
+       so every path inverts a sign once. The script did so already; the
+       plan now states it.
+     - the ECO's check of the partial0 inputs; sign-off equiv and rtl;
+       apply bench ``unsigned_min`` (pair 1, 0x80000000)
+   * - ECO-2
+     - The check in the script takes its code-7 reference from the
+       unpatched netlist at code 1. Bit 31 of a signed minimum equals
+       a[31] | b[31], and logic built that way would be copied into the
+       reference: accumulator 5 and operand 0x80000000 would give
+       0x80000005 in both.
+     - medium
+     - None in the script. Its check is a screen, and the proof is the
+       sign-off command's equivalence of the ECO's netlist with the patched
+       RTL and with its synthesis.
+     - sign-off equiv and rtl; apply bench ``unsigned_min``
+   * - ECO-3
+     - A gate that reads a sign could also feed the partial0 inputs by
+       another path than the compare, such as the data of the result mux,
+       and would then change a value bit while the code is 7.
+     - medium
+     - A sign-reading gate is changed in place only when every load of its
+       output lies in the compare's cone; otherwise the compare takes a
+       copy (one more copy in lane 1, 26 cells in all).
+     - the ECO's check; sign-off equiv and rtl
+   * - ECO-4
+     - On 128 random vectors a compare of bits 31:16 alone agrees with the
+       whole compare with a probability of 0.998, so it could be taken for
+       the compare.
+     - low
+     - The vectors hold every ordered pair of the corner values, equal
+       values, and pairs that agree above bit k and differ below it for
+       every k. The compares found are the same nets as before.
+     - the ECO's log of the compare nets of each lane
+   * - ECO-5
+     - The 212 fill cells removed around the new cells could count as
+       removed cells in the frozen placement and the ECO's goals.
+     - medium
+     - None needed: the sign-off command counts no fill cell (cells
+       removed 0, cells moved 0).
+     - sign-off frozen and goals of the apply engine's ECO configuration
+   * - ECO-6
+     - The whole-engine netlist simulation must use the patched reference.
+       Kernel 9 keeps an add opcode while its window takes the unsigned
+       minimum, so memory would add where the window takes the minimum.
+       No code-7 run named operand values.
+     - medium
+     - The own checks of release 1.2 run the patched top bench on the
+       netlists. Kernel 9 has an unsigned-minimum opcode in the patched
+       bench. The apply bench's ``unsigned_min`` run holds the corner pairs
+       and one-bit pairs. The mutant ``<=`` in place of ``<`` is equivalent.
+     - netlist simulation of release 1.2; apply bench ``unsigned_min``;
+       sign-off mutants
+   * - ECO-7
+     - The new cells have no manufacturing test of their own: "code is 7"
+       stuck at 0 makes code 7 a signed minimum, and the scan shift, MBIST
+       and the benches on a fault-free netlist still pass.
+     - low
+     - None. As for every other cell, the project runs no fault
+       simulation; the test description says so.
+     - none (Serin-RUO Test Description, section 4)
+   * - ECO-8
+     - The router may move neighbouring wires, and a clock or port net
+       among them would change latency unseen by the frozen clock tree,
+       which checks cells, places and sinks.
+     - low
+     - The ECO's DEF was compared with release 1.1's: 37 existing nets
+       changed, none of them a clock net.
+     - the ECO record's net comparison; flat hold at FF

@@ -441,9 +441,47 @@ Run                        Checks
 ``+test=corners``          every reduction code with corner operands
 ``+test=reset``            reset in mid-traffic, an update sent in the first cycle
                            after it
+``+test=unsigned_min``,    code 7 in both lanes and every bank: every ordered pair of
+seeds 1 and 2              0, 1, 0x7FFFFFFF, 0x80000000, 0xFFFFFFFE and 0xFFFFFFFF,
+                           with the hit in the next pop and eight pops later and
+                           each pair also sent to a signed-minimum kernel; pairs that
+                           differ in one compare bit; chains of 16 hits; eviction
+                           with a full window; a flush after a lowering hit; runs of
+                           one key across a bucket end; random buckets with egress
+                           ready 30% and 90% of cycles (release 1.2 only)
 =========================  ============================================================
 
-3.3 Other Checks
+3.3 Release 1.2 Benches
+-----------------------
+
+Release 1.2 makes reduction code 7 the unsigned minimum by an ECO, and the
+benches of release 1.1 stay in ``tb/`` as they are. The ECO's changes to
+the model and the benches are patches in ``eco/unsigned_min``, which make
+applies to a copy. The patched apply bench adds the ``unsigned_min`` runs
+above. The patched top bench programs kernel 9 with code 7 and an
+unsigned-minimum opcode, follows code 7 in its reference, and adds to its
+``errors`` run two fixed code-7 cases, the 36 ordered corner pairs and 32
+pairs that differ in one bit. CI runs both patched benches on the patched
+RTL.
+
+On the RTL of release 1.1, 9 of the 11 patched apply runs fail, at kernels
+7 and 15 alone (the kernels with code 7), and ``window`` and ``hot``, which
+use no code 7, pass. The released benches disagree with the patched RTL at
+code 7 alone. The released apply bench fails 7 of its 9 runs, at kernels 7
+and 15 and at the open keys that follow from them. The released top bench
+fails ``workload``, ``backpressure``, ``descriptor``, ``resets``,
+``core_reset``, ``axi_reset`` and ``mbist``, every value error at kernel 9,
+with lines such as the following.
+
+.. code-block:: text
+
+   workload: lane 1 atomic value 0xc7f464ae opcode 0x5b for key (vid 0x1951d82, kid 9) ... fits no run of its 2 pending updates
+
+The other lines of those runs (STATUS.idle set while keys of kernel 9 are
+outstanding) follow from the same keys. Every other line of the logs
+equals that of the patched bench.
+
+3.4 Other Checks
 ----------------
 
 The project's own checks (Serin-RUO Own Checks) cover the rest. The
@@ -456,7 +494,7 @@ SLVT share, the channel widths and flat timing across both levels have a
 script each. The sign-off command runs the three testbenches on the RTL and
 on the netlists.
 
-3.4 Results
+3.5 Results
 -----------
 
 The following table gives the results of the test runs of run
@@ -493,3 +531,5 @@ description for a pattern generator) has been written. The memory BIST
 reports a failing SRAM and not the failing word or bit, and it has no
 retention test. The SRAM is a simulation model with a typical-only library,
 so MBIST has never run against a silicon SRAM model with its own timing.
+The 26 cells of the release 1.2 ECO are no exception, and no pattern tests
+them for stuck-at faults.
