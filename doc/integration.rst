@@ -331,6 +331,29 @@ release 1.0 and release 1.1 for each group. On the release 1.0 hand-off the
 check fails in all six partition modes (run ``hold_recovery``), because
 those partitions were closed with 640 ps and 0 ps on most ports.
 
+Some partition ports carry no path at the top in a mode, so the top gives
+them no budget and the budget SDC keeps the value that the partition was
+closed with. The check counts them as untimed at the top. They are listed
+below with the reason for each, from the budget check of release 1.2.
+
+=============  ==========================  ===========  ==============================================
+Partition      Ports                       Modes        Reason
+=============  ==========================  ===========  ==============================================
+``ruo_apply``  ``mem0_data[127:104]``,     all three    outputs tied to 0, the zero field of the egress
+               ``mem1_data[127:104]``                   word (48 ports)
+``ruo_apply``  ``scan_en``                 func, mbist  held at 0 by case analysis
+``ruo_apply``  ``scan_mode``               all three    held by case analysis, at 0 in func and mbist
+                                                        and at 1 in shift
+``ruo_bank``   ``scan_en``                 func, mbist  held at 0 by case analysis
+``ruo_bank``   ``scan_mode``               all three    held by case analysis, at 0 in func and mbist
+                                                        and at 1 in shift
+=============  ==========================  ===========  ==============================================
+
+That gives 50 untimed ports of the apply engine and 2 of the bank in func
+and mbist, and 49 and 1 in shift, where ``scan_en`` is a timed scan input.
+Each reason holds at the ports of the top too, so none of these ports needs
+a budget.
+
 A partition that is changed must be closed again against these budgets,
 and the check run on the new top. A partition closed with an earliest delay
 above what the top keeps uses its own hold slack, and the top's earliest
@@ -365,6 +388,10 @@ SDC            ``LEVEL_func.sdc``,              resolved plain SDC per mode (sec
 budget SDC     ``LEVEL_MODE_budget.sdc``        partitions only, budgets from the top's timing
                                                 (section 9)
 =============  ===============================  ==================================================
+
+The SPEF holds one extraction, which serves every corner, because the kit
+has one set of extraction rules. Sign-off also times every corner on one
+extraction, so the SPEF is the one that the levels were signed off with.
 
 Before it passes, ``make handoff`` checks every view against its source.
 The LEF must have the layout's die size, the layout's signal pins by name,
@@ -417,7 +444,6 @@ items is empty. The following limitations remain.
 * The engine holds more hold buffers than half of release 1.0's, the aim of
   release 1.1 (``hold_buffers`` in ``signoff/pending``). The earliest port
   delays that the top keeps put hold delay into every copy of the bank.
-* The SPEF is one extraction, used at every corner.
 * The Liberty views of the top and of the partitions are written from the
   layout's constraints, which time the scan paths with the functional
   ones, and not from the constraints of one mode.
@@ -427,3 +453,47 @@ items is empty. The following limitations remain.
 * A KDT_CONFIG or MBIST_CTRL write in the last two ``axi_clk_out`` cycles
   before a reset can take effect or be lost (Serin-RUO Interface, section
   6), and software repeats it after the reset.
+* Release 1.2 changes the apply engine by a base-layer ECO: its new cells
+  are new transistors in free sites (section 13). The layouts carry no spare
+  cells, so a change after masks would need a full mask set. A later
+  derivative should place spare cells, so that such a fix can be made in
+  metal alone.
+
+13 Release 1.2 ECO
+==================
+
+Release 1.2 makes reduction code 7 the unsigned int32 minimum (Serin-RUO
+Specification, section 2.9). The change is made by an ECO on the routed
+database of release 1.1's apply engine, as make rebuilds it. The RTL,
+model and benches of release 1.1 stay in the repository unchanged, and the
+ECO's changes to them are patches in ``eco/unsigned_min``, which make
+applies to a copy. The bank and the top's own layout are those of release
+1.1.
+
+In each lane the ECO decodes code 7 as code 1 (signed minimum) where the
+decode of the two codes differs, and inverts both sign bits inside the
+signed compare while the code is 7, which makes that compare unsigned.
+Gates that the compare shares with the FP32 adder are copied for the
+compare, so the adder's registers see no change. The ECO adds 25 cells,
+moves and removes none, and reroutes the nets whose pins changed (ECO of
+the Unsigned Minimum, section 2). The views change as follows.
+
+==============  ============  ====================================================
+Level           View          Change in release 1.2
+==============  ============  ====================================================
+``ruo_apply``   GDS, netlist  25 cells added in free sites, fill around them
+                              placed again, the touched nets routed again
+``ruo_apply``   SPEF          extracted again from the changed layout
+``ruo_apply``   Liberty       written again from the changed layout, each corner
+                              in a session of its own
+``ruo_apply``   LEF           unchanged (equal to release 1.1's)
+``ruo_apply``   SDC, budgets  SDC resolved again on the changed layout; budget
+                              SDC from the top's timing with the new Liberty
+``ruo_top``     GDS           merged again with the apply engine's new GDS
+``ruo_top``     Liberty       written again, since it links the apply engine's
+                              new Liberty views
+``ruo_top``     LEF, netlist, unchanged, since the top's own layout is release
+                SPEF, SDC     1.1's
+``ruo_bank``    every view    unchanged
+==============  ============  ====================================================
+
