@@ -103,4 +103,5 @@ $(ECO_TOP)/final.stamp: $(BUILD)/ruo_top/final.stamp $(BUILD)/ruo_bank/abstract.
 	$(call eco_flow,ruo_top) RUO_BLOCK_BUILD=$(abspath $(ECO_BLOCK)) do-gds > $(ECO_TOP)/final/gds.log 2>&1 \
 	  || (tail -20 $(ECO_TOP)/final/gds.log; exit 1)
 	cp $(call eco_results,ruo_top)/6_final.gds $(ECO_TOP)/final/ruo_top.gds
+	cp $(call eco_results,ruo_top)/6_final.def $(ECO_TOP)/final/ruo_top.def
 	touch $@
