@@ -8,11 +8,11 @@ name     = "ruo_top-unsigned_min"
 design   = "designs/ruo_top_eco.json"
 patience = 3
 
-# The top's own netlist and layout are release 1.1's. Its GDS is merged
-# again with the apply engine's ECO layout.
+# The top's own netlist and layout are release 1.1's, copied into the
+# ECO's folder. Its GDS is merged again with the apply engine's ECO layout.
 [files]
 synth = "build/ruo_top/synth/ruo_top.v"
-def   = "build/ruo_top/final/ruo_top.def"
+def   = "build/eco_unsigned_min/ruo_top/final/ruo_top.def"
 gds   = "build/eco_unsigned_min/ruo_top/final/ruo_top.gds"
 
 # ----------------------------------------------------------------------
