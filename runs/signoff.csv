@@ -11,6 +11,18 @@ ruo_apply,setup_slack_ns,0.022256
 ruo_apply,synth_cells,20269
 ruo_apply,timed_endpoints,46886
 ruo_apply,wire_length_um,142709
+ruo_apply-unsigned_min,cell_area_um2,4392.37
+ruo_apply-unsigned_min,core_area_um2,6456.02
+ruo_apply-unsigned_min,die_area_um2,6839.3
+ruo_apply-unsigned_min,excepted_endpoints,0
+ruo_apply-unsigned_min,exceptions,2
+ruo_apply-unsigned_min,hold_slack_ns,0.008023
+ruo_apply-unsigned_min,period_ns,1.0666
+ruo_apply-unsigned_min,power_mw,5.43575
+ruo_apply-unsigned_min,setup_slack_ns,0.022253
+ruo_apply-unsigned_min,synth_cells,20313
+ruo_apply-unsigned_min,timed_endpoints,46886
+ruo_apply-unsigned_min,wire_length_um,142908
 ruo_bank,bench_bank_wait_cycles,5058
 ruo_bank,cell_area_um2,2699.34
 ruo_bank,core_area_um2,8294.28
@@ -41,3 +53,20 @@ ruo_top,setup_slack_ns,0.00611
 ruo_top,synth_cells,5420
 ruo_top,timed_endpoints,14956
 ruo_top,wire_length_um,144360
+ruo_top-unsigned_min,bench_mbist_cycles,2844
+ruo_top-unsigned_min,bench_sweep_updates_per_cycle,2
+ruo_top-unsigned_min,bench_updates_per_cycle,2
+ruo_top-unsigned_min,cell_area_um2,1567.51
+ruo_top-unsigned_min,core_area_um2,53896.4
+ruo_top-unsigned_min,die_area_um2,54966
+ruo_top-unsigned_min,excepted_endpoints,28
+ruo_top-unsigned_min,exceptions,18
+ruo_top-unsigned_min,hold_slack_ns,0.011597
+ruo_top-unsigned_min,max_delays_ns,1.0666
+ruo_top-unsigned_min,multicycles,3
+ruo_top-unsigned_min,period_ns,1.0666
+ruo_top-unsigned_min,power_mw,80.4784
+ruo_top-unsigned_min,setup_slack_ns,0.006117
+ruo_top-unsigned_min,synth_cells,5420
+ruo_top-unsigned_min,timed_endpoints,14956
+ruo_top-unsigned_min,wire_length_um,144360
