@@ -26,8 +26,13 @@ Level          Instances                     Views handed over
 ``ruo_apply``  ``u_apply``                   partition views and budget SDC
 =============  ============================  =========================================
 
-Every level gives SIGNOFF PASS in the release run of commit 321c773.
-Section 12 lists what was not checked and the known limitations.
+The views handed over are those of release 1.2: the bank and the top's own
+layout of release 1.1, and the apply engine with the ECO of section 13,
+whose GDS the top merges. In the release run of release 1.2 (Release 1.2
+Run from a Clean Checkout) the bank and the ECO's configurations of the
+apply engine and the top give SIGNOFF PASS, and the project's own checks
+pass. Figures in these notes name the run that measured them. Section 12
+lists what was not checked and the known limitations.
 
 2 Clocks
 ========
@@ -326,7 +331,8 @@ with the budget that the partition was closed with, and fails where the
 top takes more: a larger maximum or a smaller minimum. It runs in ``make
 signoff`` and passed on the layouts of release 1.1 in all three modes
 (2,072 pin budgets of the four banks and 1,208 of the apply engine in func,
-run ``release_1_1``). The specification's table gives what the top took on
+run ``release_1_1``), and again on those of release 1.2 (the same counts,
+run ``release_1_2``). The specification's table gives what the top took on
 release 1.0 and release 1.1 for each group. On the release 1.0 hand-off the
 check fails in all six partition modes (run ``hold_recovery``), because
 those partitions were closed with 640 ps and 0 ps on most ports.
@@ -334,7 +340,7 @@ those partitions were closed with 640 ps and 0 ps on most ports.
 Some partition ports carry no path at the top in a mode, so the top gives
 them no budget and the budget SDC keeps the value that the partition was
 closed with. The check counts them as untimed at the top. They are listed
-below with the reason for each, from the budget check of release 1.2.
+below with the reason for each, from the budget check of run ``release_1_2``.
 
 =============  ==========================  ===========  ==============================================
 Partition      Ports                       Modes        Reason
@@ -426,8 +432,8 @@ MBIST cycle count and fault reporting                 the project's simulation m
 12 Known Limitations
 ====================
 
-Every level gives SIGNOFF PASS in the release run, whose verdicts the README
-gives with the run that made them. The sign-off command's list of open
+Every level of release 1.2 gives SIGNOFF PASS in its release run, whose
+verdicts the README gives with the run that made them. The sign-off command's list of open
 items is empty. The following limitations remain.
 
 * The sign-off command's DRC runs the platform's deck on a draw of each
@@ -438,9 +444,9 @@ items is empty. The following limitations remain.
   marker beyond the rules that the kit's own blocks break (Sign-off DRC
   Draws on the Release Layouts, section 3). The rest of each die was not
   checked by DRC.
-* These draws ran on the layouts of release 1.0. On the layouts of release
-  1.1 only the release run's own draw ran (116 of the top's windows and 36
-  of each partition's).
+* These draws ran on the layouts of release 1.0. On the layouts of releases
+  1.1 and 1.2 only each release run's own draw ran (116 of the top's
+  windows and 36 of each partition's in release 1.1).
 * The engine holds more hold buffers than half of release 1.0's, the aim of
   release 1.1 (``hold_buffers`` in ``signoff/pending``). The earliest port
   delays that the top keeps put hold delay into every copy of the bank.
@@ -474,26 +480,28 @@ In each lane the ECO decodes code 7 as code 1 (signed minimum) where the
 decode of the two codes differs, and inverts both sign bits inside the
 signed compare while the code is 7, which makes that compare unsigned.
 Gates that the compare shares with the FP32 adder are copied for the
-compare, so the adder's registers see no change. The ECO adds 25 cells,
+compare, so the adder's registers see no change. The ECO adds 26 cells,
 moves and removes none, and reroutes the nets whose pins changed (ECO of
 the Unsigned Minimum, section 2). The views change as follows.
 
-==============  ============  ====================================================
-Level           View          Change in release 1.2
-==============  ============  ====================================================
-``ruo_apply``   GDS, netlist  25 cells added in free sites, fill around them
-                              placed again, the touched nets routed again
-``ruo_apply``   SPEF          extracted again from the changed layout
-``ruo_apply``   Liberty       written again from the changed layout, each corner
-                              in a session of its own
-``ruo_apply``   LEF           unchanged (equal to release 1.1's)
-``ruo_apply``   SDC, budgets  SDC resolved again on the changed layout; budget
-                              SDC from the top's timing with the new Liberty
-``ruo_top``     GDS           merged again with the apply engine's new GDS
-``ruo_top``     Liberty       written again, since it links the apply engine's
-                              new Liberty views
-``ruo_top``     LEF, netlist, unchanged, since the top's own layout is release
-                SPEF, SDC     1.1's
-``ruo_bank``    every view    unchanged
-==============  ============  ====================================================
+==============  ==================  ==============================================
+Level           View                Change in release 1.2
+==============  ==================  ==============================================
+``ruo_apply``   GDS, netlist        26 cells added in free sites, fill around
+                                    them placed again, the touched nets routed
+                                    again
+``ruo_apply``   SPEF                extracted again from the changed layout
+``ruo_apply``   Liberty             written again from the changed layout, each
+                                    corner in a session of its own
+``ruo_apply``   LEF                 unchanged (equal to release 1.1's)
+``ruo_apply``   SDC, budgets        SDC resolved again on the changed layout;
+                                    budget SDC from the top's timing with the
+                                    new Liberty
+``ruo_top``     GDS                 merged again with the apply engine's new GDS
+``ruo_top``     Liberty             written again, since it links the apply
+                                    engine's new Liberty views
+``ruo_top``     LEF, netlist,       unchanged, since the top's own layout is
+                SPEF, SDC           release 1.1's
+``ruo_bank``    every view          unchanged
+==============  ==================  ==============================================
 

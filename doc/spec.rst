@@ -79,21 +79,24 @@ buffers, windows and ingress stages add about 120 more.
 The requirements estimate the cells of each level, and the locked limits
 allow twice that number after synthesis. The following table gives the
 estimates against the cells of synthesis and of the final layouts of
-release 1.1 (run ``release_1_1``, placed cells as the sign-off command
-counts them, fill, tap and decap cells left out).
+release 1.2 (run ``release_1_2``, placed cells as the sign-off command
+counts them, fill, tap and decap cells left out). The apply engine's
+synthesis is that of the patched RTL, and its layout is release 1.1's with
+the 26 cells of the ECO (Serin-RUO Integration Notes, section 13).
 
 =============  ==========  ===========  ============  ==================
 Level          Estimate    Synthesis    Placed        Placed, all copies
 =============  ==========  ===========  ============  ==================
 ``ruo_bank``   20,000      14,870       18,308        73,232 (four)
-``ruo_apply``  23,000      20,269       24,192        24,192
+``ruo_apply``  23,000      20,313       24,218        24,218
 ``ruo_top``    10,000      5,420        12,079        12,079
-engine         113,000                                109,503
+engine         113,000                                109,529
 =============  ==========  ===========  ============  ==================
 
 The bank lies under its estimate because its storage is in SRAMs and its
 pointers take fewer gates than estimated. The apply engine's layout adds
-1,798 hold buffers to its synthesized cells, 1,349 of them on scan links. The top holds few cells of its own logic (3,867 and 1,551 flops),
+1,798 hold buffers to its synthesized cells, 1,349 of them on scan links.
+The top holds few cells of its own logic (3,867 and 1,551 flops),
 and layout more than doubles it with the buffers that drive its long wires
 to the partitions (4,545 repair buffers and 474 port buffers) and 1,547 hold
 buffers on its port paths and the partition inputs (runs

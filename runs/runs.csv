@@ -42,3 +42,6 @@ release_1_1,ruo_top,signoff,6.1,0.0,11.6,,0,12079,1567.5,,b35d99b,clean checkout
 eco_unsigned_min,ruo_apply,eco,18.6,0.0,7.9,,0,24218,4392.4,68.6,e4d9120,26 cells added and 63 nets rerouted on release 1.1's database; first version -8.4 ps setup
 eco_unsigned_min,ruo_apply,signoff,22.3,0.0,8.0,,0,24218,4392.4,,e4d9120,working build; SIGNOFF PASS 28 passed as ruo_apply-unsigned_min; recorded
 eco_unsigned_min,ruo_top,signoff,6.1,0.0,11.6,,0,12079,1567.5,,1e06990,working build; SIGNOFF PASS 30 passed as ruo_top-unsigned_min; recorded; own checks and hand-off of release 1.2 pass
+release_1_2,ruo_bank,signoff,30.6,0.0,8.3,,0,18308,2699.3,60.2,68bb17a,clean checkout with the release bars; SIGNOFF PASS 29 passed
+release_1_2,ruo_apply,signoff,22.3,0.0,8.0,,0,24218,4392.4,68.6,68bb17a,clean checkout with the release bars; ruo_apply-unsigned_min SIGNOFF PASS 29 passed; 26 cells added
+release_1_2,ruo_top,signoff,6.1,0.0,11.6,,0,12079,1567.5,,68bb17a,clean checkout with the release bars; ruo_top-unsigned_min SIGNOFF PASS 31 passed; own checks and hand-off pass
