@@ -139,6 +139,22 @@ the first sign net of each lane uninverted stopped with the following line.
 
    Error: eco_bad.tcl, 648 ECO: u_lane0 u_lane0.u_window.g_entry\[0\].partial0\[0\]$_DFF_P_ differs from its reference for code 7
 
+The sign-off command's mutants of the patched RTL, with its default draw,
+caught 29 of 30 over all modules and 20 of 20 in control logic on the
+apply engine's ECO configuration. No mutant of that draw lies in the new
+code, and the one survivor (a clock gate of the descriptor table, clock
+inverted) is the survivor of release 1.1's own draw on the released RTL
+and bench (CI run of the release 1.2 checkout). Further draws with
+seeds 1 to 12 all met the bars, and seed 9 drew the one mutant in the new
+compare (``accumulator[19]`` stuck at 0 in ``accumulator < operand``), which
+``+test=unsigned_min +seed=2`` caught. 197 mutants of the new logic made by
+hand in scratch copies (the compare inverted, made signed or tied, the case
+item removed or its arms swapped, each compare input bit stuck, each result
+bit flipped) were caught by ``+test=unsigned_min +seed=1``, except three
+that cannot change a result: ``<=`` in place of ``<``, operand bit 0 stuck
+at 1 and accumulator bit 0 stuck at 0. These hand mutants are not part of
+the repository.
+
 5. Figures
 ==========
 
