@@ -162,19 +162,19 @@ The following table gives the apply engine before and after the ECO, from
 the final stage's report and the sign-off command's logic checks on the
 working build.
 
-==========================  ==================  ==================
-Figure                      Release 1.1         Release 1.2
-==========================  ==================  ==================
-cells (final report)        25,543              25,569
-cell area (um2)             4,428.8             4,431.8
-setup slack, flow (ps)      +18.8               +18.6
-hold slack at FF, flow (ps) +7.9                +7.9
-flat setup / hold (ps)      +16.3 / +7.9        +16.3 / +7.9
-cells added / removed       (start)             26 / 0
-cells resized / moved       (start)             0 / 0
-nets rerouted               (start)             63
-equivalence (equiv, rtl)    (start)             PASS, PASS
-==========================  ==================  ==================
+============================  ==================  ==================
+Figure                        Release 1.1         Release 1.2
+============================  ==================  ==================
+cells (final report)          25,543              25,569
+cell area (um2)               4,428.8             4,431.8
+setup slack, flow (ps)        +18.8               +18.6
+hold slack at FF, flow (ps)   +7.9                +7.9
+flat setup / hold (ps)        +16.3 / +7.9        +16.3 / +7.9
+cells added / removed         (start)             26 / 0
+cells resized / moved         (start)             0 / 0
+nets rerouted                 (start)             63
+equivalence (equiv, rtl)      (start)             PASS, PASS
+============================  ==================  ==================
 
 The working build's benches, mutants and the sign-off of every level are
 recorded with the release run of release 1.2 (Release 1.2 Run from a Clean
