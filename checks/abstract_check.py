@@ -16,6 +16,11 @@ BIT = re.compile(r"^(.*)\[(\d+)\]$")
 # distance of an edge counts as on it (um).
 EDGE_TOLERANCE = 0.5
 
+# Arcs whose delays must fall from the slow view through the typical view to
+# the fast one: clock to output, and the clock tree's own latency.
+CLOCK_ARCS = ("rising_edge", "falling_edge", "min_clock_tree_path", "max_clock_tree_path")
+CORNER_ORDER = ("fast", "typical", "slow")
+
 
 class CannotRead(Exception):
     pass
@@ -172,6 +177,38 @@ def read_liberty(path):
     return cell.group(1), ports
 
 
+def closing_brace(text, start):
+    """Position just past the brace that closes the group opened before start."""
+    depth = 1
+    for found in re.finditer(r"[{}]", text[start:]):
+        depth += 1 if found.group() == "{" else -1
+        if not depth:
+            return start + found.end()
+    return None
+
+
+def read_delays(path):
+    """Smallest delay of each pin's clock arcs: (pin, related pin, type) to ps."""
+    text = read_text(path)
+    delays = {}
+    for pin in re.finditer(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{', text):
+        end = closing_brace(text, pin.end())
+        if end is None:
+            raise CannotRead(f"{path}: pin {pin.group(1)} is not closed")
+        for arc in re.split(r"\btiming\s*\(\s*\)\s*\{", text[pin.end():end])[1:]:
+            kind = re.search(r"\btiming_type\s*:\s*\"?(\w+)", arc)
+            if not kind or kind.group(1) not in CLOCK_ARCS:
+                continue
+            related = re.search(r'\brelated_pin\s*:\s*"?([^";\s]+)', arc)
+            values = [float(v) for table in re.findall(r"\bcell_(?:rise|fall)\s*\([^)]*\)\s*\{\s*values\s*\(([^)]*)\)", arc)
+                      for v in re.findall(r"-?[\d.]+(?:e-?\d+)?", table)]
+            if not values:
+                raise CannotRead(f"{path}: pin {pin.group(1)} has a {kind.group(1)} arc without delays")
+            key = (pin.group(1), related.group(1) if related else "", kind.group(1))
+            delays[key] = min(delays.get(key, values[0]), min(values))
+    return delays
+
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -263,6 +300,43 @@ def check_liberty(findings, level, path, netlist):
         findings.check(True, f"{name} ports {len(ports)} match the netlist by name, direction and width")
 
 
+def check_corners(findings, paths):
+    """Every clock arc must be faster at a faster corner.
+
+    A view written in a session that had a slower corner loaded as well takes
+    that corner's delays, which hides hold misses where the view is used."""
+    views = {}
+    for path in paths:
+        corner = re.search(r"_(" + "|".join(CORNER_ORDER) + r")\.lib(?:\.gz)?$", path)
+        if corner:
+            views[corner.group(1)] = path
+    named = [c for c in CORNER_ORDER if c in views]
+    if len(named) < 2:
+        findings.check(False, "corner order", "needs at least two views named _fast, _typical or _slow")
+        return
+    try:
+        delays = {corner: read_delays(views[corner]) for corner in named}
+    except CannotRead as error:
+        findings.check(False, "cannot read", str(error))
+        return
+    for faster, slower in zip(named, named[1:]):
+        arcs = sorted(set(delays[faster]) & set(delays[slower]))
+        found = [(f"corner order {pin} from {related or 'clock tree'} ({kind})",
+                  f"{delays[faster][(pin, related, kind)]:g} ps in the {faster} view, "
+                  f"{delays[slower][(pin, related, kind)]:g} ps in the {slower} view")
+                 for pin, related, kind in arcs
+                 if not delays[faster][(pin, related, kind)] < delays[slower][(pin, related, kind)]]
+        missing = set(delays[faster]) ^ set(delays[slower])
+        found += [(f"corner order {pin} ({kind})", f"arc in one of the {faster} and {slower} views only")
+                  for pin, related, kind in sorted(missing)]
+        findings.failures(found)
+        if not arcs:
+            findings.check(False, f"corner order {faster} against {slower}", "no clock arc to compare")
+        elif not found:
+            findings.check(True, f"corner order: {len(arcs)} clock arcs faster in the {faster} view "
+                                 f"than in the {slower} view")
+
+
 def main():
     parser = argparse.ArgumentParser(description="LEF and Liberty views against the layout and netlist")
     parser.add_argument("level", help="module and macro name")
@@ -295,6 +369,7 @@ def main():
         findings.check(False, "no Liberty view given")
     for path in arguments.liberty:
         check_liberty(findings, arguments.level, path, netlist)
+    check_corners(findings, arguments.liberty)
 
     print(f"{findings.passed} passed, {findings.failed} failed")
     return 1 if findings.failed else 0

@@ -403,9 +403,11 @@ Before it passes, ``make handoff`` checks every view against its source.
 The LEF must have the layout's die size, the layout's signal pins by name,
 direction and edge, and both supply pins. Every Liberty view must have one
 cell of the level's name whose ports match the final netlist by name,
-direction and width. Every SDC must read alone as section 8.2 gives. The
-sizes of the views and the result of the checks are recorded in the
-hand-off record (Hand-Off Views, section 2).
+direction and width, and every clock arc (clock to output and clock tree
+latency) must be faster at FF than at TT, and at TT than at SS. Every SDC
+must read alone as section 8.2 gives. The sizes of the views and the result
+of the checks are recorded in the hand-off record (Hand-Off Views, sections
+1 and 3).
 
 11 Estimates
 ============

@@ -10,6 +10,24 @@ Hand-Off Views
 1. Release Builds
 =================
 
+``make handoff`` on the build of the release 1.2 run (runs/release_1_2.rst)
+was run again after the view check learned the corner order of the timing
+views (section 4). Every clock arc, clock to output and clock tree latency,
+is faster in the fast view than in the typical view, and faster there than
+in the slow view. The check passed with 14 passed and 0 failed on every
+level.
+
+.. code-block:: text
+
+   == views of ruo_bank
+   PASS corner order: 90 clock arcs faster in the fast view than in the typical view
+   PASS corner order: 90 clock arcs faster in the typical view than in the slow view
+   == views of ruo_apply
+   PASS corner order: 239 clock arcs faster in the fast view than in the typical view
+   == views of ruo_top
+   PASS corner order: 320 clock arcs faster in the fast view than in the typical view
+   hand-off views of release 1.2 agree with the layouts and netlists
+
 ``make handoff`` ran on the build of the release 1.1 run
 (runs/release_1_1.rst, commit b35d99b) after ``make signoff``, which had
 already written the hand-off SDCs and the partition budgets for the budget
@@ -152,6 +170,26 @@ added that names a missing pin.
    FAIL read: Warning 473: bad_func.sdc line 816, no valid objects specified for -to.
    0 passed, 2 failed
 
+A timing view written in a session that has a slower corner loaded as well
+can carry that corner's delays, which would hide hold misses wherever the
+view is used. The corner order check fails on a fast view that is a copy of
+the slow one. The small case in tests/cases/views shows it in the project's
+tests on every landing.
+
+.. code-block:: text
+
+   FAIL corner order clk from clock tree (max_clock_tree_path): 320 ps in the fast view, 320 ps in the slow view
+   FAIL corner order clk from clock tree (min_clock_tree_path): 300 ps in the fast view, 300 ps in the slow view
+   FAIL corner order q from clk (rising_edge): 180 ps in the fast view, 180 ps in the slow view
+   10 passed, 3 failed
+
+The fault itself was looked for on the bank's release database. One session
+with both corners loaded (``CORNERS="slow fast"``) wrote a fast view whose
+``drn_last`` clock-to-output is 217.27 ps, as in the view of its own session,
+against 408.55 ps in the slow view, and the corner order check passed on it.
+The layout tool of this machine therefore did not show the fault. The views
+are still written one corner a session.
+
 5. Failed and Not Checked
 =========================
 
@@ -170,8 +208,9 @@ The following was not checked.
 
 * The GDS was not compared with the LEF or the netlist beyond what the
   sign-off runs did. It holds the SRAM as an empty cell.
-* The Liberty views were checked for their ports only, not for their
-  timing against the layout's own timing.
+* The Liberty views were checked for their ports and for the order of
+  their clock arcs' delays across the corners, not for their timing
+  against the layout's own timing.
 * The SPEF was copied as the router wrote it and not read back.
 * The partition budgets rest on the top's timing with the partitions'
   Liberty views, not on flat timing across both levels.

@@ -272,3 +272,39 @@ def test_budgets_fail_without_pins_file(tmp_path):
     result = run_budgets(tmp_path, pins)
     assert_fails(result)
     assert any(line.startswith("FAIL cannot run") and "func_fast.tsv" in line for line in result[3])
+
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+VIEWS = f"{CASES}/views"
+
+
+def run_views(*liberty):
+    return run([sys.executable, "checks/abstract_check.py", "flat_part",
+                "--lef", f"{VIEWS}/flat_part.lef", "--def", f"{VIEWS}/flat_part.def",
+                "--netlist", f"{CASES}/flat_part.v",
+                *[argument for path in liberty for argument in ("--liberty", str(path))]])
+
+
+def test_views_pass_with_faster_fast_view():
+    result = run_views(f"{VIEWS}/flat_part_slow.lib", f"{VIEWS}/flat_part_fast.lib")
+    assert_passes(result)
+    assert "PASS corner order: 3 clock arcs faster in the fast view than in the slow view" in result[3]
+
+
+def test_views_fail_when_the_fast_view_has_slow_delays(tmp_path):
+    # A view written with the slow corner loaded as well
+    fast = tmp_path / "flat_part_fast.lib"
+    shutil.copy(REPOSITORY / VIEWS / "flat_part_slow.lib", fast)
+    result = run_views(f"{VIEWS}/flat_part_slow.lib", fast)
+    assert_fails(result)
+    assert ("FAIL corner order q from clk (rising_edge): 180 ps in the fast view, 180 ps in the slow view"
+            in result[3])
+
+
+def test_views_fail_with_one_corner():
+    result = run_views(f"{VIEWS}/flat_part_slow.lib")
+    assert_fails(result)
+    assert any(line.startswith("FAIL corner order: needs at least two views") for line in result[3])
