@@ -9,18 +9,6 @@ BUILD     ?= build
 LEVELS    := ruo_bank ruo_apply ruo_top
 RTL       := $(sort $(wildcard rtl/*.sv))
 
-# Release 1.2 is release 1.1 with the ECO that makes reduction code 7 the
-# unsigned minimum. The ECO works on copies in folders of its own.
-ECO       := unsigned_min
-ECO_BUILD := $(BUILD)/eco_$(ECO)
-ECO_SRC   := $(ECO_BUILD)/src
-ECO_APPLY := $(ECO_BUILD)/ruo_apply
-ECO_TOP   := $(ECO_BUILD)/ruo_top
-
-# The model's tests, which the patched copy changes. The tests of the
-# project's own checks run on the repository alone.
-ECO_MODEL_TESTS := tests/test_model.py tests/test_checker.py tests/test_cases.py tests/test_fp32.py
-
 .PHONY: all synth floorplan place cts route eco final ci ci-flow equivalence signoff clean FORCE
 all: place
 
@@ -112,8 +100,8 @@ final:     $(addprefix final-,$(LEVELS))
 ci-flow: $(BUILD)/ruo_bank/check.stamp equivalence
 
 # A landing also runs the model's tests, the sign-off command's function
-# groups on every level (mutants and coverage since RTL freeze), the ECO's
-# patched benches on its patched RTL, the command's early constraint checks
+# groups on every level (mutants and coverage since RTL freeze), the
+# command's early constraint checks
 # on the placed bank and on the other levels' netlists, and the floorplan
 # and scan targets of the placed bank. Every step runs, and the last line
 # counts them.
@@ -122,15 +110,12 @@ CI_STEPS := \
   "signoff run signoff/ruo_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_bank" \
   "signoff run signoff/ruo_apply.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_apply" \
   "signoff run signoff/ruo_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_top" \
-  "cd $(ECO_SRC) && python3 -m pytest -q $(ECO_MODEL_TESTS)" \
-  "signoff run signoff/ruo_apply_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_ruo_apply_eco" \
-  "signoff run signoff/ruo_top_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_ruo_top_eco" \
   "signoff run signoff/ruo_bank.toml --early $(BUILD)/ruo_bank/place/ruo_bank.def --out $(BUILD)/signoff/ci_early_ruo_bank" \
   "signoff run signoff/ruo_apply.toml --early $(BUILD)/ruo_apply/synth/ruo_apply.v --out $(BUILD)/signoff/ci_early_ruo_apply" \
   "signoff run signoff/ruo_top.toml --early $(BUILD)/ruo_top/synth/ruo_top.v --out $(BUILD)/signoff/ci_early_ruo_top" \
   "python3 checks/floorplan_check.py ruo_bank $(BUILD)/ruo_bank/place/ruo_bank.def --config flow/ruo_bank/config.mk --floorplan-def $(BUILD)/ruo_bank/floorplan/ruo_bank.def"
 
-ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.v $(ECO_SRC)/patched.stamp
+ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.v
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
@@ -143,30 +128,15 @@ ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.
 # Sign-off
 # ============================================================================
 
-# make signoff and make handoff build release 1.2: the bank and the top's
-# own layout of release 1.1, and the apply engine with the ECO, whose GDS
-# the top merges again. RELEASE=1.1 gives release 1.1 alone.
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.1)
-release_dir_ruo_apply := $(BUILD)/ruo_apply
-release_gds_ruo_top   := $(BUILD)/ruo_top
-release_src           := .
+# make signoff and make handoff build the release from rtl/: every level
+# from synthesis to GDS, with the top merging the partitions' GDS.
+RELEASE                := 1.3
+release_dir_ruo_bank   := $(BUILD)/ruo_bank
+release_dir_ruo_apply  := $(BUILD)/ruo_apply
+release_dir_ruo_top    := $(BUILD)/ruo_top
 release_design_ruo_top := designs/ruo_top.json
-release_config_ruo_apply := ruo_apply
-release_config_ruo_top   := ruo_top
-else
-release_dir_ruo_apply := $(ECO_APPLY)
-release_gds_ruo_top   := $(ECO_TOP)
-release_src           := $(ECO_SRC)
-release_design_ruo_top := designs/ruo_top_eco.json
-release_config_ruo_apply := ruo_apply_eco
-release_config_ruo_top   := ruo_top_eco
-endif
-release_dir_ruo_bank    := $(BUILD)/ruo_bank
-release_dir_ruo_top     := $(BUILD)/ruo_top
-release_config_ruo_bank := ruo_bank
-release_views            = $(release_dir_$(1))/views
-release_lefs            := $(foreach block,ruo_bank ruo_apply,$(call release_views,$(block))/$(block).lef)
+release_views           = $(release_dir_$(1))/views
+release_lefs           := $(foreach block,ruo_bank ruo_apply,$(call release_views,$(block))/$(block).lef)
 
 # The partitions sign off first, since the top's check of its levels reads
 # their reports. One whole run at a time: a run of the top takes most of the
@@ -175,16 +145,12 @@ release_lefs            := $(foreach block,ruo_bank ruo_apply,$(call release_vie
 signoff: $(addprefix signoff-,$(LEVELS)) own-checks
 
 signoff-ruo_bank:  final-ruo_bank abstract-ruo_bank
-signoff-ruo_apply: $(release_dir_ruo_apply)/abstract.stamp signoff-ruo_bank
-signoff-ruo_top:   final-ruo_top $(release_gds_ruo_top)/final.stamp signoff-ruo_apply bumps-current
-ifneq ($(RELEASE),1.1)
-signoff-ruo_apply: $(ECO_APPLY)/synth/ruo_apply.v $(ECO_SRC)/patched.stamp
-signoff-ruo_top:   $(ECO_SRC)/patched.stamp
-endif
+signoff-ruo_apply: final-ruo_apply abstract-ruo_apply signoff-ruo_bank
+signoff-ruo_top:   final-ruo_top signoff-ruo_apply bumps-current
 # SIGNOFF_FLAGS=--release applies the release bars at every level.
 SIGNOFF_FLAGS ?=
 $(addprefix signoff-,$(LEVELS)):
-	signoff run signoff/$(release_config_$(@:signoff-%=%)).toml -j 4 $(SIGNOFF_FLAGS)
+	signoff run signoff/$(@:signoff-%=%).toml -j 4 $(SIGNOFF_FLAGS)
 
 # The top's IR analysis is fed under the chip's bumps, at points on its M9
 # straps. make bumps writes them from the top's layout, and the sign-off
@@ -213,7 +179,7 @@ flat_abstracts   = $(foreach block,ruo_bank ruo_apply,$(call release_views,$(blo
 flat_block_spefs = $(foreach bank,0 1 2 3,u_bank$(bank) $(BUILD)/ruo_bank/final/ruo_bank.spef) \
                    u_apply $(release_dir_ruo_apply)/final/ruo_apply.spef
 
-own-checks: final $(release_dir_ruo_apply)/abstract.stamp $(release_gds_ruo_top)/final.stamp
+own-checks: final abstract-ruo_bank abstract-ruo_apply
 	@failed=""; \
 	for level in $(LEVELS); do \
 	  echo "== floorplan $$level"; \
@@ -255,7 +221,7 @@ own-checks: final $(release_dir_ruo_apply)/abstract.stamp $(release_gds_ruo_top)
 	echo "== netlist simulation"; \
 	$(MAKE) --no-print-directory check-netlist-sim $(release_checks) NETSIM_DESIGN=$(release_design_ruo_top) \
 	  NETSIM_NETLIST="$(foreach level,ruo_top ruo_bank ruo_apply,$(release_dir_$(level))/final/$(level).v)" \
-	  NETSIM_TB="$(release_src)/tb/ruo_ref_pkg.sv $(release_src)/tb/ruo_tb.sv" || failed="$$failed netlist-sim"; \
+	  NETSIM_TB="tb/ruo_ref_pkg.sv tb/ruo_tb.sv" || failed="$$failed netlist-sim"; \
 	echo "== flat timing"; \
 	$(MAKE) --no-print-directory check-flat-timing $(release_checks) FLAT_NETLISTS="$(final_netlists)" \
 	  FLAT_TOP_NETLIST=$(call release_netlist,ruo_top) FLAT_ABSTRACT_LEF="$(release_lefs)" \
@@ -280,7 +246,6 @@ HANDOFF_MODES   := func mbist shift
 HANDOFF_CORNERS := slow fast typical
 STA             := sta -no_init -exit
 
-# The views are those of the release (RELEASE, under Sign-off).
 handoff_views_ruo_bank  := $(call release_views,ruo_bank)
 handoff_views_ruo_apply := $(call release_views,ruo_apply)
 handoff_views_ruo_top   := $(TOP_VIEWS)
@@ -289,8 +254,7 @@ handoff_stamp_ruo_apply := $(release_dir_ruo_apply)/abstract.stamp
 handoff_stamp_ruo_top   := $(TOP_VIEWS)/abstract.stamp
 handoff_gds_ruo_bank    := $(release_dir_ruo_bank)/final/ruo_bank.gds
 handoff_gds_ruo_apply   := $(release_dir_ruo_apply)/final/ruo_apply.gds
-handoff_gds_ruo_top     := $(release_gds_ruo_top)/final/ruo_top.gds
-handoff_final_ruo_top   := $(release_gds_ruo_top)/final.stamp
+handoff_gds_ruo_top     := $(BUILD)/ruo_top/final/ruo_top.gds
 
 # The top's own views link the partitions' views of the release.
 $(TOP_VIEWS)/abstract.stamp: $(handoff_stamp_ruo_bank) $(handoff_stamp_ruo_apply)
@@ -301,7 +265,7 @@ handoff_liberty = $(liberty_$(2)) $(if $(filter ruo_top,$(1)),\
                     $(foreach block,ruo_bank ruo_apply,$(handoff_views_$(block))/$(block)_$(2).lib))
 
 define handoff_level
-$(HANDOFF_WORK)/$(1)_views.stamp: $(release_dir_$(1))/final.stamp $(handoff_final_$(1)) $(handoff_stamp_$(1))
+$(HANDOFF_WORK)/$(1)_views.stamp: $(release_dir_$(1))/final.stamp $(handoff_stamp_$(1))
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)
 	cp $(handoff_gds_$(1)) $(release_dir_$(1))/final/$(1).v $(release_dir_$(1))/final/$(1).spef $(HANDOFF)/$(1)/
 	cp $(handoff_views_$(1))/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(handoff_views_$(1))/$(1)_$(corner).lib) \
@@ -403,35 +367,3 @@ $(BUILD)/ruo_top/cts.hash:       HASH_INPUTS += $(SCRIPTS)/top_clock.tcl
 $(BUILD)/ruo_top/final.hash:     HASH_INPUTS += $(foreach block,$(top_blocks),$(wildcard \
                                                   $(BLOCK_BUILD)/$(block)/final/$(block).gds)) \
                                                 $(SCRIPTS)/final_stage.tcl $(SCRIPTS)/report_stage.tcl
-
-# ============================================================================
-# ECO: reduction code 7 as unsigned int32 minimum (release 1.2)
-# ============================================================================
-
-# The released RTL, model and benches stay as they are. The ECO's changes
-# are patches in eco/, applied here to a copy, which the ECO's synthesis,
-# benches and sign-off configurations read.
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_COPIED  := rtl tb model tests constraints models
-
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/patched.stamp
-
-$(ECO_BUILD)/src.hash: HASH_INPUTS = $(ECO_PATCHES) $(foreach dir,$(ECO_COPIED),$(wildcard $(dir)/*.*))
-
-$(ECO_SRC)/patched.stamp: $(ECO_BUILD)/src.hash
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	touch $@
-
-include tools/eco.mk
-
-.PHONY: eco-synth eco-apply eco-top
-eco-synth: $(ECO_APPLY)/synth/ruo_apply.v
-eco-apply: $(ECO_APPLY)/abstract.stamp
-eco-top:   $(ECO_TOP)/final.stamp

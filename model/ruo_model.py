@@ -51,7 +51,7 @@ RED_INT_OR   = 3
 RED_FP_ADD   = 4
 RED_FP_MIN   = 5
 RED_FP_MAX   = 6
-RED_RESERVED = 7
+RED_UINT_MIN = 7
 
 REDUCTION_NAMES = {
     "int_add":  RED_INT_ADD,
@@ -61,7 +61,7 @@ REDUCTION_NAMES = {
     "fp_add":   RED_FP_ADD,
     "fp_min":   RED_FP_MIN,
     "fp_max":   RED_FP_MAX,
-    "reserved": RED_RESERVED,
+    "uint_min": RED_UINT_MIN,
 }
 
 FP_REDUCTIONS = (RED_FP_ADD, RED_FP_MIN, RED_FP_MAX)
@@ -130,7 +130,7 @@ class Accumulator:
     """
 
     def __init__(self, reduction, operand):
-        self.reduction = RED_INT_ADD if reduction == RED_RESERVED else reduction
+        self.reduction = reduction
         self.hits = 0
         self.partial = [self._enter(operand), None]
 
@@ -154,6 +154,8 @@ class Accumulator:
             self.partial[0] = max(current, operand, key=_signed)
         elif reduction == RED_INT_OR:
             self.partial[0] = current | operand
+        elif reduction == RED_UINT_MIN:
+            self.partial[0] = min(current, operand)
         elif reduction == RED_FP_MIN:
             self.partial[0] = fp32.minimum_number(current, operand)
         elif reduction == RED_FP_MAX:

@@ -40,13 +40,14 @@ package ruo_pkg;
   localparam int DESC_BASE_LSB = 13;
 
   // reductions
-  localparam logic [2:0] RED_INT_ADD = 3'd0;
-  localparam logic [2:0] RED_INT_MIN = 3'd1;
-  localparam logic [2:0] RED_INT_MAX = 3'd2;
-  localparam logic [2:0] RED_INT_OR  = 3'd3;
-  localparam logic [2:0] RED_FP_ADD  = 3'd4;
-  localparam logic [2:0] RED_FP_MIN  = 3'd5;
-  localparam logic [2:0] RED_FP_MAX  = 3'd6;
+  localparam logic [2:0] RED_INT_ADD  = 3'd0;
+  localparam logic [2:0] RED_INT_MIN  = 3'd1;
+  localparam logic [2:0] RED_INT_MAX  = 3'd2;
+  localparam logic [2:0] RED_INT_OR   = 3'd3;
+  localparam logic [2:0] RED_FP_ADD   = 3'd4;
+  localparam logic [2:0] RED_FP_MIN   = 3'd5;
+  localparam logic [2:0] RED_FP_MAX   = 3'd6;
+  localparam logic [2:0] RED_UINT_MIN = 3'd7;
 
   // scan chains
   localparam int BANK_CHAINS  = 10;

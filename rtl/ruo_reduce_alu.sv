@@ -20,10 +20,12 @@ module ruo_reduce_alu
 
   logic [OPND_W-1:0] integer_sum;
   logic              integer_below;
+  logic              unsigned_below;
   logic [OPND_W-1:0] float_extreme;
 
-  assign integer_sum   = accumulator + operand;
-  assign integer_below = signed'(accumulator) < signed'(operand);
+  assign integer_sum    = accumulator + operand;
+  assign integer_below  = signed'(accumulator) < signed'(operand);
+  assign unsigned_below = accumulator < operand;
 
   ruo_fp32_minmax u_minmax (
     .select_max (reduction == RED_FP_MAX),
@@ -34,12 +36,13 @@ module ruo_reduce_alu
 
   always_comb begin
     case (reduction)
-      RED_INT_MIN: result = integer_below ? accumulator : operand;
-      RED_INT_MAX: result = integer_below ? operand : accumulator;
-      RED_INT_OR:  result = accumulator | operand;
-      RED_FP_MIN:  result = float_extreme;
-      RED_FP_MAX:  result = float_extreme;
-      default:     result = integer_sum;
+      RED_INT_MIN:  result = integer_below ? accumulator : operand;
+      RED_UINT_MIN: result = unsigned_below ? accumulator : operand;
+      RED_INT_MAX:  result = integer_below ? operand : accumulator;
+      RED_INT_OR:   result = accumulator | operand;
+      RED_FP_MIN:   result = float_extreme;
+      RED_FP_MAX:   result = float_extreme;
+      default:      result = integer_sum;
     endcase
   end
 

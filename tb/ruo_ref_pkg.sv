@@ -21,6 +21,7 @@ package ruo_ref_pkg;
   localparam logic [2:0]  OP_FADD  = 3'd4;
   localparam logic [2:0]  OP_FMIN  = 3'd5;
   localparam logic [2:0]  OP_FMAX  = 3'd6;
+  localparam logic [2:0]  OP_UMIN  = 3'd7;
 
   localparam logic [11:0] ADDR_CTRL        = 12'h000;
   localparam logic [11:0] ADDR_STATUS      = 12'h004;
@@ -212,6 +213,7 @@ package ruo_ref_pkg;
       OP_MIN:  return ($signed(x) < $signed(acc)) ? x : acc;
       OP_MAX:  return ($signed(x) > $signed(acc)) ? x : acc;
       OP_OR:   return acc | x;
+      OP_UMIN: return (x < acc) ? x : acc;
       OP_FMIN: return fp_min(acc, x);
       OP_FMAX: return fp_max(acc, x);
       default: return acc + x;
@@ -227,7 +229,8 @@ package ruo_ref_pkg;
       OP_FADD: return "fp32 add";
       OP_FMIN: return "fp32 min";
       OP_FMAX: return "fp32 max";
-      default: return "reserved (int32 add)";
+      OP_UMIN: return "uint32 min";
+      default: return "unknown";
     endcase
   endfunction
 

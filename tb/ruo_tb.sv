@@ -864,7 +864,7 @@ module ruo_tb;
     logic [2:0] reductions [16];
     logic [63:0] base;
     reductions = '{OP_ADD, OP_MIN, OP_FADD, OP_MAX, OP_OR, OP_FMIN, OP_FMAX, OP_FADD,
-                   OP_ADD, 3'd7, OP_FADD, OP_OR, OP_FMIN, OP_FMAX, OP_FADD, OP_ADD};
+                   OP_ADD, OP_UMIN, OP_FADD, OP_OR, OP_FMIN, OP_FMAX, OP_FADD, OP_ADD};
     for (int k = 0; k < 16; k++) begin
       base = (k == 15) ? 64'hFFFF_FFFF_F800_0000 + 64'($urandom_range(0, 255) * 4)
                        : (64'(k + 1) << 40) + 64'($urandom());
@@ -2352,8 +2352,11 @@ module ruo_tb;
     logic [63:0]  updates [$];
     logic [31:0]  low;
     logic [31:0]  high;
+    logic [31:0]  unsigned_corners [6];
 
     setup("errors");
+    unsigned_corners = '{32'h0000_0000, 32'h0000_0001, 32'h7FFF_FFFF, 32'h8000_0000, 32'hFFFF_FFFE,
+                         32'hFFFF_FFFF};
 
     // unmapped addresses
     unmapped = '{12'h014, 12'h018, 12'h028, 12'h03C, 12'h0FC, 12'h10C, 12'h1FC, 12'hFFC};
@@ -2437,6 +2440,14 @@ module ruo_tb;
     cases.push_back('{3,  2, '{32'h8000_0000, 32'hFFFF_FFFF, 0, 0}, 32'hFFFF_FFFF});
     cases.push_back('{0,  2, '{32'hFFFF_FFFF, 32'h0000_0002, 0, 0}, 32'h0000_0001});
     cases.push_back('{4,  2, '{32'h0F0F_0000, 32'h0000_F0F0, 0, 0}, 32'h0F0F_F0F0});
+    cases.push_back('{9,  2, '{32'h8000_0000, 32'h7FFF_FFFF, 0, 0}, 32'h7FFF_FFFF});
+    cases.push_back('{9,  3, '{32'hFFFF_FFFF, 32'h0000_0001, 32'hFFFF_FFFE, 0}, 32'h0000_0001});
+
+    // unsigned minimum of every ordered pair of its corner values
+    foreach (unsigned_corners[i])
+      foreach (unsigned_corners[j])
+        cases.push_back('{9, 2, '{unsigned_corners[i], unsigned_corners[j], 0, 0},
+                          unsigned_corners[i] < unsigned_corners[j] ? unsigned_corners[i] : unsigned_corners[j]});
 
     // pairs that differ in one bit, for every comparator bit of min and max
     for (int b = 0; b < 30; b++) begin
@@ -2450,6 +2461,11 @@ module ruo_tb;
       high = low | (32'd1 << b);
       cases.push_back('{1, 2, '{high, low, 0, 0}, $signed(low) < $signed(high) ? low : high});
       cases.push_back('{3, 2, '{low, high, 0, 0}, $signed(low) > $signed(high) ? low : high});
+    end
+    for (int b = 0; b < 32; b++) begin
+      low  = 32'h5555_5555 & ~(32'd1 << b);
+      high = low | (32'd1 << b);
+      cases.push_back('{9, 2, '{b[0] ? low : high, b[0] ? high : low, 0, 0}, low});
     end
 
     foreach (cases[c]) begin

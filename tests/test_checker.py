@@ -96,7 +96,7 @@ def test_key_from_address_and_opcode():
 # -----------------------------------------------------------------------------
 
 REDUCTIONS = [ruo.RED_INT_ADD, ruo.RED_INT_MIN, ruo.RED_INT_MAX, ruo.RED_INT_OR,
-              ruo.RED_FP_ADD, ruo.RED_FP_MIN, ruo.RED_FP_MAX, ruo.RED_RESERVED]
+              ruo.RED_FP_ADD, ruo.RED_FP_MIN, ruo.RED_FP_MAX, ruo.RED_UINT_MIN]
 
 
 def test_window_output_passes():

@@ -224,7 +224,9 @@ def test_range_shift_groups_vertices():
     (ruo.RED_INT_MAX,  [0x8000_0000, 0xFFFF_FFFF, 0],       0x0000_0000),
     (ruo.RED_INT_MAX,  [0xFFFF_FFFF, 0x8000_0000],          0xFFFF_FFFF),
     (ruo.RED_INT_OR,   [0x0F, 0xF0, 0x100],                 0x0000_01FF),
-    (ruo.RED_RESERVED, [0xFFFF_FFFF, 2],                    0x0000_0001),
+    (ruo.RED_UINT_MIN, [0xFFFF_FFFF, 2],                    0x0000_0002),
+    (ruo.RED_UINT_MIN, [0x8000_0000, 0x7FFF_FFFF],          0x7FFF_FFFF),
+    (ruo.RED_UINT_MIN, [5, 0xFFFF_FFFE, 0x7FFF_FFFF],       0x0000_0005),
     (ruo.RED_INT_ADD,  [0x7F80_0001],                       0x7F80_0001),
     (ruo.RED_FP_ADD,   [0x8000_0001],                       0x8000_0000),
     (ruo.RED_FP_MIN,   [0xFFFF_FFFF],                       0x7FC0_0000),
@@ -239,6 +241,51 @@ def test_range_shift_groups_vertices():
 ])
 def test_reduce_run(reduction, operands, value):
     assert ruo.reduce_run(reduction, operands) == value
+
+
+UINT_CORNERS = [0x0000_0000, 0x0000_0001, 0x7FFF_FFFF, 0x8000_0000, 0xFFFF_FFFE, 0xFFFF_FFFF]
+
+
+def test_uint_min_pairs():
+    for first in UINT_CORNERS:
+        for second in UINT_CORNERS:
+            expected = first if first <= second else second
+            assert ruo.reduce_run(ruo.RED_UINT_MIN, [first, second]) == expected, \
+                (hex(first), hex(second))
+
+
+def test_uint_min_associative_and_commutative():
+    for a in UINT_CORNERS:
+        for b in UINT_CORNERS:
+            assert ruo.reduce_run(ruo.RED_UINT_MIN, [a, b]) == \
+                ruo.reduce_run(ruo.RED_UINT_MIN, [b, a])
+            for c in UINT_CORNERS:
+                left = ruo.reduce_run(ruo.RED_UINT_MIN, [ruo.reduce_run(ruo.RED_UINT_MIN, [a, b]), c])
+                right = ruo.reduce_run(ruo.RED_UINT_MIN, [a, ruo.reduce_run(ruo.RED_UINT_MIN, [b, c])])
+                assert left == right == ruo.reduce_run(ruo.RED_UINT_MIN, [a, b, c])
+
+
+def test_uint_min_operands_stay_raw():
+    """Code 7 operands are integers, so NaN and subnormal patterns pass unchanged."""
+    assert ruo.reduce_run(ruo.RED_UINT_MIN, [0x0000_0001]) == 0x0000_0001
+    assert ruo.reduce_run(ruo.RED_UINT_MIN, [0xFFFF_FFFF]) == 0xFFFF_FFFF
+    assert ruo.reduce_run(ruo.RED_UINT_MIN, [0xFFC0_0001, 0x7F80_0001]) == 0x7F80_0001
+    assert ruo.reduce_run(ruo.RED_UINT_MIN, [0x807F_FFFF, 0x8000_0001]) == 0x8000_0001
+
+
+def test_uint_min_any_grouping():
+    """Every split of a run into atomics gives the same memory value."""
+    generator = random.Random(12)
+    for _ in range(500):
+        operands = [generator.choice(UINT_CORNERS + [generator.getrandbits(32)])
+                    for _ in range(generator.randrange(1, 17))]
+        whole = ruo.reduce_run(ruo.RED_UINT_MIN, operands)
+        assert whole == min(operands)
+        cut = generator.randrange(1, len(operands) + 1)
+        parts = [ruo.reduce_run(ruo.RED_UINT_MIN, operands[:cut])]
+        if cut < len(operands):
+            parts.append(ruo.reduce_run(ruo.RED_UINT_MIN, operands[cut:]))
+        assert ruo.reduce_run(ruo.RED_UINT_MIN, parts[::-1]) == whole
 
 
 def test_fp_add_partial_sum_order():
@@ -332,6 +379,18 @@ def test_window_uses_descriptor_read_at_allocation():
     descriptors[0] = Descriptor(reduction=ruo.RED_INT_OR, size_log2=0, opcode=1, base=0)
     atomics = window.push(Update(vid=1, operand=3, kid=0), last=True)
     assert (atomics[0].value, atomics[0].address, atomics[0].opcode) == (6, 0x4, 0x40)
+
+
+def test_window_uint_min_hits_evicts_and_flushes():
+    window = ruo.Window(table((7, ruo.RED_UINT_MIN)))
+    operands = [0xFFFF_FFFF, 0x8000_0000, 0x7FFF_FFFF, 0xFFFF_FFFE]
+    atomics = push_all(window, [Update(vid=1, operand=x, kid=7) for x in operands])
+    atomics += push_all(window, keys(range(2, 10), 0xFFFF_FFFE, 7))
+    assert values_of(atomics) == [(1, 0x7FFF_FFFF)]
+    assert atomics[0].updates == 4
+    atomics = window.push(Update(vid=9, operand=1, kid=7), last=True)
+    assert values_of(atomics) == [(vid, 0xFFFF_FFFE) for vid in range(2, 9)] + [(9, 1)]
+    assert atomics[0].address == (7 << 16) + 8 and atomics[0].opcode == 0x47
 
 
 def test_window_needs_descriptor():
