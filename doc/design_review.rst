@@ -484,3 +484,84 @@ review found the following eight faults and risks.
      - The ECO's DEF was compared with release 1.1's: 37 existing nets
        changed, none of them a clock net.
      - the ECO record's net comparison; flat hold at FF
+
+8 Review of the Spare-Cell Plan
+===============================
+
+The spare-cell plan of release 1.3 (Serin-RUO Specification, section 8.6:
+the mix of a group, tie-offs, the placement rule, naming and protection)
+was reviewed once, against the requirements and the frozen floorplan,
+before any layout script changed. The review rebuilt the rectangles from
+the rows of the release 1.2 floorplans, set out the groups by the rule and
+measured every placed cell of the release 1.2 layouts against them. It found
+the following seven faults, and the plan was changed as the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 26 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - Each tie cell and its net had one name (``spare_g7_tie0``). The
+       written netlist then declares a wire and an instance of that name,
+       which the simulators and the synthesis front end reject, so every
+       netlist simulation would stop.
+     - high
+     - The tie nets are named ``spare_gN_tieK_net``.
+     - floorplan check (no net named like a cell, seen failing on a bad
+       input); sign-off gatesim and the whole-engine netlist simulation of
+       release 1.3
+   * - SP-2
+     - The soft blockages of the bank's SRAM placement cover the four pin
+       channels, so a rule that reads them as keep-outs leaves the 580
+       cells placed there (tie cells, hold and clock buffers, clock gates)
+       up to 51.3 um from a group.
+     - medium
+     - The keep-out is the 1 um row cut around each macro. The soft
+       blockages only steer global placement, and the pin channels keep
+       their 8 groups.
+     - floorplan check, reach rule on the placed and final bank
+   * - SP-3
+     - The top's rows beside ``u_apply`` and in the east column held 556
+       hold buffers and 4 clock buffers, up to 81.9 um from a group. The
+       plan did not say what a repeater is.
+     - medium
+     - A repeater is a buffer, inverter or hold delay cell, clock buffers
+       included. Only repeaters in those two areas are left out, and any
+       other cell there must meet the rule.
+     - floorplan check on the final top
+   * - SP-4
+     - The rule set three groups in the strip south of ``u_apply``, which
+       held no standard cell.
+     - low
+     - A hard placement blockage keeps the strip empty, and the row area
+       leaves it out. The top has 39 groups.
+     - floorplan check on the final top (group count)
+   * - SP-5
+     - The top's spares came to 3.2% of its 1,567 um2 of cells, over the
+       aim of 1% to 2%, because its group held 83 sites.
+     - low
+     - The top's group holds seven gates and a tie cell in 49 sites
+       (0.71 um2), 1.8% of the top's cells.
+     - floorplan check figures of the top (runs/spare_cells.rst)
+   * - SP-6
+     - Three figures were wrong. The top's block area, the SLVT rise
+       (0.7 points, not 0.8), and the reach bound, which left out the snap
+       to the row and the site (up to 0.16 um), so 18 + 2 um could reach
+       20.16 um.
+     - low
+     - The figures are corrected, and the grid bound is 17.8 um.
+     - floorplan check, worst reach of every level
+   * - SP-7
+     - The plan called global placement the first timing-driven stage,
+       but the floorplan stage already repairs setup on the synthesized
+       netlist.
+     - low
+     - The plan says that the groups come after that repair, which only
+       resizes and removes buffers, and before the first stage that
+       places cells by timing.
+     - specification, section 8.6

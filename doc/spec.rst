@@ -969,6 +969,163 @@ Level          Pins                         Edge
                                             it
 =============  ===========================  ==================================
 
+8.6 Spare Cells
+---------------
+
+Every level carries groups of spare gates, so that a functional change after
+masks can be made by a metal-only ECO. A spare is an unused gate whose inputs
+are tied low and whose output is left open. An ECO cuts a spare's input from
+its tie, connects it and its output to the nets of the change, and changes
+no base layer.
+
+The mix of a group is sized from the release 1.2 ECO of reduction code 7
+(ECO of the Unsigned Minimum, section 2), the one functional change that the
+engine has had. Each lane's part of it added 13 gates near that lane's
+reduction compare. The table below gives each lane's part by function.
+
+=========  ======  ======  =====
+Function   Lane 0  Lane 1  Group
+=========  ======  ======  =====
+AND2       4       2       4
+OR2        3       4       4
+XOR2       4       4       4
+NOR3       1       1       1
+OR3        1       1       1
+INV        0       1       2
+=========  ======  ======  =====
+
+A group of the partitions therefore holds the 19 spares below and two tie
+cells. Every function of the ECO is present in both the RVT and the SLVT
+flavour where a lane needed more than one of it, since the threshold of a
+cell is set by its base layers and an ECO can only choose among the spares
+that exist. The larger inverter and the buffer give drive for a long ECO
+net.
+
+=================  ======  =====  ======
+Cell               Flavor  Count  Sites
+=================  ======  =====  ======
+``AND2x2``         R, SL   2, 2   24
+``OR2x2``          R, SL   2, 2   24
+``XOR2x2``         R, SL   2, 2   44
+``NAND2x1``        R       1      6
+``NOR2x1``         R       1      6
+``NOR3x1``         R       1      11
+``OR3x1``          SL      1      6
+``INVx2``          R       1      4
+``INVx4``          R       1      6
+``BUFx4``          R       1      7
+``TIELOx1``        R       2      6
+all                        21     144
+=================  ======  =====  ======
+
+The cells take 144 sites of 0.054 um (2.10 um2). They fill a block of two
+rows, the lower row up to half of the sites (70) and the upper row the rest
+(74), so the block measures 3.996 x 0.54 um. Seven of the 19 spares are
+SLVT.
+
+Each lane's part of the release 1.2 ECO maps onto one group by metal changes
+alone, as the following table gives. A function that the mix lacks is built
+from two spares, and the last column gives the pair.
+
+=========================  ==============================  =========================
+ECO gate (both lanes)      Spare                           Built from two spares
+=========================  ==============================  =========================
+code 7 detect (NOR3)       ``NOR3x1``                      ``OR3x1`` and ``INVx2``
+code 7 complement (OR3)    ``OR3x1``                       ``NOR3x1`` and ``INVx2``
+decode AND2 (up to 4)      ``AND2x2`` (R or SL)            ``NAND2x1`` and ``INVx2``
+decode and compare OR2     ``OR2x2`` (R or SL)             ``NOR2x1`` and ``INVx2``
+(up to 4)
+sign XOR2 (4)              ``XOR2x2`` (R or SL)            none needed
+compare INV (lane 1)       ``INVx2``                       none needed
+=========================  ==============================  =========================
+
+The top's own logic holds no reduction, and its regions are long and narrow,
+so the reach rule below sets its group count by area, not by cells. A group
+of the top holds one ``AND2x2`` (RVT), ``OR2x2`` (SLVT), ``XOR2x2``,
+``NAND2x1``, ``NOR2x1``, ``INVx2`` and ``BUFx4`` (RVT), and one tie cell:
+8 cells and 49 sites (0.71 um2) in a block of 1.404 x 0.54 um.
+
+No group holds a flop. A spare flop needs a clock. Tied low, its clock pin
+makes it an unclocked register in the timing checks. On a clock net it
+becomes a sink of the clock tree, which the protection of the spares forbids.
+As a scan flop off every chain it would also fail the scan checks. The
+release 1.2 ECO needed no flop, because the code register and the window
+registers that it reused already existed.
+
+Tie-offs. Every spare input is tied to a ``TIELOx1`` of its own group, so an
+ECO only cuts and reroutes metal within reach of the change. A group of the
+partitions splits its 37 inputs between its two tie cells (19 and 18), and a
+group of the top ties its 12 inputs to one. Outputs are left unconnected,
+and no spare output drives a net.
+
+Placement. Every placed standard cell of a level must lie within 20 um
+(Manhattan distance, from the cell's centre) of a group centre. The groups
+are set out by rule from the standard cell rows of the floorplan:
+
+1. The row area is the core's rows after the floorplan has cut them at the
+   macro keep-outs (1 um around every macro), less the hard placement
+   blockages. The soft blockages that the macro placement leaves over a
+   bank's SRAM pin channels only keep global placement out. The tie cells,
+   hold buffers, clock buffers and clock gates of the SRAM inputs are
+   placed there, so the pin channels are row area and hold groups.
+2. At the top, the channel between the east banks and ``u_apply`` and the
+   east column carry the drain buses and the egress port buffers. Their
+   rows over the height of ``u_apply`` and its keep-out are left out of the
+   row area. The strip south of ``u_apply`` faces no pin of the top's logic,
+   so a hard placement blockage keeps it free of cells and groups.
+3. Runs of adjacent rows with the same left and right ends form the
+   rectangles of the row area.
+4. A rectangle of W x H um is divided into nx x ny equal cells, with nx and
+   ny chosen for the fewest cells for which W/(2 nx) + H/(2 ny) is at most
+   17.8 um. A group is placed at the centre of each cell.
+5. A group's block is centred on its point, on the nearest row boundary
+   (within 0.135 um) and site (within 0.027 um), and is moved along its rows
+   by the least distance that clears a tap cell, at most 2 um. Every point
+   of a cell therefore lies within 17.8 + 2.16 um of its group's centre.
+
+The rule covers the row area, so it holds for every cell that the flow may
+place there. The one exception is at the top: repeaters (buffers, inverters
+and hold delay cells, clock buffers included) that the flow places in the
+two left-out areas of step 2 are not held to the rule. Any other cell there
+must meet it. The following table gives the rectangles, groups and spare
+area of each level, with the standard-cell area of the release 1.2 layouts
+for the share.
+
+=============  ===================================  ======  ==========  ============  =====
+Level          Rectangles (um), nx x ny             Groups  Spare area  Std cells     Share
+=============  ===================================  ======  ==========  ============  =====
+``ruo_bank``   logic strip 110.1 x 40.2, 5 x 3;     23      48.3 um2    2,699 um2     1.8%
+               four pin channels 8.7 x 35.1, 1 x 2
+``ruo_apply``  core 44.3 x 145.8, 3 x 7             21      44.1 um2    4,341 um2     1.0%
+``ruo_top``    west column 33.8 x 78.6 and          39      27.9 um2    1,567 um2     1.8%
+               33.8 x 79.1, 2 x 5 each; centre
+               channel with the west column
+               268.0 x 5.9, 10 x 1; channel
+               between the bank columns 6.1 x
+               78.6 and 6.1 x 79.1, 1 x 3 each;
+               strip north of ``u_apply`` 61.3 x
+               7.0, 3 x 1
+=============  ===================================  ======  ==========  ============  =====
+
+The engine holds 152 groups (23 in each bank) and 265 um2 of spares, 1.6% of
+its standard-cell area. Of its 2,685 spares and tie cells, 830 are SLVT,
+which adds about 0.7 points to the SLVT share of the release 1.2 layouts
+(3.5% of 108,880 cells). The bank's utilization rises by about 0.6 points
+and the apply engine's by 0.7 points.
+
+Naming and protection. A group ``N`` holds ``spare_gN_`` followed by the
+cell's function, its flavour and an index (``spare_g7_xor2_sl1``). Its tie
+cells are ``spare_gN_tie0`` and ``spare_gN_tie1``, and their nets
+``spare_gN_tie0_net`` and ``spare_gN_tie1_net``, since a net and a cell of
+one name cannot stand in one Verilog module. The groups are inserted by a
+stage of their own after the floorplan, its setup repair of the synthesized
+netlist (which only resizes and removes buffers) and the power grid, and
+before global placement, the first stage that places cells by timing. They
+are placed as fixed, and every spare, tie cell and tie net is marked
+do-not-touch, so no later stage moves, resizes, buffers or removes them.
+They join no scan chain and no clock net, and the fill cells are placed
+around them.
+
 9 Power
 =======
 
