@@ -68,6 +68,27 @@ handoff_copy = for view in gds v spef sdc; do \
                done
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# The groups are added to the floorplan's database, which placement reads.
+# The stage starts from the floorplan stage's own copy, so a rerun never
+# adds a second set.
+define spare_rule
+$(BUILD)/$(1)/spares.stamp: $(BUILD)/$(1)/floorplan.stamp $(BUILD)/$(1)/spares.hash
+	mkdir -p $(BUILD)/$(1)/spares
+	for prefix in 3 4 5 6; do rm -f $(call results,$(1))/$$$${prefix}_*; done
+	cp $(BUILD)/$(1)/floorplan/$(1).odb $(call results,$(1))/2_floorplan.odb
+	$(call layout_flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_cells.tcl RUN_LOG_NAME_STEM=2_5_spares \
+	  > $(BUILD)/$(1)/spares/spares.log 2>&1 || (tail -20 $(BUILD)/$(1)/spares/spares.log; exit 1)
+	grep -E "^SPARE: [0-9]" $(BUILD)/$(1)/spares/spares.log
+	STAGE_ODB=$(call results,$(1))/2_floorplan.odb STAGE_DEF=$(BUILD)/$(1)/spares/$(1).def \
+	  $(LAYOUT) -exit flow/scripts/save_def.tcl > $(BUILD)/$(1)/spares/save_def.log 2>&1
+	cp $(call results,$(1))/2_floorplan.odb $(BUILD)/$(1)/spares/$(1).odb
+	touch $$@
+endef
+
+# ============================================================================
 # Hold ECO
 # ============================================================================
 
