@@ -9,7 +9,7 @@ BUILD     ?= build
 LEVELS    := ruo_bank ruo_apply ruo_top
 RTL       := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan place cts route eco final ci ci-flow equivalence signoff clean FORCE
+.PHONY: all synth floorplan spares place cts route eco final ci ci-flow equivalence signoff clean FORCE
 all: place
 
 include tools/flow.mk
@@ -41,6 +41,7 @@ define stage_inputs
 $(BUILD)/$(1)/synth.hash:     HASH_INPUTS = $(call design_files,$(1)) tools/synth.tcl constraints/$(1).sdc
 $(BUILD)/$(1)/floorplan.hash: HASH_INPUTS = $(BUILD)/$(1)/synth/$(1).v constraints/$(1).sdc \
                                             flow/$(1)/config.mk $(floorplan_scripts_$(1))
+$(BUILD)/$(1)/spares.hash:    HASH_INPUTS = flow/$(1)/config.mk $(SCRIPTS)/spare_cells.tcl
 $(BUILD)/$(1)/place.hash:     HASH_INPUTS = $(place_scripts_$(1)) $(SCRIPTS)/report_stage.tcl
 $(BUILD)/$(1)/cts.hash:       HASH_INPUTS = $(cts_scripts) $(SCRIPTS)/report_stage.tcl
 $(BUILD)/$(1)/route.hash:     HASH_INPUTS = flow/$(1)/config.mk $(route_scripts_$(1))
@@ -65,15 +66,17 @@ $(BUILD)/%.hash: FORCE
 
 define level_stages
 $(call layout_rule,$(1),floorplan,floorplan,2_floorplan.odb,1 2 3 4 5 6,)
-$(call layout_rule,$(1),place,place,3_place.odb,3 4 5 6,$(BUILD)/$(1)/floorplan.stamp)
+$(call spare_rule,$(1))
+$(call layout_rule,$(1),place,place,3_place.odb,3 4 5 6,$(BUILD)/$(1)/spares.stamp)
 $(call layout_rule,$(1),cts,cts,4_cts.odb,4 5 6,$(BUILD)/$(1)/place.stamp)
 $(call layout_rule,$(1),route,route,5_route.odb,5 6,$(BUILD)/$(1)/cts.stamp)
 $(call eco_rule,$(1))
 $(call layout_rule,$(1),final,finish,6_final.odb,6,$(BUILD)/$(1)/eco.stamp)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) abstract-$(1)
+.PHONY: synth-$(1) floorplan-$(1) spares-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) abstract-$(1)
 synth-$(1):     $(BUILD)/$(1)/synth/$(1).v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.stamp
+spares-$(1):    $(BUILD)/$(1)/spares.stamp
 place-$(1):     $(BUILD)/$(1)/place.stamp
 cts-$(1):       $(BUILD)/$(1)/cts.stamp
 route-$(1):     $(BUILD)/$(1)/route.stamp
@@ -85,6 +88,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
 synth:     $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
+spares:    $(addprefix spares-,$(LEVELS))
 place:     $(addprefix place-,$(LEVELS))
 cts:       $(addprefix cts-,$(LEVELS))
 route:     $(addprefix route-,$(LEVELS))

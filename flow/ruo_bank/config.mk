@@ -61,6 +61,24 @@ export MACRO_PLACEMENT_TCL = $(SCRIPTS)/bank_macros.tcl
 export PDN_TCL             = $(SCRIPTS)/bank_pdn.tcl
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# A group holds each lane's part of the release 1.2 ECO (specification,
+# section 8.6). The half-cell sum of the grid stays under 17.8 um, so that
+# the 2 um move off a tap column and the snap to the row and the site keep
+# every cell within 20 um of a group centre.
+export SPARE_CELLS    = AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_SL AND2x2_ASAP7_75t_SL \
+                        OR2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R OR2x2_ASAP7_75t_SL OR2x2_ASAP7_75t_SL \
+                        XOR2x2_ASAP7_75t_R XOR2x2_ASAP7_75t_R XOR2x2_ASAP7_75t_SL XOR2x2_ASAP7_75t_SL \
+                        NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR3x1_ASAP7_75t_R OR3x1_ASAP7_75t_SL \
+                        INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_TIES     = 2
+export SPARE_REACH    = 17.8
+export SPARE_SHIFT    = 2
+
+# ============================================================================
 # Placement
 # ============================================================================
 

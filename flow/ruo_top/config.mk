@@ -63,6 +63,23 @@ export MACRO_PLACEMENT_TCL = $(SCRIPTS)/top_macros.tcl
 export PDN_TCL             = $(SCRIPTS)/top_pdn.tcl
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# The top holds no reduction, so its groups are small (specification,
+# section 8.6). The channel west of the apply engine and the east column are
+# left out of the row area, and the half-cell sum of the grid stays under
+# 17.8 um, so that the 2 um move off a tap column and the snap to the row
+# and the site keep every cell within 20 um of a group centre.
+export SPARE_CELLS       = AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_SL XOR2x2_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+                           NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export SPARE_TIE_CELL    = TIELOx1_ASAP7_75t_R
+export SPARE_TIES        = 1
+export SPARE_REACH       = 17.8
+export SPARE_SHIFT       = 2
+export SPARE_SKIP_BESIDE = ruo_apply
+
+# ============================================================================
 # Placement
 # ============================================================================
 

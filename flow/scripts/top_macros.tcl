@@ -85,3 +85,15 @@ foreach inst [concat [lmap name $banks { $block findInst $name }] [list $apply]]
   set box [$inst getBBox]
   utl::info FLW 31 "[$inst getName] at [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$inst getOrient]"
 }
+
+# ============================================================================
+# Strip south of the apply engine
+# ============================================================================
+
+# The egress and descriptor logic lies north of the apply engine, beside its
+# kdt_ and cfg_ pins, and the strip south of it faces no pin that the top's
+# own logic drives. A placement blockage keeps it free of cells, so no spare
+# group is set out there either.
+set strip_west  [expr {$east - $channel}]
+odb::dbBlockage_create $block $strip_west [$core yMin] [$core xMax] $apply_south
+utl::info FLW 34 "strip south of [$apply getName] blocked below [ord::dbu_to_microns $apply_south] um"
