@@ -532,14 +532,19 @@ the following seven faults, and the plan was changed as the table gives.
      - medium
      - A repeater is a buffer, inverter or hold delay cell, clock buffers
        included. Only repeaters in those two areas are left out, and any
-       other cell there must meet the rule.
+       other cell there must meet the rule. The first top layout with
+       spares had three flops in the channel, up to 50.8 um from a group,
+       so a soft placement blockage now keeps the top's own logic out of
+       it.
      - floorplan check on the final top
    * - SP-4
      - The rule set three groups in the strip south of ``u_apply``, which
        held no standard cell.
      - low
-     - A hard placement blockage keeps the strip empty, and the row area
-       leaves it out. The top has 39 groups.
+     - The strip's rows end at the east banks, so it holds no cell and no
+       group. The top has 39 groups. (A hard placement blockage, tried
+       first, left the tap cells of those rows under it, which the
+       legalizer's check rejects.)
      - floorplan check on the final top (group count)
    * - SP-5
      - The top's spares came to 3.2% of its 1,567 um2 of cells, over the

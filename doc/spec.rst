@@ -1071,8 +1071,10 @@ are set out by rule from the standard cell rows of the floorplan:
 2. At the top, the channel between the east banks and ``u_apply`` and the
    east column carry the drain buses and the egress port buffers. Their
    rows over the height of ``u_apply`` and its keep-out are left out of the
-   row area. The strip south of ``u_apply`` faces no pin of the top's logic,
-   so a hard placement blockage keeps it free of cells and groups.
+   row area. A soft placement blockage over the channel keeps global
+   placement from putting the top's own logic there, so both hold only
+   repeaters. The strip south of ``u_apply`` faces no pin of the top's logic,
+   so its rows end at the east banks, and it holds no cell and no group.
 3. Runs of adjacent rows with the same left and right ends form the
    rectangles of the row area.
 4. A rectangle of W x H um is divided into nx x ny equal cells, with nx and

@@ -87,13 +87,36 @@ foreach inst [concat [lmap name $banks { $block findInst $name }] [list $apply]]
 }
 
 # ============================================================================
+# Channel west of the apply engine
+# ============================================================================
+
+# The channel carries the drain buses into the apply engine. A soft blockage
+# keeps global placement from putting the top's own logic there, so it holds
+# only the repeaters of the repairs and no spare group is needed in it.
+set channel_blockage [odb::dbBlockage_create $block [expr {$east - $channel}] $apply_south \
+                        $east [expr {$apply_south + $apply_height}]]
+$channel_blockage setSoft
+
+# ============================================================================
 # Strip south of the apply engine
 # ============================================================================
 
 # The egress and descriptor logic lies north of the apply engine, beside its
 # kdt_ and cfg_ pins, and the strip south of it faces no pin that the top's
-# own logic drives. A placement blockage keeps it free of cells, so no spare
-# group is set out there either.
-set strip_west  [expr {$east - $channel}]
-odb::dbBlockage_create $block $strip_west [$core yMin] [$core xMax] $apply_south
-utl::info FLW 34 "strip south of [$apply getName] blocked below [ord::dbu_to_microns $apply_south] um"
+# own logic drives. Its rows end at the east banks instead, so the strip
+# holds no cell and no spare group.
+set strip_west [expr {$east - $channel}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $apply_south || [$box xMax] <= $strip_west} {
+    continue
+  }
+  set name    [$row getName]
+  set site    [$row getSite]
+  set orient  [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites   [expr {($strip_west - [$box xMin]) / $spacing}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites $spacing
+}
+utl::info FLW 34 "rows south of [$apply getName] end at [ord::dbu_to_microns $strip_west] um"
