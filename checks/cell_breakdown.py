@@ -9,8 +9,9 @@ The layout tools name the cells that they insert, so the name tells the
 step: clock tree and clock delay buffers, hold buffers, port buffers and
 the buffers of timing and design repair. Flops are told by their master,
 physical cells (fill, tap, decap, boundary) by their master or name, and
-everything else is the logic of synthesis. Partitions and SRAMs are counted
-apart as macros.
+everything else is the logic of synthesis. Spare gates and their tie cells
+(``spare_g*``) form a class of their own, which the placed count of the
+function leaves out. Partitions and SRAMs are counted apart as macros.
 """
 
 import argparse
@@ -20,6 +21,7 @@ import sys
 STEPS = [
     ("macro", None),
     ("physical", re.compile(r"^(FILLER|TAP|DECAP|PHY_|WELLTAP|ENDCAP)")),
+    ("spare", re.compile(r"^spare_g\d+_")),
     ("flop", None),
     ("clock tree", re.compile(r"^(clkbuf_|clkload|clkdelay|clone_clk|cts_)")),
     ("hold buffer", re.compile(r"^hold\d")),
@@ -45,7 +47,9 @@ def step_of(name, master, macros):
         return "macro"
     if PHYSICAL_MASTER.match(master) or STEPS[1][1].match(bare):
         return "physical"
-    for step, pattern in STEPS[3:]:
+    if STEPS[2][1].match(bare):
+        return "spare"
+    for step, pattern in STEPS[4:]:
         if pattern.match(bare):
             return step
     if FLOP_MASTER.match(master):
@@ -64,11 +68,12 @@ def main():
         step = step_of(name, master, set(args.macro))
         counts[step] = counts.get(step, 0) + 1
 
-    order = ["logic", "flop", "clock tree", "port buffer", "repair buffer", "hold buffer", "physical", "macro"]
-    placed = sum(counts.get(step, 0) for step in order if step not in ("physical", "macro"))
+    order = ["logic", "flop", "clock tree", "port buffer", "repair buffer", "hold buffer", "spare", "physical", "macro"]
+    placed = sum(counts.get(step, 0) for step in order if step not in ("spare", "physical", "macro"))
     for step in order:
         print(f"{step:14s} {counts.get(step, 0):8d}")
     print(f"{'placed':14s} {placed:8d}")
+    print(f"{'with spares':14s} {placed + counts.get('spare', 0):8d}")
     return 0
 
 

@@ -6,10 +6,11 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 # targets by level
 TARGETS = {
@@ -51,6 +52,14 @@ STRAP_LAYERS = {"vertical": ("M5", "M7"), "horizontal": ("M5", "M6")}
 RAILS = ("VDD", "VSS")
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 
+# spare cells
+SPARE_NAME = re.compile(r"spare_g(\d+)_")
+TIE_NET = re.compile(r"spare_g(\d+)_tie\d+_net")
+REPEATER = re.compile(r"(BUF|INV|HB|CKINV|CKBUF)")
+SPARE_REACH_LIMIT_UM = 20.0
+SPARE_MATCH_MARGIN_UM = 0.2
+SPARE_LINES_PER_KIND = 8
+
 
 class CheckError(Exception):
     pass
@@ -79,6 +88,32 @@ def read_sizes(lef_files):
                 elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
     return sizes, classes
+
+
+def read_pins(lef_files):
+    pins = defaultdict(dict)
+    for path in lef_files:
+        macro = pin = None
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin = words[1], None
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                    pins[macro][pin] = {"direction": None, "use": "SIGNAL"}
+                elif pin and words[0] == "DIRECTION":
+                    pins[macro][pin]["direction"] = words[1]
+                elif pin and words[0] == "USE":
+                    pins[macro][pin]["use"] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = pin = None
+    return pins
 
 
 # ----------------------------------------------------------------------------
@@ -136,6 +171,59 @@ def read_def(path):
             connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
             nets[name.group(1).replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in connections]
     return die, rows, components, pins, nets
+
+
+def read_spare_layout(path):
+    text = open(path, errors="replace").read()
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise CheckError("DEF has no COMPONENTS section")
+    statuses = {}
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+\S+.*?\+\s+(PLACED|FIXED|COVER|UNPLACED)\b", entry, re.S)
+        if match:
+            statuses[match.group(1).replace("\\", "")] = match.group(2)
+
+    # Soft blockages only steer the placer, so the row area keeps them.
+    blockages = []
+    if re.search(r"^BLOCKAGES\b", text, re.M):
+        section = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END BLOCKAGES", text, re.M | re.S)
+        if not section:
+            raise CheckError("DEF BLOCKAGES section not read")
+        for entry in section.group(1).split(";"):
+            words = entry.split()
+            if len(words) < 2 or words[1] != "PLACEMENT" or re.search(r"\+\s*SOFT\b", entry):
+                continue
+            if "POLYGON" in words:
+                raise CheckError("placement blockage given as a polygon, not read")
+            rectangles = re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if not rectangles:
+                raise CheckError(f"placement blockage without a rectangle: {' '.join(words)}")
+            for x0, y0, x1, y1 in rectangles:
+                blockages.append((min(int(x0), int(x1)), min(int(y0), int(y1)),
+                                  max(int(x0), int(x1)), max(int(y0), int(y1))))
+
+    has_nets = bool(re.search(r"^NETS\s+\d+\s*;.*?^END NETS", text, re.M | re.S))
+    return statuses, blockages, has_nets
+
+
+def read_settings(path):
+    # Only plain assignments count; a value that refers to another variable
+    # is left for the reader of the setting to refuse.
+    text = open(path).read().replace("\\\n", " ")
+    settings = {}
+    for line in text.splitlines():
+        line = line.split("#", 1)[0]
+        match = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Za-z_]\w*)\s*(:=|\?=|\+=|=)\s*(.*)$", line)
+        if not match:
+            continue
+        name, operator, value = match.group(1), match.group(2), " ".join(match.group(3).split())
+        if operator == "?=" and name in settings:
+            continue
+        if operator == "+=" and name in settings:
+            value = f"{settings[name]} {value}".strip()
+        settings[name] = value
+    return settings
 
 
 # ----------------------------------------------------------------------------
@@ -409,28 +497,370 @@ def strap_count(straps, box, layer, rail):
     return count
 
 
-def main():
-    parser = argparse.ArgumentParser(description="floorplan and scan targets of a placed level")
-    parser.add_argument("level", choices=sorted(TARGETS))
-    parser.add_argument("def_file")
-    parser.add_argument("--config", help="the level's flow settings (config.mk)")
-    parser.add_argument("--floorplan-def", help="DEF after the scan swap, for the starting utilization")
-    parser.add_argument("--lef", action="append", default=[], help="LEF files beyond the kit's")
-    parser.add_argument("--unstitched", action="store_true", help="chains not stitched yet: count only")
-    arguments = parser.parse_args()
+# ----------------------------------------------------------------------------
+# spare cells
+# ----------------------------------------------------------------------------
+
+def spare_settings(settings, config):
+    def value(name):
+        text = settings.get(name, "")
+        if not text:
+            raise CheckError(f"{name} is not set in {config}")
+        if "$" in text:
+            raise CheckError(f"{name} is '{text}' in {config}, not a plain value")
+        return text
+
+    def number(name):
+        try:
+            result = float(value(name))
+        except ValueError:
+            raise CheckError(f"{name} is '{settings[name]}' in {config}, not a number")
+        if result < 0:
+            raise CheckError(f"{name} is {result:g} in {config}, below zero")
+        return result
+
+    plan = {
+        "cells": value("SPARE_CELLS").split(),
+        "tie_cell": value("SPARE_TIE_CELL"),
+        "reach": number("SPARE_REACH"),
+        "shift": number("SPARE_SHIFT"),
+        "skip_beside": None,
+    }
+    ties = number("SPARE_TIES")
+    if ties != int(ties) or ties < 1:
+        raise CheckError(f"SPARE_TIES is {ties:g} in {config}, not a count")
+    plan["ties"] = int(ties)
+    if plan["reach"] == 0:
+        raise CheckError(f"SPARE_REACH is 0 in {config}")
+    if settings.get("SPARE_SKIP_BESIDE"):
+        plan["skip_beside"] = value("SPARE_SKIP_BESIDE")
+        plan["halo"] = (number("MACRO_ROWS_HALO_X"), number("MACRO_ROWS_HALO_Y"))
+    return plan
+
+
+def dbu_box(location, size, scale):
+    return tuple(round(value * scale) for value in placed_box(location, size))
+
+
+def skipped_beside(plan, components, sizes, classes, core, scale):
+    # The channel west of the skipped block reaches back to the nearest
+    # block wholly west of it, and the east strip runs to the core's edge.
+    master = plan["skip_beside"]
+    beside = [name for name, (other, _) in components.items() if other == master]
+    if len(beside) != 1:
+        raise CheckError(f"{len(beside)} components of SPARE_SKIP_BESIDE {master}, wanted 1")
+    name = beside[0]
+    if master not in sizes:
+        raise CheckError(f"no LEF size for {master} (the partition LEFs come with --lef)")
+    if components[name][1] is None:
+        raise CheckError(f"{name} is not placed")
+    box = dbu_box(components[name][1], sizes[master], scale)
+
+    halo_x, halo_y = (round(value * scale) for value in plan["halo"])
+    west = core[0]
+    for other, (other_master, location) in components.items():
+        if other == name or classes.get(other_master) != "BLOCK" or location is None:
+            continue
+        if other_master not in sizes:
+            raise CheckError(f"no LEF size for {other_master}")
+        other_box = dbu_box(location, sizes[other_master], scale)
+        if other_box[2] <= box[0]:
+            west = max(west, other_box[2] + halo_x)
+    south, north = box[1] - halo_y, box[3] + halo_y
+    return [(west, south, box[0], north), (box[2], south, core[2], north)]
+
+
+def row_pieces(rows, scale, cuts):
+    height = round(ROW_HEIGHT * scale)
+    pieces = []
+    for x, y, count_x, count_y, step_x, step_y in rows:
+        for index in range(int(count_y)):
+            x0, y0 = int(x), int(y) + index * int(step_y)
+            x1, y1 = x0 + int(count_x) * int(step_x), y0 + height
+            spans = [(x0, x1)]
+            for west, south, east, north in cuts:
+                if y1 <= south or y0 >= north:
+                    continue
+                kept = []
+                for low, high in spans:
+                    if low < west:
+                        kept.append((low, min(high, west)))
+                    if high > east:
+                        kept.append((max(low, east), high))
+                spans = kept
+            pieces += [(low, high, y0, y1) for low, high in spans]
+    return pieces
+
+
+def row_rectangles(pieces):
+    rectangles = []
+    for x0, x1, y0, y1 in sorted(pieces):
+        last = rectangles[-1] if rectangles else None
+        if last and last[0] == x0 and last[1] == x1 and last[3] == y0:
+            rectangles[-1] = (x0, x1, last[2], y1)
+        else:
+            rectangles.append((x0, x1, y0, y1))
+    return rectangles
+
+
+def grid_size(width, height, reach):
+    # Fewest cells first, then the fewest columns
+    best = None
+    columns = 0
+    while best is None or columns < best[0]:
+        columns += 1
+        left = reach - width / (2.0 * columns)
+        if left <= 0:
+            continue
+        lines = max(1, math.ceil(height / (2.0 * left)))
+        if best is None or columns * lines < best[0]:
+            best = (columns * lines, columns, lines)
+    return best[1], best[2]
+
+
+def grid_points(rectangles, reach):
+    points = []
+    layout = []
+    for x0, x1, y0, y1 in rectangles:
+        width, height = x1 - x0, y1 - y0
+        columns, lines = grid_size(width, height, reach)
+        layout.append(((x0, y0, width, height), columns, lines))
+        for j in range(lines):
+            for i in range(columns):
+                points.append((x0 + (i + 0.5) * width / columns, y0 + (j + 0.5) * height / lines))
+    return points, layout
+
+
+class SpareFailures:
+    # A broken stage repeats one fault in every group, so each kind of
+    # fault prints a few lines and a count.
+    def __init__(self):
+        self.kinds = defaultdict(list)
+
+    def add(self, kind, text):
+        self.kinds[kind].append(f"spares: {text}")
+
+    def lines(self):
+        result = []
+        for kind, texts in self.kinds.items():
+            result += texts[:SPARE_LINES_PER_KIND]
+            if len(texts) > SPARE_LINES_PER_KIND:
+                result.append(f"spares: {len(texts) - SPARE_LINES_PER_KIND} more {kind}")
+        return result
+
+
+def check_groups(plan, groups, components, statuses, sizes, scale, points, failures):
+    centres = {}
+    for group, names in sorted(groups.items()):
+        boxes = []
+        for name in names:
+            master, location = components[name]
+            if location is None or statuses.get(name) != "FIXED":
+                failures.add("cells not fixed", f"group {group} cell {name} is {statuses.get(name, 'UNPLACED')}, not FIXED")
+            if location is not None:
+                boxes.append(dbu_box(location, sizes[master], scale))
+        if boxes:
+            centres[group] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2.0,
+                              (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2.0)
+
+        wanted = Counter(plan["cells"]) + Counter({plan["tie_cell"]: plan["ties"]})
+        held = Counter(components[name][0] for name in names)
+        differences = [f"{count} {master} missing" for master, count in sorted((wanted - held).items())]
+        differences += [f"{count} {master} too many" for master, count in sorted((held - wanted).items())]
+        if differences:
+            failures.add("groups off the plan's mix", f"group {group} is off the plan's mix: {', '.join(differences)}")
+
+    # grid points against group centres
+    allowance = (plan["shift"] + SPARE_MATCH_MARGIN_UM) * scale
+    matched = 0
+    used = set()
+    for x, y in points:
+        near = [group for group, (cx, cy) in centres.items() if abs(cx - x) + abs(cy - y) <= allowance]
+        used.update(near)
+        if len(near) == 1:
+            matched += 1
+        elif not near:
+            failures.add("grid points without a group",
+                         f"grid point {x / scale:.3f} {y / scale:.3f} has no group within {allowance / scale:.3f} um")
+        else:
+            failures.add("grid points with several groups",
+                         f"grid point {x / scale:.3f} {y / scale:.3f} has groups "
+                         f"{' '.join(str(group) for group in near)} within {allowance / scale:.3f} um")
+    for group, (cx, cy) in sorted(centres.items()):
+        if group in used:
+            continue
+        distance = min((abs(cx - x) + abs(cy - y) for x, y in points), default=float("inf"))
+        failures.add("groups off the grid", f"group {group} at {cx / scale:.3f} {cy / scale:.3f} is "
+                     f"{distance / scale:.3f} um from the nearest grid point")
+    return centres, matched
+
+
+def check_ties(plan, groups, group_of, components, nets, lef_pins, failures):
+    net_of = defaultdict(dict)
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            net_of[inst][pin] = net
+
+    def own_tie_net(net, group):
+        match = TIE_NET.fullmatch(net or "")
+        return match is not None and int(match.group(1)) == group
+
+    # tie cells and their nets
+    for net, connections in sorted(nets.items()):
+        match = TIE_NET.fullmatch(net)
+        if not match:
+            continue
+        group = int(match.group(1))
+        tie = net[:-len("_net")]
+        outside = [f"{inst}/{pin}" for inst, pin in connections if group_of.get(inst) != group]
+        if outside:
+            failures.add("tie nets leaving their group",
+                         f"tie net {net} reaches {', '.join(outside[:3])} outside group {group}")
+        drivers = [pin for inst, pin in connections if inst == tie and components.get(inst, ("", None))[0] == plan["tie_cell"]
+                   and lef_pins.get(plan["tie_cell"], {}).get(pin, {}).get("direction") == "OUTPUT"]
+        if not drivers:
+            failures.add("tie nets without their tie cell", f"tie net {net} is not driven by tie cell {tie}")
+
+    reported = set()
+    for group, names in sorted(groups.items()):
+        for name in sorted(names):
+            master = components[name][0]
+            pins = lef_pins.get(master)
+            if not pins:
+                failures.add("spares without LEF pins", f"no LEF pins for {master} of {name}")
+                continue
+            if any(pin["use"] == "CLOCK" for pin in pins.values()):
+                failures.add("clocked spares", f"spare {name} is a clocked cell ({master})")
+
+            if master == plan["tie_cell"]:
+                for pin, shape in sorted(pins.items()):
+                    if shape["direction"] == "OUTPUT" and net_of[name].get(pin) != f"{name}_net":
+                        failures.add("tie cells off their net", f"tie cell {name} drives "
+                                     f"{net_of[name].get(pin) or 'no net'}, not {name}_net")
+                        reported.add((name, pin))
+                continue
+
+            for pin, shape in sorted(pins.items()):
+                if shape["use"] in ("POWER", "GROUND"):
+                    continue
+                net = net_of[name].get(pin)
+                if shape["direction"] == "INPUT" and net is None:
+                    failures.add("untied spare inputs", f"spare input {name}/{pin} is not tied")
+                elif shape["direction"] == "INPUT" and not own_tie_net(net, group):
+                    failures.add("spare inputs off their group's ties",
+                                 f"spare input {name}/{pin} is on {net}, not a tie net of group {group}")
+                elif shape["direction"] != "INPUT" and net is not None:
+                    failures.add("driving spare outputs", f"spare output {name}/{pin} drives net {net}")
+                else:
+                    continue
+                reported.add((name, pin))
+
+    # Clock, scan or any other net on a spare pin not reported above
+    for inst in sorted(group_of):
+        for pin, net in sorted(net_of[inst].items()):
+            if (inst, pin) not in reported and not own_tie_net(net, group_of[inst]):
+                failures.add("spare pins on other nets", f"spare pin {inst}/{pin} is on net {net}")
+
+
+def left_out_of_reach(master, x, y, skipped):
+    return bool(REPEATER.match(master)) and any(west <= x <= east and south <= y <= north
+                                                for west, south, east, north in skipped)
+
+
+def check_spares(level, def_file, config, lef_files, sizes, classes, rows, components, nets, scale):
+    failures = SpareFailures()
+    passes = 0
+    plan = spare_settings(read_settings(config), config)
+    statuses, blockages, has_nets = read_spare_layout(def_file)
+    if not has_nets:
+        raise CheckError("DEF has no NETS section")
+    lef_pins = read_pins(lef_files)
+    unknown = sorted({master for master, _ in components.values() if master not in sizes or master not in classes})
+    if unknown:
+        raise CheckError(f"no LEF size for {', '.join(unknown[:5])}")
+
+    # row area and grid
+    pieces = row_pieces(rows, scale, [])
+    core = (min(piece[0] for piece in pieces), min(piece[2] for piece in pieces),
+            max(piece[1] for piece in pieces), max(piece[3] for piece in pieces))
+    skipped = skipped_beside(plan, components, sizes, classes, core, scale) if plan["skip_beside"] else []
+    rectangles = row_rectangles(row_pieces(rows, scale, blockages + skipped))
+    points, layout = grid_points(rectangles, round(plan["reach"] * scale))
+    for (x0, y0, width, height), columns, lines in layout:
+        print(f"spare rectangle {x0 / scale:.3f} {y0 / scale:.3f} {width / scale:.3f} x {height / scale:.3f} um, "
+              f"{columns} x {lines}")
+
+    # groups
+    groups = defaultdict(list)
+    for name in components:
+        match = SPARE_NAME.match(name)
+        if match:
+            groups[int(match.group(1))].append(name)
+    group_of = {name: group for group, names in groups.items() for name in names}
+    if not groups:
+        failures.add("levels without groups", f"{level} holds no spare group")
+    centres, matched = check_groups(plan, groups, components, statuses, sizes, scale, points, failures)
+    passes += matched
+
+    # tie-offs and nets
+    check_ties(plan, groups, group_of, components, nets, lef_pins, failures)
+    for net in sorted(set(nets) & set(components)):
+        failures.add("nets named like components", f"net {net} carries the name of a component")
+
+    # Reach counts every placed standard cell, the spares among them. At a
+    # level with skipped areas the repeaters there are left out.
+    cells = unplaced = left_out = 0
+    beyond = []
+    worst = (0.0, None)
+    for name, (master, location) in sorted(components.items()):
+        if classes[master] != "CORE" or master.startswith(PHYSICAL_CELLS):
+            continue
+        if location is None:
+            unplaced += 1
+            continue
+        box = dbu_box(location, sizes[master], scale)
+        x, y = (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0
+        if left_out_of_reach(master, x, y, skipped):
+            left_out += 1
+            continue
+        cells += 1
+        distance = min((abs(cx - x) + abs(cy - y) for cx, cy in centres.values()), default=float("inf")) / scale
+        if distance > worst[0] or worst[1] is None:
+            worst = (distance, name)
+        if distance > SPARE_REACH_LIMIT_UM:
+            beyond.append((distance, name, x / scale, y / scale))
+    for distance, name, x, y in sorted(beyond, reverse=True):
+        failures.add(f"cells beyond {SPARE_REACH_LIMIT_UM:g} um", f"cell {name} at {x:.3f} {y:.3f} is "
+                     f"{distance:.3f} um from the nearest group centre, over {SPARE_REACH_LIMIT_UM:g} um")
+    if cells and not beyond:
+        passes += 1
+
+    # figures
+    spare_names = set(group_of)
+    area = {name: sizes[master][0] * sizes[master][1] for name, (master, _) in components.items()}
+    spare_area = sum(area[name] for name in spare_names)
+    cell_area = sum(area[name] for name, (master, _) in components.items()
+                    if classes[master] == "CORE" and not master.startswith(PHYSICAL_CELLS) and name not in spare_names)
+    used = sum(area[name] for name, (master, _) in components.items() if not master.startswith(PHYSICAL_CELLS))
+    core_um2 = core_area(rows, scale, ROW_HEIGHT)
+    print(f"FIGURE spare_groups {len(groups)}")
+    print(f"FIGURE spare_cells {len(spare_names)}")
+    print(f"FIGURE spare_area_um2 {spare_area:.2f}")
+    print(f"FIGURE std_cell_area_without_spares_um2 {cell_area:.2f}")
+    print(f"FIGURE spare_share_pct {100.0 * spare_area / cell_area if cell_area else 0.0:.2f}")
+    print(f"FIGURE core_utilization_pct {100.0 * used / core_um2:.2f}")
+    print(f"FIGURE core_utilization_without_spares_pct {100.0 * (used - spare_area) / core_um2:.2f}")
+    print(f"FIGURE spare_worst_reach_um {worst[0]:.3f} {worst[1] or 'none'}")
+    left = [f"{unplaced} unplaced"] + ([f"{left_out} repeaters beside {plan['skip_beside']}"] if skipped else [])
+    print(f"spare reach: {cells} placed standard cells, spares included, {len(beyond)} over "
+          f"{SPARE_REACH_LIMIT_UM:g} um; left out {' and '.join(left)}")
+    return passes, failures.lines()
+
+
+def check_targets(arguments, sizes, classes, die, rows, components, pins, nets, scale):
     targets = TARGETS[arguments.level]
     failures = []
     passes = 0
-
-    platform = os.path.expandvars("$FLOW_HOME/platforms/asap7/lef")
-    lef_files = sorted(glob.glob(os.path.join(platform, "*.lef"))) + arguments.lef
-    if not glob.glob(os.path.join(platform, "asap7sc7p5t_28_R_1x_*.lef")):
-        raise CheckError(f"kit LEFs not found under {platform}")
-    sizes, classes = read_sizes(lef_files)
-    die, rows, components, pins, nets = read_def(arguments.def_file)
-    if not rows:
-        raise CheckError("DEF has no ROW lines")
-    scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", open(arguments.def_file).read()).group(1))
 
     # utilization at the start of placement
     if targets["utilization_pct"] is not None:
@@ -572,6 +1002,48 @@ def main():
         stitched = sum(length for length, _, _ in chains.values())
         if stitched != flops:
             failures.append(f"chains hold {stitched} of {flops} scan flops")
+    return passes, failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="floorplan, scan and spare-cell targets of a placed level")
+    parser.add_argument("level", choices=sorted(TARGETS))
+    parser.add_argument("def_file")
+    parser.add_argument("--config", help="the level's flow settings (config.mk)")
+    parser.add_argument("--floorplan-def", help="DEF after the scan swap, for the starting utilization")
+    parser.add_argument("--lef", action="append", default=[], help="LEF files beyond the kit's")
+    parser.add_argument("--unstitched", action="store_true", help="chains not stitched yet: count only")
+    parser.add_argument("--spares-only", action="store_true", help="only the spare cells against the plan")
+    arguments = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lef_files = sorted(glob.glob(os.path.join(platform, "*.lef"))) + arguments.lef
+    if not glob.glob(os.path.join(platform, "asap7sc7p5t_28_R_1x_*.lef")):
+        raise CheckError(f"kit LEFs not found under {platform}")
+    sizes, classes = read_sizes(lef_files)
+    die, rows, components, pins, nets = read_def(arguments.def_file)
+    if not rows:
+        raise CheckError("DEF has no ROW lines")
+    scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", open(arguments.def_file).read()).group(1))
+
+    if arguments.spares_only:
+        passes, failures = 0, []
+    else:
+        passes, failures = check_targets(arguments, sizes, classes, die, rows, components, pins, nets, scale)
+
+    # spare cells
+    if arguments.config:
+        try:
+            spare_passes, spare_failures = check_spares(arguments.level, arguments.def_file, arguments.config,
+                                                        lef_files, sizes, classes, rows, components, nets, scale)
+        except CheckError as error:
+            spare_passes, spare_failures = 0, [f"spares: {error}"]
+        passes += spare_passes
+        failures += spare_failures
+    elif arguments.spares_only:
+        raise CheckError("--spares-only needs the level's settings (--config)")
+    else:
+        print("spares not checked: no settings given (--config)")
 
     for failure in failures:
         print(f"FAIL {failure}")

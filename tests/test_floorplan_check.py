@@ -16,7 +16,8 @@ sys.path.insert(0, str(ROOT / "checks"))
 
 import floorplan_check  # noqa: E402
 
-PLATFORM = Path(os.path.expandvars("$FLOW_HOME/platforms/asap7/lef"))
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+SPARES = ROOT / "tests" / "cases" / "spares"
 SCALE = 1000
 DIE = (60.0, 40.0)
 ROW_HEIGHT = 0.27
@@ -96,3 +97,156 @@ def test_missing_def_fails(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert "cannot run" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+needs_kit = pytest.mark.skipif(not PLATFORM.is_dir(), reason="the kit's LEFs are not installed")
+
+
+def edited(text, *changes):
+    for old, new in changes:
+        assert old in text, old
+        text = text.replace(old, new)
+    return text
+
+
+def without_lines(text, word):
+    assert word in text, word
+    return "".join(line for line in text.splitlines(keepends=True) if word not in line)
+
+
+def run_spares(tmp_path, def_text=None, config_text=None):
+    def_path = tmp_path / "spares.def"
+    config_path = tmp_path / "config.mk"
+    def_path.write_text(def_text if def_text is not None else (SPARES / "bank.def").read_text())
+    config_path.write_text(config_text if config_text is not None else (SPARES / "config.mk").read_text())
+    result = subprocess.run([sys.executable, str(CHECK), "ruo_bank", str(def_path), "--config", str(config_path),
+                             "--spares-only"], capture_output=True, text=True)
+    return result.returncode, result.stdout.splitlines()
+
+
+def assert_fails_with(result, *lines):
+    code, output = result
+    assert code == 1, "\n".join(output)
+    for line in lines:
+        assert line in output, "\n".join(output)
+
+
+BANK = (SPARES / "bank.def").read_text()
+
+
+@needs_kit
+def test_spares_pass_on_the_plan(tmp_path):
+    code, output = run_spares(tmp_path)
+    assert code == 0, "\n".join(output)
+    assert "spare rectangle 0.000 0.000 14.040 x 2.700 um, 1 x 1" in output
+    assert "spare rectangle 45.900 0.000 14.040 x 2.700 um, 1 x 1" in output
+    assert "FIGURE spare_groups 2" in output
+    assert "FIGURE spare_cells 6" in output
+    assert "FIGURE spare_worst_reach_um 7.263 u_ctl_buf" in output
+    assert output[-1] == "3 passed, 0 failed"
+
+
+@needs_kit
+def test_spares_fail_on_a_removed_group(tmp_path):
+    result = run_spares(tmp_path, without_lines(BANK, "spare_g1_"))
+    assert_fails_with(result, "FAIL spares: grid point 52.920 1.350 has no group within 2.200 um")
+
+
+@needs_kit
+def test_spares_pass_on_a_group_moved_within_the_allowance(tmp_path):
+    moved = edited(BANK, ("( 52758 1350 )", "( 54108 1350 )"), ("( 52758 1080 )", "( 54108 1080 )"),
+                   ("( 52974 1350 )", "( 54324 1350 )"))
+    code, output = run_spares(tmp_path, moved)
+    assert code == 0, "\n".join(output)
+
+
+@needs_kit
+def test_spares_fail_on_a_group_moved_too_far(tmp_path):
+    moved = edited(BANK, ("( 52758 1350 )", "( 55458 1350 )"), ("( 52758 1080 )", "( 55458 1080 )"),
+                   ("( 52974 1350 )", "( 55674 1350 )"))
+    assert_fails_with(run_spares(tmp_path, moved),
+                      "FAIL spares: grid point 52.920 1.350 has no group within 2.200 um",
+                      "FAIL spares: group 1 at 55.647 1.350 is 2.727 um from the nearest grid point")
+
+
+@needs_kit
+def test_spares_fail_on_a_removed_tie_net(tmp_path):
+    result = run_spares(tmp_path, without_lines(BANK, "- spare_g1_tie0_net"))
+    assert_fails_with(result, "FAIL spares: spare input spare_g1_inv_r0/A is not tied",
+                      "FAIL spares: spare input spare_g1_nand2_r0/B is not tied",
+                      "FAIL spares: tie cell spare_g1_tie0 drives no net, not spare_g1_tie0_net")
+
+
+@needs_kit
+def test_spares_fail_on_a_tie_of_another_group(tmp_path):
+    crossed = edited(BANK, (" ( spare_g1_inv_r0 A ) + USE", " + USE"),
+                     ("( spare_g0_inv_r0 A ) + USE", "( spare_g0_inv_r0 A ) ( spare_g1_inv_r0 A ) + USE"))
+    assert_fails_with(run_spares(tmp_path, crossed),
+                      "FAIL spares: spare input spare_g1_inv_r0/A is on spare_g0_tie0_net, not a tie net of group 1",
+                      "FAIL spares: tie net spare_g0_tie0_net reaches spare_g1_inv_r0/A outside group 0")
+
+
+@needs_kit
+def test_spares_fail_on_a_spare_on_the_clock_net(tmp_path):
+    clocked = edited(BANK, (" ( spare_g0_inv_r0 A ) + USE", " + USE"),
+                     ("( u_drn_flop CLK ) + USE", "( u_drn_flop CLK ) ( spare_g0_inv_r0 A ) + USE"))
+    assert_fails_with(run_spares(tmp_path, clocked),
+                      "FAIL spares: spare input spare_g0_inv_r0/A is on clk, not a tie net of group 0")
+
+
+@needs_kit
+def test_spares_fail_on_a_cell_out_of_reach(tmp_path):
+    result = run_spares(tmp_path, edited(BANK, ("( 12960 2430 )", "( 29970 2430 )")))
+    assert_fails_with(result, "FAIL spares: cell u_ctl_buf at 30.105 2.565 is 24.057 um from the nearest "
+                              "group centre, over 20 um")
+
+
+@needs_kit
+def test_spares_fail_on_a_net_named_like_a_component(tmp_path):
+    result = run_spares(tmp_path, edited(BANK, ("- ctl_n1 ", "- u_ctl_nor ")))
+    assert_fails_with(result, "FAIL spares: net u_ctl_nor carries the name of a component")
+
+
+@needs_kit
+def test_spares_fail_without_spare_settings(tmp_path):
+    config = edited((SPARES / "config.mk").read_text(), ("export SPARE_CELLS", "# export SPARE_CELLS"))
+    code, output = run_spares(tmp_path, config_text=config)
+    assert code == 1
+    assert any(line.startswith("FAIL spares: SPARE_CELLS is not set in ") for line in output), "\n".join(output)
+
+
+@needs_kit
+def test_spares_fail_without_a_nets_section(tmp_path):
+    text = BANK[:BANK.index("NETS 6 ;")] + "END DESIGN\n"
+    assert_fails_with(run_spares(tmp_path, text), "FAIL spares: DEF has no NETS section")
+
+
+def test_grid_matches_the_stage_logs():
+    assert floorplan_check.grid_size(110106, 40230, 17800) == (5, 3)
+    assert floorplan_check.grid_size(8748, 35100, 17800) == (1, 2)
+    assert floorplan_check.grid_size(44280, 145800, 17800) == (3, 7)
+    assert floorplan_check.grid_size(268018, 5940, 17800) == (10, 1)
+    assert floorplan_check.grid_size(268018, 5940, 18000) == (9, 1)
+
+
+def test_areas_beside_the_apply_engine():
+    components = {
+        "u_bank1": ("ruo_bank", (156.048, 86.688, "N")),
+        "u_bank3": ("ruo_bank", (156.048, 1.11, "FS")),
+        "u_apply": ("ruo_apply", (276.192, 8.64, "N")),
+    }
+    sizes = {"ruo_bank": (112.05, 77.49), "ruo_apply": (46.224, 147.96)}
+    classes = {"ruo_bank": "BLOCK", "ruo_apply": "BLOCK"}
+    plan = {"skip_beside": "ruo_apply", "halo": (1.0, 1.0)}
+    areas = floorplan_check.skipped_beside(plan, components, sizes, classes, (1080, 1080, 330480, 164700), 1000.0)
+    assert areas == [(269098, 7640, 276192, 157600), (322416, 7640, 330480, 157600)]
+
+    assert floorplan_check.left_out_of_reach("BUFx4_ASAP7_75t_R", 270000, 50000, areas)
+    assert floorplan_check.left_out_of_reach("HB1xp67_ASAP7_75t_R", 325000, 50000, areas)
+    assert floorplan_check.left_out_of_reach("CKINVDCx5p33_ASAP7_75t_R", 325000, 50000, areas)
+    assert not floorplan_check.left_out_of_reach("NAND2x1_ASAP7_75t_R", 270000, 50000, areas)
+    assert not floorplan_check.left_out_of_reach("BUFx4_ASAP7_75t_R", 250000, 50000, areas)
