@@ -1,0 +1,229 @@
+.. ---------------------------------------------------------------------------
+.. release_notes.rst
+.. Serin-RUO releases with their verdicts and figures
+.. ---------------------------------------------------------------------------
+
+=========================
+Serin-RUO Release Notes
+=========================
+
+Serin-RUO, the remote-update offload engine of a graph-analytics NIC, is
+released in ASAP7 at 937.5 MHz as a top (``ruo_top``), a bank partition
+placed four times (``ruo_bank``) and an apply engine partition
+(``ruo_apply``). A release is defined by its commit and is rebuilt from that
+commit alone. In a clean checkout with an empty build folder, ``make -k
+signoff SIGNOFF_FLAGS=--release`` takes every level to GDS, runs the
+sign-off command ``signoff`` with its release bars on each level and then
+runs the project's own checks. A level counts as signed off only when that
+command reports SIGNOFF PASS. ``make handoff`` then ran on the same build
+of each release and wrote the views of every level, checked against the
+layouts (runs/handoff.rst).
+
+The sign-off command's DRC runs on a draw of each die's windows, which are
+at most 10 um on a side. The windows outside the draws were not checked by
+DRC. Figures that rest on the SRAM's typical-only view (SRAM timing, power
+and IR drop) are estimates and are marked "est." in the tables.
+
+1 Release 1.0
+=============
+
+Release 1.0 is commit 321c773, the first release, with all three levels
+built at full size. The release run (runs/release_1_0.rst) reproduced the
+final DEFs of runs ``bank_07_grant_straps``, ``apply_02_hold`` and
+``top_08_outline`` byte for byte, so these runs hold the layouts of the
+release. The verdicts of the release run are given below.
+
+===========  ============================================  ===========
+Level        Verdict of ``signoff run --release``          Run
+===========  ============================================  ===========
+ruo_bank     SIGNOFF PASS (29 passed)                      release_1_0
+ruo_apply    SIGNOFF PASS (28 passed)                      release_1_0
+ruo_top      SIGNOFF PASS (30 passed)                      release_1_0
+own checks   passed, the netlist simulation included       release_1_0
+===========  ============================================  ===========
+
+The following table gives the figures of each level in the release run
+that are not compared with release 1.1 in section 2. Slack, cell counts,
+cell area, hold buffers and power of release 1.0 are given there.
+
+=========================  =============  =============  =============
+Figure                     ruo_bank       ruo_apply      ruo_top
+=========================  =============  =============  =============
+synthesized cells          14,871         20,086         5,420
+static IR drop (est.)      0.17%          0.19%          0.61%
+mutants caught             96.7%          96.7%          96.7%
+line / branch coverage     99.2 / 98.9%   100 / 100%     99.7 / 99.4%
+DRC markers judged         0              0              0
+=========================  =============  =============  =============
+
+The DRC draw of the release run and the further seeds of run ``drc_seeds``
+ran on the layouts of release 1.0 and covered the windows in the following
+table. No draw found a marker beyond the rules that the kit's own blocks
+break (Sign-off DRC Draws on the Release Layouts, section 3).
+
+===========  =======  ==============  ===================  =======
+Level        Windows  Release draw    With further seeds   Covered
+===========  =======  ==============  ===================  =======
+ruo_top      578      116             220                  38%
+ruo_bank     96       36              50                   52%
+ruo_apply    75       36              52                   69%
+===========  =======  ==============  ===================  =======
+
+2 Release 1.1
+=============
+
+Release 1.1 is commit b35d99b. The RTL and the testbenches are those of
+release 1.0. The partitions are closed against port budgets that the top
+keeps, and hold is repaired on extracted wires (Hold Repair at its Causes
+and Port Budgets that Hold). The release run (runs/release_1_1.rst)
+reproduced the final DEFs of run ``hold_recovery`` (attempt C) byte for
+byte. The verdicts of the release run are given below.
+
+===========  ============================================  ===========
+Level        Verdict of ``signoff run --release``          Run
+===========  ============================================  ===========
+ruo_bank     SIGNOFF PASS (29 passed)                      release_1_1
+ruo_apply    SIGNOFF PASS (28 passed)                      release_1_1
+ruo_top      SIGNOFF PASS (30 passed)                      release_1_1
+own checks   passed, the budget check and netlist          release_1_1
+             simulation included
+===========  ============================================  ===========
+
+The following table compares releases 1.0 and 1.1, each from its release
+run. Hold buffers are counted by ``checks/cell_breakdown.py``, and placed
+cells and cell area by the sign-off command. The power is the workload
+power of the top with the partitions, from the sign-off power checks.
+
+==========================  ===================  ===================
+Figure                      Release 1.0          Release 1.1
+==========================  ===================  ===================
+hold buffers, top           1,928                1,547
+hold buffers, bank (each)   1,756                1,174
+hold buffers, apply engine  5,217                1,798
+hold buffers, engine        14,169               8,041
+placed cells, top           12,680               12,079
+placed cells, bank (each)   18,936               18,308
+placed cells, apply engine  27,783               24,192
+placed cells, engine        116,207              109,503
+cell area, top (um2)        1,582.1              1,567.5
+cell area, bank (um2)       2,730.5              2,699.3
+cell area, apply (um2)      4,711.7              4,389.4
+setup / hold, top (ps)      +43.8 / +5.2         +6.1 / +11.6
+setup / hold, bank (ps)     +30.3 / +15.3        +30.6 / +8.3
+setup / hold, apply (ps)    +18.8 / +14.4        +22.3 / +8.0
+flat setup / hold (ps)      +13.7 / +6.5         +16.3 / +7.9
+workload power (mW, est.)   80.72                80.48
+==========================  ===================  ===================
+
+The top's setup slack is smaller in release 1.1 because its worst path now
+runs from ``mem1_ready`` into the apply engine. The budget of 600 ps on
+that path leaves 434.6 ps inside the apply engine, and the engine uses most
+of it. Flat timing of both levels reads the same path with more slack. The
+hold slack of the top and of flat timing grew.
+
+The hold repair took the engine from 14,169 hold buffers to 8,041. The aim
+was half of release 1.0's count (7,084), which was missed. The item is open
+as ``hold_buffers`` in ``signoff/pending`` (runs/hold_recovery.rst).
+
+The following table gives the remaining figures of each level in the
+release run. On the layouts of release 1.1 only the release run's DRC draw
+ran, and no further seed.
+
+=========================  =============  =============  =============
+Figure                     ruo_bank       ruo_apply      ruo_top
+=========================  =============  =============  =============
+synthesized cells          14,870         20,269         5,420
+static IR drop (est.)      0.10%          0.22%          0.61%
+mutants caught             96.7%          96.7%          96.7%
+DRC windows drawn          36 of 96       36 of 75       116 of 578
+DRC markers judged         0              0              0
+=========================  =============  =============  =============
+
+3 Release 1.2
+=============
+
+Release 1.2 is commit 68bb17a. It makes reduction code 7, which acted as
+int32 add in releases 1.0 and 1.1, the unsigned int32 minimum in both lanes
+of the apply engine (Serin-RUO Specification, section 2.9). The change is a
+functional ECO on release 1.1's routed database of the apply engine (ECO of
+the Unsigned Minimum). The bank and the top's own layout are those of
+release 1.1, and only the top's GDS is merged again with the apply engine's
+new GDS.
+
+At commit 68bb17a the RTL, model and testbenches are those of release 1.1,
+and the changes of the ECO to them are patches in ``eco/unsigned_min``,
+which make applies to a copy. The release run from that commit
+(runs/release_1_2.rst) built the databases of release 1.1, applied the ECO,
+signed off the bank and the ECO configurations of the apply engine and the
+top, and ran the project's own checks on the ECO'd design. From release 1.3
+on, these changes are part of the mainline RTL, model and testbenches, and
+the patches, the ECO script, its sign-off configurations and its make
+targets are no longer in the tree. Release 1.2 stays buildable from commit
+68bb17a.
+
+The verdicts of the release run are given below.
+
+========================  ========================================  ===========
+Level                     Verdict of ``signoff run --release``      Run
+========================  ========================================  ===========
+ruo_bank                  SIGNOFF PASS (29 passed)                  release_1_2
+ruo_apply-unsigned_min    SIGNOFF PASS (29 passed)                  release_1_2
+ruo_top-unsigned_min      SIGNOFF PASS (31 passed)                  release_1_2
+own checks                passed on the ECO'd design, the budget    release_1_2
+                          check and netlist simulation included
+========================  ========================================  ===========
+
+The following table gives the figures of the ECO, each column from the
+release run of its release. Cells and nets are counted by the frozen check
+of the sign-off command against the layouts of release 1.1.
+
+==============================  ==================  ==================
+Figure                          Release 1.1         Release 1.2
+==============================  ==================  ==================
+cells added, apply engine       (start)             26
+cells removed, moved, resized   (start)             0, 0, 0
+nets rerouted, apply engine     (start)             63
+cells or nets changed, top      (start)             0
+setup / hold, apply (ps)        +22.3 / +8.0        +22.3 / +8.0
+setup / hold, top (ps)          +6.1 / +11.6        +6.1 / +11.6
+flat setup / hold (ps)          +16.3 / +7.9        +16.3 / +7.9
+cell area, apply (um2)          4,389.4             4,392.4
+placed cells, apply engine      24,192              24,218
+hold buffers, engine            8,041               8,041
+==============================  ==================  ==================
+
+The new cells lie in free sites next to the logic that they join, and no
+cell of release 1.1 was moved. The layouts carry no spare cells, so the
+change is a base-layer ECO (Serin-RUO Integration Notes, section 13). The
+ECO adds no hold buffer, and the item ``hold_buffers`` stays open.
+
+The project's own checks on the ECO'd design gave the results in the
+following table.
+
+============================  =============================================
+Check                         Result
+============================  =============================================
+floorplan, all levels         starting utilization, pins, layers,
+                              orientations and chains pass
+partition budgets             every pin of every instance within the
+                              closure budgets in func, mbist and shift
+scan shift                    10, 18 and 66 chains shift intact
+four-state reset              no control output unknown on the patched RTL
+                              and the netlists
+netlist simulation            MBIST in 2,836 cycles, SRAM faults found,
+                              2.000 updates a cycle in the workload and hot
+                              tests
+drain latency, bank netlist   worst 4 cycles over 38 grants, limit 6
+SLVT share                    3.18% of the engine's cells
+============================  =============================================
+
+On the layouts of release 1.2 only the release run's DRC draw ran (116 of
+the top's 578 windows and 36 of each partition's), and no further seed.
+
+4 Release 1.3
+=============
+
+Release 1.3 is a re-spin of release 1.2's RTL in which every level is laid
+out again with groups of spare cells for metal-only ECOs (Serin-RUO
+Specification, section 8.6). Function, ports, outlines, budgets, clocks and
+limits are those of release 1.2.
