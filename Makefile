@@ -276,6 +276,10 @@ $(HANDOFF_WORK)/$(1)_views.stamp: $(release_dir_$(1))/final.stamp $(handoff_stam
 	   $(HANDOFF)/$(1)/
 	touch $$@
 
+# Every spare cell with its position and tie net, from the final layout.
+$(HANDOFF)/$(1)/$(1)_spares.tsv: $(HANDOFF_WORK)/$(1)_views.stamp flow/scripts/spare_report.py
+	python3 flow/scripts/spare_report.py $(call release_def,$(1)) --out $$@
+
 # The mode's constraints resolved on the final layout, then read alone
 # against the final netlist.
 $(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(HANDOFF_WORK)/$(1)_views.stamp \
@@ -324,7 +328,7 @@ $(HANDOFF_WORK)/budgets.stamp: checks/partition_budgets.py \
 	done
 	touch $@
 
-handoff: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)_views.stamp \
+handoff: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)_views.stamp $(HANDOFF)/$(level)/$(level)_spares.tsv \
            $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc)) \
          $(HANDOFF_WORK)/budgets.stamp
 	@failed=""; \
@@ -368,6 +372,7 @@ $(BUILD)/ruo_top/floorplan.hash: HASH_INPUTS += $(foreach block,$(top_blocks),$(
                                                   $(BLOCK_BUILD)/$(block)/views/$(block).lef \
                                                   $(BLOCK_BUILD)/$(block)/views/$(block)_*.lib))
 $(BUILD)/ruo_top/cts.hash:       HASH_INPUTS += $(SCRIPTS)/top_clock.tcl
+$(BUILD)/ruo_top/eco.hash:       HASH_INPUTS += $(SCRIPTS)/budget_pad.tcl constraints/ruo_bank.sdc constraints/ruo_apply.sdc
 $(BUILD)/ruo_top/final.hash:     HASH_INPUTS += $(foreach block,$(top_blocks),$(wildcard \
                                                   $(BLOCK_BUILD)/$(block)/final/$(block).gds)) \
                                                 $(SCRIPTS)/final_stage.tcl $(SCRIPTS)/report_stage.tcl

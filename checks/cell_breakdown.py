@@ -6,8 +6,8 @@
 """Count a level's placed cells by the step of the flow that made them.
 
 The layout tools name the cells that they insert, so the name tells the
-step: clock tree and clock delay buffers, hold buffers, port buffers and
-the buffers of timing and design repair. Flops are told by their master,
+step: clock tree and clock delay buffers, hold buffers (with the top's
+budget pads), port buffers and the buffers of timing and design repair. Flops are told by their master,
 physical cells (fill, tap, decap, boundary) by their master or name, and
 everything else is the logic of synthesis. Spare gates and their tie cells
 (``spare_g*``) form a class of their own, which the placed count of the
@@ -24,7 +24,7 @@ STEPS = [
     ("spare", re.compile(r"^spare_g\d+_")),
     ("flop", None),
     ("clock tree", re.compile(r"^(clkbuf_|clkload|clkdelay|clone_clk|cts_)")),
-    ("hold buffer", re.compile(r"^hold\d")),
+    ("hold buffer", re.compile(r"^(hold\d|budget_pad)")),
     ("port buffer", re.compile(r"^(input|output)\d")),
     ("repair buffer", re.compile(r"^(rebuffer|load_slew|max_length|max_cap|wire\d|split\d|sizeup|place\d|repair|buffer\d)")),
 ]

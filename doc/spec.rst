@@ -1352,6 +1352,19 @@ fast corner equal to the partition's own run, so no margin is kept for
 the top. Only the port paths differ, and the port budgets cover them (run
 ``hold_recovery``).
 
+A partition's timing view asks its input pins for less than the earliest
+delay that the partition was closed against, so the top can meet hold at a
+pin and still give the partition too little. The top's hold ECO therefore
+also pads every partition pin whose earliest delay, counted as the budget
+check counts it at the fast corner, lies below the closure minimum of its
+port group. It takes the middle of the partition's internal clock tree in
+place of the reference register, which lies later than the reference's
+early arrival and earlier than its late one, so it pads slightly more than
+the check needs. In release 1.3 it added 183 buffers at 116 pins, most of
+them on the descriptor writes into ``u_apply``, whose registers sit beside
+the engine's pins on an early branch of the top's tree (run
+``spare_cells``).
+
 10.3 Clock Balance
 ------------------
 

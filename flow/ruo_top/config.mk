@@ -117,6 +117,10 @@ export POST_CTS_TCL           = $(SCRIPTS)/top_clock.tcl
 export SETUP_SLACK_MARGIN  = 0
 export HOLD_SLACK_MARGIN   = -0.01
 export ECO_HOLD_MARGIN     = 2
+
+# The hold ECO also pads the partition pins where the top gives a partition
+# less than the earliest delay it was closed against (budget_pad.tcl).
+export PAD_PARTITION_BUDGETS = 1
 export TNS_END_PERCENT     = 100
 export SKIP_REPORT_METRICS = 1
 

@@ -43,6 +43,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
+# The top also keeps the earliest delays that the partitions were closed
+# against, which their timing views do not ask for.
+if {[info exists ::env(PAD_PARTITION_BUDGETS)] && $::env(PAD_PARTITION_BUDGETS)} {
+  source $::env(SCRIPTS)/budget_pad.tcl
+}
+
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} { lappend added $inst }
