@@ -26,13 +26,10 @@ Level          Instances                     Views handed over
 ``ruo_apply``  ``u_apply``                   partition views and budget SDC
 =============  ============================  =========================================
 
-The views handed over are those of release 1.2: the bank and the top's own
-layout of release 1.1, and the apply engine with the ECO of section 13,
-whose GDS the top merges. In the release run of release 1.2 (Release 1.2
-Run from a Clean Checkout) the bank and the ECO's configurations of the
-apply engine and the top give SIGNOFF PASS, and the project's own checks
-pass. Figures in these notes name the run that measured them. Section 12
-lists what was not checked and the known limitations.
+The views handed over are those of release 1.3, in which every level is
+laid out again from the RTL of release 1.2 with groups of spare cells
+(section 13). Figures in these notes name the run that measured them.
+Section 12 lists what was not checked and the known limitations.
 
 2 Clocks
 ========
@@ -434,7 +431,7 @@ MBIST cycle count and fault reporting                 the project's simulation m
 12 Known Limitations
 ====================
 
-Every level of release 1.2 gives SIGNOFF PASS in its release run, whose
+Every level of release 1.3 gives SIGNOFF PASS in its release run, whose
 verdicts the README gives with the run that made them. The sign-off command's list of open
 items is empty. The following limitations remain.
 
@@ -461,49 +458,54 @@ items is empty. The following limitations remain.
 * A KDT_CONFIG or MBIST_CTRL write in the last two ``axi_clk_out`` cycles
   before a reset can take effect or be lost (Serin-RUO Interface, section
   6), and software repeats it after the reset.
-* Release 1.2 changes the apply engine by a base-layer ECO: its new cells
-  are new transistors in free sites (section 13). The layouts carry no spare
-  cells, so a change after masks would need a full mask set. A later
-  derivative should place spare cells, so that such a fix can be made in
-  metal alone.
 
-13 Release 1.2 ECO
-==================
+13 Spare Cells
+==============
 
-Release 1.2 makes reduction code 7 the unsigned int32 minimum (Serin-RUO
-Specification, section 2.9). The change is made by an ECO on the routed
-database of release 1.1's apply engine, as make rebuilds it. The RTL,
-model and benches of release 1.1 stay in the repository unchanged, and the
-ECO's changes to them are patches in ``eco/unsigned_min``, which make
-applies to a copy. The bank and the top's own layout are those of release
-1.1.
+Every level carries groups of spare gates for a metal-only ECO (Serin-RUO
+Specification, section 8.6). A spare's inputs are tied low by a tie cell of
+its own group and its output is open. The groups are set out on a grid
+over the standard-cell rows, so every placed cell of a level lies within
+20 um of a group centre. The following table gives the groups of each
+level.
 
-In each lane the ECO decodes code 7 as code 1 (signed minimum) where the
-decode of the two codes differs, and inverts both sign bits inside the
-signed compare while the code is 7, which makes that compare unsigned.
-Gates that the compare shares with the FP32 adder are copied for the
-compare, so the adder's registers see no change. The ECO adds 26 cells,
-moves and removes none, and reroutes the nets whose pins changed (ECO of
-the Unsigned Minimum, section 2). The views change as follows.
+=============  ======  ==================================================  =====  ==========
+Level          Groups  Cells of a group                                    Ties   Spare area
+=============  ======  ==================================================  =====  ==========
+``ruo_bank``   23      ``AND2x2``, ``OR2x2``, ``XOR2x2`` (2 RVT, 2 SLVT    2      48.3 um2
+                       each), ``NAND2x1``, ``NOR2x1``, ``NOR3x1``,
+                       ``OR3x1`` (SLVT), ``INVx2``, ``INVx4``, ``BUFx4``
+``ruo_apply``  21      as the bank                                         2      44.1 um2
+``ruo_top``    39      ``AND2x2``, ``OR2x2`` (SLVT), ``XOR2x2``,           1      27.9 um2
+                       ``NAND2x1``, ``NOR2x1``, ``INVx2``, ``BUFx4``
+=============  ======  ==================================================  =====  ==========
 
-==============  ==================  ==============================================
-Level           View                Change in release 1.2
-==============  ==================  ==============================================
-``ruo_apply``   GDS, netlist        26 cells added in free sites, fill around
-                                    them placed again, the touched nets routed
-                                    again
-``ruo_apply``   SPEF                extracted again from the changed layout
-``ruo_apply``   Liberty             written again from the changed layout, each
-                                    corner in a session of its own
-``ruo_apply``   LEF                 unchanged (equal to release 1.1's)
-``ruo_apply``   SDC, budgets        SDC resolved again on the changed layout;
-                                    budget SDC from the top's timing with the
-                                    new Liberty
-``ruo_top``     GDS                 merged again with the apply engine's new GDS
-``ruo_top``     Liberty             written again, since it links the apply
-                                    engine's new Liberty views
-``ruo_top``     LEF, netlist,       unchanged, since the top's own layout is
-                SPEF, SDC           release 1.1's
-``ruo_bank``    every view          unchanged
-==============  ==================  ==============================================
+A group of the partitions can rebuild either lane's part of the release
+1.2 ECO of reduction code 7 on its own. A function that a group lacks is
+made from two spares (an AND2 from ``NAND2x1`` and ``INVx2``, an OR3 from
+``NOR3x1`` and ``INVx2``). No group holds a flop, so a change that needs a
+new register cannot be made in metal alone.
 
+The groups are named ``spare_gN_`` with the cell's function, flavour and
+index (``spare_g7_xor2_sl1``). The tie cells are ``spare_gN_tie0`` and
+``spare_gN_tie1`` and drive ``spare_gN_tie0_net`` and ``spare_gN_tie1_net``.
+Every spare is fixed and marked do-not-touch in the layout databases, joins
+no scan chain and no clock net, and has fill placed around it. The
+hand-off holds a report of every spare of each level, with its cell,
+position and tie net (``LEVEL_spares.tsv``), written from the final layout.
+
+An ECO uses a spare as follows:
+
+1. The spare input's connection to its tie net is cut, and the input is
+   connected to the net that the change needs. The output is connected to
+   the load's net, whose old driver is cut.
+2. Only the changed nets are routed again, with the rest of the wiring
+   held.
+3. The level is extracted again, and its timing and its views are written
+   again as for a release.
+
+A metal-only ECO may change the vias from V1 upward and the routing layers
+of the level: M2 to M5 in a bank, M2 to M6 in the apply engine and M2 to M7
+at the top. The cells, their M1 and the power mesh on M8 and M9 stay as
+they are. A change in a bank changes all four copies, since they share one
+layout.

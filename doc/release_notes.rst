@@ -194,7 +194,7 @@ hold buffers, engine            8,041               8,041
 
 The new cells lie in free sites next to the logic that they join, and no
 cell of release 1.1 was moved. The layouts carry no spare cells, so the
-change is a base-layer ECO (Serin-RUO Integration Notes, section 13). The
+change is a base-layer ECO (ECO of the Unsigned Minimum, section 1). The
 ECO adds no hold buffer, and the item ``hold_buffers`` stays open.
 
 The project's own checks on the ECO'd design gave the results in the

@@ -99,6 +99,19 @@ of every level shifted intact on the final netlists (10 of 10, 18 of 18 and
 66 of 66), and the floorplan check measured the same lengths (Release 1.0
 Run from a Clean Checkout, section 3).
 
+1.4 Spare Cells
+---------------
+
+The spare gates of every level (Serin-RUO Specification, section 8.6) lie
+outside every chain. No group holds a flop, so a spare has no scan input
+and nothing to load or unload. Its inputs are tied low and its output is
+open, so no fault on a spare can reach a chain, a captured value or a port.
+The spares therefore need no test. A spare that a later ECO connects
+becomes part of the function and is tested with it, by the chains around
+it and the testbench runs of the changed function. The floorplan check
+holds every placed level to this, since no spare pin may sit on any net
+but the tie nets of its own group (Serin-RUO Own Checks, section 12).
+
 2 Memory BIST
 =============
 
