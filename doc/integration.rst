@@ -329,7 +329,10 @@ top takes more: a larger maximum or a smaller minimum. It runs in ``make
 signoff`` and passed on the layouts of release 1.1 in all three modes
 (2,072 pin budgets of the four banks and 1,208 of the apply engine in func,
 run ``release_1_1``), and again on those of release 1.2 (the same counts,
-run ``release_1_2``). The specification's table gives what the top took on
+run ``release_1_2``). On the layouts of release 1.3 it passes with the same
+counts once the top's hold ECO pads the pins where the top gave less than
+the closure minimum (Serin-RUO Specification, section 10.2, run
+``spare_cells``). The specification's table gives what the top took on
 release 1.0 and release 1.1 for each group. On the release 1.0 hand-off the
 check fails in all six partition modes (run ``hold_recovery``), because
 those partitions were closed with 640 ps and 0 ps on most ports.
@@ -444,11 +447,11 @@ items is empty. The following limitations remain.
   Draws on the Release Layouts, section 3). The rest of each die was not
   checked by DRC.
 * These draws ran on the layouts of release 1.0. On the layouts of releases
-  1.1 and 1.2 only each release run's own draw ran (116 of the top's
+  1.1 to 1.3 only each release run's own draw ran (116 of the top's
   windows and 36 of each partition's in release 1.1).
-* The engine holds more hold buffers than half of release 1.0's, the aim of
-  release 1.1 (``hold_buffers`` in ``signoff/pending``). The earliest port
-  delays that the top keeps put hold delay into every copy of the bank.
+* No spare group holds a flop, so a change that needs a new register cannot
+  be made in metal alone. A group of the top holds seven gates, fewer than
+  a lane's part of the release 1.2 ECO (section 13).
 * The Liberty views of the top and of the partitions are written from the
   layout's constraints, which time the scan paths with the functional
   ones, and not from the constraints of one mode.

@@ -79,28 +79,26 @@ buffers, windows and ingress stages add about 120 more.
 The requirements estimate the cells of each level, and the locked limits
 allow twice that number after synthesis. The following table gives the
 estimates against the cells of synthesis and of the final layouts of
-release 1.2 (run ``release_1_2``, placed cells as the sign-off command
-counts them, fill, tap and decap cells left out). The apply engine's
-synthesis is that of the patched RTL, and its layout is release 1.1's with
-the 26 cells of the ECO (Serin-RUO Integration Notes, section 13).
+release 1.3 (run ``spare_cells``, fill, tap and decap cells left out). The
+placed cells are the function's, counted by ``checks/cell_breakdown.py``,
+and the spare gates and their tie cells (section 8.6) are counted apart.
 
-=============  ==========  ===========  ============  ==================
-Level          Estimate    Synthesis    Placed        Placed, all copies
-=============  ==========  ===========  ============  ==================
-``ruo_bank``   20,000      14,870       18,308        73,232 (four)
-``ruo_apply``  23,000      20,313       24,218        24,218
-``ruo_top``    10,000      5,420        12,079        12,079
-engine         113,000                                109,529
-=============  ==========  ===========  ============  ==================
+=============  ==========  ===========  ============  ==================  ======
+Level          Estimate    Synthesis    Placed        Placed, all copies  Spares
+=============  ==========  ===========  ============  ==================  ======
+``ruo_bank``   20,000      14,870       18,230        72,920 (four)       1,932
+``ruo_apply``  23,000      20,313       24,160        24,160              441
+``ruo_top``    10,000      5,420        12,064        12,064              312
+engine         113,000                                109,144             2,685
+=============  ==========  ===========  ============  ==================  ======
 
 The bank lies under its estimate because its storage is in SRAMs and its
 pointers take fewer gates than estimated. The apply engine's layout adds
-1,798 hold buffers to its synthesized cells, 1,349 of them on scan links.
-The top holds few cells of its own logic (3,867 and 1,551 flops),
-and layout more than doubles it with the buffers that drive its long wires
-to the partitions (4,545 repair buffers and 474 port buffers) and 1,547 hold
-buffers on its port paths and the partition inputs (runs
-``hold_recovery`` and ``cell_breakdown``).
+1,645 hold buffers to its synthesized cells, most of them on scan links.
+The top holds few cells of its own logic (about 3,900 and 1,550 flops), and
+layout more than doubles it with the buffers that drive its long wires to
+the partitions and 1,061 hold buffers on its port paths and the partition
+pins (runs ``hold_recovery`` and ``spare_cells``).
 
 2 Data Path
 ===========

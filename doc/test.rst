@@ -464,35 +464,27 @@ seeds 1 and 2              0, 1, 0x7FFFFFFF, 0x80000000, 0xFFFFFFFE and 0xFFFFFF
                            ready 30% and 90% of cycles (release 1.2 only)
 =========================  ============================================================
 
-3.3 Release 1.2 Benches
------------------------
+3.3 Code 7 Runs
+---------------
 
-Release 1.2 makes reduction code 7 the unsigned minimum by an ECO, and the
-benches of release 1.1 stay in ``tb/`` as they are. The ECO's changes to
-the model and the benches are patches in ``eco/unsigned_min``, which make
-applies to a copy. The patched apply bench adds the ``unsigned_min`` runs
-above. The patched top bench programs kernel 9 with code 7 and an
-unsigned-minimum opcode, follows code 7 in its reference, and adds to its
+Reduction code 7 became the unsigned minimum in release 1.2, by an ECO on
+the apply engine, and from release 1.3 the change is part of the RTL, the
+model and the benches in the repository. The apply bench holds the
+``unsigned_min`` runs above. The top bench programs kernel 9 with code 7 and
+an unsigned-minimum opcode, follows code 7 in its reference, and adds to its
 ``errors`` run two fixed code-7 cases, the 36 ordered corner pairs and 32
-pairs that differ in one bit. CI runs both patched benches on the patched
-RTL.
+pairs that differ in one bit. The sign-off command runs both benches in CI.
 
-On the RTL of release 1.1, 9 of the 11 patched apply runs fail, at kernels
-7 and 15 alone (the kernels with code 7), and ``window`` and ``hot``, which
-use no code 7, pass. The released benches disagree with the patched RTL at
-code 7 alone. The released apply bench fails 7 of its 9 runs, at kernels 7
-and 15 and at the open keys that follow from them. The released top bench
-fails ``workload``, ``backpressure``, ``descriptor``, ``resets``,
-``core_reset``, ``axi_reset`` and ``mbist``, every value error at kernel 9,
-with lines such as the following.
+When the ECO was made, these benches were run against the RTL of release
+1.1. There 9 of the 11 apply runs failed, at kernels 7 and 15 alone (the
+kernels with code 7), while ``window`` and ``hot``, which use no code 7,
+passed. The benches of release 1.1 in turn failed on the RTL with code 7 at
+code 7 alone, every top-bench value error at kernel 9, with lines such as
+the following.
 
 .. code-block:: text
 
    workload: lane 1 atomic value 0xc7f464ae opcode 0x5b for key (vid 0x1951d82, kid 9) ... fits no run of its 2 pending updates
-
-The other lines of those runs (STATUS.idle set while keys of kernel 9 are
-outstanding) follow from the same keys. Every other line of the logs
-equals that of the patched bench.
 
 3.4 Other Checks
 ----------------
@@ -544,5 +536,4 @@ description for a pattern generator) has been written. The memory BIST
 reports a failing SRAM and not the failing word or bit, and it has no
 retention test. The SRAM is a simulation model with a typical-only library,
 so MBIST has never run against a silicon SRAM model with its own timing.
-The 26 cells of the release 1.2 ECO are no exception, and no pattern tests
-them for stuck-at faults.
+The spare cells of every level are not tested either (section 1.4).
