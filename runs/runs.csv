@@ -45,3 +45,10 @@ eco_unsigned_min,ruo_top,signoff,6.1,0.0,11.6,,0,12079,1567.5,,1e06990,working b
 release_1_2,ruo_bank,signoff,30.6,0.0,8.3,,0,18308,2699.3,60.2,68bb17a,clean checkout with the release bars; SIGNOFF PASS 29 passed
 release_1_2,ruo_apply,signoff,22.3,0.0,8.0,,0,24218,4392.4,68.6,68bb17a,clean checkout with the release bars; ruo_apply-unsigned_min SIGNOFF PASS 29 passed; 26 cells added
 release_1_2,ruo_top,signoff,6.1,0.0,11.6,,0,12079,1567.5,,68bb17a,clean checkout with the release bars; ruo_top-unsigned_min SIGNOFF PASS 31 passed; own checks and hand-off pass
+spare_cells_top_strip,ruo_top,place,,,,,,,,,e062986,hard placement blockage over the strip south of u_apply; legalizer check failed at 90 tap cells under it (DPL-0033); strip rows cut instead
+spare_cells_top_reach,ruo_top,final,51.0,0.0,12.1,3,,12193,1680.8,80.2,e062986,first top with spare groups (strip rows cut); reach rule failed at 3 flops in the channel west of u_apply (worst 50.8 um); soft blockage over the channel followed
+spare_cells_budgets,ruo_top,final,,,,,,,,,e22804c,reach rule met (worst 16.2 um); budget check failed at 82 apply and 2 bank pin minima (kdt_data -5.9 ps against 10 ps); budget pads in the top's hold ECO followed
+spare_cells_nospare,ruo_apply,final,21.4,0.0,5.4,,,23569,,,dcaf496,same RTL and settings without the spare stage; 946 hold buffers against 1645 with spares
+spare_cells,ruo_bank,signoff,14.9,0.0,10.6,765,0,18705,2734.0,60.6,fd427f7,working build with spares (23 groups); SIGNOFF PASS 28 passed with --record
+spare_cells,ruo_apply,signoff,12.4,0.0,7.3,2,0,24601,4467.5,69.8,fd427f7,working build with spares (21 groups); SIGNOFF PASS 27 passed with --record
+spare_cells,ruo_top,signoff,19.4,0.0,11.9,3,0,12376,1547.3,80.3,fd427f7,working build with spares (39 groups) and 183 budget pads; SIGNOFF PASS 29 passed with --record; own checks pass
