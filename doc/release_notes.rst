@@ -223,7 +223,52 @@ the top's 578 windows and 36 of each partition's), and no further seed.
 4 Release 1.3
 =============
 
-Release 1.3 is a re-spin of release 1.2's RTL in which every level is laid
-out again with groups of spare cells for metal-only ECOs (Serin-RUO
-Specification, section 8.6). Function, ports, outlines, budgets, clocks and
-limits are those of release 1.2.
+Release 1.3 is commit 29f0fdb. It lays out the RTL of release 1.2 again at
+every level with groups of spare gates for metal-only ECOs (Serin-RUO
+Specification, section 8.6). Function, ports, outlines, partition budgets,
+clocks and limits are those of release 1.2. The changes of the release 1.2
+ECO are part of ``rtl/``, ``tb/`` and ``model/``, and ``make signoff``
+builds every level from them with no patch step.
+
+A stage between floorplan and placement sets out 23 groups in each bank, 21
+in the apply engine and 39 at the top, fixed and do-not-touch, with every
+spare input tied within its group, and the floorplan check holds each level
+to that plan. A soft blockage keeps the top's own logic out of the channel
+west of the apply engine, and the top's hold ECO pads the partition pins
+where the top gave a partition less than its closure minimum (run
+``spare_cells``). The release run (runs/release_1_3.rst) gave the verdicts
+below.
+
+========================  ========================================  ===========
+Level                     Verdict of ``signoff run --release``      Run
+========================  ========================================  ===========
+ruo_bank                  SIGNOFF PASS (29 passed)                  release_1_3
+ruo_apply                 SIGNOFF PASS (28 passed)                  release_1_3
+ruo_top                   SIGNOFF PASS (30 passed)                  release_1_3
+own checks                passed, the budget check and netlist         release_1_3
+                          simulation included
+========================  ========================================  ===========
+
+The following table compares the two releases, each from its own release
+run. Cells are counted by ``checks/cell_breakdown.py`` (function and spares
+apart), slack and IR drop by the sign-off command.
+
+==============================  ==================  ===================
+Figure                          Release 1.2         Release 1.3
+==============================  ==================  ===================
+setup / hold, bank (ps)         +30.6 / +8.3        +14.9 / +10.6
+setup / hold, apply (ps)        +22.3 / +8.0        +12.4 / +7.3
+setup / hold, top (ps)          +6.1 / +11.6        +19.4 / +11.9
+flat setup / hold (ps)          +16.3 / +7.9        +17.9 / +7.5
+placed cells of the function    109,529             109,144
+spare cells (groups)            none                2,685 (152)
+spare area                      none                265 um2
+hold buffers, engine            8,041               6,802
+SLVT share                      3.18%               4.03%
+IR drop, top VDD / VSS (est.)   0.57% / 0.61%       0.57% / 0.61%
+==============================  ==================  ===================
+
+The engine's hold buffers fell under the aim of 7,084 that release 1.1 had
+missed, so the item ``hold_buffers`` left the open list. The count follows
+the scan order and the clock tree's leaves of each placement more than the
+spares' area (runs/spare_cells.rst, section 3).

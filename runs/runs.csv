@@ -52,3 +52,6 @@ spare_cells_nospare,ruo_apply,final,21.4,0.0,5.4,,,23569,,,dcaf496,same RTL and 
 spare_cells,ruo_bank,signoff,14.9,0.0,10.6,765,0,18705,2734.0,60.6,fd427f7,working build with spares (23 groups); SIGNOFF PASS 28 passed with --record
 spare_cells,ruo_apply,signoff,12.4,0.0,7.3,2,0,24601,4467.5,69.8,fd427f7,working build with spares (21 groups); SIGNOFF PASS 27 passed with --record
 spare_cells,ruo_top,signoff,19.4,0.0,11.9,3,0,12376,1547.3,80.3,fd427f7,working build with spares (39 groups) and 183 budget pads; SIGNOFF PASS 29 passed with --record; own checks pass
+release_1_3,ruo_bank,signoff,14.9,0.0,10.6,765,0,18705,2734.0,60.6,29f0fdb,clean checkout with the release bars; SIGNOFF PASS 29 passed; 23 spare groups
+release_1_3,ruo_apply,signoff,12.4,0.0,7.3,2,0,24601,4467.5,69.8,29f0fdb,clean checkout with the release bars; SIGNOFF PASS 28 passed; 21 spare groups
+release_1_3,ruo_top,signoff,19.4,0.0,11.9,3,0,12376,1547.3,80.3,29f0fdb,clean checkout with the release bars; SIGNOFF PASS 30 passed; 39 spare groups; own checks and hand-off pass; CI 1159 s
