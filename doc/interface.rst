@@ -174,10 +174,10 @@ those of the reset named in the last column.
 ==================  =================  ======  ===================================================  ============
 Address             Name               Access  Fields (reset value)                                 Reset
 ==================  =================  ======  ===================================================  ============
-0x000               CTRL               RW      [0] drain_all (0)                                    axi_rst_n
+0x000               CTRL               RW      [0] drain_all (0), closes the ingress from 1.4       axi_rst_n
 0x004               STATUS             RO      [0] idle, [1] mbist_busy (0), [2] mbist_done (0),    rst_n
                                                [3] mbist_pass (0)
-0x008               RANGE_SHIFT        RW      [4:0] shift (0)                                      axi_rst_n
+0x008               RANGE_SHIFT        RW      [4:0] shift (0), refused while not idle from 1.4     axi_rst_n
 0x00C               AGE_LIMIT          RW      [7:0] limit in ticks of 16 core cycles (64),         axi_rst_n
                                                0 disables ageing
 0x010               LOW_WATER          RW      [4:0] count (4), 0 disables the rule                 axi_rst_n
@@ -189,7 +189,8 @@ Address             Name               Access  Fields (reset value)             
 0x100 + 16k         KDT_BASE_LO(k)     W       [31:0] base[31:0] into the shadow                    axi_rst_n
 0x104 + 16k         KDT_BASE_HI(k)     W       [31:0] base[63:32] into the shadow                   axi_rst_n
 0x108 + 16k         KDT_CONFIG(k)      W       [2:0] reduction, [5:4] size_log2, [15:8] opcode,     none
-                                               commits descriptor k
+                                               commits descriptor k, refused while not idle
+                                               from 1.4
 ==================  =================  ======  ===================================================  ============
 
 Here k runs from 0 to 15. Unused bits read as 0. Every other address is
@@ -278,20 +279,44 @@ atomics of one key                     in the order of the key's updates, on the
 ---------------------------------
 
 RANGE_SHIFT and the descriptors may change only while the engine is idle.
-The sender stops sending first, then software sets CTRL.drain_all, waits for
-STATUS.idle, writes, and clears CTRL.drain_all. CTRL.drain_all does not
-lower ``rx_ready``, and STATUS.idle is not reached while updates keep
-arriving. The other registers may be written at any time.
+From release 1.4 the hardware enforces this. Software sets
+CTRL.drain_all, which closes the ingress, waits for STATUS.idle, writes,
+and clears CTRL.drain_all. The sender need not stop. While CTRL.drain_all
+is 1, ``rx_ready`` stays low, beats that the sender keeps offering wait at
+the port, and no update is lost or duplicated. A configuration write (a
+RANGE_SHIFT write with WSTRB[0] = 1, or a KDT_CONFIG(k) write) performed
+while STATUS.idle is 0 is refused with SLVERR and has no effect. The cycles
+are given in the specification (Serin-RUO Specification, section 12.1).
+The other registers may be written at any time.
+
+In releases 1.0 to 1.3, CTRL.drain_all does not lower ``rx_ready``, a
+configuration write is never refused, and the sender must stop first,
+because STATUS.idle is not reached while updates keep arriving. The table
+gives the outcome from release 1.4 and, where it differs, before it.
 
 ==============================  =================================================================
 Case                            Outcome
 ==============================  =================================================================
+CTRL.drain_all set              ``rx_ready`` is low from the first core edge after the write takes
+                                effect (the ``axi_clk_out`` edge at which ``s_axi_bvalid`` rises).
+                                One more beat can be taken in that core cycle. Every accepted
+                                update is drained and sent, and STATUS.idle follows.
+CTRL.drain_all cleared          ``rx_ready`` rises at the first core edge after the write takes
+                                effect, unless a reset, an MBIST run or a full skid buffer holds
+                                it low
 descriptor written while idle   every later update of that kernel uses the new descriptor
-descriptor written while its    atomics of that kernel still in the engine have undefined
-kernel is in the engine         addresses, opcodes and values. The 64-bit base is never torn,
-                                and other kernels are not affected.
-RANGE_SHIFT written during      every update is still delivered once, but for keys in flight the
-traffic                         order of atomics and the division into runs are undefined
+descriptor written while        refused with SLVERR, and descriptor k keeps its value. Before
+STATUS.idle is 0                release 1.4, atomics of that kernel still in the engine have
+                                undefined addresses, opcodes and values. The 64-bit base is never
+                                torn, and other kernels are not affected.
+RANGE_SHIFT written while       refused with SLVERR, and RANGE_SHIFT keeps its value. Before
+STATUS.idle is 0                release 1.4, every update is still delivered once, but for keys in
+                                flight the order of atomics and the division into runs are
+                                undefined.
+STATUS.idle falls or rises      the write's response and its effect follow the one value of
+next to a configuration write   STATUS.idle at the edge at which the write is performed
+shadow base written at any      takes effect, as in release 1.3
+time
 CTRL, AGE_LIMIT or LOW_WATER    takes effect in the core domain within a few core cycles of the
 written during traffic          write, with no loss or duplication of updates
 counter read during traffic     value of one core cycle (section 4.2)
@@ -313,6 +338,13 @@ at the ports is as follows.
   egress. Traffic offered during the run waits and is accepted afterwards.
 * A start written while mbist_busy is 1 is ignored and gives OKAY.
 * CTRL.drain_all keeps its value, and the forced drain ends with the run.
+  From release 1.4, a run started while CTRL.drain_all is 1 leaves
+  ``rx_ready`` low at its end until CTRL.drain_all is cleared, and clearing
+  CTRL.drain_all during a run opens the ingress only when the run ends.
+* From release 1.4, a configuration write during a run is decided by
+  STATUS.idle as at any other time. The test begins only after the idle
+  wait, and STATUS.idle stays 1 from then to the end of the run, so a
+  configuration write in the test phase is accepted.
 * A run on an idle engine takes under 5,000 core cycles from the start write
   to mbist_done.
 
@@ -403,6 +435,17 @@ after the reset. Descriptors committed earlier are kept. Any other AXI
 transfer in flight at an AXI reset is lost, and the AXI master must be reset
 with it. After either reset, the core domain takes the values of the RW
 registers within a few core cycles.
+
+From release 1.4, STATUS.idle is 0 after a core reset, alone or joint, until
+core edge 32 after ``rst_n`` rises with no traffic, where edge 1 is the first
+edge that sees the pin high. The readys open earlier (after edge 13), so a
+configuration write in the first AXI cycle after a core reset gets SLVERR and
+has no effect. Software polls STATUS.idle, or waits 32 core cycles after the
+reset, before its first configuration write. An AXI reset alone keeps
+STATUS.idle and returns CTRL.drain_all to 0, which opens the ingress, and a
+configuration write in the first AXI cycle after it is accepted if the engine
+is idle. A core reset alone keeps CTRL.drain_all, so an ingress closed by it
+stays closed after the reset.
 
 7 SRAM Model
 ============

@@ -1426,3 +1426,168 @@ Figures that rest on the SRAM's typical-only view are estimates. These are
 the read access, the SRAM power, the IR drop and the slack of paths through
 an SRAM. To cover the missing corners, the constraints derate the SRAM arcs
 by 10% each way in place of the 5% OCV of other cells.
+
+12 Release 1.4 Configuration Guard
+==================================
+
+Release 1.4 makes the hardware enforce the procedure for changing the
+hashing and the descriptors (Serin-RUO Interface, section 5.2). It is built
+by a metal-only ECO on the routed top of release 1.3, from the spare cells
+of section 8.6. The partitions, the outline, the ports, the budgets, the
+clocks and the limits are those of release 1.3.
+
+12.1 Function
+-------------
+
+While CTRL.drain_all is 1, the ingress is closed. ``rx_ready`` is low from
+the first core edge after the edge at which the CTRL write takes effect
+(the ``axi_clk_out`` edge at which ``s_axi_bvalid`` rises), so exactly one
+more beat can be taken, in that core cycle. A beat already in the skid
+buffer is still taken in, as after an MBIST start. The drain of all buckets
+then empties the engine, and STATUS.idle is reached while a sender keeps
+offering beats. Clearing CTRL.drain_all raises ``rx_ready`` at the first
+core edge after the write takes effect, unless a reset, an MBIST run or a
+full skid buffer holds it low.
+
+A write to RANGE_SHIFT with WSTRB[0] = 1, or to KDT_CONFIG(k), is a
+configuration write. A configuration write performed while STATUS.idle is
+0 is refused. It gets SLVERR, RANGE_SHIFT keeps its value, and no
+descriptor is committed. STATUS.idle is sampled once, at the
+``axi_clk_out`` edge at which the write is performed, and that one sample
+decides both the response and the effect. A RANGE_SHIFT write with
+WSTRB[0] = 0 changes nothing and gets OKAY, as in release 1.3. Writes to
+the shadow base, CTRL, AGE_LIMIT, LOW_WATER and MBIST_CTRL, and every read,
+behave as in release 1.3.
+
+The guard meets resets and MBIST as follows.
+
+=====================================  ===========================================================
+Case                                   Outcome
+=====================================  ===========================================================
+core reset, alone or joint             STATUS.idle is 0 until core edge 32 after ``rst_n`` rises
+                                       (edge 1 is the first that sees the pin high), with no
+                                       traffic. The readys open after edge 13, so a configuration
+                                       write in the first AXI cycle after the reset gets SLVERR
+                                       and has no effect. Software polls STATUS.idle, or waits 32
+                                       core cycles, before the first configuration write.
+AXI reset alone                        CTRL.drain_all returns to 0 and the ingress opens.
+                                       STATUS.idle is kept, so a configuration write in the first
+                                       AXI cycle after the reset is accepted if the engine is idle.
+core reset alone with drain_all = 1    CTRL.drain_all is kept, so the ingress stays closed after
+                                       the reset
+MBIST start while drain_all is 1       the run proceeds as in release 1.3. At its end ``rx_ready``
+                                       stays low until CTRL.drain_all is cleared.
+drain_all cleared during a run         the ingress stays closed until the run ends
+configuration write during a run       decided by STATUS.idle as at any other time. The sequencer
+                                       tests only after the idle wait, and STATUS.idle stays 1 to
+                                       the end of the run (in all 2,587 busy cycles of a run on an
+                                       idle engine), so a write in the test phase is accepted.
+=====================================  ===========================================================
+
+12.2 Change Sites
+-----------------
+
+The change is made on release 1.3's routed top. Synthesis spread the
+register decode over the north strip and the centre channel, so the change
+touches four sites. Each site is found by query, and the nets that it
+needs are identified by Liberty-function simulation of their cones against
+the registers that they depend on. The table gives each site, its anchor
+cell in release 1.3's layout, and the existing nets that the change taps.
+
+====  ==========================  ===================  ==========================================
+Site  Purpose                     Anchor (um)          Existing nets tapped
+====  ==========================  ===================  ==========================================
+S1    ingress close               ``rx_ready`` flop    next state of ``rx_ready``, QN of
+                                  (29.3, 92.6)         ``ctrl_drain_all`` (84.4, 83.7)
+S2    RANGE_SHIFT load            load enable AO21     RANGE_SHIFT decode, write enable with
+                                  (82.9, 83.4)         byte 0, QN of ``idle`` (112.9, 82.1)
+S3    KDT_CONFIG commit           decode AND2          write enable with the KDT_CONFIG decode
+                                  (150.8, 122.3)       (feeds the commit flop and the field
+                                                       loads 130 um to the north-east)
+S4    write response              ``s_axi_bresp[1]``   next state of ``s_axi_bresp[1]``,
+                                  flop (33.0, 132.3)   synchronized AXI reset
+====  ==========================  ===================  ==========================================
+
+The gates of each site follow. ``idle`` is made once, by an inverter near
+the STATUS.idle flop, whose only output is QN.
+
+====  ===========================================  =====  =====  ====  ====  ===  ===
+Site  Logic                                        AND2   OR2    NAND  NOR2  INV  BUF
+====  ===========================================  =====  =====  ====  ====  ===  ===
+S1    next ``rx_ready`` AND NOT drain_all          1                              1
+idle  ``idle`` = NOT QN                                                      1    1
+S2    decode AND idle into the load enable;        1             1     1
+      refused = NOR(NAND(enable, decode), idle)
+S3    decode AND idle to the commit and field      1                   1     1    1
+      loads; refused = NOR(NOT decode, idle)
+S4    SLVERR = old OR ((refused S2 OR refused S3)  1      2
+      AND reset released)
+all                                                4      2      1     2     2    4
+====  ===========================================  =====  =====  ====  ====  ===  ===
+
+The four buffers are repeaters on the nets of 60 um and more: the
+drain_all QN to S1 (67 um), ``idle`` to S3 (73 um), and each refused term
+to S4 (112 um from S2 and 125 um from S3). A site uses the free spare of
+each function in the group nearest to it, and a repeater the group nearest
+the middle of its net. With release 1.3's groups (section 8.6) the choice
+is as follows.
+
+=====  ===================  =========================================  ==============
+Group  Centre (um)          Spares used                                Serves
+=====  ===================  =========================================  ==============
+g11    (26.8, 93.5)         AND2                                       S1
+g21    (41.3, 82.6)         BUF                                        S1 repeater
+g24    (121.7, 82.6)        INV                                        ``idle``
+g23    (94.9, 82.6)         AND2, NAND2, NOR2                          S2
+g22    (68.1, 82.6)         BUF                                        S2 repeater
+g33    (152.0, 98.8)        BUF                                        ``idle`` to S3
+g34    (152.0, 125.3)       AND2, INV, NOR2, BUF                       S3
+g15    (26.8, 125.3)        OR2, AND2                                  S4
+g17    (26.8, 141.0)        OR2                                        S4
+=====  ===================  =========================================  ==============
+
+Every site has at least two groups within 30 um of its anchor: S1 six
+(nearest g11 at 3.3 um), S2 two (g23 at 12.7 um, g22 at 15.7 um), S3 two
+(g34 at 4.2 um, g33 at 24.7 um) and S4 three (g15 at 13.2 um, g17 at
+14.8 um). The change uses 15 of the top's 273 spares in 9 of its 39
+groups, and no spare of a partition. The XOR2 and the second group of
+each site are left for a later fix of this change.
+
+12.3 Layers
+-----------
+
+A spare's input is cut from its tie by removing the tie net's wires and
+vias to that pin and rerouting the tie net to the pins that remain. The
+changed nets are then routed on M2 to M7, the top's signal layers, with
+every other net's wires held in place. The ECO therefore changes only V1,
+M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7. M1, V7, M8, V8 and M9, the
+base layers and the partitions' layouts stay as they are, and no cell is
+added, removed, moved or resized.
+
+12.4 Paths
+----------
+
+The change adds the following paths. All are single-cycle paths of the
+divided clock against ``core_clk``, timed as in release 1.3 with no new
+constraint.
+
+==================================  ==================================  ============================
+Path                                Cells added on the path             Budget
+==================================  ==================================  ============================
+``ctrl_drain_all`` to ``rx_ready``  BUF, AND2                           one core period, and hold
+                                                                        at the same edge
+``idle`` to RANGE_SHIFT             INV, AND2, AO21 and load buffers    one core period
+``idle`` to the KDT commit and      INV, BUF, AND2 and the existing     one core period
+fields                              130 um buffer chain
+``idle`` to ``s_axi_bresp[1]``      INV, BUF, NOR2, BUF, OR2, AND2,     one core period
+                                    OR2
+next state of ``rx_ready``          AND2 added before the D pin         one core period
+write decode to the KDT commit      AND2 added in the chain             one ``axi_clk`` period
+==================================  ==================================  ============================
+
+The hold of the drain_all path is the one new hold check between the two
+clocks. It is launched by ``axi_clk`` and captured by ``core_clk`` at the
+same edge, so it holds only while the buffer, the AND2 and 67 um of wire
+outlast the skew between the two trees. No hold buffer may be added. If
+that path misses hold, the spare buffers of the groups between the two
+sites are put in series with it.
