@@ -570,3 +570,94 @@ the following seven faults, and the plan was changed as the table gives.
        resizes and removes buffers, and before the first stage that
        places cells by timing.
      - specification, section 8.6
+
+9 Review of the Configuration Guard ECO
+=======================================
+
+The plan of release 1.4 (Serin-RUO Specification, section 12, and the
+interface sections on registers, configuration against traffic, MBIST and
+resets) was reviewed once, against the requirements and the plan alone,
+before any ECO script or patch was committed. The review worked boot
+sequences, each reset alone and in mid-traffic, the MBIST cases, the new
+paths at both corners and the spare choice through release 1.3's RTL and
+routed top. It found the following seven faults, and the plan was changed
+as the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 26 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The guard sampled STATUS.idle alone, which lags the ingress by a
+       cycle, and nothing closed the ingress while drain_all was 0. A beat
+       accepted one core cycle before a RANGE_SHIFT write performed with
+       idle still 1 is hashed with the old shift, the next beat with the
+       new one, so atomics of one key can leave out of order.
+     - medium
+     - A configuration write is accepted only while CTRL.drain_all and
+       STATUS.idle are both 1. One NOR2 of the two QN outputs replaces the
+       planned inverter, with the same gate count.
+     - bench runs ``config_refused`` and ``drain_close``; the ECO's own
+       check of the edited cones; sign-off ``equiv`` and ``rtl``
+   * - G-2
+     - With a sender that keeps offering beats after a joint reset, five
+       beats enter before software can set drain_all, while the
+       descriptors are still unknown, and a boot rule of polling
+       STATUS.idle never ends with drain_all at 0.
+     - medium
+     - The boot sequence is written out: set drain_all, poll STATUS.idle,
+       configure, clear drain_all. The sender is still held after a joint
+       reset until every descriptor in use is committed, as in release
+       1.3. A reset value of 1 for drain_all was not taken, since it would
+       change every release 1.3 boot sequence.
+     - bench run ``config_after_reset``; interface, section 6
+   * - G-3
+     - An AXI reset alone returns RANGE_SHIFT to 0 under traffic, outside
+       the guard, and the order of atomics of keys in flight becomes
+       undefined.
+     - medium
+     - The outcome is stated for every release, and software runs the
+       procedure again after such a reset. Keeping RANGE_SHIFT through an
+       AXI reset alone is beyond a metal change of this size.
+     - interface, section 5.2
+   * - G-4
+     - The reset section still said that an AXI reset alone leaves
+       ``rx_ready`` alone (it opens an ingress closed by drain_all) and that
+       a write in flight at a core reset takes effect (a configuration write
+       can now be refused, by the phase of ``axi_clk_out``). It counted
+       edges two ways, and a fixed wait of 32 cycles cannot be applied by
+       software.
+     - medium
+     - Both outcomes are stated, every edge is counted from edge 0 at the
+       first edge that sees the pin, and software polls STATUS.idle.
+     - bench runs ``config_after_reset`` and ``axi_reset``
+   * - G-5
+     - The handshake sections still listed the release 1.3 reasons for a
+       low ``rx_ready`` and said that a mapped address always gives OKAY.
+     - low
+     - drain_all and the refused configuration write are added there.
+     - bench response checks on every mapped address
+   * - G-6
+     - The plan named the drain_all path as the one new hold check between
+       the clocks, but the guard, the reset term and the refused terms add
+       more, and the fallback buffers that it named were already used.
+     - low
+     - Every new path is listed with its clocks, and the fallback names
+       the spares that stay free (XOR2 with one input on its tie, pairs of
+       inverters).
+     - ECO timing report through every used spare at both corners; sign-off
+       ``slack`` in all three modes
+   * - G-7
+     - The repeater rule as written (the group nearest the middle of a net)
+       did not give the plan's choices, and left the 125 um refused net of
+       S3 without a repeater on its way.
+     - low
+     - The rule is written as the script applies it. The 125 um net is
+       driven by a BUFx4 from its own group, since no group lies over
+       ``u_bank0``.
+     - sign-off ``electrical`` (slew, capacitance) on the changed nets

@@ -79,7 +79,8 @@ from flops and never makes them depend on an input of the same cycle.
 
 Both halves of an ingress beat always carry an update. ``rx_ready`` is low
 while the core domain is in reset, while an MBIST run is in progress
-(section 5.3) and while the engine cannot take a whole beat. The egress
+(section 5.3), from release 1.4 while CTRL.drain_all is 1 (section 5.2), and
+while the engine cannot take a whole beat. The egress
 streams are independent of each other, and each carries at most one atomic
 per cycle.
 
@@ -104,8 +105,9 @@ The slave follows AXI4-Lite with these rules.
   unchanged and gives OKAY.
 * The W registers (MBIST_CTRL, KDT_BASE_LO, KDT_BASE_HI and KDT_CONFIG)
   ignore ``s_axi_wstrb`` and take the whole data word.
-* A mapped address gives OKAY. An unmapped address gives SLVERR, a write to
-  it is ignored and a read returns 0.
+* A mapped address gives OKAY, except a refused configuration write from
+  release 1.4 (section 5.2), which gives SLVERR. An unmapped address gives
+  SLVERR, a write to it is ignored and a read returns 0.
 * A write to an RO register is ignored and gives OKAY. A read of a W register
   returns 0 and gives OKAY.
 * ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while
@@ -279,20 +281,25 @@ atomics of one key                     in the order of the key's updates, on the
 ---------------------------------
 
 RANGE_SHIFT and the descriptors may change only while the engine is idle.
-From release 1.4 the hardware enforces this. Software sets
-CTRL.drain_all, which closes the ingress, waits for STATUS.idle, writes,
-and clears CTRL.drain_all. The sender need not stop. While CTRL.drain_all
-is 1, ``rx_ready`` stays low, beats that the sender keeps offering wait at
-the port, and no update is lost or duplicated. A configuration write (a
-RANGE_SHIFT write with WSTRB[0] = 1, or a KDT_CONFIG(k) write) performed
-while STATUS.idle is 0 is refused with SLVERR and has no effect. The cycles
-are given in the specification (Serin-RUO Specification, section 12.1).
-The other registers may be written at any time.
+From release 1.4 the hardware enforces this. A configuration write is a
+RANGE_SHIFT write with WSTRB[0] = 1 or a KDT_CONFIG(k) write. It is accepted
+only while CTRL.drain_all and STATUS.idle are both 1, and is otherwise
+refused with SLVERR and no effect. The procedure is as follows, and the
+sender need not stop.
 
-In releases 1.0 to 1.3, CTRL.drain_all does not lower ``rx_ready``, a
-configuration write is never refused, and the sender must stop first,
-because STATUS.idle is not reached while updates keep arriving. The table
-gives the outcome from release 1.4 and, where it differs, before it.
+1. Write 1 to CTRL.drain_all. The ingress closes, and beats that the sender
+   keeps offering wait at the port.
+2. Read STATUS until idle is 1.
+3. Write RANGE_SHIFT and the descriptors. Each gives OKAY.
+4. Write 0 to CTRL.drain_all. The ingress opens again.
+
+No update is lost or duplicated. The cycles are given in the specification
+(Serin-RUO Specification, section 12.1). The other registers may be written
+at any time. In releases 1.0 to 1.3, CTRL.drain_all does not lower
+``rx_ready``, a configuration write is never refused, and the sender must
+stop first, because STATUS.idle is not reached while updates keep arriving.
+The table gives the outcome from release 1.4 and, where it differs, before
+it.
 
 ==============================  =================================================================
 Case                            Outcome
@@ -304,17 +311,21 @@ CTRL.drain_all set              ``rx_ready`` is low from the first core edge aft
 CTRL.drain_all cleared          ``rx_ready`` rises at the first core edge after the write takes
                                 effect, unless a reset, an MBIST run or a full skid buffer holds
                                 it low
-descriptor written while idle   every later update of that kernel uses the new descriptor
-descriptor written while        refused with SLVERR, and descriptor k keeps its value. Before
-STATUS.idle is 0                release 1.4, atomics of that kernel still in the engine have
+descriptor written with         every later update of that kernel uses the new descriptor
+drain_all and idle at 1
+descriptor written otherwise    refused with SLVERR, and descriptor k keeps its value. Before
+                                release 1.4, atomics of that kernel still in the engine have
                                 undefined addresses, opcodes and values. The 64-bit base is never
                                 torn, and other kernels are not affected.
-RANGE_SHIFT written while       refused with SLVERR, and RANGE_SHIFT keeps its value. Before
-STATUS.idle is 0                release 1.4, every update is still delivered once, but for keys in
+RANGE_SHIFT written otherwise   refused with SLVERR, and RANGE_SHIFT keeps its value. Before
+                                release 1.4, every update is still delivered once, but for keys in
                                 flight the order of atomics and the division into runs are
                                 undefined.
-STATUS.idle falls or rises      the write's response and its effect follow the one value of
-next to a configuration write   STATUS.idle at the edge at which the write is performed
+drain_all or idle changing      the write's response and its effect follow the one value of both
+next to a configuration write   flags at the edge at which the write is performed
+RANGE_SHIFT reset by an AXI     every update is still delivered once, but for keys in flight the
+reset alone during traffic      order of atomics and the division into runs are undefined, in
+                                every release. Software runs the procedure again after the reset.
 shadow base written at any      takes effect, as in release 1.3
 time
 CTRL, AGE_LIMIT or LOW_WATER    takes effect in the core domain within a few core cycles of the
@@ -342,9 +353,10 @@ at the ports is as follows.
   ``rx_ready`` low at its end until CTRL.drain_all is cleared, and clearing
   CTRL.drain_all during a run opens the ingress only when the run ends.
 * From release 1.4, a configuration write during a run is decided by
-  STATUS.idle as at any other time. The test begins only after the idle
-  wait, and STATUS.idle stays 1 from then to the end of the run, so a
-  configuration write in the test phase is accepted.
+  CTRL.drain_all and STATUS.idle as at any other time. The test begins only
+  after the idle wait, and STATUS.idle stays 1 from then to the end of the
+  run, so with CTRL.drain_all at 1 a configuration write in the test phase
+  is accepted.
 * A run on an idle engine takes under 5,000 core cycles from the start write
   to mbist_done.
 
@@ -363,7 +375,9 @@ The effect of each reset is given below.
 Item                    ``rst_n`` alone                  ``axi_rst_n`` alone
 ======================  ===============================  ===============================
 queued updates          discarded                        kept and delivered
-``rx_ready``            low                              unaffected
+``rx_ready``            low                              unaffected, but from release
+                                                         1.4 it rises if CTRL.drain_all
+                                                         held it low
 ``mem*_valid``          low                              unaffected
 STATUS, MBIST_FAIL,     cleared                          kept
 counters
@@ -425,10 +439,15 @@ shorter than 2.1333 ns.
 
 An AXI transfer in flight at a core reset completes with its normal response.
 A read returns the value of its register at the sample edge, which may be a
-cleared counter. A write to a register of the AXI domain takes effect.
+cleared counter. A write to a register of the AXI domain takes effect, except
+that from release 1.4 a configuration write follows STATUS.idle at the edge
+at which it is performed. The reset clears STATUS.idle at core edge 4, so
+depending on the phase of ``axi_clk_out`` such a write is accepted or
+refused, and its response and effect always agree.
 
 A KDT_CONFIG or MBIST_CTRL write whose handshake falls within the last two
-``axi_clk_out`` cycles before the readys close can take effect or be lost,
+``axi_clk_out`` cycles before the readys close can take effect or be lost
+(or, from release 1.4, be refused),
 depending on the phase of ``axi_clk_out`` against the reset, and in an AXI
 reset it can take effect without a response. Software repeats such a write
 after the reset. Descriptors committed earlier are kept. Any other AXI
@@ -436,16 +455,17 @@ transfer in flight at an AXI reset is lost, and the AXI master must be reset
 with it. After either reset, the core domain takes the values of the RW
 registers within a few core cycles.
 
-From release 1.4, STATUS.idle is 0 after a core reset, alone or joint, until
-core edge 32 after ``rst_n`` rises with no traffic, where edge 1 is the first
-edge that sees the pin high. The readys open earlier (after edge 13), so a
-configuration write in the first AXI cycle after a core reset gets SLVERR and
-has no effect. Software polls STATUS.idle, or waits 32 core cycles after the
-reset, before its first configuration write. An AXI reset alone keeps
-STATUS.idle and returns CTRL.drain_all to 0, which opens the ingress, and a
-configuration write in the first AXI cycle after it is accepted if the engine
-is idle. A core reset alone keeps CTRL.drain_all, so an ingress closed by it
-stays closed after the reset.
+From release 1.4, CTRL.drain_all is 0 after a joint reset and after an AXI
+reset alone, so every configuration write is refused until software sets it.
+After a core reset, alone or joint, STATUS.idle is 0 until core edge 30
+after ``rst_n`` rises, with no traffic, so a configuration write performed
+at edge 31 or later can be accepted. Software does not count cycles. It
+follows the procedure of section 5.2 and polls STATUS.idle. Because the
+descriptor table is unknown after power-up, the sender must still be held
+after a joint reset until every descriptor in use is committed. An AXI reset
+alone returns CTRL.drain_all to 0, which opens the ingress, and RANGE_SHIFT
+to 0 (section 5.2). A core reset alone keeps CTRL.drain_all, so an ingress
+closed by it stays closed after the reset.
 
 7 SRAM Model
 ============

@@ -1450,38 +1450,55 @@ core edge after the write takes effect, unless a reset, an MBIST run or a
 full skid buffer holds it low.
 
 A write to RANGE_SHIFT with WSTRB[0] = 1, or to KDT_CONFIG(k), is a
-configuration write. A configuration write performed while STATUS.idle is
-0 is refused. It gets SLVERR, RANGE_SHIFT keeps its value, and no
-descriptor is committed. STATUS.idle is sampled once, at the
-``axi_clk_out`` edge at which the write is performed, and that one sample
-decides both the response and the effect. A RANGE_SHIFT write with
-WSTRB[0] = 0 changes nothing and gets OKAY, as in release 1.3. Writes to
-the shadow base, CTRL, AGE_LIMIT, LOW_WATER and MBIST_CTRL, and every read,
-behave as in release 1.3.
+configuration write. The guard is open while CTRL.drain_all and STATUS.idle
+are both 1. A configuration write performed while the guard is closed is
+refused. It gets SLVERR, RANGE_SHIFT keeps its value, and no descriptor is
+committed. Both flags are sampled once, at the ``axi_clk_out`` edge at
+which the write is performed, and that one sample decides both the
+response and the effect. STATUS.idle alone would not do, because it lags
+the ingress by a cycle and a beat accepted just before the write would be
+hashed with the old shift while the next beat takes the new one. With
+drain_all set no beat can enter after the one taken at the first core edge,
+and a write cannot be performed until the idle flag has fallen for it. A
+RANGE_SHIFT write with WSTRB[0] = 0 changes nothing and gets OKAY, as in
+release 1.3. Writes to the shadow base, CTRL, AGE_LIMIT, LOW_WATER and
+MBIST_CTRL, and every read, behave as in release 1.3.
 
-The guard meets resets and MBIST as follows.
+Edges below are counted as in the interface (Serin-RUO Interface, section
+6), where core edge 0 is the first rising edge of ``clk`` at which the reset
+pin is seen at its new level. The guard meets resets and MBIST as follows.
 
 =====================================  ===========================================================
 Case                                   Outcome
 =====================================  ===========================================================
-core reset, alone or joint             STATUS.idle is 0 until core edge 32 after ``rst_n`` rises
-                                       (edge 1 is the first that sees the pin high), with no
-                                       traffic. The readys open after edge 13, so a configuration
-                                       write in the first AXI cycle after the reset gets SLVERR
-                                       and has no effect. Software polls STATUS.idle, or waits 32
-                                       core cycles, before the first configuration write.
-AXI reset alone                        CTRL.drain_all returns to 0 and the ingress opens.
-                                       STATUS.idle is kept, so a configuration write in the first
-                                       AXI cycle after the reset is accepted if the engine is idle.
-core reset alone with drain_all = 1    CTRL.drain_all is kept, so the ingress stays closed after
-                                       the reset
+boot and every core reset              CTRL.drain_all is 0 after a joint reset, so every
+                                       configuration write is refused until software sets it.
+                                       After a core reset STATUS.idle rises at core edge 30 with
+                                       no traffic, so a write performed at edge 31 or later can
+                                       be accepted. Software sets CTRL.drain_all, polls
+                                       STATUS.idle and then writes. The descriptor table holds
+                                       unknown values after power-up, so the sender must still be
+                                       held after a joint reset until every descriptor in use is
+                                       committed, as in release 1.3.
+AXI reset alone                        CTRL.drain_all returns to 0, which opens the ingress, and
+                                       RANGE_SHIFT returns to 0 under traffic as in release 1.3.
+                                       Configuration writes are refused until software sets
+                                       CTRL.drain_all again.
+core reset alone                       CTRL.drain_all is kept, so an ingress closed by it stays
+                                       closed after the reset. A configuration write in flight is
+                                       performed at the first ``axi_clk_out`` edge after the
+                                       handshake, and its outcome follows the idle flag at that
+                                       edge, which the reset clears at core edge 4. Depending on
+                                       the phase of ``axi_clk_out``, it is accepted or refused,
+                                       and response and effect always agree.
 MBIST start while drain_all is 1       the run proceeds as in release 1.3. At its end ``rx_ready``
                                        stays low until CTRL.drain_all is cleared.
-drain_all cleared during a run         the ingress stays closed until the run ends
-configuration write during a run       decided by STATUS.idle as at any other time. The sequencer
-                                       tests only after the idle wait, and STATUS.idle stays 1 to
-                                       the end of the run (in all 2,587 busy cycles of a run on an
-                                       idle engine), so a write in the test phase is accepted.
+drain_all cleared during a run         the ingress stays closed until the run ends, and
+                                       configuration writes are refused from then on
+configuration write during a run       accepted only with CTRL.drain_all = 1. The sequencer tests
+                                       only after its idle wait, and STATUS.idle stays 1 to the end
+                                       of the run (in all 2,587 busy cycles of a run on an idle
+                                       engine), so such a write in the test phase is accepted.
 =====================================  ===========================================================
 
 12.2 Change Sites
@@ -1499,95 +1516,115 @@ Site  Purpose                     Anchor (um)          Existing nets tapped
 ====  ==========================  ===================  ==========================================
 S1    ingress close               ``rx_ready`` flop    next state of ``rx_ready``, QN of
                                   (29.3, 92.6)         ``ctrl_drain_all`` (84.4, 83.7)
+G     guard open                  STATUS.idle flop     QN of ``idle``, QN of ``ctrl_drain_all``
+                                  (112.9, 82.1)
 S2    RANGE_SHIFT load            load enable AO21     RANGE_SHIFT decode, write enable with
-                                  (82.9, 83.4)         byte 0, QN of ``idle`` (112.9, 82.1)
+                                  (82.9, 83.4)         byte 0
 S3    KDT_CONFIG commit           decode AND2          write enable with the KDT_CONFIG decode
-                                  (150.8, 122.3)       (feeds the commit flop and the field
+                                  (150.8, 122.3)       (feeds the commit flop and the 17 field
                                                        loads 130 um to the north-east)
 S4    write response              ``s_axi_bresp[1]``   next state of ``s_axi_bresp[1]``,
                                   flop (33.0, 132.3)   synchronized AXI reset
 ====  ==========================  ===================  ==========================================
 
-The gates of each site follow. ``idle`` is made once, by an inverter near
-the STATUS.idle flop, whose only output is QN.
+The gates of each site follow. Both flags of the guard come from flops
+whose only output is QN, so one NOR2 near the idle flop makes the open
+signal.
 
 ====  ===========================================  =====  =====  ====  ====  ===  ===
 Site  Logic                                        AND2   OR2    NAND  NOR2  INV  BUF
 ====  ===========================================  =====  =====  ====  ====  ===  ===
-S1    next ``rx_ready`` AND NOT drain_all          1                              1
-idle  ``idle`` = NOT QN                                                      1    1
-S2    decode AND idle into the load enable;        1             1     1
-      refused = NOR(NAND(enable, decode), idle)
-S3    decode AND idle to the commit and field      1                   1     1    1
-      loads; refused = NOR(NOT decode, idle)
+S1    next ``rx_ready`` AND NOT drain_all          1                              2
+G     open = NOR(QN idle, QN drain_all)                                1          1
+S2    decode AND open into the load enable;        1             1     1
+      refused = NOR(NAND(enable, decode), open)
+S3    decode AND open to the commit and field      1                   1     1    1
+      loads; refused = NOR(NOT decode, open)
 S4    SLVERR = old OR ((refused S2 OR refused S3)  1      2
       AND reset released)
-all                                                4      2      1     2     2    4
+all                                                4      2      1     3     1    5
 ====  ===========================================  =====  =====  ====  ====  ===  ===
 
-The four buffers are repeaters on the nets of 60 um and more: the
-drain_all QN to S1 (67 um), ``idle`` to S3 (73 um), and each refused term
-to S4 (112 um from S2 and 125 um from S3). A site uses the free spare of
-each function in the group nearest to it, and a repeater the group nearest
-the middle of its net. With release 1.3's groups (section 8.6) the choice
-is as follows.
+A site uses the free spare of each function in the group nearest its
+anchor. An existing net whose new loads lie more than 25 um from its driver
+is tapped through a spare buffer beside the driver, so that its old loads
+keep their slew. A net whose loads lie more than 60 um from its driver gets
+a spare buffer, from the group that splits the run most evenly without a
+detour of more than a tenth, or from the driver's own group where no group
+lies on the way. This gives one tap and four repeaters. The drain_all QN,
+an SDFHx1 output that already has two loads, is tapped at g23 for S1
+(78 um on, split at g22) and for G (27 um). The open signal runs to S3
+(73 um, split at g25), the S2 refused term to S4 (112 um, split at g21),
+and the S3 refused term to S4 (125 um over ``u_bank0``, driven from g34,
+since no group lies on the way). With release 1.3's groups (section 8.6)
+the choice is as follows.
 
 =====  ===================  =========================================  ==============
 Group  Centre (um)          Spares used                                Serves
 =====  ===================  =========================================  ==============
 g11    (26.8, 93.5)         AND2                                       S1
-g21    (41.3, 82.6)         BUF                                        S1 repeater
-g24    (121.7, 82.6)        INV                                        ``idle``
-g23    (94.9, 82.6)         AND2, NAND2, NOR2                          S2
-g22    (68.1, 82.6)         BUF                                        S2 repeater
-g33    (152.0, 98.8)        BUF                                        ``idle`` to S3
+g22    (68.1, 82.6)         BUF                                        S1 repeater
+g24    (121.7, 82.6)        NOR2                                       G
+g23    (94.9, 82.6)         AND2, NAND2, NOR2, BUF                     S2, drain_all tap
+g21    (41.3, 82.6)         BUF                                        S2 repeater
+g25    (148.5, 82.6)        BUF                                        G to S3
 g34    (152.0, 125.3)       AND2, INV, NOR2, BUF                       S3
 g15    (26.8, 125.3)        OR2, AND2                                  S4
 g17    (26.8, 141.0)        OR2                                        S4
 =====  ===================  =========================================  ==============
 
 Every site has at least two groups within 30 um of its anchor: S1 six
-(nearest g11 at 3.3 um), S2 two (g23 at 12.7 um, g22 at 15.7 um), S3 two
-(g34 at 4.2 um, g33 at 24.7 um) and S4 three (g15 at 13.2 um, g17 at
-14.8 um). The change uses 15 of the top's 273 spares in 9 of its 39
-groups, and no spare of a partition. The XOR2 and the second group of
-each site are left for a later fix of this change.
+(nearest g11 at 3.3 um), G two (g24 at 9.3 um, g23 at 18.6 um), S2 two
+(g23 at 12.7 um, g22 at 15.7 um), S3 two (g34 at 4.2 um, g33 at 24.7 um)
+and S4 three (g15 at 13.2 um, g17 at 14.8 um). The change uses 16 of the
+top's 273 spares in 9 of its 39 groups, and no spare of a partition. The
+XOR2s and the second group of each site are left for a later fix of this
+change.
 
 12.3 Layers
 -----------
 
 A spare's input is cut from its tie by removing the tie net's wires and
-vias to that pin and rerouting the tie net to the pins that remain. The
-changed nets are then routed on M2 to M7, the top's signal layers, with
-every other net's wires held in place. The ECO therefore changes only V1,
-M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7. M1, V7, M8, V8 and M9, the
+vias and rerouting the tie net to the pins that remain. Every changed net
+is routed again on M2 to M7, the top's signal layers, with the wires of
+every other net held in place. The new V1 cuts land on the cells' M1 pins,
+and their landing pads lie inside the pin shapes, so the M1 mask is meant to
+stay as it is. The ECO therefore changes V1 to M7. V7, M8, V8 and M9, the
 base layers and the partitions' layouts stay as they are, and no cell is
-added, removed, moved or resized.
+added, removed, moved or resized. The hand-off compares each level's GDS of
+release 1.4 with release 1.3's layer by layer, which shows whether the M1
+mask is unchanged.
 
 12.4 Paths
 ----------
 
-The change adds the following paths. All are single-cycle paths of the
-divided clock against ``core_clk``, timed as in release 1.3 with no new
-constraint.
+The change adds the following paths. All are timed as in release 1.3 with
+no new constraint, in every mode at both corners. A path from ``core_clk``
+to the divided clock, or back, has one core period for setup and is checked
+for hold at the same edge.
 
-==================================  ==================================  ============================
-Path                                Cells added on the path             Budget
-==================================  ==================================  ============================
-``ctrl_drain_all`` to ``rx_ready``  BUF, AND2                           one core period, and hold
-                                                                        at the same edge
-``idle`` to RANGE_SHIFT             INV, AND2, AO21 and load buffers    one core period
-``idle`` to the KDT commit and      INV, BUF, AND2 and the existing     one core period
-fields                              130 um buffer chain
-``idle`` to ``s_axi_bresp[1]``      INV, BUF, NOR2, BUF, OR2, AND2,     one core period
-                                    OR2
-next state of ``rx_ready``          AND2 added before the D pin         one core period
-write decode to the KDT commit      AND2 added in the chain             one ``axi_clk`` period
-==================================  ==================================  ============================
+===================================  ===============================  ============================
+Path                                 Cells added on the path          Clocks
+===================================  ===============================  ============================
+``ctrl_drain_all`` to ``rx_ready``   BUF, BUF, AND2                   divided to core
+``idle`` and ``ctrl_drain_all`` to   (BUF), NOR2, AND2, AO21 and      core to divided, divided to
+RANGE_SHIFT                          load buffers                     divided
+``idle`` and ``ctrl_drain_all`` to   NOR2, BUF, AND2 and the          core to divided, divided to
+the KDT commit and fields            existing 130 um buffer chain     divided
+``idle`` and ``ctrl_drain_all`` to   NOR2, BUF, NOR2, BUF, OR2,       core to divided, divided to
+``s_axi_bresp[1]``                   AND2, OR2                        divided
+write decode to ``s_axi_bresp[1]``   NAND2 or INV, NOR2, BUF, OR2,    divided to divided
+                                     AND2, OR2
+synchronized AXI reset to            AND2, OR2                        core to divided
+``s_axi_bresp[1]``
+next state of ``rx_ready``           AND2 before the D pin            core to core
+write decode to the KDT commit       AND2 in the chain                divided to divided
+===================================  ===============================  ============================
 
-The hold of the drain_all path is the one new hold check between the two
-clocks. It is launched by ``axi_clk`` and captured by ``core_clk`` at the
-same edge, so it holds only while the buffer, the AND2 and 67 um of wire
-outlast the skew between the two trees. No hold buffer may be added. If
-that path misses hold, the spare buffers of the groups between the two
-sites are put in series with it.
+No hold buffer may be added. The paths between the two clocks are checked
+for hold at the same edge, so they hold only while the added cells and
+wire outlast the skew between the trees. If one misses hold, spares of the
+groups on its way that are still free are put in series with it, since the
+buffers there are used: an XOR2 with one input left on its tie passes its
+other input, and the inverters of two groups (g21, g22 and g23 each keep
+one) form a pair.
