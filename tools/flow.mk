@@ -193,10 +193,10 @@ $(foreach level,ruo_bank ruo_apply,$(eval $(call abstract_rule,$(level))))
 # Top abstract
 # ============================================================================
 
-# The top's LEF and timing views are written from its final database into
-# a folder of their own, never into the top's build folder. As for the
-# partitions, each corner has a session of its own and reads the final SDC
-# without its driving cells.
+# The top's LEF and timing views are written from the release's final
+# database into a folder of their own, never into the top's build folder.
+# As for the partitions, each corner has a session of its own and reads the
+# final SDC without its driving cells.
 TOP_VIEWS    ?= $(BUILD)/handoff/work/ruo_top_views
 VIEW_THREADS ?= 4
 
@@ -207,17 +207,17 @@ top_view_liberty = $(filter-out %/fakeregfile_128x64.lib,$(call kit_liberty,$(to
                    $(foreach block,ruo_bank ruo_apply,$(call release_views,$(block))/$(block)_$(1).lib)
 
 define top_view_session
-	ABSTRACT_LIBERTY="$(call top_view_liberty,$(1))" ABSTRACT_ODB=$(BUILD)/ruo_top/final/ruo_top.odb \
-	  ABSTRACT_SDC=$(TOP_VIEWS)/stage.sdc ABSTRACT_SPEF=$(BUILD)/ruo_top/final/ruo_top.spef \
+	ABSTRACT_LIBERTY="$(call top_view_liberty,$(1))" ABSTRACT_ODB=$(release_dir_ruo_top)/final/ruo_top.odb \
+	  ABSTRACT_SDC=$(TOP_VIEWS)/stage.sdc ABSTRACT_SPEF=$(release_dir_ruo_top)/final/ruo_top.spef \
 	  ABSTRACT_LIB=$(TOP_VIEWS)/ruo_top_$(1).lib ABSTRACT_LEF=$(if $(filter slow,$(1)),$(TOP_VIEWS)/ruo_top.lef) \
 	  $(LAYOUT) -no_init -threads $(VIEW_THREADS) -exit flow/scripts/top_abstract.tcl \
 	  > $(TOP_VIEWS)/$(1).log 2>&1 || (tail -20 $(TOP_VIEWS)/$(1).log; exit 1)
 
 endef
 
-$(TOP_VIEWS)/abstract.stamp: $(BUILD)/ruo_top/final.stamp flow/scripts/top_abstract.tcl
+$(TOP_VIEWS)/abstract.stamp: $(release_dir_ruo_top)/final.stamp flow/scripts/top_abstract.tcl
 	mkdir -p $(TOP_VIEWS)
-	sed '/set_driving_cell/d' $(BUILD)/ruo_top/final/ruo_top.sdc > $(TOP_VIEWS)/stage.sdc
+	sed '/set_driving_cell/d' $(release_dir_ruo_top)/final/ruo_top.sdc > $(TOP_VIEWS)/stage.sdc
 	$(foreach corner,slow fast typical,$(call top_view_session,$(corner)))
 	touch $@
 
