@@ -9,6 +9,15 @@ BUILD     ?= build
 LEVELS    := ruo_bank ruo_apply ruo_top
 RTL       := $(sort $(wildcard rtl/*.sv))
 
+# Release 1.4 is release 1.3 with the configuration guard, a metal-only ECO
+# on the routed top. The ECO works on copies in folders of its own.
+RELEASE   := 1.4
+ECO       := config_guard
+ECO_BUILD := $(BUILD)/eco_$(ECO)
+ECO_SRC   := $(ECO_BUILD)/src
+ECO_TOP   := $(ECO_BUILD)/ruo_top
+release_dir_ruo_top := $(ECO_TOP)
+
 .PHONY: all synth floorplan spares place cts route eco final ci ci-flow equivalence signoff clean FORCE
 all: place
 
@@ -104,8 +113,9 @@ final:     $(addprefix final-,$(LEVELS))
 ci-flow: $(BUILD)/ruo_bank/check.stamp equivalence
 
 # A landing also runs the model's tests, the sign-off command's function
-# groups on every level (mutants and coverage since RTL freeze), the
-# command's early constraint checks
+# groups on every level (mutants and coverage since RTL freeze), the top's
+# on the RTL and bench with the release's ECO patches, the command's early
+# constraint checks
 # on the placed bank and on the other levels' netlists, and the floorplan
 # and scan targets of the placed bank. Every step runs, and the last line
 # counts them.
@@ -113,13 +123,13 @@ CI_STEPS := \
   "python3 -m pytest -q tests" \
   "signoff run signoff/ruo_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_bank" \
   "signoff run signoff/ruo_apply.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_apply" \
-  "signoff run signoff/ruo_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_top" \
+  "signoff run signoff/ruo_top_config_guard.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_top" \
   "signoff run signoff/ruo_bank.toml --early $(BUILD)/ruo_bank/place/ruo_bank.def --out $(BUILD)/signoff/ci_early_ruo_bank" \
   "signoff run signoff/ruo_apply.toml --early $(BUILD)/ruo_apply/synth/ruo_apply.v --out $(BUILD)/signoff/ci_early_ruo_apply" \
   "signoff run signoff/ruo_top.toml --early $(BUILD)/ruo_top/synth/ruo_top.v --out $(BUILD)/signoff/ci_early_ruo_top" \
   "python3 checks/floorplan_check.py ruo_bank $(BUILD)/ruo_bank/place/ruo_bank.def --config flow/ruo_bank/config.mk --floorplan-def $(BUILD)/ruo_bank/floorplan/ruo_bank.def"
 
-ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.v
+ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.v $(ECO_SRC)/patched.stamp
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
@@ -132,13 +142,14 @@ ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.
 # Sign-off
 # ============================================================================
 
-# make signoff and make handoff build the release from rtl/: every level
-# from synthesis to GDS, with the top merging the partitions' GDS.
-RELEASE                := 1.3
-release_dir_ruo_bank   := $(BUILD)/ruo_bank
-release_dir_ruo_apply  := $(BUILD)/ruo_apply
-release_dir_ruo_top    := $(BUILD)/ruo_top
-release_design_ruo_top := designs/ruo_top.json
+# make signoff and make handoff build the release: every level of release
+# 1.3 from rtl/ to GDS, then the ECO of release 1.4 on the top's layout.
+release_dir_ruo_bank    := $(BUILD)/ruo_bank
+release_dir_ruo_apply   := $(BUILD)/ruo_apply
+release_design_ruo_top  := designs/ruo_top_config_guard.json
+release_config_ruo_bank := ruo_bank
+release_config_ruo_apply := ruo_apply
+release_config_ruo_top  := ruo_top_config_guard
 release_views           = $(release_dir_$(1))/views
 release_lefs           := $(foreach block,ruo_bank ruo_apply,$(call release_views,$(block))/$(block).lef)
 
@@ -150,11 +161,11 @@ signoff: $(addprefix signoff-,$(LEVELS)) own-checks
 
 signoff-ruo_bank:  final-ruo_bank abstract-ruo_bank
 signoff-ruo_apply: final-ruo_apply abstract-ruo_apply signoff-ruo_bank
-signoff-ruo_top:   final-ruo_top signoff-ruo_apply bumps-current
+signoff-ruo_top:   final-ruo_top $(ECO_TOP)/final.stamp $(ECO_TOP)/synth/ruo_top.v signoff-ruo_apply bumps-current
 # SIGNOFF_FLAGS=--release applies the release bars at every level.
 SIGNOFF_FLAGS ?=
 $(addprefix signoff-,$(LEVELS)):
-	signoff run signoff/$(@:signoff-%=%).toml -j 4 $(SIGNOFF_FLAGS)
+	signoff run signoff/$(release_config_$(@:signoff-%=%)).toml -j 4 $(SIGNOFF_FLAGS)
 
 # The top's IR analysis is fed under the chip's bumps, at points on its M9
 # straps. make bumps writes them from the top's layout, and the sign-off
@@ -183,12 +194,14 @@ flat_abstracts   = $(foreach block,ruo_bank ruo_apply,$(call release_views,$(blo
 flat_block_spefs = $(foreach bank,0 1 2 3,u_bank$(bank) $(BUILD)/ruo_bank/final/ruo_bank.spef) \
                    u_apply $(release_dir_ruo_apply)/final/ruo_apply.spef
 
-own-checks: final abstract-ruo_bank abstract-ruo_apply
+own-checks: final abstract-ruo_bank abstract-ruo_apply $(ECO_TOP)/final.stamp
 	@failed=""; \
 	for level in $(LEVELS); do \
 	  echo "== floorplan $$level"; \
 	  views=""; \
-	  if [ $$level = ruo_top ]; then views="$(addprefix --lef ,$(release_lefs))"; fi; \
+	  if [ $$level = ruo_top ]; then \
+	    views="$(addprefix --lef ,$(release_lefs)) --eco-spares $(ECO_TOP)/final/spares_used.tsv"; \
+	  fi; \
 	  case $$level in \
 	    ruo_bank) def=$(call release_def,ruo_bank) ;; \
 	    ruo_apply) def=$(call release_def,ruo_apply) ;; \
@@ -225,12 +238,13 @@ own-checks: final abstract-ruo_bank abstract-ruo_apply
 	echo "== netlist simulation"; \
 	$(MAKE) --no-print-directory check-netlist-sim $(release_checks) NETSIM_DESIGN=$(release_design_ruo_top) \
 	  NETSIM_NETLIST="$(foreach level,ruo_top ruo_bank ruo_apply,$(release_dir_$(level))/final/$(level).v)" \
-	  NETSIM_TB="tb/ruo_ref_pkg.sv tb/ruo_tb.sv" || failed="$$failed netlist-sim"; \
+	  NETSIM_TB="$(ECO_SRC)/tb/ruo_ref_pkg.sv $(ECO_SRC)/tb/ruo_tb.sv" || failed="$$failed netlist-sim"; \
 	echo "== flat timing"; \
 	$(MAKE) --no-print-directory check-flat-timing $(release_checks) FLAT_NETLISTS="$(final_netlists)" \
 	  FLAT_TOP_NETLIST=$(call release_netlist,ruo_top) FLAT_ABSTRACT_LEF="$(release_lefs)" \
 	  FLAT_ABSTRACTS_slow="$(call flat_abstracts,slow)" FLAT_ABSTRACTS_fast="$(call flat_abstracts,fast)" \
-	  FLAT_BLOCK_SPEF="$(flat_block_spefs)" || failed="$$failed flat-timing"; \
+	  FLAT_BLOCK_SPEF="$(flat_block_spefs)" FLAT_TOP_SPEF=$(release_dir_ruo_top)/final/ruo_top.spef \
+	  || failed="$$failed flat-timing"; \
 	echo "== partition budgets"; \
 	$(MAKE) --no-print-directory $(HANDOFF_WORK)/budgets.stamp || failed="$$failed partition-budgets"; \
 	if [ -n "$$failed" ]; then echo "own checks of release $(RELEASE) failing:$$failed"; exit 1; fi; \
@@ -258,7 +272,7 @@ handoff_stamp_ruo_apply := $(release_dir_ruo_apply)/abstract.stamp
 handoff_stamp_ruo_top   := $(TOP_VIEWS)/abstract.stamp
 handoff_gds_ruo_bank    := $(release_dir_ruo_bank)/final/ruo_bank.gds
 handoff_gds_ruo_apply   := $(release_dir_ruo_apply)/final/ruo_apply.gds
-handoff_gds_ruo_top     := $(BUILD)/ruo_top/final/ruo_top.gds
+handoff_gds_ruo_top     := $(release_dir_ruo_top)/final/ruo_top.gds
 
 # The top's own views link the partitions' views of the release.
 $(TOP_VIEWS)/abstract.stamp: $(handoff_stamp_ruo_bank) $(handoff_stamp_ruo_apply)
@@ -278,7 +292,14 @@ $(HANDOFF_WORK)/$(1)_views.stamp: $(release_dir_$(1))/final.stamp $(handoff_stam
 
 # Every spare cell with its position and tie net, from the final layout.
 $(HANDOFF)/$(1)/$(1)_spares.tsv: $(HANDOFF_WORK)/$(1)_views.stamp flow/scripts/spare_report.py
-	python3 flow/scripts/spare_report.py $(call release_def,$(1)) --out $$@
+	python3 flow/scripts/spare_report.py $(call release_def,$(1)) --out $$@ \
+	  $(if $(filter ruo_top,$(1)),--eco-spares $(ECO_TOP)/final/spares_used.tsv)
+
+# The layers whose masks differ from release 1.3's GDS of the level, which
+# make rebuilds from rtl/ beside the release.
+$(HANDOFF)/$(1)/$(1)_changed_layers.txt: $(HANDOFF_WORK)/$(1)_views.stamp checks/gds_layer_diff.py
+	python3 checks/gds_layer_diff.py $(BUILD)/$(1)/final/$(1).gds $(handoff_gds_$(1)) $(1) --out $$@ \
+	  | grep -E "^masks that differ"
 
 # The mode's constraints resolved on the final layout, then read alone
 # against the final netlist.
@@ -304,7 +325,7 @@ define handoff_pins
 $(HANDOFF_WORK)/pins/$(1)_$(2).tsv: $(HANDOFF)/ruo_top/ruo_top_$(1).sdc checks/partition_budgets.tcl
 	mkdir -p $$(@D)
 	BUDGET_CORNER=$(2) BUDGET_LIBERTY="$(call handoff_liberty,ruo_top,$(2))" \
-	  BUDGET_ODB=$(BUILD)/ruo_top/final/ruo_top.odb BUDGET_SPEF=$(BUILD)/ruo_top/final/ruo_top.spef \
+	  BUDGET_ODB=$(release_dir_ruo_top)/final/ruo_top.odb BUDGET_SPEF=$(release_dir_ruo_top)/final/ruo_top.spef \
 	  BUDGET_SDC=$$< BUDGET_OUT=$$@ $(TIMER) checks/partition_budgets.tcl > $$@.log 2>&1 \
 	  || (tail -5 $$@.log; rm -f $$@; exit 1)
 	tail -1 $$@.log
@@ -329,6 +350,7 @@ $(HANDOFF_WORK)/budgets.stamp: checks/partition_budgets.py \
 	touch $@
 
 handoff: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)_views.stamp $(HANDOFF)/$(level)/$(level)_spares.tsv \
+           $(HANDOFF)/$(level)/$(level)_changed_layers.txt \
            $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc)) \
          $(HANDOFF_WORK)/budgets.stamp
 	@failed=""; \
@@ -376,3 +398,31 @@ $(BUILD)/ruo_top/eco.hash:       HASH_INPUTS += $(SCRIPTS)/budget_pad.tcl constr
 $(BUILD)/ruo_top/final.hash:     HASH_INPUTS += $(foreach block,$(top_blocks),$(wildcard \
                                                   $(BLOCK_BUILD)/$(block)/final/$(block).gds)) \
                                                 $(SCRIPTS)/final_stage.tcl $(SCRIPTS)/report_stage.tcl
+
+# ============================================================================
+# ECO: configuration guard (release 1.4)
+# ============================================================================
+
+# The released RTL, model and benches stay as they are. The ECO's changes
+# are patches in eco/, applied here to a copy, which the ECO's synthesis,
+# benches and sign-off configuration read.
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPIED  := rtl tb model tests constraints models
+
+.PHONY: eco-src eco-synth eco-top
+eco-src:   $(ECO_SRC)/patched.stamp
+eco-synth: $(ECO_TOP)/synth/ruo_top.v
+eco-top:   $(ECO_TOP)/final.stamp
+
+$(ECO_BUILD)/src.hash: HASH_INPUTS = $(ECO_PATCHES) $(foreach dir,$(ECO_COPIED),$(wildcard $(dir)/*.*))
+
+$(ECO_SRC)/patched.stamp: $(ECO_BUILD)/src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+include tools/eco.mk

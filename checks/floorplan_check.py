@@ -226,6 +226,31 @@ def read_settings(path):
     return settings
 
 
+def read_eco_spares(path):
+    # The spares that a metal-only ECO used, as its stage writes them: one
+    # pin a line, instance, pin and net separated by tabs, '#' starting a
+    # comment line. Any other line fails the check.
+    try:
+        with open(path, encoding="utf-8") as handle:
+            text = handle.read()
+    except (OSError, UnicodeDecodeError) as error:
+        raise CheckError(f"ECO spare list {path} not read: {error}")
+    used = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.rstrip()
+        if not line or line.lstrip().startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 3 or any(not field or any(char.isspace() for char in field) for field in fields):
+            raise CheckError(f"ECO spare list {path} line {number} not read, wanted instance, pin and net "
+                             f"separated by tabs: '{line}'")
+        instance, pin, net = (field.replace("\\", "") for field in fields)
+        if pin in used.setdefault(instance, {}):
+            raise CheckError(f"ECO spare list {path} line {number} lists pin {instance}/{pin} a second time")
+        used[instance][pin] = net
+    return used
+
+
 # ----------------------------------------------------------------------------
 # checks
 # ----------------------------------------------------------------------------
@@ -695,11 +720,62 @@ def check_groups(plan, groups, components, statuses, sizes, scale, points, failu
     return centres, matched
 
 
-def check_ties(plan, groups, group_of, components, nets, lef_pins, failures):
+def signal_pins(pins):
+    return {pin: shape for pin, shape in pins.items() if shape["use"] not in ("POWER", "GROUND")}
+
+
+def net_map(nets):
     net_of = defaultdict(dict)
     for net, connections in nets.items():
         for inst, pin in connections:
             net_of[inst][pin] = net
+    return net_of
+
+
+def check_eco_spares(plan, group_of, components, net_of, lef_pins, eco, failures):
+    # A spare that the ECO's list names must be a spare of a group, with
+    # each of its signal pins listed and on the listed net. It is then held
+    # to the list in place of the tie rules. Returns the spares so held.
+    used = set()
+    for name in sorted(eco):
+        if name not in group_of:
+            what = "a component but not a spare of a group" if name in components else "not a component"
+            failures.add("listed spares that are not spares", f"the ECO's list names {name}, {what}")
+            continue
+        master = components[name][0]
+        if master == plan["tie_cell"]:
+            failures.add("listed spares that are not spares", f"the ECO's list names tie cell {name}")
+            continue
+        pins = signal_pins(lef_pins.get(master, {}))
+        if not pins:
+            failures.add("spares without LEF pins", f"no LEF pins for {master} of {name}")
+            continue
+        used.add(name)
+        for pin, net in sorted(eco[name].items()):
+            actual = net_of[name].get(pin)
+            if pin not in pins:
+                failures.add("listed pins not on their spare",
+                             f"the ECO's list names pin {name}/{pin}, not a signal pin of {master}")
+            elif actual != net:
+                failures.add("used spare pins off their listed net",
+                             f"used spare pin {name}/{pin} is on {actual or 'no net'}, the ECO's list says {net}")
+            elif pins[pin]["direction"] != "INPUT" and TIE_NET.fullmatch(net):
+                failures.add("used spare outputs on tie nets", f"used spare output {name}/{pin} drives tie net {net}")
+        unlisted = sorted(set(pins) - set(eco[name]))
+        if unlisted:
+            failures.add("used spares with unlisted pins",
+                         f"used spare {name} has pin {', '.join(unlisted)} not in the ECO's list")
+    return used
+
+
+def check_ties(plan, groups, group_of, components, nets, lef_pins, failures, used=None):
+    # Spares that the ECO used (None without an ECO's list) leave the tie
+    # rules, and a tie cell of their group may have lost every input, its
+    # net with them.
+    net_of = net_map(nets)
+    eco = used is not None
+    used = used or set()
+    eco_groups = {group_of[name] for name in used}
 
     def own_tie_net(net, group):
         match = TIE_NET.fullmatch(net or "")
@@ -718,7 +794,7 @@ def check_ties(plan, groups, group_of, components, nets, lef_pins, failures):
                          f"tie net {net} reaches {', '.join(outside[:3])} outside group {group}")
         drivers = [pin for inst, pin in connections if inst == tie and components.get(inst, ("", None))[0] == plan["tie_cell"]
                    and lef_pins.get(plan["tie_cell"], {}).get(pin, {}).get("direction") == "OUTPUT"]
-        if not drivers:
+        if not drivers and not (not connections and group in eco_groups):
             failures.add("tie nets without their tie cell", f"tie net {net} is not driven by tie cell {tie}")
 
     reported = set()
@@ -732,8 +808,12 @@ def check_ties(plan, groups, group_of, components, nets, lef_pins, failures):
             if any(pin["use"] == "CLOCK" for pin in pins.values()):
                 failures.add("clocked spares", f"spare {name} is a clocked cell ({master})")
 
+            if name in used:
+                continue
             if master == plan["tie_cell"]:
                 for pin, shape in sorted(pins.items()):
+                    if shape["direction"] == "OUTPUT" and net_of[name].get(pin) is None and group in eco_groups:
+                        continue
                     if shape["direction"] == "OUTPUT" and net_of[name].get(pin) != f"{name}_net":
                         failures.add("tie cells off their net", f"tie cell {name} drives "
                                      f"{net_of[name].get(pin) or 'no net'}, not {name}_net")
@@ -746,6 +826,10 @@ def check_ties(plan, groups, group_of, components, nets, lef_pins, failures):
                 net = net_of[name].get(pin)
                 if shape["direction"] == "INPUT" and net is None:
                     failures.add("untied spare inputs", f"spare input {name}/{pin} is not tied")
+                elif shape["direction"] == "INPUT" and eco and not TIE_NET.fullmatch(net):
+                    failures.add("used spares not in the ECO's list",
+                                 f"spare input {name}/{pin} is on {net}, not a tie net of group {group}, "
+                                 f"and {name} is not in the ECO's list")
                 elif shape["direction"] == "INPUT" and not own_tie_net(net, group):
                     failures.add("spare inputs off their group's ties",
                                  f"spare input {name}/{pin} is on {net}, not a tie net of group {group}")
@@ -756,7 +840,7 @@ def check_ties(plan, groups, group_of, components, nets, lef_pins, failures):
                 reported.add((name, pin))
 
     # Clock, scan or any other net on a spare pin not reported above
-    for inst in sorted(group_of):
+    for inst in sorted(set(group_of) - used):
         for pin, net in sorted(net_of[inst].items()):
             if (inst, pin) not in reported and not own_tie_net(net, group_of[inst]):
                 failures.add("spare pins on other nets", f"spare pin {inst}/{pin} is on net {net}")
@@ -767,10 +851,11 @@ def left_out_of_reach(master, x, y, skipped):
                                                 for west, south, east, north in skipped)
 
 
-def check_spares(level, def_file, config, lef_files, sizes, classes, rows, components, nets, scale):
+def check_spares(level, def_file, config, lef_files, sizes, classes, rows, components, nets, scale, eco_file=None):
     failures = SpareFailures()
     passes = 0
     plan = spare_settings(read_settings(config), config)
+    eco = read_eco_spares(eco_file) if eco_file else None
     statuses, blockages, has_nets = read_spare_layout(def_file)
     if not has_nets:
         raise CheckError("DEF has no NETS section")
@@ -803,7 +888,13 @@ def check_spares(level, def_file, config, lef_files, sizes, classes, rows, compo
     passes += matched
 
     # tie-offs and nets
-    check_ties(plan, groups, group_of, components, nets, lef_pins, failures)
+    eco_used = None
+    if eco is not None:
+        listed_failures = sum(len(texts) for texts in failures.kinds.values())
+        eco_used = check_eco_spares(plan, group_of, components, net_map(nets), lef_pins, eco, failures)
+        if sum(len(texts) for texts in failures.kinds.values()) == listed_failures:
+            passes += 1
+    check_ties(plan, groups, group_of, components, nets, lef_pins, failures, eco_used)
     for net in sorted(set(nets) & set(components)):
         failures.add("nets named like components", f"net {net} carries the name of a component")
 
@@ -851,6 +942,12 @@ def check_spares(level, def_file, config, lef_files, sizes, classes, rows, compo
     print(f"FIGURE core_utilization_pct {100.0 * used / core_um2:.2f}")
     print(f"FIGURE core_utilization_without_spares_pct {100.0 * (used - spare_area) / core_um2:.2f}")
     print(f"FIGURE spare_worst_reach_um {worst[0]:.3f} {worst[1] or 'none'}")
+    if eco is not None:
+        eco_groups = len({group_of[name] for name in eco_used})
+        print(f"spare cells used by the ECO: {len(eco_used)} in {eco_groups} group{'' if eco_groups == 1 else 's'} "
+              f"({len(eco)} named in {eco_file}), {len(spare_names) - len(eco_used)} spare and tie cells "
+              f"held to the plan")
+        print(f"FIGURE spare_cells_used {len(eco_used)}")
     left = [f"{unplaced} unplaced"] + ([f"{left_out} repeaters beside {plan['skip_beside']}"] if skipped else [])
     print(f"spare reach: {cells} placed standard cells, spares included, {len(beyond)} over "
           f"{SPARE_REACH_LIMIT_UM:g} um; left out {' and '.join(left)}")
@@ -1014,6 +1111,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files beyond the kit's")
     parser.add_argument("--unstitched", action="store_true", help="chains not stitched yet: count only")
     parser.add_argument("--spares-only", action="store_true", help="only the spare cells against the plan")
+    parser.add_argument("--eco-spares", metavar="FILE",
+                        help="spares that a metal-only ECO used (instance, pin, net a line): held to this list "
+                             "in place of the tie rules")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -1035,13 +1135,16 @@ def main():
     if arguments.config:
         try:
             spare_passes, spare_failures = check_spares(arguments.level, arguments.def_file, arguments.config,
-                                                        lef_files, sizes, classes, rows, components, nets, scale)
+                                                        lef_files, sizes, classes, rows, components, nets, scale,
+                                                        arguments.eco_spares)
         except CheckError as error:
             spare_passes, spare_failures = 0, [f"spares: {error}"]
         passes += spare_passes
         failures += spare_failures
     elif arguments.spares_only:
         raise CheckError("--spares-only needs the level's settings (--config)")
+    elif arguments.eco_spares:
+        raise CheckError("--eco-spares needs the level's settings (--config)")
     else:
         print("spares not checked: no settings given (--config)")
 

@@ -308,3 +308,51 @@ def test_views_fail_with_one_corner():
     result = run_views(f"{VIEWS}/flat_part_slow.lib")
     assert_fails(result)
     assert any(line.startswith("FAIL corner order: needs at least two views") for line in result[3])
+
+
+# -----------------------------------------------------------------------------
+# Spare report of the hand-off
+# -----------------------------------------------------------------------------
+
+SPARE_CASES = f"{CASES}/spares"
+
+
+def spare_report(out, *arguments):
+    result = subprocess.run([sys.executable, "flow/scripts/spare_report.py", *arguments, "--out", str(out)],
+                            cwd=REPOSITORY, capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout.splitlines()
+
+
+def test_spare_report_keeps_its_table_without_an_eco(tmp_path):
+    code, lines = spare_report(tmp_path / "spares.tsv", f"{SPARE_CASES}/bank.def")
+    assert code == 0, "\n".join(lines)
+    rows = (tmp_path / "spares.tsv").read_text().splitlines()
+    assert rows[1] == "instance\tcell\tstatus\tx_um\ty_um\torient\ttie_nets"
+    assert rows[2] == "spare_g0_inv_r0\tINVx2_ASAP7_75t_R\tFIXED\t6.858\t1.350\tFS\tspare_g0_tie0_net"
+    assert len(rows) == 8
+
+
+def test_spare_report_marks_the_spares_of_the_eco(tmp_path):
+    code, lines = spare_report(tmp_path / "spares.tsv", f"{SPARE_CASES}/bank_eco.def",
+                               "--eco-spares", f"{SPARE_CASES}/eco_spares.tsv")
+    assert code == 0, "\n".join(lines)
+    assert "spares used by the ECO: 2 in 1 group, 2 free" in lines
+    rows = (tmp_path / "spares.tsv").read_text().splitlines()
+    assert "instance\tcell\tstatus\tx_um\ty_um\torient\ttie_nets\teco" in rows
+    marks = {row.split("\t")[0]: row.split("\t")[-1] for row in rows if row.startswith("spare_")}
+    assert marks == {"spare_g0_inv_r0": "free", "spare_g0_nand2_r0": "free", "spare_g0_tie0": "tie",
+                     "spare_g1_inv_r0": "used", "spare_g1_nand2_r0": "used", "spare_g1_tie0": "tie"}
+    assert rows[-3:] == ["# g0\t0\t2", "# g1\t2\t0", "# total\t2\t2"]
+
+
+def test_spare_report_fails_on_a_bad_eco_list(tmp_path):
+    bad = tmp_path / "eco_spares.tsv"
+    bad.write_text("spare_g1_inv_r0 A eco_n1\n")
+    code, lines = spare_report(tmp_path / "spares.tsv", f"{SPARE_CASES}/bank_eco.def", "--eco-spares", str(bad))
+    assert code == 1 and lines[-1].startswith("FAIL cannot run: ")
+    bad.write_text("u_ctl_buf\tA\tctl_n1\n")
+    code, lines = spare_report(tmp_path / "spares.tsv", f"{SPARE_CASES}/bank_eco.def", "--eco-spares", str(bad))
+    assert code == 1 and lines[-1].startswith("FAIL ")
+    code, lines = spare_report(tmp_path / "spares.tsv", f"{SPARE_CASES}/bank_eco.def",
+                               "--eco-spares", str(tmp_path / "none.tsv"))
+    assert code == 1 and lines[-1].startswith("FAIL cannot run: ")

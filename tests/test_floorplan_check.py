@@ -250,3 +250,125 @@ def test_areas_beside_the_apply_engine():
     assert floorplan_check.left_out_of_reach("CKINVDCx5p33_ASAP7_75t_R", 325000, 50000, areas)
     assert not floorplan_check.left_out_of_reach("NAND2x1_ASAP7_75t_R", 270000, 50000, areas)
     assert not floorplan_check.left_out_of_reach("BUFx4_ASAP7_75t_R", 250000, 50000, areas)
+
+
+# ----------------------------------------------------------------------------
+# Spare cells after a metal-only ECO
+# ----------------------------------------------------------------------------
+
+BANK_ECO = (SPARES / "bank_eco.def").read_text()
+ECO_LIST = (SPARES / "eco_spares.tsv").read_text()
+
+
+def run_eco(tmp_path, def_text=BANK_ECO, list_text=ECO_LIST):
+    def_path = tmp_path / "spares.def"
+    config_path = tmp_path / "config.mk"
+    list_path = tmp_path / "eco_spares.tsv"
+    def_path.write_text(def_text)
+    config_path.write_text((SPARES / "config.mk").read_text())
+    if list_text is not None:
+        list_path.write_text(list_text)
+    result = subprocess.run([sys.executable, str(CHECK), "ruo_bank", str(def_path), "--config", str(config_path),
+                             "--spares-only", "--eco-spares", str(list_path)], capture_output=True, text=True)
+    return result.returncode, result.stdout.splitlines()
+
+
+@needs_kit
+def test_eco_spares_pass_with_their_list(tmp_path):
+    code, output = run_eco(tmp_path)
+    assert code == 0, "\n".join(output)
+    assert "FIGURE spare_cells_used 2" in output
+    assert any(line.startswith("spare cells used by the ECO: 2 in 1 group (2 named in ") for line in output)
+    assert output[-1] == "4 passed, 0 failed"
+
+
+@needs_kit
+def test_eco_spares_pass_with_the_tie_net_gone(tmp_path):
+    code, output = run_eco(tmp_path, without_lines(BANK_ECO, "- spare_g1_tie0_net"))
+    assert code == 0, "\n".join(output)
+
+
+@needs_kit
+def test_eco_spares_pass_on_the_plan_with_an_empty_list(tmp_path):
+    code, output = run_eco(tmp_path, BANK, "# instance\tpin\tnet\n")
+    assert code == 0, "\n".join(output)
+    assert "FIGURE spare_cells_used 0" in output
+
+
+@needs_kit
+def test_eco_spares_fail_without_their_list(tmp_path):
+    assert_fails_with(run_spares(tmp_path, BANK_ECO),
+                      "FAIL spares: spare input spare_g1_nand2_r0/A is on ctl_n2, not a tie net of group 1",
+                      "FAIL spares: spare output spare_g1_nand2_r0/Y drives net eco_n1")
+
+
+@needs_kit
+def test_eco_spares_fail_on_a_used_spare_not_listed(tmp_path):
+    result = run_eco(tmp_path, list_text=without_lines(ECO_LIST, "spare_g1_inv_r0"))
+    assert_fails_with(result, "FAIL spares: spare input spare_g1_inv_r0/A is on eco_n1, not a tie net of group 1, "
+                              "and spare_g1_inv_r0 is not in the ECO's list",
+                      "FAIL spares: spare output spare_g1_inv_r0/Y drives net eco_n2")
+    assert "FIGURE spare_cells_used 1" in result[1]
+
+
+@needs_kit
+def test_eco_spares_fail_on_a_spare_of_the_plan_off_its_tie(tmp_path):
+    # Group 0 is not in the list, so its inverter is held to the plan.
+    moved = edited(BANK_ECO, (" ( spare_g0_inv_r0 A ) + USE", " + USE"),
+                   ("( spare_g1_inv_r0 A ) + USE", "( spare_g1_inv_r0 A ) ( spare_g0_inv_r0 A ) + USE"))
+    assert_fails_with(run_eco(tmp_path, moved),
+                      "FAIL spares: spare input spare_g0_inv_r0/A is on eco_n1, not a tie net of group 0, "
+                      "and spare_g0_inv_r0 is not in the ECO's list")
+
+
+@needs_kit
+def test_eco_spares_fail_on_a_pin_on_another_net(tmp_path):
+    result = run_eco(tmp_path, list_text=edited(ECO_LIST, ("B\tdrn_n1", "B\tctl_n1")))
+    assert_fails_with(result, "FAIL spares: used spare pin spare_g1_nand2_r0/B is on drn_n1, "
+                              "the ECO's list says ctl_n1")
+
+
+@needs_kit
+def test_eco_spares_fail_on_an_unlisted_pin(tmp_path):
+    result = run_eco(tmp_path, list_text=without_lines(ECO_LIST, "Y\teco_n2"))
+    assert_fails_with(result, "FAIL spares: used spare spare_g1_inv_r0 has pin Y not in the ECO's list")
+
+
+@needs_kit
+def test_eco_spares_fail_on_a_listed_cell_that_is_no_spare(tmp_path):
+    result = run_eco(tmp_path, list_text=ECO_LIST + "u_ctl_buf\tA\tctl_n1\nspare_g1_tie0\tL\tspare_g1_tie0_net\n")
+    assert_fails_with(result, "FAIL spares: the ECO's list names u_ctl_buf, a component but not a spare of a group",
+                      "FAIL spares: the ECO's list names tie cell spare_g1_tie0")
+
+
+@needs_kit
+def test_eco_spares_fail_on_an_unparsed_line(tmp_path):
+    code, output = run_eco(tmp_path, list_text=ECO_LIST + "spare_g1_inv_r0 Y eco_n2\n")
+    assert code == 1, "\n".join(output)
+    number = len(ECO_LIST.splitlines()) + 1
+    assert any(line.startswith("FAIL spares: ECO spare list ") and f"line {number} not read" in line
+               for line in output), \
+        "\n".join(output)
+    assert output[-1] == "0 passed, 1 failed"
+
+
+@needs_kit
+def test_eco_spares_fail_on_a_pin_listed_twice(tmp_path):
+    code, output = run_eco(tmp_path, list_text=ECO_LIST + "spare_g1_inv_r0\tY\teco_n2\n")
+    assert code == 1, "\n".join(output)
+    assert any("lists pin spare_g1_inv_r0/Y a second time" in line for line in output), "\n".join(output)
+
+
+@needs_kit
+def test_eco_spares_fail_without_the_list(tmp_path):
+    code, output = run_eco(tmp_path, list_text=None)
+    assert code == 1, "\n".join(output)
+    assert any(line.startswith("FAIL spares: ECO spare list ") and " not read: " in line for line in output), \
+        "\n".join(output)
+
+
+def test_eco_spares_need_the_settings(tmp_path):
+    result = subprocess.run([sys.executable, str(CHECK), "ruo_bank", str(SPARES / "bank_eco.def"), "--spares-only",
+                             "--eco-spares", str(SPARES / "eco_spares.tsv")], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "FAIL cannot run" in result.stdout
