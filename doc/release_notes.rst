@@ -272,3 +272,20 @@ The engine's hold buffers fell under the aim of 7,084 that release 1.1 had
 missed, so the item ``hold_buffers`` left the open list. The count follows
 the scan order and the clock tree's leaves of each placement more than the
 spares' area (runs/spare_cells.rst, section 3).
+
+5 Release 1.4 (in progress)
+===========================
+
+Release 1.4 makes the hardware enforce the procedure for changing the
+hashing and the descriptors. While CTRL.drain_all is 1 the ingress is
+closed, and a RANGE_SHIFT or KDT_CONFIG write is accepted only while
+CTRL.drain_all and STATUS.idle are both 1, and otherwise refused with
+SLVERR and no effect (Serin-RUO Interface, section 5.2). The change is a
+metal-only ECO on release 1.3's routed top, from 16 spares in 9 of its
+groups, which leaves every cell, the clock tree, the pins and the V7 to M9
+metal as they were (runs/eco_config_guard.rst). The partitions are release
+1.3's.
+
+Release 1.4 has no release commit yet. Its patched bench is not written, so
+its bench, coverage, mutants, power and IR checks, its own checks and its
+release run are open (``signoff/pending``).

@@ -55,3 +55,5 @@ spare_cells,ruo_top,signoff,19.4,0.0,11.9,3,0,12376,1547.3,80.3,fd427f7,working 
 release_1_3,ruo_bank,signoff,14.9,0.0,10.6,765,0,18705,2734.0,60.6,29f0fdb,clean checkout with the release bars; SIGNOFF PASS 29 passed; 23 spare groups
 release_1_3,ruo_apply,signoff,12.4,0.0,7.3,2,0,24601,4467.5,69.8,29f0fdb,clean checkout with the release bars; SIGNOFF PASS 28 passed; 21 spare groups
 release_1_3,ruo_top,signoff,19.4,0.0,11.9,3,0,12376,1547.3,80.3,29f0fdb,clean checkout with the release bars; SIGNOFF PASS 30 passed; 39 spare groups; own checks and hand-off pass; CI 1159 s
+w14_top_b,ruo_top-config_guard,signoff,18.2,0.0,11.9,0,0,12376,1547.3,80.3,0bd5d5b,ECO of the configuration guard before the drain_all tap; 22 passed; electrical failed (drain_all QN slew 0.327 ns at 5 pins); frozen M1 taken off the list after w14_top_a; bench checks not run
+w14_top_c,ruo_top-config_guard,signoff,18.6,0.0,12.0,0,0,12376,1547.3,80.3,0bd5d5b,ECO with the drain_all tap (16 spares; 33 nets rerouted); frozen, electrical and slack passed (--only)
