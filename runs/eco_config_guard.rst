@@ -147,8 +147,17 @@ LVS                  pass                  pass (w14_top_b)
   clean). The final layout differs by one buffer's nets and has not had
   its own DRC run. The sign-off DRC draws windows weighted to dense wiring,
   and which of them cross a rerouted net was not recorded yet.
-* No flat timing, budget, scan-shift or four-state run of release 1.4 has
-  finished yet, and no release run has been made.
+* A work run of ``make own-checks`` on release 1.4 (before the netlist
+  writer fix below) passed the floorplan and spare checks of every level
+  (the top's 775 items with the ECO's list of 16 used spares), SLVT share,
+  channels, scan shift through all 10, 18 and 66 chains, drain latency,
+  flat timing (18 of 18 mode and corner sessions) and the partition budget
+  check. The four-state reset check failed: release 1.3's four-state bench
+  stops at its watchdog, since its configuration writes are now refused.
+  The whole-engine netlist simulation did not start, because the ECO's
+  netlist still held the physical cells (decap, tap, fill). The finish
+  session now writes it without them, as the flow's final stage does. No
+  release run has been made.
 * The picture (``doc/ruo_top_config_guard_eco.png``) shows the rerouted
   nets over the north-west quarter. The spares are too small to see at
   that scale and are given in section 2.

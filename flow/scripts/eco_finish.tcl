@@ -25,7 +25,7 @@ set_propagated_clock [all_clocks]
 if {$::env(ECO_WRITE)} {
   write_db $::env(RESULTS_DIR)/6_final.odb
   write_def $::env(RESULTS_DIR)/6_final.def
-  write_verilog $::env(RESULTS_DIR)/6_final.v
+  write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
   file copy -force $::env(RESULTS_DIR)/6_eco_start.sdc $::env(RESULTS_DIR)/6_final.sdc
 }
 
