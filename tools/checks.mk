@@ -83,11 +83,12 @@ endef
 XPROP_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ruo_top.json"))["files"]))')
 XPROP_NETLIST ?=
 XPROP_BUILD   ?= $(CHECKS_BUILD)/xprop
+XPROP_TB      ?= tb/ruo_xcheck_tb.sv
 
 check-xprop: $(if $(XPROP_NETLIST),$(CELL_VARIANTS) $(XPROP_NETLIST))
-	$(call run_check,$(XPROP_BUILD)/rtl.log,$(SIMULATOR) $(XPROP_RTL) models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.sv tb/ruo_xcheck_tb.sv --top ruo_xcheck_tb)
+	$(call run_check,$(XPROP_BUILD)/rtl.log,$(SIMULATOR) $(XPROP_RTL) models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.sv $(XPROP_TB) --top ruo_xcheck_tb)
 ifneq ($(XPROP_NETLIST),)
-	$(call run_check,$(XPROP_BUILD)/netlist.log,$(SIMULATOR) -nospecify $(NETLIST_MODELS) $(XPROP_NETLIST) tb/ruo_xcheck_tb.sv --top ruo_xcheck_tb)
+	$(call run_check,$(XPROP_BUILD)/netlist.log,$(SIMULATOR) -nospecify $(NETLIST_MODELS) $(XPROP_NETLIST) $(XPROP_TB) --top ruo_xcheck_tb)
 endif
 
 # ============================================================================
