@@ -179,7 +179,7 @@ Address             Name               Access  Fields (reset value)             
 0x000               CTRL               RW      [0] drain_all (0), closes the ingress from 1.4       axi_rst_n
 0x004               STATUS             RO      [0] idle, [1] mbist_busy (0), [2] mbist_done (0),    rst_n
                                                [3] mbist_pass (0)
-0x008               RANGE_SHIFT        RW      [4:0] shift (0), refused while not idle from 1.4     axi_rst_n
+0x008               RANGE_SHIFT        RW      [4:0] shift (0), guarded from 1.4 (section 5.2)      axi_rst_n
 0x00C               AGE_LIMIT          RW      [7:0] limit in ticks of 16 core cycles (64),         axi_rst_n
                                                0 disables ageing
 0x010               LOW_WATER          RW      [4:0] count (4), 0 disables the rule                 axi_rst_n
@@ -191,8 +191,8 @@ Address             Name               Access  Fields (reset value)             
 0x100 + 16k         KDT_BASE_LO(k)     W       [31:0] base[31:0] into the shadow                    axi_rst_n
 0x104 + 16k         KDT_BASE_HI(k)     W       [31:0] base[63:32] into the shadow                   axi_rst_n
 0x108 + 16k         KDT_CONFIG(k)      W       [2:0] reduction, [5:4] size_log2, [15:8] opcode,     none
-                                               commits descriptor k, refused while not idle
-                                               from 1.4
+                                               commits descriptor k, guarded from 1.4
+                                               (section 5.2)
 ==================  =================  ======  ===================================================  ============
 
 Here k runs from 0 to 15. Unused bits read as 0. Every other address is
