@@ -512,3 +512,48 @@ of the level: M2 to M5 in a bank, M2 to M6 in the apply engine and M2 to M7
 at the top. The cells, their M1 and the power mesh on M8 and M9 stay as
 they are. A change in a bank changes all four copies, since they share one
 layout.
+
+13.1 Release 1.4 Configuration Guard
+------------------------------------
+
+Release 1.4 is the first change made with the spares (Serin-RUO
+Specification, section 12). It adds the configuration guard to release
+1.3's routed top. ``make eco-top`` rebuilds release 1.3's top from its
+sources and applies the change in a stage of its own, as follows.
+
+1. The RTL, bench and model changes are patches, applied to a copy of the
+   sources. The copy is synthesized again as the reference of the
+   equivalence check.
+2. The change sites are found in the routed netlist by simulating the
+   Liberty functions of the cones that load the changed registers.
+3. The nearest group to each site gives the spares, by query. A long net
+   gets a spare buffer as a repeater, and a flop output that would drive a
+   long new branch gets a spare buffer beside the flop.
+4. The spare inputs are cut from their tie nets and connected, and the
+   next state of every changed register is checked against the
+   specification on 512 register states.
+5. The 33 changed nets are routed with every other wire held, and the
+   result is spliced into release 1.3's DEF. The splice fails if any
+   other component or net differs.
+6. The layout is extracted and timed at each corner, and the netlist, the
+   parasitics and the GDS are written again.
+
+The change used 16 spares in 9 of the top's 39 groups and no spare of a
+partition. It changed the vias V1 to V6 and the routing layers M2 to M7,
+and the hand-off lists, for each level, the masks that differ from release
+1.3 (``LEVEL_changed_layers.txt``). The spare report marks each spare as
+used, free or tie. The spares left free after release 1.4 are given below.
+
+=============  ======  ==========  ===========  =======================================
+Level          Groups  Spares      Used by 1.4  Free
+=============  ======  ==========  ===========  =======================================
+``ruo_bank``   23      437         0            437 in every bank, all groups whole
+``ruo_apply``  21      399         0            399, all groups whole
+``ruo_top``    39      273         16           257, of which 30 groups whole, 6 with
+                                                6 free, g15 with 5, g23 and g34 with 3
+=============  ======  ==========  ===========  =======================================
+
+Groups g23 (about 95, 83 um) and g34 (about 152, 125 um), nearest the
+register decode, have lost their AND2, NOR2, BUF and either NAND2 or INV.
+A later change at those sites should take spares from the neighbouring
+groups, at the cost of a repeater.
