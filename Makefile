@@ -112,23 +112,24 @@ final:     $(addprefix final-,$(LEVELS))
 # then the placed netlist proved against the RTL.
 ci-flow: $(BUILD)/ruo_bank/check.stamp equivalence
 
-# A landing also runs the model's tests, the sign-off command's function
-# groups on every level (mutants and coverage since RTL freeze), the
-# command's early constraint checks
-# on the placed bank and on the other levels' netlists, and the floorplan
-# and scan targets of the placed bank. Every step runs, and the last line
-# counts them.
+# A landing also runs the model's tests, released and patched, the sign-off
+# command's function groups on every level (mutants and coverage since RTL
+# freeze, the top with the release 1.4 patches), the command's early
+# constraint checks on the placed bank and on the other levels' netlists,
+# and the floorplan and scan targets of the placed bank. Every step runs,
+# and the last line counts them.
 CI_STEPS := \
   "python3 -m pytest -q tests" \
   "signoff run signoff/ruo_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_bank" \
   "signoff run signoff/ruo_apply.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_apply" \
-  "signoff run signoff/ruo_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_top" \
+  "python3 -m pytest -q $(ECO_SRC)/tests/test_model.py" \
+  "signoff run signoff/ruo_top_config_guard.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_top" \
   "signoff run signoff/ruo_bank.toml --early $(BUILD)/ruo_bank/place/ruo_bank.def --out $(BUILD)/signoff/ci_early_ruo_bank" \
   "signoff run signoff/ruo_apply.toml --early $(BUILD)/ruo_apply/synth/ruo_apply.v --out $(BUILD)/signoff/ci_early_ruo_apply" \
   "signoff run signoff/ruo_top.toml --early $(BUILD)/ruo_top/synth/ruo_top.v --out $(BUILD)/signoff/ci_early_ruo_top" \
   "python3 checks/floorplan_check.py ruo_bank $(BUILD)/ruo_bank/place/ruo_bank.def --config flow/ruo_bank/config.mk --floorplan-def $(BUILD)/ruo_bank/floorplan/ruo_bank.def"
 
-ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.v
+ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.v $(ECO_SRC)/patched.stamp
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
@@ -189,6 +190,8 @@ final_netlists   = $(foreach level,$(LEVELS),$(call release_netlist,$(level)))
 scan_netlists    = $(if $(filter ruo_top,$(1)),$(final_netlists),$(call release_netlist,$(1)))
 release_xprop    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(release_design_ruo_top)"))["files"]))')
 release_checks   = PARTITION_LEF="$(release_lefs)"
+# the released runs, and those that carry the guard's cases of release 1.4
+release_netsim_tests = mbist workload hot mbist_fault backpressure errors resets
 flat_abstracts   = $(foreach block,ruo_bank ruo_apply,$(call release_views,$(block))/$(block)_$(1).lib)
 flat_block_spefs = $(foreach bank,0 1 2 3,u_bank$(bank) $(BUILD)/ruo_bank/final/ruo_bank.spef) \
                    u_apply $(release_dir_ruo_apply)/final/ruo_apply.spef
@@ -220,7 +223,7 @@ own-checks: final abstract-ruo_bank abstract-ruo_apply $(ECO_TOP)/final.stamp
 	  $(addprefix --lef ,$(release_lefs)) || failed="$$failed channels"; \
 	echo "== four-state reset"; \
 	$(MAKE) --no-print-directory check-xprop $(release_checks) XPROP_RTL="$(release_xprop)" \
-	  XPROP_NETLIST="$(final_netlists)" || failed="$$failed xprop"; \
+	  XPROP_NETLIST="$(final_netlists)" XPROP_TB=$(ECO_SRC)/tb/ruo_xcheck_tb.sv || failed="$$failed xprop"; \
 	for level in $(LEVELS); do \
 	  echo "== scan shift $$level"; \
 	  case $$level in \
@@ -236,6 +239,7 @@ own-checks: final abstract-ruo_bank abstract-ruo_apply $(ECO_TOP)/final.stamp
 	  DRAIN_NETLIST=$(call release_netlist,ruo_bank) || failed="$$failed drain-latency"; \
 	echo "== netlist simulation"; \
 	$(MAKE) --no-print-directory check-netlist-sim $(release_checks) NETSIM_DESIGN=$(release_design_ruo_top) \
+	  NETSIM_TESTS="$(release_netsim_tests)" \
 	  NETSIM_NETLIST="$(foreach level,ruo_top ruo_bank ruo_apply,$(release_dir_$(level))/final/$(level).v)" \
 	  NETSIM_TB="$(ECO_SRC)/tb/ruo_ref_pkg.sv $(ECO_SRC)/tb/ruo_tb.sv" || failed="$$failed netlist-sim"; \
 	echo "== flat timing"; \

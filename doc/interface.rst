@@ -441,16 +441,20 @@ An AXI transfer in flight at a core reset completes with its normal response.
 A read returns the value of its register at the sample edge, which may be a
 cleared counter. A write to a register of the AXI domain takes effect, except
 that from release 1.4 a configuration write follows STATUS.idle at the edge
-at which it is performed. The reset clears STATUS.idle at core edge 4, so
-depending on the phase of ``axi_clk_out`` such a write is accepted or
-refused, and its response and effect always agree.
+at which it is performed. The reset clears STATUS.idle at core edge 5, so
+such a write performed at edge 5 or earlier can be accepted and one
+performed at edge 6 or later is refused, depending on the phase of
+``axi_clk_out``. Its response and its effect agree, except for the
+KDT_CONFIG commit of the next paragraph.
 
 A KDT_CONFIG or MBIST_CTRL write whose handshake falls within the last two
 ``axi_clk_out`` cycles before the readys close can take effect or be lost
-(or, from release 1.4, be refused),
-depending on the phase of ``axi_clk_out`` against the reset, and in an AXI
-reset it can take effect without a response. Software repeats such a write
-after the reset. Descriptors committed earlier are kept. Any other AXI
+(or, from release 1.4, be refused), depending on the phase of
+``axi_clk_out`` against the reset, and in an AXI reset it can take effect
+without a response. A KDT_CONFIG commit performed at core edges 3 to 5 of a
+core reset is answered OKAY and can still be lost, because it reaches the
+descriptor table after the reset has taken hold. Software repeats such a
+write after the reset. Descriptors committed earlier are kept. Any other AXI
 transfer in flight at an AXI reset is lost, and the AXI master must be reset
 with it. After either reset, the core domain takes the values of the RW
 registers within a few core cycles.

@@ -1488,9 +1488,13 @@ core reset alone                       CTRL.drain_all is kept, so an ingress clo
                                        closed after the reset. A configuration write in flight is
                                        performed at the first ``axi_clk_out`` edge after the
                                        handshake, and its outcome follows the idle flag at that
-                                       edge, which the reset clears at core edge 4. Depending on
-                                       the phase of ``axi_clk_out``, it is accepted or refused,
-                                       and response and effect always agree.
+                                       edge. The reset clears the flag at core edge 5, so a write
+                                       performed at edge 5 or earlier can be accepted and one at
+                                       edge 6 or later is refused. Response and effect agree,
+                                       except that a KDT_CONFIG commit performed at core edges 3
+                                       to 5 is answered OKAY and can be lost, as in release 1.3
+                                       (Serin-RUO Interface, section 6), because it reaches the
+                                       descriptor table after the core reset has taken hold.
 MBIST start while drain_all is 1       the run proceeds as in release 1.3. At its end ``rx_ready``
                                        stays low until CTRL.drain_all is cleared.
 drain_all cleared during a run         the ingress stays closed until the run ends, and

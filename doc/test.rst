@@ -391,6 +391,95 @@ access in the first cycle after a reset  ``core_reset``, ``axi_reset``, every re
                                          ``resets``
 =======================================  =============================================
 
+From release 1.4 the testbench is patched for the configuration guard
+(Serin-RUO Specification, section 12), and the release 1.4 configuration
+of the sign-off command runs the patched copy. Wherever it changes
+RANGE_SHIFT or commits a descriptor, it follows the configuration procedure
+(Serin-RUO Interface, section 5.2). It sets CTRL.drain_all, reads STATUS
+until idle, writes, and clears CTRL.drain_all. In every run it takes the
+edge at which a write is performed from the rise of ``s_axi_bvalid``. While
+CTRL.drain_all is 1 it expects ``rx_ready`` low from the first core edge
+after that edge, so at most one more beat is taken. After a clear on an
+idle engine, it expects ``rx_ready`` low at the edge of the clear and high
+after the next edge. The response of each configuration write is predicted
+from CTRL.drain_all and STATUS.idle at its edge. STATUS.idle is known to be
+1 after a read with drain_all set, and 0 from core edge 6 of a core reset to
+edge 30 after its release. Where the flag is not known, only the agreement
+of response and effect is judged. The reference applies a configuration
+write only when it is answered OKAY, so the read-back, the lanes and the
+descriptors show any disagreement.
+
+The sign-off command takes at most 12 runs, so the four cases of the guard
+follow a released run in the same simulation, after a joint reset of the
+minimum length with the engine empty. ``drain_close`` follows
+``backpressure``, ``config_refused`` follows ``errors``,
+``config_after_reset`` follows ``resets`` and ``mbist_guard`` follows
+``mbist``. Each case can also be run alone under its own name
+(``+test=drain_close``). The cases and the runs that release 1.4 changes
+are listed below.
+
+===============================  ============================================================
+Run or case                      Checks
+===============================  ============================================================
+``+test=descriptor``             as before, but kernel 7 is committed through the procedure
+                                 while the sender keeps offering beats at the closed ingress
+``+test=resets``, seed 3         as before, with the procedure before each RANGE_SHIFT write
+                                 and commit. A write performed up to edge 5 of a core reset
+                                 is accepted, and one from edge 6 is refused. After a core
+                                 reset alone the ingress stays closed until CTRL.drain_all
+                                 is cleared. A refused commit, or one taken in the last two
+                                 cycles before the readys close, is written again.
+``+test=backpressure``, seed 5   as before. The beats of the held-egress case are accepted
+                                 before CTRL.drain_all is set.
+``drain_close``                  six closings under a sender offering a beat every cycle,
+                                 two of them with egress ready 60%. Exactly one beat is
+                                 taken at the first core edge after the CTRL write, and none
+                                 later. STATUS.idle is reached with a beat still offered,
+                                 with no update lost or duplicated and the counters exact. A
+                                 new RANGE_SHIFT is written while closed, and the first beat
+                                 after the clear is taken two core edges after it.
+``config_refused``               RANGE_SHIFT and KDT_CONFIG writes answered SLVERR with no
+                                 effect, with drain_all 0 on an idle engine and under
+                                 traffic, and with drain_all 1 and atomics held in egress.
+                                 Later traffic is checked on the lanes of the old shift and
+                                 under the old descriptor. Writes with WSTRB[0] = 0 are
+                                 answered OKAY and change nothing. The shadow base, CTRL,
+                                 AGE_LIMIT and LOW_WATER are written as before, and the
+                                 shadow is taken by the next commit. Eight rounds of writes
+                                 meet the guard as it opens, each read back, with none
+                                 refused after the first accepted, and one commit at a
+                                 varying delay after drain_all. A write just after the clear
+                                 is refused.
+``config_after_reset``           a configuration write in the first cycle after a core, an
+                                 AXI and a joint reset in both phases, each refused, with
+                                 CTRL.drain_all kept only by the core reset. Writes performed
+                                 at edges 29 to 32 after the core reset ends are refused up
+                                 to edge 30 and accepted from edge 31, for RANGE_SHIFT and
+                                 KDT_CONFIG. Writes performed at edges 1 to 6 after ``rst_n``
+                                 falls are accepted up to edge 5 and refused at edge 6.
+``mbist_guard``                  a run started with CTRL.drain_all at 1 and traffic offered,
+                                 which passes within 5,000 cycles with STATUS.idle read as 1
+                                 while busy, RANGE_SHIFT and KDT_CONFIG accepted during the
+                                 run, and no beat until CTRL.drain_all is cleared. A run with
+                                 drain_all cleared during it takes no beat while busy,
+                                 refuses writes from then on and takes traffic after the
+                                 run. A run with drain_all at 0 refuses the writes. Later
+                                 traffic is checked under the resulting shift and
+                                 descriptors.
+===============================  ============================================================
+
+The four cases fail on release 1.3's RTL, and so does every run of the
+patched bench, because its common set-up expects the ingress to close. The
+guard's logic was also mutated by hand in 14 ways, outside the sign-off
+command's own mutants, and every mutant failed at least one run. The
+mutants dropped drain_all from the ingress close, drain_all or idle from
+the guard, or the guard from KDT_CONFIG. They let a refused RANGE_SHIFT
+write or commit take effect, answered a refused commit with OKAY or an
+accepted write with SLVERR, and ignored WSTRB[0]. They took the idle flag a
+cycle late, a cycle early or before its 16-cycle filter, and closed or
+reopened the ingress a cycle late. The mutated copies are not kept in the
+repository, and make does not rerun them.
+
 3.2 Partition Testbenches
 -------------------------
 
@@ -492,7 +581,9 @@ the following.
 The project's own checks (Serin-RUO Own Checks) cover the rest. The
 four-state reset check (``make check-xprop``) runs ``ruo_top`` from an
 unknown state through a joint reset of 16 core cycles and traffic, and fails
-on any unknown control output. The scan shift simulation of section 1.3 runs
+on any unknown control output. From release 1.4 its patched copy commits
+the descriptors through the configuration procedure and expects each commit
+to be answered OKAY. The scan shift simulation of section 1.3 runs
 on each level, and the floorplan check holds each placed level to its
 utilization, pin sides, macro orientation, routing layers and chains. The
 SLVT share, the channel widths and flat timing across both levels have a
