@@ -375,6 +375,14 @@ pictures:
 	  PICTURE_LEFS="$(release_lefs)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/layout_picture.tcl
 
+# The ECO region of release 1.4 with its rerouted nets and used groups.
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/final.stamp
+	PICTURE_DEF=$(ECO_TOP)/final/ruo_top.def PICTURE_LEFS="$(release_lefs)" \
+	  PICTURE_SPARES=$(ECO_TOP)/final/spares_used.tsv PICTURE_NETS=$(ECO_TOP)/final/changed_nets.txt \
+	  PICTURE_AREA="0 70 165 155" PICTURE_RESOLUTION=0.25 PICTURE_PNG=doc/ruo_top_config_guard_eco.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/eco_picture.tcl
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 

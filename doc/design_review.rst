@@ -580,8 +580,11 @@ resets) was reviewed once, against the requirements and the plan alone,
 before any ECO script or patch was committed. The review worked boot
 sequences, each reset alone and in mid-traffic, the MBIST cases, the new
 paths at both corners and the spare choice through release 1.3's RTL and
-routed top. It found the following seven faults, and the plan was changed
-as the table gives.
+routed top. It found the faults G-1 to G-7, and the plan was changed as
+the table gives. The patched testbench, written later from the
+specification, found G-8 and G-9 in the documents. The bench cases named
+below run as parts of released runs (Serin-RUO Test Description, section
+3.1).
 
 .. list-table::
    :header-rows: 1
@@ -602,7 +605,7 @@ as the table gives.
      - A configuration write is accepted only while CTRL.drain_all and
        STATUS.idle are both 1. One NOR2 of the two QN outputs replaces the
        planned inverter, with the same gate count.
-     - bench runs ``config_refused`` and ``drain_close``; the ECO's own
+     - bench cases ``config_refused`` and ``drain_close``; the ECO's own
        check of the edited cones; sign-off ``equiv`` and ``rtl``
    * - G-2
      - With a sender that keeps offering beats after a joint reset, five
@@ -615,7 +618,7 @@ as the table gives.
        reset until every descriptor in use is committed, as in release
        1.3. A reset value of 1 for drain_all was not taken, since it would
        change every release 1.3 boot sequence.
-     - bench run ``config_after_reset``; interface, section 6
+     - bench case ``config_after_reset``; interface, section 6
    * - G-3
      - An AXI reset alone returns RANGE_SHIFT to 0 under traffic, outside
        the guard, and the order of atomics of keys in flight becomes
@@ -635,7 +638,7 @@ as the table gives.
      - medium
      - Both outcomes are stated, every edge is counted from edge 0 at the
        first edge that sees the pin, and software polls STATUS.idle.
-     - bench runs ``config_after_reset`` and ``axi_reset``
+     - bench case ``config_after_reset`` and run ``axi_reset``
    * - G-5
      - The handshake sections still listed the release 1.3 reasons for a
        low ``rx_ready`` and said that a mapped address always gives OKAY.
@@ -661,3 +664,29 @@ as the table gives.
        driven by a BUFx4 from its own group, since no group lies over
        ``u_bank0``.
      - sign-off ``electrical`` (slew, capacitance) on the changed nets
+   * - G-8
+     - The documents said that a core reset clears STATUS.idle at core
+       edge 4. The flag falls at edge 5, so a configuration write in
+       flight at the reset and performed at edge 5 is still accepted (run
+       ``resets``, seed 3, a RANGE_SHIFT write at edge 866 with edge 0 at
+       861 answered OKAY).
+     - low
+     - The specification and the interface give edge 5, and the bench
+       expects a write performed at edge 5 to be accepted and one at edge
+       6 to be refused. The design is unchanged.
+     - bench case ``config_after_reset`` (edges 1 to 6), run ``resets``
+   * - G-9
+     - The specification said that response and effect of a configuration
+       write at a core reset always agree. A KDT_CONFIG commit performed at
+       core edges 3 to 5 is answered OKAY and lost, because it reaches the
+       descriptor table after the reset has taken hold (run ``resets``
+       without the rewrite, atomics of the old descriptor). Release 1.3
+       behaves alike.
+     - low
+     - The specification and the interface state the loss, and software
+       repeats the commit after a core reset, as it already must for a
+       commit in the last two cycles before the readys close. Closing the
+       guard on the pending core reset would take more spares and another
+       ECO pass, for a case that software already handles.
+     - bench case ``config_after_reset`` (commits rewritten after the
+       reset and checked by later atomics), run ``resets``

@@ -286,6 +286,12 @@ groups, which leaves every cell, the clock tree, the pins and the V7 to M9
 metal as they were (runs/eco_config_guard.rst). The partitions are release
 1.3's.
 
-Release 1.4 has no release commit yet. Its patched bench is not written, so
-its bench, coverage, mutants, power and IR checks, its own checks and its
-release run are open (``signoff/pending``).
+The bench, the reference model and the four-state bench are patched to
+follow the configuration procedure, and the bench checks the guard's cases
+inside its released runs (Serin-RUO Test Description, section 3.1). The
+bench found that STATUS.idle falls at core edge 5 of a core reset, and that
+a KDT_CONFIG commit performed at core edges 3 to 5 of a core reset can be
+lost, as in release 1.3. Both are now stated in the interface.
+
+Release 1.4 has no release run yet. Its whole work run gave SIGNOFF PASS
+without the release bars (run ``w14_top_f``), and its own checks passed.

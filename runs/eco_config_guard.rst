@@ -9,9 +9,11 @@ ECO of the Configuration Guard
 
 Release 1.4 adds the configuration guard (Serin-RUO Specification, section
 12) to release 1.3's routed top by metal alone, from the spare groups of
-section 8.6. This record covers the work runs of commit 0bd5d5b and the
-layout that ``make eco-top`` builds from it. The release run, the patched
-bench and the own checks of release 1.4 are still to come (section 6).
+section 8.6. This record covers the work runs of commits 0bd5d5b to
+b5294fa and the layout that ``make eco-top`` builds from them, which a
+rebuild on a new machine gave again bit for bit (the same DEF and the same
+slack through every spare). The release run is recorded in
+runs/release_1_4.rst.
 
 1 Plan and Review
 =================
@@ -119,48 +121,130 @@ No new path needed a hold fix. Sign-off timing of the ECO's layout (run
 ``w14_top_c``, slack and electrical in all three modes at both corners)
 passed with setup +18.6 ps and hold +12.0 ps.
 
-5 Before and After
+5 Bench and Own Checks
+======================
+
+The patched bench (``eco/config_guard/tb.patch``) was written from the
+specification and follows the configuration procedure. Its four cases of
+the guard run as parts of the released runs ``backpressure``, ``errors``,
+``resets`` and ``mbist``, because the sign-off command takes at most 12
+runs (Serin-RUO Test Description, section 3.1). A first version listed
+them as four runs of their own, and the ``design`` check of run
+``w14_top_e`` failed on it.
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 49 s
+           fail bench/runs: 16 runs (at most 12)
+
+Run ``w14_top_f`` (a whole work run of ``ruo_top-config_guard``) then
+passed every check, the bench, coverage, mutants and gate simulation
+included. Every run of the patched bench fails on release 1.3's RTL, and
+each of 14 hand mutants of the guard fails at least one run. The bench
+found two faults in the documents, rows G-8 and G-9 of the design review:
+STATUS.idle falls at core edge 5 of a core reset and not 4, and a
+KDT_CONFIG commit performed at core edges 3 to 5 is answered OKAY and can
+be lost. Both are now stated, and the design is unchanged.
+
+``make own-checks`` on the ECO's layout passed every check. The figures
+are given below.
+
+==============================  =============================================
+Check                           Result
+==============================  =============================================
+floorplan and spares            306, 697 and 775 items, the top's with the
+                                ECO's list of 16 used spares
+SLVT share                      4.03% (limit 28%)
+channels                        10 of 10, 7.56 to 8.14 um
+four-state reset                9 of 9 outputs known, RTL and netlists, with
+                                the patched four-state bench
+scan shift                      10, 18 and 66 chains intact
+drain latency                   bank netlist, as release 1.3
+netlist simulation              7 of 7 runs on the three levels' netlists
+                                (``mbist``, ``workload``, ``hot``,
+                                ``mbist_fault``, ``backpressure``,
+                                ``errors``, ``resets``), MBIST in 2,844
+                                cycles, 2.000 updates a cycle
+flat timing                     18 of 18 sessions, setup +17.9 ps, hold +7.5 ps
+partition budgets               every pin of every instance, all modes
+==============================  =============================================
+
+6 DRC Windows
+=============
+
+The sign-off DRC checks 116 of the die's 578 windows of 9.75 um, drawn with
+a weight on dense wiring. ``flow/scripts/drc_window_account.py`` takes each
+window that a run checked from the run's window files and lists the
+windows that the 33 changed nets cross. Seed 0 is the draw of the release
+run, since the draw depends only on the layout and the seed, and seeds 1
+to 3 are further draws (runs ``w14_top_d`` and ``w14_top_drc_s1`` to
+``_s3``). Every run was clean.
+
+.. code-block:: text
+
+   run seed0: 116 windows, 24 of them crossed by a changed net
+   run seed1: 116 windows, 22 of them crossed by a changed net
+   run seed2: 116 windows, 24 of them crossed by a changed net
+   run seed3: 116 windows, 22 of them crossed by a changed net
+   windows crossed by a changed net: 43, checked by some run: 28, not checked: 15
+
+The windows along the centre channel (row 8, y 78 to 88 um), where most of
+the changed nets run, were checked by every draw. The 15 windows left
+unchecked are given below. Eleven lie over ``u_bank0``, where the top's own
+wiring is sparse, crossed by one or two changed nets each. The window at
+(146.28, 117.02) um is the channel between ``u_bank0`` and ``u_bank1``
+that holds group g34, with 7 changed nets. Three are in the west column
+above the ingress (x 19.5 um, y 117 to 146 um), with 3 to 6 changed nets
+each.
+
+=================================  ===========================================
+Window origin (um)                 Changed nets
+=================================  ===========================================
+(19.50, 117.02) to (19.50, 136.52)  6, 3 and 4
+(39.01, 87.77) to (39.01, 107.27)   2, 1 and 1
+(48.76, 87.77), (58.51, 87.77)      1 each
+(58.51, 117.02), (68.26, 117.02)    1 each
+(87.77, 117.02), (97.52, 117.02)    1 each
+(117.02, 117.02), (136.52, 117.02)  1 each
+(146.28, 117.02)                    7
+=================================  ===========================================
+
+7 Before and After
 ==================
 
-The table compares the work runs with release 1.3's runs.
+The table compares release 1.3's release run with the work runs of the
+ECO.
 
-===================  ====================  =====================
+===================  ====================  ===============================
 Figure               Release 1.3           Release 1.4 (work)
-===================  ====================  =====================
-top setup            +19.4 ps              +18.6 ps (w14_top_c)
-top hold             +11.9 ps              +12.0 ps (w14_top_c)
-top wire length      137,999 um (w13_top)  138,563 um (w14_top_b)
-spares used          0                     16 of 273 (top)
-DRC                  clean                 clean (w14_top_b)
-LVS                  pass                  pass (w14_top_b)
-===================  ====================  =====================
+===================  ====================  ===============================
+top setup            +19.4 ps              +18.6 ps (w14_top_f)
+top hold             +11.9 ps              +12.0 ps (w14_top_f)
+flat setup / hold    +17.9 / +7.5 ps       +17.9 / +7.5 ps (own checks)
+top wire length      137,999 um            138,587 um (w14_top_f)
+spares used, top     0 of 273              16 of 273, 257 free
+spares used, bank    0 of 437              0 of 437
+spares used, apply   0 of 399              0 of 399
+IR drop VDD / VSS    0.57% / 0.61% (est.)  0.57% / 0.61% (est., w14_top_f)
+DRC                  clean                 clean (w14_top_d, seeds 1 to 3)
+LVS                  pass                  pass (w14_top_d, w14_top_f)
+===================  ====================  ===============================
 
-6 Failed or Not Checked
+8 Failed or Not Checked
 =======================
 
-* The patched bench is not written, so ``bench``, ``coverage``,
-  ``mutants``, ``gatesim``, ``power``, ``ir``, the bench goals and the
-  whole-engine netlist simulation of release 1.4 have not run. Release
-  1.3's bench fails the workload run on release 1.4 by design. These stand
-  in ``signoff/pending``.
-* DRC and LVS ran on the layout before the drain_all tap (``w14_top_b``,
-  clean). The final layout differs by one buffer's nets and has not had
-  its own DRC run. The sign-off DRC draws windows weighted to dense wiring,
-  and which of them cross a rerouted net was not recorded yet.
-* A work run of ``make own-checks`` on release 1.4 (before the netlist
-  writer fix below) passed the floorplan and spare checks of every level
-  (the top's 775 items with the ECO's list of 16 used spares), SLVT share,
-  channels, scan shift through all 10, 18 and 66 chains, drain latency,
-  flat timing (18 of 18 mode and corner sessions) and the partition budget
-  check. The four-state reset check failed: release 1.3's four-state bench
-  stops at its watchdog, since its configuration writes are now refused.
-  The whole-engine netlist simulation did not start, because the ECO's
-  netlist still held the physical cells (decap, tap, fill). The finish
-  session now writes it without them, as the flow's final stage does. No
-  release run has been made.
-* The picture (``doc/ruo_top_config_guard_eco.png``) shows the rerouted
-  nets over the north-west quarter. The spares are too small to see at
-  that scale and are given in section 2.
+* The 15 DRC windows of section 6 crossed by a changed net were not drawn
+  by any of the four seeds. The router reported no violation on the
+  changed nets, and the sign-off ``routing`` check passed, but the kit's
+  deck has not seen those windows.
+* The hand mutants of the guard ran in the simulator outside the sign-off
+  command and are not kept in the repository.
+* The first layout failed ``electrical`` on the drain_all QN slew (section
+  2), and the first bench failed ``design`` on its run count (section 5).
+* The picture (``doc/ruo_top_config_guard_eco.png``, made by ``make
+  eco-picture`` from the layout of ``make eco-top``) labels each used group
+  with its count of used spares, since the spares themselves are too small
+  at that scale.
 * The stage was seen failing on a bad patch: with the RANGE_SHIFT gate fed
   the inverted idle, the check of the edited cones failed on all five
   RANGE_SHIFT bits. The splice was seen failing on an edited DEF with one

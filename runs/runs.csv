@@ -57,3 +57,7 @@ release_1_3,ruo_apply,signoff,12.4,0.0,7.3,2,0,24601,4467.5,69.8,29f0fdb,clean c
 release_1_3,ruo_top,signoff,19.4,0.0,11.9,3,0,12376,1547.3,80.3,29f0fdb,clean checkout with the release bars; SIGNOFF PASS 30 passed; 39 spare groups; own checks and hand-off pass; CI 1159 s
 w14_top_b,ruo_top-config_guard,signoff,18.2,0.0,11.9,0,0,12376,1547.3,80.3,0bd5d5b,ECO of the configuration guard before the drain_all tap; 22 passed; electrical failed (drain_all QN slew 0.327 ns at 5 pins); frozen M1 taken off the list after w14_top_a; bench checks not run
 w14_top_c,ruo_top-config_guard,signoff,18.6,0.0,12.0,0,0,12376,1547.3,80.3,0bd5d5b,ECO with the drain_all tap (16 spares; 33 nets rerouted); frozen, electrical and slack passed (--only)
+w14_top_d,ruo_top-config_guard,signoff,18.6,0.0,12.0,0,0,12376,1547.3,80.3,bf6cd63,ECO layout rebuilt on a new machine (same DEF); 22 passed incl. DRC and LVS on the final layout; bench checks not run
+w14_top_drc_s1,ruo_top-config_guard,signoff,,,,,0,12376,1547.3,80.3,bf6cd63,DRC alone with --seed 1 (116 windows); clean; seeds 2 and 3 alike
+w14_top_e,ruo_top-config_guard,signoff,,,,,,12376,1547.3,80.3,b5294fa,first patched bench with 16 runs; design failed (at most 12 runs); stopped
+w14_top_f,ruo_top-config_guard,signoff,18.6,0.0,12.0,0,0,12376,1547.3,80.3,b5294fa,whole work run with the patched bench (guard cases inside 12 runs); SIGNOFF PASS 30 passed; MBIST 2860 cycles; IR 0.57/0.61% (est.)

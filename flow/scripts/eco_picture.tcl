@@ -28,6 +28,20 @@ foreach line [split [read [open $::env(PICTURE_NETS)]] "\n"] {
 foreach net $nets { select -type Net -name $net -highlight 0 }
 foreach inst $spares { select -type Inst -name $inst -highlight 1 }
 
+# each used group labelled at its spares, which are too small to see
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set groups {}
+foreach inst $spares {
+  regexp {^spare_(g[0-9]+)_} $inst -> group
+  set box [[[ord::get_db_block] findInst $inst] getBBox]
+  dict lappend groups $group [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+}
+dict for {group points} $groups {
+  lassign $points x y
+  gui::add_label $x $y "$group ([expr {[llength $points] / 2}])" "center" "white" 14
+}
+
 # signal wiring and the mesh stay hidden, so that the ECO's nets show
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
