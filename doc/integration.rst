@@ -434,7 +434,7 @@ MBIST cycle count and fault reporting                 the project's simulation m
 12 Known Limitations
 ====================
 
-Every level of release 1.3 gives SIGNOFF PASS in its release run, whose
+Every level of release 1.4 gives SIGNOFF PASS in its release run, whose
 verdicts the README gives with the run that made them. The sign-off command's list of open
 items is empty. The following limitations remain.
 
@@ -448,7 +448,10 @@ items is empty. The following limitations remain.
   checked by DRC.
 * These draws ran on the layouts of release 1.0. On the layouts of releases
   1.1 to 1.3 only each release run's own draw ran (116 of the top's
-  windows and 36 of each partition's in release 1.1).
+  windows and 36 of each partition's in release 1.1). On release 1.4's
+  top, six draws covered 36 of the 43 windows that the ECO's rerouted
+  nets cross, and 7 over ``u_bank0`` were not checked (ECO record of the
+  configuration guard, section 6).
 * No spare group holds a flop, so a change that needs a new register cannot
   be made in metal alone. A group of the top holds seven gates, fewer than
   a lane's part of the release 1.2 ECO (section 13).
@@ -460,7 +463,9 @@ items is empty. The following limitations remain.
   the budgets of section 7 instead.
 * A KDT_CONFIG or MBIST_CTRL write in the last two ``axi_clk_out`` cycles
   before a reset can take effect or be lost (Serin-RUO Interface, section
-  6), and software repeats it after the reset.
+  6), and software repeats it after the reset. From release 1.4 this
+  includes a KDT_CONFIG commit performed at core edges 3 to 5 of a core
+  reset, which is answered OKAY.
 
 13 Spare Cells
 ==============

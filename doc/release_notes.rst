@@ -273,10 +273,10 @@ missed, so the item ``hold_buffers`` left the open list. The count follows
 the scan order and the clock tree's leaves of each placement more than the
 spares' area (runs/spare_cells.rst, section 3).
 
-5 Release 1.4 (in progress)
-===========================
+5 Release 1.4
+=============
 
-Release 1.4 makes the hardware enforce the procedure for changing the
+Release 1.4 is commit f4d75bb. It makes the hardware enforce the procedure for changing the
 hashing and the descriptors. While CTRL.drain_all is 1 the ingress is
 closed, and a RANGE_SHIFT or KDT_CONFIG write is accepted only while
 CTRL.drain_all and STATUS.idle are both 1, and otherwise refused with
@@ -293,5 +293,34 @@ bench found that STATUS.idle falls at core edge 5 of a core reset, and that
 a KDT_CONFIG commit performed at core edges 3 to 5 of a core reset can be
 lost, as in release 1.3. Both are now stated in the interface.
 
-Release 1.4 has no release run yet. Its whole work run gave SIGNOFF PASS
-without the release bars (run ``w14_top_f``), and its own checks passed.
+The release run (runs/release_1_4.rst) gave the verdicts below.
+
+========================  ========================================  ===========
+Level                     Verdict of ``signoff run --release``      Run
+========================  ========================================  ===========
+ruo_bank                  SIGNOFF PASS (29 passed)                  release_1_4
+ruo_apply                 SIGNOFF PASS (28 passed)                  release_1_4
+ruo_top-config_guard      SIGNOFF PASS (31 passed)                  release_1_4
+own checks                passed, the four-state check and netlist  release_1_4
+                          simulation with the patched benches
+========================  ========================================  ===========
+
+The following table compares the two releases, each from its own release
+run. The partitions are unchanged, so only the top's figures move.
+
+==============================  ==================  ===================
+Figure                          Release 1.3         Release 1.4
+==============================  ==================  ===================
+setup / hold, top (ps)          +19.4 / +11.9       +18.6 / +12.0
+flat setup / hold (ps)          +17.9 / +7.5        +17.9 / +7.5
+top wire length                 137,999 um          138,587 um
+spares used, top                0 of 273            16 of 273
+cells added, removed, moved     none                none
+top mutants caught              96.7%               93.3%
+MBIST cycles, sign-off bench    2,844               2,860
+IR drop, top VDD / VSS (est.)   0.57% / 0.61%       0.57% / 0.61%
+masks to remake                 all                 V1 to V6, M2 to M7
+==============================  ==================  ===================
+
+The hand-off lists, for each level, the GDS layers that differ from release
+1.3. Only the top's V1 to V6 and M2 to M7 differ.

@@ -177,8 +177,8 @@ a weight on dense wiring. ``flow/scripts/drc_window_account.py`` takes each
 window that a run checked from the run's window files and lists the
 windows that the 33 changed nets cross. Seed 0 is the draw of the release
 run, since the draw depends only on the layout and the seed, and seeds 1
-to 3 are further draws (runs ``w14_top_d`` and ``w14_top_drc_s1`` to
-``_s3``). Every run was clean.
+to 5 are further draws (runs ``w14_top_d`` and ``w14_top_drc_s1`` to
+``_s5``). Every run was clean.
 
 .. code-block:: text
 
@@ -186,34 +186,31 @@ to 3 are further draws (runs ``w14_top_d`` and ``w14_top_drc_s1`` to
    run seed1: 116 windows, 22 of them crossed by a changed net
    run seed2: 116 windows, 24 of them crossed by a changed net
    run seed3: 116 windows, 22 of them crossed by a changed net
-   windows crossed by a changed net: 43, checked by some run: 28, not checked: 15
+   run seed4: 116 windows, 27 of them crossed by a changed net
+   run seed5: 116 windows, 25 of them crossed by a changed net
+   windows crossed by a changed net: 43, checked by some run: 36, not checked: 7
 
 The windows along the centre channel (row 8, y 78 to 88 um), where most of
-the changed nets run, were checked by every draw. The 15 windows left
-unchecked are given below. Eleven lie over ``u_bank0``, where the top's own
-wiring is sparse, crossed by one or two changed nets each. The window at
-(146.28, 117.02) um is the channel between ``u_bank0`` and ``u_bank1``
-that holds group g34, with 7 changed nets. Three are in the west column
-above the ingress (x 19.5 um, y 117 to 146 um), with 3 to 6 changed nets
-each.
+the changed nets run, were checked by every draw, and so were the windows
+of every used group. After four seeds 15 windows were still unchecked, and
+seeds 4 and 5 took that to the 7 given below. All 7 lie over ``u_bank0``,
+where the top's own wiring is sparse, and each is crossed by one changed
+net on M6 or M7.
 
-=================================  ===========================================
-Window origin (um)                 Changed nets
-=================================  ===========================================
-(19.50, 117.02) to (19.50, 136.52)  6, 3 and 4
-(39.01, 87.77) to (39.01, 107.27)   2, 1 and 1
-(48.76, 87.77), (58.51, 87.77)      1 each
-(58.51, 117.02), (68.26, 117.02)    1 each
-(87.77, 117.02), (97.52, 117.02)    1 each
-(117.02, 117.02), (136.52, 117.02)  1 each
-(146.28, 117.02)                    7
-=================================  ===========================================
+=========================================================  ===============
+Window origin (um)                                         Changed nets
+=========================================================  ===============
+(39.01, 97.52), (39.01, 107.27), (58.51, 87.77)            1 each
+(68.26, 117.02), (97.52, 117.02), (117.02, 117.02),        1 each
+(136.52, 117.02)
+=========================================================  ===============
 
 7 Before and After
 ==================
 
 The table compares release 1.3's release run with the work runs of the
-ECO.
+ECO. The release run of release 1.4 (runs/release_1_4.rst) gave the same
+figures on the same layout.
 
 ===================  ====================  ===============================
 Figure               Release 1.3           Release 1.4 (work)
@@ -226,15 +223,15 @@ spares used, top     0 of 273              16 of 273, 257 free
 spares used, bank    0 of 437              0 of 437
 spares used, apply   0 of 399              0 of 399
 IR drop VDD / VSS    0.57% / 0.61% (est.)  0.57% / 0.61% (est., w14_top_f)
-DRC                  clean                 clean (w14_top_d, seeds 1 to 3)
+DRC                  clean                 clean (w14_top_d, seeds 1 to 5)
 LVS                  pass                  pass (w14_top_d, w14_top_f)
 ===================  ====================  ===============================
 
 8 Failed or Not Checked
 =======================
 
-* The 15 DRC windows of section 6 crossed by a changed net were not drawn
-  by any of the four seeds. The router reported no violation on the
+* The 7 DRC windows of section 6 crossed by a changed net were not drawn
+  by any of the six seeds. The router reported no violation on the
   changed nets, and the sign-off ``routing`` check passed, but the kit's
   deck has not seen those windows.
 * The hand mutants of the guard ran in the simulator outside the sign-off

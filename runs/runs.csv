@@ -61,3 +61,7 @@ w14_top_d,ruo_top-config_guard,signoff,18.6,0.0,12.0,0,0,12376,1547.3,80.3,bf6cd
 w14_top_drc_s1,ruo_top-config_guard,signoff,,,,,0,12376,1547.3,80.3,bf6cd63,DRC alone with --seed 1 (116 windows); clean; seeds 2 and 3 alike
 w14_top_e,ruo_top-config_guard,signoff,,,,,,12376,1547.3,80.3,b5294fa,first patched bench with 16 runs; design failed (at most 12 runs); stopped
 w14_top_f,ruo_top-config_guard,signoff,18.6,0.0,12.0,0,0,12376,1547.3,80.3,b5294fa,whole work run with the patched bench (guard cases inside 12 runs); SIGNOFF PASS 30 passed; MBIST 2860 cycles; IR 0.57/0.61% (est.)
+w14_top_drc_s4,ruo_top-config_guard,signoff,,,,,0,12376,1547.3,80.3,f4d75bb,DRC alone with --seed 4 and 5 (116 windows each); clean; 36 of the 43 windows crossed by a changed net now checked
+release_1_4,ruo_bank,signoff,14.9,0.0,10.6,765,0,18705,2734.0,60.6,f4d75bb,clean checkout with the release bars; SIGNOFF PASS 29 passed; release 1.3's layout rebuilt
+release_1_4,ruo_apply,signoff,12.4,0.0,7.3,2,0,24601,4467.5,69.8,f4d75bb,clean checkout with the release bars; SIGNOFF PASS 28 passed; release 1.3's layout rebuilt
+release_1_4,ruo_top-config_guard,signoff,18.6,0.0,12.0,3,0,12376,1547.3,80.3,f4d75bb,clean checkout with the release bars; SIGNOFF PASS 31 passed; ECO of 16 spares and 33 nets; own checks and hand-off pass; masks V1-V6 M2-M7; CI 1168 s alone
