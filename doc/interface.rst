@@ -183,7 +183,8 @@ Address             Name               Access  Fields (reset value)             
 0x00C               AGE_LIMIT          RW      [7:0] limit in ticks of 16 core cycles (64),         axi_rst_n
                                                0 disables ageing
 0x010               LOW_WATER          RW      [4:0] count (4), 0 disables the rule                 axi_rst_n
-0x020               MBIST_CTRL         W       [0] write 1 to start, ignored while busy             none
+0x020               MBIST_CTRL         W       [0] write 1 to start, ignored while busy,            none
+                                               refused in a core reset from 1.5 (section 6)
 0x024               MBIST_FAIL         RO      [31:0] bit 8b + s: SRAM s of bank b failed (0)       rst_n
 0x030               ACCEPTED           RO      [31:0] updates accepted at ingress (0)               rst_n
 0x034               COMBINED           RO      [31:0] updates combined into a window entry (0)      rst_n
@@ -192,7 +193,8 @@ Address             Name               Access  Fields (reset value)             
 0x104 + 16k         KDT_BASE_HI(k)     W       [31:0] base[63:32] into the shadow                   axi_rst_n
 0x108 + 16k         KDT_CONFIG(k)      W       [2:0] reduction, [5:4] size_log2, [15:8] opcode,     none
                                                commits descriptor k, guarded from 1.4
-                                               (section 5.2)
+                                               (section 5.2), refused in a core reset from
+                                               1.5 (section 6)
 ==================  =================  ======  ===================================================  ============
 
 Here k runs from 0 to 15. Unused bits read as 0. Every other address is
@@ -348,6 +350,8 @@ at the ports is as follows.
 * After the test every bucket is cleared, so no BIST pattern ever appears on
   egress. Traffic offered during the run waits and is accepted afterwards.
 * A start written while mbist_busy is 1 is ignored and gives OKAY.
+* From release 1.5, a start performed at core edge 3 or later of a core
+  reset is refused with SLVERR and starts no run (section 6).
 * CTRL.drain_all keeps its value, and the forced drain ends with the run.
   From release 1.4, a run started while CTRL.drain_all is 1 leaves
   ``rx_ready`` low at its end until CTRL.drain_all is cleared, and clearing
@@ -444,20 +448,43 @@ that from release 1.4 a configuration write follows STATUS.idle at the edge
 at which it is performed. The reset clears STATUS.idle at core edge 5, so
 such a write performed at edge 5 or earlier can be accepted and one
 performed at edge 6 or later is refused, depending on the phase of
-``axi_clk_out``. Its response and its effect agree, except for the
-KDT_CONFIG commit of the next paragraph.
+``axi_clk_out``.
 
-A KDT_CONFIG or MBIST_CTRL write whose handshake falls within the last two
-``axi_clk_out`` cycles before the readys close can take effect or be lost
-(or, from release 1.4, be refused), depending on the phase of
-``axi_clk_out`` against the reset, and in an AXI reset it can take effect
-without a response. A KDT_CONFIG commit performed at core edges 3 to 5 of a
-core reset is answered OKAY and can still be lost, because it reaches the
-descriptor table after the reset has taken hold. Software repeats such a
-write after the reset. Descriptors committed earlier are kept. Any other AXI
-transfer in flight at an AXI reset is lost, and the AXI master must be reset
-with it. After either reset, the core domain takes the values of the RW
-registers within a few core cycles.
+A core write is a KDT_CONFIG write or an MBIST_CTRL write with bit 0 set,
+the two writes whose effect is made in the core domain. Its outcome at a
+core reset, alone or joint, is given below, where P is the core edge of the
+``axi_clk_out`` edge at which the write is performed (one ``axi_clk_out``
+cycle after its later handshake). The response and the effect always agree
+from release 1.5, in either phase of ``axi_clk_out``.
+
+=========================  ==========================  ==========================================
+Write performed at         Release 1.5                 Releases 1.3 and 1.4
+=========================  ==========================  ==========================================
+P = 2 or earlier           as without a reset. A       as release 1.5
+                           commit reaches the table
+                           by edge 5 and is kept. A
+                           start reaches the
+                           sequencer by edge 4, and
+                           the reset ends the run.
+P = 3 to 5                 SLVERR, no effect           OKAY (or SLVERR by the 1.4 guard), and the
+                                                       commit or start is lost
+P = 6 or later, until the  SLVERR, no effect           KDT_CONFIG refused by the 1.4 guard, or
+readys open again                                      in 1.3 answered OKAY and lost; an MBIST
+                                                       start answered OKAY and lost
+=========================  ==========================  ==========================================
+
+Every write in flight when the readys close is performed by core edge 6,
+so it falls in one of the first two rows. A write that has only its
+address or only its data at that point is performed after the readys open
+again, when the core domain has left the reset. An MBIST start in the first
+row leaves nothing to see after the reset, which clears STATUS and
+MBIST_FAIL. In an AXI reset, alone or joint, a response can be lost, and
+in an AXI reset alone a KDT_CONFIG or MBIST_CTRL write performed in the
+last two ``axi_clk_out`` cycles before the readys close can take effect
+without a response. Any other AXI transfer in flight at an AXI reset is
+lost, and the AXI master must be reset with it. Descriptors committed
+earlier are kept. After either reset, the core domain takes the values of
+the RW registers within a few core cycles.
 
 From release 1.4, CTRL.drain_all is 0 after a joint reset and after an AXI
 reset alone, so every configuration write is refused until software sets it.

@@ -1492,9 +1492,9 @@ core reset alone                       CTRL.drain_all is kept, so an ingress clo
                                        performed at edge 5 or earlier can be accepted and one at
                                        edge 6 or later is refused. Response and effect agree,
                                        except that a KDT_CONFIG commit performed at core edges 3
-                                       to 5 is answered OKAY and can be lost, as in release 1.3
-                                       (Serin-RUO Interface, section 6), because it reaches the
-                                       descriptor table after the core reset has taken hold.
+                                       to 5 is answered OKAY and can be lost, as in release 1.3,
+                                       because it reaches the descriptor table after the core
+                                       reset has taken hold. Release 1.5 refuses it (section 13).
 MBIST start while drain_all is 1       the run proceeds as in release 1.3. At its end ``rx_ready``
                                        stays low until CTRL.drain_all is cleared.
 drain_all cleared during a run         the ingress stays closed until the run ends, and
@@ -1632,3 +1632,181 @@ groups on its way that are still free are put in series with it, since the
 buffers there are used: an XOR2 with one input left on its tie passes its
 other input, and the inverters of two groups (g21, g22 and g23 each keep
 one) form a pair.
+
+13 Release 1.5 Reset Guard
+==========================
+
+Release 1.5 closes a gap that releases 1.3 and 1.4 leave at a core reset.
+A KDT_CONFIG or MBIST_CTRL write performed while the core reset is being
+taken can be answered OKAY and still be lost, because its effect reaches
+the core domain only after the reset has taken hold (Serin-RUO Interface,
+section 6, as of release 1.4). The rule that no port accepts a transfer
+while the logic behind it is in reset applies to those writes too. Release
+1.5 is built by a second metal-only ECO, on release 1.4's routed top, from
+spares that release 1.4 left free. The partitions, the outline, the ports,
+the budgets, the clocks and the limits are those of release 1.4.
+
+13.1 Function
+-------------
+
+A core write is a KDT_CONFIG(k) write or an MBIST_CTRL write with bit 0
+set. These are the only writes whose effect is made in the core domain.
+The other registers are held in the AXI domain and copied into the core
+domain in every core cycle, so a write to them takes effect whatever the
+state of the core reset.
+
+A core write performed while the core reset is pending is refused. It gets
+SLVERR, no descriptor is committed, no MBIST run is started, and the
+release 1.4 rules do not change its outcome. Edges are counted as in the
+interface (Serin-RUO Interface, section 6). Core edge 0 of a reset is the
+first rising edge of ``clk`` at which the pin is seen low. The pending flag
+of the core reset synchronizer (section 5.3) rises after core edge 2 and
+falls after core edge 11 counted from the pin's rise, and the flag is
+sampled at the ``axi_clk_out`` edge at which the write is performed. That
+one sample decides both the response and the effect. Scan mode holds the
+flag low.
+
+The two ends of the window follow from the paths into the core domain.
+
+=====================  ================================  ====================================
+Write performed at     Response                          Effect
+=====================  ================================  ====================================
+core edge 2 or         OKAY, or SLVERR under the         a KDT_CONFIG commit reaches the
+earlier                release 1.4 guard                 descriptor table at core edge P + 3
+                                                         at the latest (edge 5), and the table
+                                                         has no reset, so it is kept. An MBIST
+                                                         start reaches the sequencer at edge
+                                                         P + 2 (edge 4 at the latest), the
+                                                         run starts and the reset ends it at
+                                                         edge 5, as any run in flight.
+core edge 3 or later   SLVERR                            none
+of the reset
+readys open again      as outside a reset                as outside a reset
+after the reset
+=====================  ================================  ====================================
+
+Here P is the core edge at which the write is performed. A commit
+performed at edge P drives ``kdt_we`` from edge P + 2, and ``kdt_we`` is a
+flop of the core domain, which the reset clears from edge 5 on. A write is
+performed at the ``axi_clk_out`` edge after its second handshake, and the
+last handshake before the readys close is at the first ``axi_clk_out``
+edge at or after core edge 3. A write whose handshakes both come before
+that edge is therefore performed at core edge 6 at the latest, which lies
+in the window for every reset of the minimum length. A write that has only
+its address or only its data when the readys close waits, and is performed
+after the readys open again, when the core domain has left the reset. The
+outcome does not depend on the phase of ``axi_clk_out``.
+
+An MBIST start performed at edge 2 or earlier leaves nothing to see after
+the reset, since the reset clears STATUS and MBIST_FAIL. It counts as
+taken because the sequencer received it, and the interface states it that
+way. A core write in a joint reset is refused by the same rule, and its
+response is lost with the AXI domain's reset. In an AXI reset alone the
+core domain is not reset, and a core write performed before the AXI
+domain's readys close still takes effect, possibly without a response,
+because the AXI master is reset with the block. RANGE_SHIFT, CTRL.drain_all
+and the release 1.4 guard keep their behaviour, and an MBIST run is as in
+release 1.4.
+
+13.2 Change Sites
+-----------------
+
+The change is made on release 1.4's routed top. It touches three sites,
+each found by query, with the nets that it taps identified by
+Liberty-function simulation of the cones of the changed registers.
+
+====  ===========================  ====================  ============================================
+Site  Purpose                      Anchor (um)           Existing nets tapped
+====  ===========================  ====================  ============================================
+R     core reset pending           AO21 (146.8, 85.5)    complement of the core reset's pending
+                                                         flag, the only net of that function
+                                                         driven from the synchronizer's flops
+K     KDT commit                   release 1.4 AND2 in   the KDT_CONFIG write gated by the 1.4
+                                   g34 (151.5, 125.1)    guard, which feeds the commit flop and
+                                                         the 17 field loads
+M     MBIST start                  ``mbist_request``     next state of ``mbist_request``, the
+                                   flop (150.6, 123.3)   KDT_CONFIG write before the guard, the
+                                                         1.4 refused KDT term
+====  ===========================  ====================  ============================================
+
+The gates of each site follow. With ``pending_n`` the complement of the
+pending flag, the commit and the start are ANDed with it, and the response
+takes one more term.
+
+====  ==================================================  ====  ====  ====  ===
+Site  Logic                                               AND2  NOR2  OR2   BUF
+====  ==================================================  ====  ====  ====  ===
+R     tap of ``pending_n`` beside its driver                                1
+K     KDT write AND ``pending_n`` to the commit and        1
+      field loads
+M     next ``mbist_request`` AND ``pending_n``            1
+M     core write = NOR(KDT write, next                          2
+      ``mbist_request``), core refused = NOR(core
+      write, ``pending_n``)
+M     1.4 refused KDT term OR core refused, into the                  1
+      1.4 driver to the response flop
+all                                                       2     2     1     1
+====  ==================================================  ====  ====  ====  ===
+
+The core refused term joins release 1.4's refused KDT term ahead of the
+buffer in g34 that drives it over ``u_bank0`` to the response site, so
+the response path of release 1.4 (specification section 12.2) carries it,
+with its qualification by the released AXI reset, and no new net crosses
+the bank. Spares are taken by the rules of section 12.2: the free spare of
+each function in the group nearest the site's anchor, a tap buffer where
+new loads lie more than 25 um from an existing driver, and a repeater
+where loads lie more than 60 um from the driver. A spare that release 1.4
+used is never taken. With the spares left free by release 1.4 the choice
+is as follows.
+
+=====  ===================  ============================  =======================
+Group  Centre (um)          Spares used                   Serves
+=====  ===================  ============================  =======================
+g33    (152.3, 98.7)        BUF, AND2, NOR2               R tap, M start, M core
+                                                          write
+g35    (152.3, 151.3)       AND2, NOR2                    K commit, M core refused
+g34    (152.3, 125.1)       OR2                           M into the 1.4 driver
+=====  ===================  ============================  =======================
+
+The change uses 6 of the 257 spares that release 1.4 left free, in 3
+groups, and no spare of a partition. After it, 251 spares of the top are
+free, and every group keeps its XOR2.
+
+13.3 Layers
+-----------
+
+As in release 1.4 (section 12.3), spare inputs are cut from their ties, the
+changed nets are routed again on M2 to M7 with every other wire held, and
+no cell is added, removed, moved or resized. V7, M8, V8 and M9, the base
+layers and the partitions' layouts stay as they are. The hand-off lists
+the masks that differ from release 1.4 and from release 1.3 for each
+level.
+
+13.4 Paths
+----------
+
+The change adds the following paths. All are timed in every mode at both
+corners like any other data path, with no new constraint, exception or
+multicycle. A path from ``core_clk`` to the divided clock has one core
+period for setup and is checked for hold at the same edge.
+
+==================================  ===================================  ================
+Path                                Cells added on the path              Clocks
+==================================  ===================================  ================
+core reset synchronizer to the KDT  AO21, BUF, AND2 and the existing     core to divided
+commit and fields                   buffer chain
+core reset synchronizer to          AO21, BUF, AND2                      core to divided
+``mbist_request``
+core reset synchronizer to          AO21, BUF, NOR2, OR2, BUF, OR2,      core to divided
+``s_axi_bresp[1]``                  AND2, OR2
+write decode to                     NOR2, NOR2, OR2, BUF, OR2, AND2,     divided to
+``s_axi_bresp[1]``                  OR2                                  divided
+KDT write to the commit and fields  AND2 in the chain                    divided to
+                                                                         divided
+next ``mbist_request``              AND2 before the D pin                divided to
+                                                                         divided
+==================================  ===================================  ================
+
+No hold buffer may be added, as in release 1.4. A path that misses hold
+takes free spares of the groups on its way in series, by the rule of
+section 12.4.
