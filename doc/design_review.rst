@@ -690,3 +690,105 @@ below run as parts of released runs (Serin-RUO Test Description, section
        ECO pass, for a case that software already handles.
      - bench case ``config_after_reset`` (commits rewritten after the
        reset and checked by later atomics), run ``resets``
+
+G-9 is fixed in release 1.5 by the reset guard (section 10, and
+Serin-RUO Specification, section 13), which refuses such a commit with
+SLVERR. The bench cases of section 10 cover it.
+
+10 Review of the Reset Guard ECO
+================================
+
+The plan of release 1.5 (Serin-RUO Specification, section 13, and the
+interface sections on the AXI4-Lite port, registers, MBIST and resets)
+was reviewed once, against the requirements and the plan alone, before any
+ECO script or patch was committed. The review worked a core reset alone
+and a joint reset at every core edge from two before the pin is seen to the
+readys closing, in both phases of ``axi_clk_out``, with a KDT_CONFIG
+commit, a RANGE_SHIFT write and an MBIST start in flight, the end of the
+reset, scan mode, the spare choice through release 1.4's routed top, and
+the new paths timed on release 1.4's layout with the plan's connections
+made in a scratch copy. It found the faults RG-1 to RG-7, and the plan was
+changed as the table gives. The cases that it worked with no fault are
+the edge table of the interface, section 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 9 26 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RG-1
+     - The core write term took the next state of ``mbist_request``, which
+       holds the synchronized AXI reset from a ``core_clk`` flop, so the
+       path into ``s_axi_bresp[1]`` is core to divided with one core
+       period, not divided to divided as listed. Its decode runs east to
+       the AND5 at (208.3, 85.5) and back, arriving 350 ps before the
+       required time, and with the planned NOR2 in g33, the 53 um to a NOR2
+       in g35 and back to g34, the slack estimated with placement
+       parasitics fell from +173.7 ps to -5.7 ps in ``func`` at SS.
+     - high
+     - No exact reset-free copy of the start decode exists (the AND3
+       before the AND5 decodes only part of the address). Site W now takes
+       the copy of the chain nearest its gates, 8.9 um away, and puts its
+       OR2, INV and AND2 in one group (g33), with the OR2 into release
+       1.4's driver in g34. The paths are listed with their clocks. The
+       ECO's timing step gave +102.6 ps on the extracted layout.
+     - ECO timing step in ``func`` and ``mbist`` at both corners; sign-off
+       ``slack``; flat timing
+   * - RG-2
+     - The tapped ``pending_n`` comes from an AO21 that also reads
+       ``scan_mode``, so the change adds paths from that port. The flow's
+       constraints for all modes leave ``scan_mode`` free as a core input,
+       and there the path to the KDT fields was estimated at -264 ps.
+     - medium
+     - Every mode's constraints hold ``scan_mode`` by case analysis, so
+       the paths are constant in each mode. The ECO's timing step now
+       times each mode with its own constraints, for both ECOs.
+     - ECO timing step per mode; sign-off ``slack`` and ``constrained``
+   * - RG-3
+     - The interface's AXI4-Lite rules named only the refused configuration
+       write as a mapped address with SLVERR, and the reset text said that
+       every transfer in flight at a core reset completes with its normal
+       response. An MBIST start performed at core edge 3 gets SLVERR.
+     - low
+     - Both texts name the refused core write.
+     - interface, sections 2.2 and 6; bench MBIST start sweep
+   * - RG-4
+     - A start performed at edge 3 during an MBIST run had two outcomes in
+       the interface, OKAY by the busy rule and SLVERR by the new rule. The
+       hardware gives SLVERR.
+     - low
+     - The MBIST section says that the refusal holds during a run too.
+     - interface, section 5.3; bench MBIST start sweep during a run
+   * - RG-5
+     - With the last handshakes at edge 4, a write is performed at edge 6,
+       in the third row of the interface's edge table, while the text said
+       that every write in flight falls in the first two.
+     - low
+     - The text says one of the three rows.
+     - bench sweep, last handshake at edge 4
+   * - RG-6
+     - The plan said that in a joint reset a refused core write loses its
+       response. With ``axi_rst_n`` seen 10 core cycles after ``rst_n``, a
+       write performed at edge 5 gets SLVERR, taken by the master before
+       the AXI domain's handshake outputs close at edge 15. With
+       ``axi_rst_n`` first, a core write in the first row takes effect with
+       its OKAY lost.
+     - low
+     - The specification and the interface state both orders: the rows
+       count from the core pin, and the response can be lost or still be
+       given.
+     - bench joint reset sweep in both orders
+   * - RG-7
+     - The group centres of the plan differed from the layout's by about
+       0.3 um, and on the layout's positions g33 and g35 were equally near
+       the KDT commit site, so the choice depended on an order the plan
+       did not state.
+     - low
+     - Centres from the layout, and the order of the sites (R, W, K, M)
+       is stated. The ECO prints every spare it takes with its position.
+     - ECO log against the specification's table
+

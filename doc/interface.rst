@@ -106,7 +106,8 @@ The slave follows AXI4-Lite with these rules.
 * The W registers (MBIST_CTRL, KDT_BASE_LO, KDT_BASE_HI and KDT_CONFIG)
   ignore ``s_axi_wstrb`` and take the whole data word.
 * A mapped address gives OKAY, except a refused configuration write from
-  release 1.4 (section 5.2), which gives SLVERR. An unmapped address gives
+  release 1.4 (section 5.2) and a core write refused at a core reset from
+  release 1.5 (section 6), which give SLVERR. An unmapped address gives
   SLVERR, a write to it is ignored and a read returns 0.
 * A write to an RO register is ignored and gives OKAY. A read of a W register
   returns 0 and gives OKAY.
@@ -351,7 +352,9 @@ at the ports is as follows.
   egress. Traffic offered during the run waits and is accepted afterwards.
 * A start written while mbist_busy is 1 is ignored and gives OKAY.
 * From release 1.5, a start performed at core edge 3 or later of a core
-  reset is refused with SLVERR and starts no run (section 6).
+  reset is refused with SLVERR and starts no run (section 6). This holds
+  while a run is in progress too, so the rule above of an ignored start
+  with OKAY does not apply then.
 * CTRL.drain_all keeps its value, and the forced drain ends with the run.
   From release 1.4, a run started while CTRL.drain_all is 1 leaves
   ``rx_ready`` low at its end until CTRL.drain_all is cleared, and clearing
@@ -441,8 +444,8 @@ set to a known value, which can lengthen one low phase of ``axi_clk_out`` by
 one core period and never shortens one. No ``axi_clk_out`` cycle is ever
 shorter than 2.1333 ns.
 
-An AXI transfer in flight at a core reset completes with its normal response.
-A read returns the value of its register at the sample edge, which may be a
+An AXI transfer in flight at a core reset completes with its normal response,
+except a core write refused from release 1.5 as given below. A read returns the value of its register at the sample edge, which may be a
 cleared counter. A write to a register of the AXI domain takes effect, except
 that from release 1.4 a configuration write follows STATUS.idle at the edge
 at which it is performed. The reset clears STATUS.idle at core edge 5, so
@@ -474,12 +477,15 @@ readys open again                                      in 1.3 answered OKAY and 
 =========================  ==========================  ==========================================
 
 Every write in flight when the readys close is performed by core edge 6,
-so it falls in one of the first two rows. A write that has only its
+so it falls in one of the three rows. A write that has only its
 address or only its data at that point is performed after the readys open
 again, when the core domain has left the reset. An MBIST start in the first
 row leaves nothing to see after the reset, which clears STATUS and
-MBIST_FAIL. In an AXI reset, alone or joint, a response can be lost, and
-in an AXI reset alone a KDT_CONFIG or MBIST_CTRL write performed in the
+MBIST_FAIL. In a joint reset the rows count from the core pin, and the
+response follows the AXI reset. It can be lost, or still be given when
+``axi_rst_n`` is seen several core cycles after ``rst_n``. When
+``axi_rst_n`` is seen first, a core write in the first row can take effect
+with its OKAY lost. In an AXI reset alone a KDT_CONFIG or MBIST_CTRL write performed in the
 last two ``axi_clk_out`` cycles before the readys close can take effect
 without a response. Any other AXI transfer in flight at an AXI reset is
 lost, and the AXI master must be reset with it. Descriptors committed

@@ -1700,8 +1700,11 @@ outcome does not depend on the phase of ``axi_clk_out``.
 An MBIST start performed at edge 2 or earlier leaves nothing to see after
 the reset, since the reset clears STATUS and MBIST_FAIL. It counts as
 taken because the sequencer received it, and the interface states it that
-way. A core write in a joint reset is refused by the same rule, and its
-response is lost with the AXI domain's reset. In an AXI reset alone the
+way. A core write in a joint reset is refused by the same rule, counted
+from the core pin, and its response can be lost with the AXI domain's
+reset or still be given, depending on the order of the pins. A core write
+performed before the core pin is seen can take effect with its OKAY lost,
+when ``axi_rst_n`` came first. In an AXI reset alone the
 core domain is not reset, and a core write performed before the AXI
 domain's readys close still takes effect, possibly without a response,
 because the AXI master is reset with the block. RANGE_SHIFT, CTRL.drain_all
@@ -1711,65 +1714,74 @@ release 1.4.
 13.2 Change Sites
 -----------------
 
-The change is made on release 1.4's routed top. It touches three sites,
+The change is made on release 1.4's routed top. It touches four sites,
 each found by query, with the nets that it taps identified by
 Liberty-function simulation of the cones of the changed registers.
 
-====  ===========================  ====================  ============================================
-Site  Purpose                      Anchor (um)           Existing nets tapped
-====  ===========================  ====================  ============================================
-R     core reset pending           AO21 (146.8, 85.5)    complement of the core reset's pending
-                                                         flag, the only net of that function
-                                                         driven from the synchronizer's flops
-K     KDT commit                   release 1.4 AND2 in   the KDT_CONFIG write gated by the 1.4
-                                   g34 (151.5, 125.1)    guard, which feeds the commit flop and
-                                                         the 17 field loads
-M     MBIST start                  ``mbist_request``     next state of ``mbist_request``, the
-                                   flop (150.6, 123.3)   KDT_CONFIG write before the guard, the
-                                                         1.4 refused KDT term
-====  ===========================  ====================  ============================================
+====  ===========================  ======================  ==========================================
+Site  Purpose                      Anchor (um)             Existing nets tapped
+====  ===========================  ======================  ==========================================
+R     core reset pending           AO21 (146.8, 85.5)      complement of the core reset's pending
+                                                           flag, the only net of that function
+                                                           driven from the synchronizer's flops
+W     response                     KDT_CONFIG write AND2   the KDT_CONFIG write before the 1.4
+                                   (151.0, 122.4)          guard, the MBIST start write at the copy
+                                                           of its buffer chain nearest the gate,
+                                                           release 1.4's refused KDT term
+K     KDT commit                   release 1.4 AND2 in     the KDT_CONFIG write gated by the 1.4
+                                   g34 (151.5, 125.1)      guard, which feeds the commit flop and
+                                                           the 17 field loads
+M     MBIST start                  ``mbist_request`` flop  next state of ``mbist_request``
+                                   (150.6, 123.3)
+====  ===========================  ======================  ==========================================
 
-The gates of each site follow. With ``pending_n`` the complement of the
-pending flag, the commit and the start are ANDed with it, and the response
-takes one more term.
+The gates of each site follow, with ``pending_n`` the complement of the
+pending flag.
 
-====  ==================================================  ====  ====  ====  ===
-Site  Logic                                               AND2  NOR2  OR2   BUF
-====  ==================================================  ====  ====  ====  ===
-R     tap of ``pending_n`` beside its driver                                1
-K     KDT write AND ``pending_n`` to the commit and        1
-      field loads
-M     next ``mbist_request`` AND ``pending_n``            1
-M     core write = NOR(KDT write, next                          2
-      ``mbist_request``), core refused = NOR(core
-      write, ``pending_n``)
-M     1.4 refused KDT term OR core refused, into the                  1
-      1.4 driver to the response flop
-all                                                       2     2     1     1
-====  ==================================================  ====  ====  ====  ===
+====  ==================================================  ====  ====  ====  ===  ===
+Site  Logic                                               AND2  OR2   NAND  INV  BUF
+====  ==================================================  ====  ====  ====  ===  ===
+R     tap of ``pending_n`` beside its driver                                     1
+W     core write = KDT write OR start write, pending =    1     2           1
+      NOT ``pending_n``, core refused = core write AND
+      pending, and 1.4 refused KDT term OR core refused
+      into the 1.4 driver to the response flop
+K     guarded KDT write AND ``pending_n`` to the commit   1
+      and field loads
+M     next ``mbist_request`` AND ``pending_n``, as a                  1     1
+      NAND2 and an inverter
+all                                                       2     2     1     2    1
+====  ==================================================  ====  ====  ====  ===  ===
 
-The core refused term joins release 1.4's refused KDT term ahead of the
-buffer in g34 that drives it over ``u_bank0`` to the response site, so
-the response path of release 1.4 (specification section 12.2) carries it,
-with its qualification by the released AXI reset, and no new net crosses
-the bank. Spares are taken by the rules of section 12.2: the free spare of
-each function in the group nearest the site's anchor, a tap buffer where
-new loads lie more than 25 um from an existing driver, and a repeater
-where loads lie more than 60 um from the driver. A spare that release 1.4
-used is never taken. With the spares left free by release 1.4 the choice
-is as follows.
+The next state of ``mbist_request`` holds the synchronized AXI reset,
+which comes from a flop on ``core_clk``, and its decode runs east to the
+AND5 at (208.3, 85.5) that applies the reset and back. It reaches the response late, so
+site W takes the copy of that chain nearest its gates and puts them in one
+group. The core refused term joins release 1.4's refused KDT term ahead of
+the buffer in g34 that drives it over ``u_bank0`` to the response site, so
+the response path of release 1.4 (section 12.2) carries it, with its
+qualification by the released AXI reset, and no new net crosses the bank.
 
-=====  ===================  ============================  =======================
-Group  Centre (um)          Spares used                   Serves
-=====  ===================  ============================  =======================
-g33    (152.3, 98.7)        BUF, AND2, NOR2               R tap, M start, M core
-                                                          write
-g35    (152.3, 151.3)       AND2, NOR2                    K commit, M core refused
-g34    (152.3, 125.1)       OR2                           M into the 1.4 driver
-=====  ===================  ============================  =======================
+Spares are taken by the rules of section 12.2, in the order R, W, K, M:
+the free spare of each function in the group nearest the site's anchor,
+a tap buffer where new loads lie more than 25 um from the driver of an
+existing net that keeps its old loads, and a repeater where loads lie more
+than 60 um from the driver. Site W takes its OR2 beside release 1.4's
+driver first and its other gates next to the KDT_CONFIG write. A spare
+that release 1.4 used is never taken. With the spares left free by
+release 1.4 the choice is as follows (centres from the layout).
 
-The change uses 6 of the 257 spares that release 1.4 left free, in 3
-groups, and no spare of a partition. After it, 251 spares of the top are
+=====  ===================  ================================  ======================
+Group  Centre (um)          Spares used                       Serves
+=====  ===================  ================================  ======================
+g33    (152.0, 98.8)        BUF, OR2, INV, AND2               R tap, W
+g34    (152.0, 125.3)       OR2, NAND2                        W into the 1.4 driver,
+                                                              M
+g35    (152.0, 151.5)       AND2, INV                         K, M
+=====  ===================  ================================  ======================
+
+The change uses 8 of the 257 spares that release 1.4 left free, in 3
+groups, and no spare of a partition. After it, 249 spares of the top are
 free, and every group keeps its XOR2.
 
 13.3 Layers
@@ -1795,17 +1807,25 @@ Path                                Cells added on the path              Clocks
 ==================================  ===================================  ================
 core reset synchronizer to the KDT  AO21, BUF, AND2 and the existing     core to divided
 commit and fields                   buffer chain
-core reset synchronizer to          AO21, BUF, AND2                      core to divided
+core reset synchronizer to          AO21, BUF, NAND2, INV                core to divided
 ``mbist_request``
-core reset synchronizer to          AO21, BUF, NOR2, OR2, BUF, OR2,      core to divided
-``s_axi_bresp[1]``                  AND2, OR2
-write decode to                     NOR2, NOR2, OR2, BUF, OR2, AND2,     divided to
-``s_axi_bresp[1]``                  OR2                                  divided
-KDT write to the commit and fields  AND2 in the chain                    divided to
-                                                                         divided
-next ``mbist_request``              AND2 before the D pin                divided to
-                                                                         divided
+core reset synchronizer to          AO21, BUF, INV, AND2, OR2, BUF,      core to divided
+``s_axi_bresp[1]``                  OR2, AND2, OR2
+AXI reset synchronizer to           the existing start write chain,      core to divided
+``s_axi_bresp[1]``                  OR2, AND2, OR2, BUF, OR2, AND2, OR2
+AXI reset synchronizer to           the existing start write chain,      core to divided
+``mbist_request``                   NAND2, INV
+``idle`` and ``ctrl_drain_all`` to  release 1.4's guard, AND2 and the    core to divided
+the KDT commit and fields           existing buffer chain
+write decode to                     OR2, AND2, OR2, BUF, OR2, AND2, OR2  divided to
+``s_axi_bresp[1]``                                                       divided
 ==================================  ===================================  ================
+
+The AO21 that drives ``pending_n`` also reads ``scan_mode``, so the
+change adds paths from that port. Every mode's constraints hold
+``scan_mode`` by case analysis (section 5.4), so they are constant in
+every mode. The flow's constraints for all modes at once leave it free,
+so the ECO's timing step times each mode with that mode's own constraints.
 
 No hold buffer may be added, as in release 1.4. A path that misses hold
 takes free spares of the groups on its way in series, by the rule of
