@@ -711,6 +711,16 @@ made in a scratch copy. It found the faults RG-1 to RG-7, and the plan was
 changed as the table gives. The cases that it worked with no fault are
 the edge table of the interface, section 6.
 
+The reviewed plan also gated the KDT commit and the MBIST start with the
+pending flag. Working its own edge table afterwards showed those gates to
+be redundant: a core write performed from core edge 3 reaches ``kdt_we``
+or the sequencer at edge 5 or later, while the reset clears them, and no
+write can be performed after edge 6 until the readys open again after the
+reset. The gates were left out, which saves four spares and keeps a gate
+off release 1.4's tightest guard path, so the ECO changes the response
+alone. The bench checks the effect at every edge, so a commit or start
+that survived the reset would fail it.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 40 9 26 18
@@ -734,8 +744,7 @@ the edge table of the interface, section 6.
        before the AND5 decodes only part of the address). Site W now takes
        the copy of the chain nearest its gates, 8.9 um away, and puts its
        OR2, INV and AND2 in one group (g33), with the OR2 into release
-       1.4's driver in g34. The paths are listed with their clocks. The
-       ECO's timing step gave +102.6 ps on the extracted layout.
+       1.4's driver in g34. The paths are listed with their clocks.
      - ECO timing step in ``func`` and ``mbist`` at both corners; sign-off
        ``slack``; flat timing
    * - RG-2

@@ -1662,9 +1662,13 @@ interface (Serin-RUO Interface, section 6). Core edge 0 of a reset is the
 first rising edge of ``clk`` at which the pin is seen low. The pending flag
 of the core reset synchronizer (section 5.3) rises after core edge 2 and
 falls after core edge 11 counted from the pin's rise, and the flag is
-sampled at the ``axi_clk_out`` edge at which the write is performed. That
-one sample decides both the response and the effect. Scan mode holds the
-flag low.
+sampled at the ``axi_clk_out`` edge at which the write is performed. Scan
+mode holds the flag low.
+
+Only the response is changed. A core write performed at edge 3 or later
+loses its effect to the reset itself, as in release 1.4, so the commit and
+the start need no gate of their own, and the response now agrees with that
+loss.
 
 The two ends of the window follow from the paths into the core domain.
 
@@ -1686,16 +1690,21 @@ after the reset
 =====================  ================================  ====================================
 
 Here P is the core edge at which the write is performed. A commit
-performed at edge P drives ``kdt_we`` from edge P + 2, and ``kdt_we`` is a
-flop of the core domain, which the reset clears from edge 5 on. A write is
+performed at edge P drives ``kdt_we`` from edge P + 2, and a start reaches
+the sequencer at edge P + 2. Both are flops of the core domain, which the
+reset clears from edge 5 until core edge 12 after the pin rises, so every
+core write performed from edge 3 to edge 10 after the rise loses its
+effect. A write is
 performed at the ``axi_clk_out`` edge after its second handshake, and the
 last handshake before the readys close is at the first ``axi_clk_out``
 edge at or after core edge 3. A write whose handshakes both come before
 that edge is therefore performed at core edge 6 at the latest, which lies
-in the window for every reset of the minimum length. A write that has only
-its address or only its data when the readys close waits, and is performed
-after the readys open again, when the core domain has left the reset. The
-outcome does not depend on the phase of ``axi_clk_out``.
+in the window for every reset of the minimum length. No write can be
+performed later in the reset, because the readys stay closed until after
+core edge 13 after the rise. A write that has only its address or only its
+data when the readys close waits, and is performed after the readys open
+again, when the core domain has left the reset. The outcome does not
+depend on the phase of ``axi_clk_out``.
 
 An MBIST start performed at edge 2 or earlier leaves nothing to see after
 the reset, since the reset clears STATUS and MBIST_FAIL. It counts as
@@ -1714,7 +1723,7 @@ release 1.4.
 13.2 Change Sites
 -----------------
 
-The change is made on release 1.4's routed top. It touches four sites,
+The change is made on release 1.4's routed top. It touches two sites,
 each found by query, with the nets that it taps identified by
 Liberty-function simulation of the cones of the changed registers.
 
@@ -1728,60 +1737,51 @@ W     response                     KDT_CONFIG write AND2   the KDT_CONFIG write 
                                    (151.0, 122.4)          guard, the MBIST start write at the copy
                                                            of its buffer chain nearest the gate,
                                                            release 1.4's refused KDT term
-K     KDT commit                   release 1.4 AND2 in     the KDT_CONFIG write gated by the 1.4
-                                   g34 (151.5, 125.1)      guard, which feeds the commit flop and
-                                                           the 17 field loads
-M     MBIST start                  ``mbist_request`` flop  next state of ``mbist_request``
-                                   (150.6, 123.3)
 ====  ===========================  ======================  ==========================================
 
-The gates of each site follow, with ``pending_n`` the complement of the
-pending flag.
+With ``pending_n`` the complement of the pending flag, the response takes
+one more term, made of four gates.
 
-====  ==================================================  ====  ====  ====  ===  ===
-Site  Logic                                               AND2  OR2   NAND  INV  BUF
-====  ==================================================  ====  ====  ====  ===  ===
-R     tap of ``pending_n`` beside its driver                                     1
-W     core write = KDT write OR start write, pending =    1     2           1
-      NOT ``pending_n``, core refused = core write AND
-      pending, and 1.4 refused KDT term OR core refused
-      into the 1.4 driver to the response flop
-K     guarded KDT write AND ``pending_n`` to the commit   1
-      and field loads
-M     next ``mbist_request`` AND ``pending_n``, as a                  1     1
-      NAND2 and an inverter
-all                                                       2     2     1     2    1
-====  ==================================================  ====  ====  ====  ===  ===
+===========================================================  ====  ====  ===
+Logic                                                        AND2  OR2   INV
+===========================================================  ====  ====  ===
+core write = KDT write OR start write                              1
+pending = NOT ``pending_n``                                              1
+core refused = core write AND pending                        1
+refused = 1.4 refused KDT term OR core refused, into the           1
+1.4 driver to the response flop
+all                                                          1     2     1
+===========================================================  ====  ====  ===
 
-The next state of ``mbist_request`` holds the synchronized AXI reset,
-which comes from a flop on ``core_clk``, and its decode runs east to the
-AND5 at (208.3, 85.5) that applies the reset and back. It reaches the response late, so
-site W takes the copy of that chain nearest its gates and puts them in one
-group. The core refused term joins release 1.4's refused KDT term ahead of
-the buffer in g34 that drives it over ``u_bank0`` to the response site, so
-the response path of release 1.4 (section 12.2) carries it, with its
-qualification by the released AXI reset, and no new net crosses the bank.
+The next state of ``mbist_request``, which is the start write, holds the
+synchronized AXI reset from a flop on ``core_clk``, and its decode runs
+east to the AND5 at (208.3, 85.5) that applies the reset and back. It
+reaches the response late, so site W takes the copy of that chain nearest
+its gates, 8.9 um away, and puts the first three gates in one group. The
+refused term joins release 1.4's refused KDT term ahead of the buffer in
+g34 that drives it over ``u_bank0`` to the response site, so the response
+path of release 1.4 (section 12.2) carries it, with its qualification by
+the released AXI reset, and no new net crosses the bank.
 
-Spares are taken by the rules of section 12.2, in the order R, W, K, M:
-the free spare of each function in the group nearest the site's anchor,
-a tap buffer where new loads lie more than 25 um from the driver of an
-existing net that keeps its old loads, and a repeater where loads lie more
-than 60 um from the driver. Site W takes its OR2 beside release 1.4's
-driver first and its other gates next to the KDT_CONFIG write. A spare
-that release 1.4 used is never taken. With the spares left free by
-release 1.4 the choice is as follows (centres from the layout).
+Spares are taken by the rules of section 12.2: the free spare of each
+function in the group nearest the site's anchor, a tap buffer where new
+loads lie more than 25 um from the driver of an existing net that keeps
+its old loads, and a repeater where loads lie more than 60 um from the
+driver. The OR2 beside release 1.4's driver is taken first, then the other
+gates next to the KDT_CONFIG write. A spare that release 1.4 used is never
+taken. The new loads of ``pending_n`` lie 19 um from its driver, so it
+needs no tap. With the spares left free by release 1.4 the choice is as
+follows (centres from the layout).
 
 =====  ===================  ================================  ======================
 Group  Centre (um)          Spares used                       Serves
 =====  ===================  ================================  ======================
-g33    (152.0, 98.8)        BUF, OR2, INV, AND2               R tap, W
-g34    (152.0, 125.3)       OR2, NAND2                        W into the 1.4 driver,
-                                                              M
-g35    (152.0, 151.5)       AND2, INV                         K, M
+g33    (152.0, 98.8)        OR2, INV, AND2                    core refused term
+g34    (152.0, 125.3)       OR2                               into the 1.4 driver
 =====  ===================  ================================  ======================
 
-The change uses 8 of the 257 spares that release 1.4 left free, in 3
-groups, and no spare of a partition. After it, 249 spares of the top are
+The change uses 4 of the 257 spares that release 1.4 left free, in 2
+groups, and no spare of a partition. After it, 253 spares of the top are
 free, and every group keeps its XOR2.
 
 13.3 Layers
@@ -1803,22 +1803,14 @@ multicycle. A path from ``core_clk`` to the divided clock has one core
 period for setup and is checked for hold at the same edge.
 
 ==================================  ===================================  ================
-Path                                Cells added on the path              Clocks
+Path                                Spares on the path                   Clocks
 ==================================  ===================================  ================
-core reset synchronizer to the KDT  AO21, BUF, AND2 and the existing     core to divided
-commit and fields                   buffer chain
-core reset synchronizer to          AO21, BUF, NAND2, INV                core to divided
-``mbist_request``
-core reset synchronizer to          AO21, BUF, INV, AND2, OR2, BUF,      core to divided
-``s_axi_bresp[1]``                  OR2, AND2, OR2
-AXI reset synchronizer to           the existing start write chain,      core to divided
-``s_axi_bresp[1]``                  OR2, AND2, OR2, BUF, OR2, AND2, OR2
-AXI reset synchronizer to           the existing start write chain,      core to divided
-``mbist_request``                   NAND2, INV
-``idle`` and ``ctrl_drain_all`` to  release 1.4's guard, AND2 and the    core to divided
-the KDT commit and fields           existing buffer chain
-write decode to                     OR2, AND2, OR2, BUF, OR2, AND2, OR2  divided to
-``s_axi_bresp[1]``                                                       divided
+core reset synchronizer to          INV, AND2, OR2, then release 1.4's   core to divided
+``s_axi_bresp[1]``                  BUF, OR2, AND2, OR2
+AXI reset synchronizer to           OR2, AND2, OR2, then release 1.4's   core to divided
+``s_axi_bresp[1]``                  BUF, OR2, AND2, OR2
+write decode to                     OR2, AND2, OR2, then release 1.4's   divided to
+``s_axi_bresp[1]``                  BUF, OR2, AND2, OR2                  divided
 ==================================  ===================================  ================
 
 The AO21 that drives ``pending_n`` also reads ``scan_mode``, so the
