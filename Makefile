@@ -9,10 +9,12 @@ BUILD     ?= build
 LEVELS    := ruo_bank ruo_apply ruo_top
 RTL       := $(sort $(wildcard rtl/*.sv))
 
-# Release 1.4 is release 1.3 with the configuration guard, a metal-only ECO
-# on the routed top. The ECO works on copies in folders of its own.
-RELEASE   := 1.4
-ECO       := config_guard
+# Release 1.5 is release 1.3 with two metal-only ECOs on the routed top,
+# the configuration guard of release 1.4 and the reset guard. Each ECO
+# works on copies in folders of its own.
+RELEASE   := 1.5
+ECOS      := config_guard reset_guard
+ECO       := reset_guard
 ECO_BUILD := $(BUILD)/eco_$(ECO)
 ECO_SRC   := $(ECO_BUILD)/src
 ECO_TOP   := $(ECO_BUILD)/ruo_top
@@ -114,7 +116,7 @@ ci-flow: $(BUILD)/ruo_bank/check.stamp equivalence
 
 # A landing also runs the model's tests, released and patched, the sign-off
 # command's function groups on every level (mutants and coverage since RTL
-# freeze, the top with the release 1.4 patches), the command's early
+# freeze, the top with both ECOs' patches), the command's early
 # constraint checks on the placed bank and on the other levels' netlists,
 # and the floorplan and scan targets of the placed bank. Every step runs,
 # and the last line counts them.
@@ -123,7 +125,7 @@ CI_STEPS := \
   "signoff run signoff/ruo_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_bank" \
   "signoff run signoff/ruo_apply.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_apply" \
   "python3 -m pytest -q $(ECO_SRC)/tests/test_model.py" \
-  "signoff run signoff/ruo_top_config_guard.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_top" \
+  "signoff run signoff/ruo_top_reset_guard.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_top" \
   "signoff run signoff/ruo_bank.toml --early $(BUILD)/ruo_bank/place/ruo_bank.def --out $(BUILD)/signoff/ci_early_ruo_bank" \
   "signoff run signoff/ruo_apply.toml --early $(BUILD)/ruo_apply/synth/ruo_apply.v --out $(BUILD)/signoff/ci_early_ruo_apply" \
   "signoff run signoff/ruo_top.toml --early $(BUILD)/ruo_top/synth/ruo_top.v --out $(BUILD)/signoff/ci_early_ruo_top" \
@@ -143,13 +145,14 @@ ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.
 # ============================================================================
 
 # make signoff and make handoff build the release: every level of release
-# 1.3 from rtl/ to GDS, then the ECO of release 1.4 on the top's layout.
+# 1.3 from rtl/ to GDS, then the ECOs of releases 1.4 and 1.5 on the top's
+# layout.
 release_dir_ruo_bank    := $(BUILD)/ruo_bank
 release_dir_ruo_apply   := $(BUILD)/ruo_apply
-release_design_ruo_top  := designs/ruo_top_config_guard.json
+release_design_ruo_top  := designs/ruo_top_reset_guard.json
 release_config_ruo_bank := ruo_bank
 release_config_ruo_apply := ruo_apply
-release_config_ruo_top  := ruo_top_config_guard
+release_config_ruo_top  := ruo_top_reset_guard
 release_views           = $(release_dir_$(1))/views
 release_lefs           := $(foreach block,ruo_bank ruo_apply,$(call release_views,$(block))/$(block).lef)
 
@@ -190,7 +193,8 @@ final_netlists   = $(foreach level,$(LEVELS),$(call release_netlist,$(level)))
 scan_netlists    = $(if $(filter ruo_top,$(1)),$(final_netlists),$(call release_netlist,$(1)))
 release_xprop    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(release_design_ruo_top)"))["files"]))')
 release_checks   = PARTITION_LEF="$(release_lefs)"
-# the released runs, and those that carry the guard's cases of release 1.4
+# the released runs, and those that carry the guards' cases of releases 1.4
+# and 1.5
 release_netsim_tests = mbist workload hot mbist_fault backpressure errors resets
 flat_abstracts   = $(foreach block,ruo_bank ruo_apply,$(call release_views,$(block))/$(block)_$(1).lib)
 flat_block_spefs = $(foreach bank,0 1 2 3,u_bank$(bank) $(BUILD)/ruo_bank/final/ruo_bank.spef) \
@@ -202,7 +206,7 @@ own-checks: final abstract-ruo_bank abstract-ruo_apply $(ECO_TOP)/final.stamp
 	  echo "== floorplan $$level"; \
 	  views=""; \
 	  if [ $$level = ruo_top ]; then \
-	    views="$(addprefix --lef ,$(release_lefs)) --eco-spares $(ECO_TOP)/final/spares_used.tsv"; \
+	    views="$(addprefix --lef ,$(release_lefs)) $(foreach eco,$(ECOS),--eco-spares $(BUILD)/eco_$(eco)/ruo_top/final/spares_used.tsv)"; \
 	  fi; \
 	  case $$level in \
 	    ruo_bank) def=$(call release_def,ruo_bank) ;; \
@@ -276,6 +280,9 @@ handoff_stamp_ruo_top   := $(TOP_VIEWS)/abstract.stamp
 handoff_gds_ruo_bank    := $(release_dir_ruo_bank)/final/ruo_bank.gds
 handoff_gds_ruo_apply   := $(release_dir_ruo_apply)/final/ruo_apply.gds
 handoff_gds_ruo_top     := $(release_dir_ruo_top)/final/ruo_top.gds
+release_1_4_gds_ruo_bank  := $(BUILD)/ruo_bank/final/ruo_bank.gds
+release_1_4_gds_ruo_apply := $(BUILD)/ruo_apply/final/ruo_apply.gds
+release_1_4_gds_ruo_top   := $(BUILD)/eco_config_guard/ruo_top/final/ruo_top.gds
 
 # The top's own views link the partitions' views of the release.
 $(TOP_VIEWS)/abstract.stamp: $(handoff_stamp_ruo_bank) $(handoff_stamp_ruo_apply)
@@ -296,12 +303,15 @@ $(HANDOFF_WORK)/$(1)_views.stamp: $(release_dir_$(1))/final.stamp $(handoff_stam
 # Every spare cell with its position and tie net, from the final layout.
 $(HANDOFF)/$(1)/$(1)_spares.tsv: $(HANDOFF_WORK)/$(1)_views.stamp flow/scripts/spare_report.py
 	python3 flow/scripts/spare_report.py $(call release_def,$(1)) --out $$@ \
-	  $(if $(filter ruo_top,$(1)),--eco-spares $(ECO_TOP)/final/spares_used.tsv)
+	  $(if $(filter ruo_top,$(1)),$(foreach eco,$(ECOS),--eco-spares $(eco)=$(BUILD)/eco_$(eco)/ruo_top/final/spares_used.tsv))
 
 # The layers whose masks differ from release 1.3's GDS of the level, which
-# make rebuilds from rtl/ beside the release.
+# make rebuilds from rtl/ beside the release, and from release 1.4's, the
+# first ECO's GDS for the top.
 $(HANDOFF)/$(1)/$(1)_changed_layers.txt: $(HANDOFF_WORK)/$(1)_views.stamp checks/gds_layer_diff.py
 	python3 checks/gds_layer_diff.py $(BUILD)/$(1)/final/$(1).gds $(handoff_gds_$(1)) $(1) --out $$@ \
+	  | grep -E "^masks that differ"
+	python3 checks/gds_layer_diff.py $(release_1_4_gds_$(1)) $(handoff_gds_$(1)) $(1) --out $$(@:.txt=_1_4.txt) \
 	  | grep -E "^masks that differ"
 
 # The mode's constraints resolved on the final layout, then read alone
@@ -375,13 +385,19 @@ pictures:
 	  PICTURE_LEFS="$(release_lefs)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/layout_picture.tcl
 
-# The ECO region of release 1.4 with its rerouted nets and used groups.
+# The ECO regions of releases 1.4 and 1.5, each with its rerouted nets and
+# used groups.
+eco_picture_area_config_guard := 0 70 165 155
+eco_picture_area_reset_guard  := 120 80 180 135
+
 .PHONY: eco-picture
-eco-picture: $(ECO_TOP)/final.stamp
-	PICTURE_DEF=$(ECO_TOP)/final/ruo_top.def PICTURE_LEFS="$(release_lefs)" \
-	  PICTURE_SPARES=$(ECO_TOP)/final/spares_used.tsv PICTURE_NETS=$(ECO_TOP)/final/changed_nets.txt \
-	  PICTURE_AREA="0 70 165 155" PICTURE_RESOLUTION=0.25 PICTURE_PNG=doc/ruo_top_config_guard_eco.png \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/eco_picture.tcl
+eco-picture: $(foreach eco,$(ECOS),$(BUILD)/eco_$(eco)/ruo_top/final.stamp)
+	$(foreach eco,$(ECOS),\
+	  PICTURE_DEF=$(BUILD)/eco_$(eco)/ruo_top/final/ruo_top.def PICTURE_LEFS="$(release_lefs)" \
+	    PICTURE_SPARES=$(BUILD)/eco_$(eco)/ruo_top/final/spares_used.tsv \
+	    PICTURE_NETS=$(BUILD)/eco_$(eco)/ruo_top/final/changed_nets.txt \
+	    PICTURE_AREA="$(eco_picture_area_$(eco))" PICTURE_RESOLUTION=0.25 PICTURE_PNG=doc/ruo_top_$(eco)_eco.png \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/eco_picture.tcl || exit 1; )
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
@@ -411,29 +427,37 @@ $(BUILD)/ruo_top/final.hash:     HASH_INPUTS += $(foreach block,$(top_blocks),$(
                                                 $(SCRIPTS)/final_stage.tcl $(SCRIPTS)/report_stage.tcl
 
 # ============================================================================
-# ECO: configuration guard (release 1.4)
+# ECOs: configuration guard (release 1.4) and reset guard (release 1.5)
 # ============================================================================
 
-# The released RTL, model and benches stay as they are. The ECO's changes
-# are patches in eco/, applied here to a copy, which the ECO's synthesis,
-# benches and sign-off configuration read.
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_COPIED  := rtl tb model tests constraints models
+# The released RTL, model and benches stay as they are. Each ECO's changes
+# are patches in eco/, applied here to a copy after those of the ECOs
+# before it, which the ECO's synthesis, benches and sign-off configuration
+# read. Each ECO starts from the routed top of the one before.
+ECO_COPIED := rtl tb model tests constraints models
+
+eco_patches_config_guard := $(sort $(wildcard eco/config_guard/*.patch))
+eco_patches_reset_guard  := $(eco_patches_config_guard) $(sort $(wildcard eco/reset_guard/*.patch))
+eco_start_config_guard   := $(BUILD)/ruo_top
+eco_start_reset_guard    := $(BUILD)/eco_config_guard/ruo_top
+
+define eco_source
+$(BUILD)/eco_$(1)/src.hash: HASH_INPUTS = $(eco_patches_$(1)) $(foreach dir,$(ECO_COPIED),$(wildcard $(dir)/*.*))
+
+$(BUILD)/eco_$(1)/src/patched.stamp: $(BUILD)/eco_$(1)/src.hash
+	rm -rf $(BUILD)/eco_$(1)/src
+	mkdir -p $(BUILD)/eco_$(1)/src
+	cp -r $(ECO_COPIED) $(BUILD)/eco_$(1)/src/
+	for patch in $(eco_patches_$(1)); do \
+	  patch -p1 -s -d $(BUILD)/eco_$(1)/src --no-backup-if-mismatch < $$$$patch || exit 1; \
+	done
+	touch $$@
+endef
+$(foreach eco,$(ECOS),$(eval $(call eco_source,$(eco))))
 
 .PHONY: eco-src eco-synth eco-top
-eco-src:   $(ECO_SRC)/patched.stamp
-eco-synth: $(ECO_TOP)/synth/ruo_top.v
-eco-top:   $(ECO_TOP)/final.stamp
-
-$(ECO_BUILD)/src.hash: HASH_INPUTS = $(ECO_PATCHES) $(foreach dir,$(ECO_COPIED),$(wildcard $(dir)/*.*))
-
-$(ECO_SRC)/patched.stamp: $(ECO_BUILD)/src.hash
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	touch $@
+eco-src:   $(foreach eco,$(ECOS),$(BUILD)/eco_$(eco)/src/patched.stamp)
+eco-synth: $(foreach eco,$(ECOS),$(BUILD)/eco_$(eco)/ruo_top/synth/ruo_top.v)
+eco-top:   $(foreach eco,$(ECOS),$(BUILD)/eco_$(eco)/ruo_top/final.stamp)
 
 include tools/eco.mk

@@ -851,11 +851,18 @@ def left_out_of_reach(master, x, y, skipped):
                                                 for west, south, east, north in skipped)
 
 
-def check_spares(level, def_file, config, lef_files, sizes, classes, rows, components, nets, scale, eco_file=None):
+def check_spares(level, def_file, config, lef_files, sizes, classes, rows, components, nets, scale, eco_files=None):
     failures = SpareFailures()
     passes = 0
     plan = spare_settings(read_settings(config), config)
-    eco = read_eco_spares(eco_file) if eco_file else None
+
+    # A later ECO's list gives the pins, as they now are, of an earlier
+    # ECO's spares that it rewired.
+    eco = None
+    for eco_file in eco_files or []:
+        eco = eco or {}
+        for name, pins in read_eco_spares(eco_file).items():
+            eco.setdefault(name, {}).update(pins)
     statuses, blockages, has_nets = read_spare_layout(def_file)
     if not has_nets:
         raise CheckError("DEF has no NETS section")
@@ -944,8 +951,8 @@ def check_spares(level, def_file, config, lef_files, sizes, classes, rows, compo
     print(f"FIGURE spare_worst_reach_um {worst[0]:.3f} {worst[1] or 'none'}")
     if eco is not None:
         eco_groups = len({group_of[name] for name in eco_used})
-        print(f"spare cells used by the ECO: {len(eco_used)} in {eco_groups} group{'' if eco_groups == 1 else 's'} "
-              f"({len(eco)} named in {eco_file}), {len(spare_names) - len(eco_used)} spare and tie cells "
+        print(f"spare cells used by the ECOs: {len(eco_used)} in {eco_groups} group{'' if eco_groups == 1 else 's'} "
+              f"({len(eco)} named in {', '.join(eco_files)}), {len(spare_names) - len(eco_used)} spare and tie cells "
               f"held to the plan")
         print(f"FIGURE spare_cells_used {len(eco_used)}")
     left = [f"{unplaced} unplaced"] + ([f"{left_out} repeaters beside {plan['skip_beside']}"] if skipped else [])
@@ -1111,9 +1118,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files beyond the kit's")
     parser.add_argument("--unstitched", action="store_true", help="chains not stitched yet: count only")
     parser.add_argument("--spares-only", action="store_true", help="only the spare cells against the plan")
-    parser.add_argument("--eco-spares", metavar="FILE",
-                        help="spares that a metal-only ECO used (instance, pin, net a line): held to this list "
-                             "in place of the tie rules")
+    parser.add_argument("--eco-spares", metavar="FILE", action="append", default=[],
+                        help="spares that a metal-only ECO used (instance, pin, net a line), once for each ECO "
+                             "in order: held to these lists in place of the tie rules")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")

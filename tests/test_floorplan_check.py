@@ -278,8 +278,50 @@ def test_eco_spares_pass_with_their_list(tmp_path):
     code, output = run_eco(tmp_path)
     assert code == 0, "\n".join(output)
     assert "FIGURE spare_cells_used 2" in output
-    assert any(line.startswith("spare cells used by the ECO: 2 in 1 group (2 named in ") for line in output)
+    assert any(line.startswith("spare cells used by the ECOs: 2 in 1 group (2 named in ") for line in output)
     assert output[-1] == "4 passed, 0 failed"
+
+
+def run_eco_lists(tmp_path, lists):
+    def_path = tmp_path / "spares.def"
+    config_path = tmp_path / "config.mk"
+    def_path.write_text(BANK_ECO)
+    config_path.write_text((SPARES / "config.mk").read_text())
+    command = [sys.executable, str(CHECK), "ruo_bank", str(def_path), "--config", str(config_path), "--spares-only"]
+    for number, text in enumerate(lists):
+        list_path = tmp_path / f"eco_spares_{number}.tsv"
+        list_path.write_text(text)
+        command += ["--eco-spares", str(list_path)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout.splitlines()
+
+
+FIRST_ECO = "\n".join(line for line in ECO_LIST.splitlines() if "inv" not in line) + "\n"
+SECOND_ECO = "\n".join(line for line in ECO_LIST.splitlines() if "nand2" not in line) + "\n"
+
+
+@needs_kit
+def test_eco_spares_pass_with_two_lists(tmp_path):
+    code, output = run_eco_lists(tmp_path, [FIRST_ECO, SECOND_ECO])
+    assert code == 0, "\n".join(output)
+    assert "FIGURE spare_cells_used 2" in output
+
+
+@needs_kit
+def test_eco_spares_pass_with_a_pin_restated_by_the_later_list(tmp_path):
+    stale = FIRST_ECO.replace("spare_g1_nand2_r0\tY\teco_n1", "spare_g1_nand2_r0\tY\teco_old")
+    restated = SECOND_ECO + "spare_g1_nand2_r0\tY\teco_n1\n"
+    code, output = run_eco_lists(tmp_path, [stale, restated])
+    assert code == 0, "\n".join(output)
+    assert_fails_with(run_eco_lists(tmp_path, [stale, SECOND_ECO]),
+                      "FAIL spares: used spare pin spare_g1_nand2_r0/Y is on eco_n1, the ECO's list says eco_old")
+
+
+@needs_kit
+def test_eco_spares_fail_on_a_used_spare_that_neither_list_names(tmp_path):
+    without_inv = SECOND_ECO.replace("spare_g1_inv_r0\tA\teco_n1\n", "").replace("spare_g1_inv_r0\tY\teco_n2\n", "")
+    assert_fails_with(run_eco_lists(tmp_path, [FIRST_ECO, without_inv]),
+                      "FAIL spares: spare output spare_g1_inv_r0/Y drives net eco_n2")
 
 
 @needs_kit

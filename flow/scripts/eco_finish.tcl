@@ -13,7 +13,7 @@ foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
 read_def $::env(ECO_DEF)
 
 set ::clock_tree_built 1
-read_sdc $::env(RUO_SDC_FILE)
+read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(SCRIPTS)/mesh_rc.tcl
 set_propagated_clock [all_clocks]
@@ -40,7 +40,8 @@ write_spef $spef
 read_spef $spef
 
 set corner $::env(CORNERS)
-puts "ECO: corner $corner"
+set mode   $::env(ECO_MODE)
+puts "ECO: corner $corner, mode $mode"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -58,11 +59,11 @@ foreach spare [lsort -dictionary $spares] {
   foreach {kind limit} {setup max hold min} {
     set paths [find_timing_paths -through $pin -path_delay $limit -group_path_count 1]
     if {[llength $paths] == 0} {
-      puts "ECO: $corner $kind $spare no path"
+      puts "ECO: $corner $mode $kind $spare no path"
       continue
     }
     set path [lindex $paths 0]
-    puts [format "ECO: %s %s %-22s slack %7.1f ps  %s -> %s" $corner $kind $spare \
+    puts [format "ECO: %s %s %s %-22s slack %7.1f ps  %s -> %s" $corner $mode $kind $spare \
             [expr {[get_property $path slack] * 1.0}] \
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }

@@ -33,16 +33,26 @@ def main():
     parser = argparse.ArgumentParser(description="spare cells of a final DEF as a table")
     parser.add_argument("def_file")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--eco-spares", metavar="FILE", help="spares that a metal-only ECO used, to be marked")
+    parser.add_argument("--eco-spares", metavar="NAME=FILE", action="append", default=[],
+                        help="spares that a metal-only ECO used, to be marked with its name, once for each ECO "
+                             "in order")
     arguments = parser.parse_args()
 
+    # A spare is marked with the first ECO whose list names it. A later list
+    # also names the earlier spares that its ECO rewired.
     used = None
-    if arguments.eco_spares:
+    lists = []
+    for argument in arguments.eco_spares:
+        name, _, path = argument.rpartition("=")
         try:
-            used = read_eco_spares(arguments.eco_spares)
+            names = read_eco_spares(path)
         except (OSError, UnicodeDecodeError, ValueError) as error:
             print(f"FAIL cannot run: ECO spare list not read: {error}")
             return 1
+        lists.append(path)
+        used = used or {}
+        for spare in names:
+            used.setdefault(spare, name or path)
 
     text = open(arguments.def_file, errors="replace").read()
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
@@ -82,7 +92,7 @@ def main():
     if used is not None:
         unknown = sorted(name for name in used if name not in spares or TIE.match(name))
         if unknown:
-            print(f"FAIL {arguments.eco_spares} names {', '.join(unknown[:5])}, not a spare in {arguments.def_file}")
+            print(f"FAIL {' or '.join(lists)} names {', '.join(unknown[:5])}, not a spare in {arguments.def_file}")
             return 1
         counts = {}
         for name in spares:
@@ -93,14 +103,14 @@ def main():
     with open(arguments.out, "w") as table:
         table.write("# spare cells of the final layout, written by flow/scripts/spare_report.py\n")
         if used is not None:
-            table.write(f"# eco: used by the ECO of {arguments.eco_spares}, free, or tie for a tie cell\n")
+            table.write("# eco: the ECO that used the spare, free, or tie for a tie cell\n")
         table.write("instance\tcell\tstatus\tx_um\ty_um\torient\ttie_nets" +
                     ("\teco" if used is not None else "") + "\n")
         for name in sorted(spares, key=order):
             master, status, x, y, orient, ties = spares[name]
             mark = ""
             if used is not None:
-                mark = "\t" + ("tie" if TIE.match(name) else "used" if name in used else "free")
+                mark = "\t" + ("tie" if TIE.match(name) else used.get(name, "free"))
             table.write(f"{name}\t{master}\t{status}\t{x:.3f}\t{y:.3f}\t{orient}\t{','.join(sorted(ties)) or '-'}"
                         f"{mark}\n")
         if used is not None:
@@ -114,8 +124,11 @@ def main():
     print(f"{len(spares)} spare cells in {len(groups)} groups written to {arguments.out}")
     if used is not None:
         eco_groups = sum(1 for value in counts.values() if value[0])
-        print(f"spares used by the ECO: {total_used} in {eco_groups} group{'' if eco_groups == 1 else 's'}, "
-              f"{total_free} free")
+        by_eco = {}
+        for spare, eco in used.items():
+            by_eco[eco] = by_eco.get(eco, 0) + 1
+        print(f"spares used by the ECOs: {total_used} in {eco_groups} group{'' if eco_groups == 1 else 's'} "
+              f"({', '.join(f'{eco} {count}' for eco, count in by_eco.items())}), {total_free} free")
     return 0
 
 

@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------
+# ruo_top_reset_guard.toml
+# Engine top sign-off with both guard ECOs
+# ----------------------------------------------------------------------
+
+include  = ["signoff/ruo_top.limits.toml", "signoff/ruo_top_bumps.toml", "signoff/ruo_top_checks.toml"]
+name     = "ruo_top-reset_guard"
+design   = "designs/ruo_top_reset_guard.json"
+patience = 3
+
+# The reference is the RTL with both ECOs' patches, synthesized again. The
+# layout is release 1.4's top with the reset guard's metal changes.
+[files]
+synth = "build/eco_reset_guard/ruo_top/synth/ruo_top.v"
+def   = "build/eco_reset_guard/ruo_top/final/ruo_top.def"
+gds   = "build/eco_reset_guard/ruo_top/final/ruo_top.gds"
+
+# ----------------------------------------------------------------------
+# Hardened partitions and memories
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "ruo_bank"
+lef  = "build/ruo_bank/views/ruo_bank.lef"
+gds  = "build/ruo_bank/final/ruo_bank.gds"
+lib  = { slow = "build/ruo_bank/views/ruo_bank_slow.lib", fast = "build/ruo_bank/views/ruo_bank_fast.lib", typical = "build/ruo_bank/views/ruo_bank_typical.lib" }
+
+[[macro]]
+name = "ruo_apply"
+lef  = "build/ruo_apply/views/ruo_apply.lef"
+gds  = "build/ruo_apply/final/ruo_apply.gds"
+lib  = { slow = "build/ruo_apply/views/ruo_apply_slow.lib", fast = "build/ruo_apply/views/ruo_apply_fast.lib", typical = "build/ruo_apply/views/ruo_apply_typical.lib" }
+
+# the kit's model has other pins than its LEF and Liberty
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------
+# Frozen scope
+# ----------------------------------------------------------------------
+
+# Against release 1.4's final layout of the top: the ECO connects spare
+# cells that are already placed, so every cell, the clock tree, the pins
+# and the outline stay, and the metal of V7, M8, V8 and M9 with them. M1
+# changes only by the landing pads of the V1 cuts on the changed nets' pins.
+[frozen]
+start  = "build/eco_config_guard/ruo_top/final/ruo_top.def"
+keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only ECO reroutes the changed nets on M2 to M7 through V1 to V6 and moves no cell"
+
+# ----------------------------------------------------------------------
+# ECO goals
+# ----------------------------------------------------------------------
+
+# from the ECO plan: no cell is added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
