@@ -272,3 +272,33 @@ check-flat-timing: $(FLAT_NETLISTS)
 	    set -- $$line; passed=$$((passed + $$1)); failed=$$((failed + $$3)); \
 	  done; \
 	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ============================================================================
+# One bench run on the RTL, for planted faults
+# ============================================================================
+
+# A run of the top-level bench on the RTL and bench files of a design
+# description, with the plusargs of its entry there. It prints the bench's
+# errors and verdict, and fails unless the run passes, so a planted fault's
+# entry can name the error that must appear.
+FAULT_DESIGN ?= designs/ruo_top_reset_guard.json
+FAULT_RUN    ?= resets
+FAULT_BUILD  ?= $(CHECKS_BUILD)/fault_runs
+
+fault_sources = $(shell python3 -c 'import json; design = json.load(open("$(FAULT_DESIGN)")); \
+  print(" ".join(design["files"] + ["models/fakeregfile_128x64.sv", "models/ICGx1_ASAP7_75t_R.sv"] + design["bench"]["files"]))')
+fault_plusargs = $(shell python3 -c 'import json; \
+  runs = json.load(open("$(FAULT_DESIGN)"))["bench"]["plusargs"]; \
+  print(next(run for run in runs if run.split()[0] == "+test=$(FAULT_RUN)"))')
+
+.PHONY: check-fault-run
+check-fault-run:
+	@mkdir -p $(FAULT_BUILD)
+	@log=$(FAULT_BUILD)/$(FAULT_RUN).log; \
+	  plusargs="$(fault_plusargs)"; \
+	  if [ -z "$$plusargs" ]; then echo "FAIL $(FAULT_RUN): no such run in $(FAULT_DESIGN)"; exit 1; fi; \
+	  timeout $(CHECK_TIMEOUT) $(SIMULATOR) $(fault_sources) --top ruo_tb $$plusargs > $$log 2>&1; status=$$?; \
+	  grep -E "^(ERROR|BENCH )" $$log | head -20; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then echo "PASS $(FAULT_RUN)"; \
+	  else echo "FAIL $(FAULT_RUN): exit status $$status, $${verdict:-no verdict}"; exit 1; fi
