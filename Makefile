@@ -461,3 +461,9 @@ eco-synth: $(foreach eco,$(ECOS),$(BUILD)/eco_$(eco)/ruo_top/synth/ruo_top.v)
 eco-top:   $(foreach eco,$(ECOS),$(BUILD)/eco_$(eco)/ruo_top/final.stamp)
 
 include tools/eco.mk
+
+# A planted fault of the guards' sign-off: a deliberate bug of
+# tests/faults/ applied to the patched copy, which the bench then runs.
+.PHONY: fault-plant
+fault-plant: $(ECO_SRC)/patched.stamp
+	patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < tests/faults/$(FAULT).patch

@@ -70,3 +70,96 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# ----------------------------------------------------------------------
+# Planted faults of both guards
+# ----------------------------------------------------------------------
+
+# Hand mutants of the configuration guard (release 1.4) and the reset
+# guard (release 1.5), one or more on each changed register. Each is
+# planted in the patched RTL and must fail the named bench run with the
+# error that its check prints.
+
+[[fault]]
+name    = "guard_ingress_open"
+build   = "make fault-plant FAULT=guard_ingress_open"
+command = "make check-fault-run FAULT_RUN=core_reset"
+says    = "CTRL.drain_all set at edge"
+
+[[fault]]
+name    = "guard_without_idle"
+build   = "make fault-plant FAULT=guard_without_idle"
+command = "make check-fault-run FAULT_RUN=resets"
+says    = "write to 0x008 answered 00, expected 10 (configuration write performed"
+
+[[fault]]
+name    = "guard_without_drain_all"
+build   = "make fault-plant FAULT=guard_without_drain_all"
+command = "make check-fault-run FAULT_RUN=resets"
+says    = "write to 0x008 answered 00, expected 10 (configuration write performed"
+
+[[fault]]
+name    = "guard_idle_inverted"
+build   = "make fault-plant FAULT=guard_idle_inverted"
+command = "make check-fault-run FAULT_RUN=core_reset"
+says    = "answered 10, expected 00 (configuration write performed"
+
+[[fault]]
+name    = "guard_range_shift_unlisted"
+build   = "make fault-plant FAULT=guard_range_shift_unlisted"
+command = "make check-fault-run FAULT_RUN=resets"
+says    = "write to 0x008 answered 00, expected 10"
+
+[[fault]]
+name    = "guard_kdt_unlisted"
+build   = "make fault-plant FAULT=guard_kdt_unlisted"
+command = "make check-fault-run FAULT_RUN=resets"
+says    = "answered 00, expected 10 (configuration write performed"
+
+[[fault]]
+name    = "guard_strobe_ignored"
+build   = "make fault-plant FAULT=guard_strobe_ignored"
+command = "make check-fault-run FAULT_RUN=errors"
+says    = "write to 0x008 answered 10, expected 00"
+
+[[fault]]
+name    = "guard_no_slverr"
+build   = "make fault-plant FAULT=guard_no_slverr"
+command = "make check-fault-run FAULT_RUN=resets"
+says    = "write to 0x008 answered 00, expected 10"
+
+[[fault]]
+name    = "guard_range_shift_loads"
+build   = "make fault-plant FAULT=guard_range_shift_loads"
+command = "make check-fault-run FAULT_RUN=resets"
+says    = "read of 0x008 returned"
+
+[[fault]]
+name    = "guard_commit_unguarded"
+build   = "make fault-plant FAULT=guard_commit_unguarded"
+command = "make check-fault-run FAULT_RUN=core_reset"
+says    = "matches no accepted update"
+
+[[fault]]
+name    = "reset_no_slverr"
+build   = "make fault-plant FAULT=reset_no_slverr"
+command = "make check-fault-run FAULT_RUN=core_reset"
+says    = "performed at core edge 3 of the reset, answered 00, expected SLVERR"
+
+[[fault]]
+name    = "reset_kdt_unlisted"
+build   = "make fault-plant FAULT=reset_kdt_unlisted"
+command = "make check-fault-run FAULT_RUN=core_reset"
+says    = "reset_guard_core: core reset, KDT_CONFIG"
+
+[[fault]]
+name    = "reset_start_unlisted"
+build   = "make fault-plant FAULT=reset_start_unlisted"
+command = "make check-fault-run FAULT_RUN=mbist"
+says    = "reset_guard_mbist: core reset, MBIST start"
+
+[[fault]]
+name    = "reset_late_window"
+build   = "make fault-plant FAULT=reset_late_window"
+command = "make check-fault-run FAULT_RUN=core_reset"
+says    = "performed at core edge 3 of the reset, answered 00, expected SLVERR"
