@@ -208,6 +208,31 @@ storage full and egress always ready, the drain before the test adds about
 2,100 cycles, and the planned total of about 4,800 cycles still fits the
 limit.
 
+The figure depends on the updates held when the run starts, and moved with
+the patched benches of the ECOs as follows.
+
+==================  ===========  ======  ===================================================
+Design              Bench        Cycles  Run
+==================  ===========  ======  ===================================================
+RTL                 release 1.4  2,860   ``release_1_4``, sign-off bench of
+                                         ``ruo_top-config_guard``
+final netlists      release 1.4  2,844   ``release_1_4``, netlist simulation
+==================  ===========  ======  ===================================================
+
+The 16 cycles come from the bench, not from the design. The release 1.4
+bench sets and clears CTRL.drain_all around the set-up of the kernels, so
+the ``mbist`` run starts 24 core cycles later. The bench draws a random
+value in every idle cycle, so the 436 updates queued before the start
+fall in other buckets, and only the drain of step 1 of the sequence
+(Serin-RUO Specification, section 6.3) changes length. The quiesce, the
+test (2,565 cycles) and the clearing take the same cycles in every run.
+The sign-off command's simulator draws another random stream than the
+simulator of the own checks, so one bench gives different traffic in the
+two. In the own checks' simulator the same bench gives 2,844 cycles on
+release 1.4's RTL and on its netlists, and release 1.3's bench 2,836 on
+release 1.3's RTL. The bench polls STATUS every 8 core cycles, so the
+figure moves in steps of 8.
+
 2.3 Fault Injection
 -------------------
 
@@ -427,8 +452,9 @@ Run or case                      Checks
                                  and commit. A write performed up to edge 5 of a core reset
                                  is accepted, and one from edge 6 is refused. After a core
                                  reset alone the ingress stays closed until CTRL.drain_all
-                                 is cleared. A refused commit, or one taken in the last two
-                                 cycles before the readys close, is written again.
+                                 is cleared. A refused commit is written again. From release
+                                 1.5 a commit performed from core edge 3 of a core reset is
+                                 refused (section 3.4).
 ``+test=backpressure``, seed 5   as before. The beats of the held-egress case are accepted
                                  before CTRL.drain_all is set.
 ``drain_close``                  six closings under a sender offering a beat every cycle,
@@ -456,7 +482,8 @@ Run or case                      Checks
                                  at edges 29 to 32 after the core reset ends are refused up
                                  to edge 30 and accepted from edge 31, for RANGE_SHIFT and
                                  KDT_CONFIG. Writes performed at edges 1 to 6 after ``rst_n``
-                                 falls are accepted up to edge 5 and refused at edge 6.
+                                 falls are accepted up to edge 5 and refused at edge 6, and
+                                 from release 1.5 a commit is refused from edge 3.
 ``mbist_guard``                  a run started with CTRL.drain_all at 1 and traffic offered,
                                  which passes within 5,000 cycles with STATUS.idle read as 1
                                  while busy, RANGE_SHIFT and KDT_CONFIG accepted during the
@@ -470,15 +497,89 @@ Run or case                      Checks
 
 The four cases fail on release 1.3's RTL, and so does every run of the
 patched bench, because its common set-up expects the ingress to close. The
-guard's logic was also mutated by hand in 14 ways, outside the sign-off
-command's own mutants, and every mutant failed at least one run. The
-mutants dropped drain_all from the ingress close, drain_all or idle from
-the guard, or the guard from KDT_CONFIG. They let a refused RANGE_SHIFT
-write or commit take effect, answered a refused commit with OKAY or an
-accepted write with SLVERR, and ignored WSTRB[0]. They took the idle flag a
-cycle late, a cycle early or before its 16-cycle filter, and closed or
-reopened the ingress a cycle late. The mutated copies are not kept in the
-repository, and make does not rerun them.
+guard's hand mutants of release 1.4 ran outside the repository and were
+lost. They are kept from release 1.5 as planted faults of the sign-off
+command (section 3.4).
+
+3.4 Reset Guard Cases
+---------------------
+
+Release 1.5 adds the reset guard (Serin-RUO Specification, section 13) as a
+second patch of the bench, applied after that of release 1.4. Every run
+predicts the response of a core write (a KDT_CONFIG commit or an MBIST
+start) from the core reset's pending window, from core edge 3 after
+``rst_n`` falls to edge 11 after it rises, with P taken from the rise of
+``s_axi_bvalid``. Three sweeps run inside released runs, and each can also
+be run alone by name (``+test=reset_guard_sweep`` runs all three).
+
+=====================  ====================  ================================================  ======
+Case                   Run                   Sweep                                             Points
+=====================  ====================  ================================================  ======
+``reset_guard_core``   ``core_reset``        a core reset alone, KDT_CONFIG and RANGE_SHIFT,   32
+                                             P from -3 to 6, both phases of ``axi_clk_out``,
+                                             the guard open and closed, AW and W in either
+                                             order, and AW or W alone as the readys close
+``reset_guard_joint``  ``resets``, seed 3    joint resets with ``axi_rst_n`` together with     128
+                                             ``rst_n`` and 2 and 10 core cycles before and
+                                             after it, the same writes
+``reset_guard_mbist``  ``mbist``             an MBIST start at a core reset and in the same    132
+                                             five joint orders, on an idle engine and during
+                                             a run, and an MBIST_CTRL write of 0 at edges 3
+                                             to 6 of a core reset, which must be answered
+                                             OKAY and start nothing
+=====================  ====================  ================================================  ======
+
+Each point checks that the response and the effect agree and follow the
+interface's edge table (Serin-RUO Interface, section 6). A commit answered
+OKAY must be seen by the atomics of its kernel after the reset, and a
+refused one never. A RANGE_SHIFT write follows the release 1.4 guard, and
+an MBIST start leaves no run after the reset. In a joint reset the effect
+is judged at every point and the response wherever one is given. The
+sweeps start from random states (traffic and register values drawn from
+the seed) and pass on seeds 1 to 7.
+
+On release 1.4's RTL the runs ``core_reset``, ``resets`` and ``mbist``
+fail, with messages such as ``performed at core edge 3 of the reset,
+answered 00, expected SLVERR`` and, for the lost commits, atomics that
+disagree with the new descriptor. The other nine runs pass there, since
+release 1.5 changes nothing else that they see.
+
+The hand mutants of both guards are kept as planted faults in
+``tests/faults/``, each a patch of the patched RTL that names, in the
+sign-off configuration of ``ruo_top-reset_guard``, the run that must fail
+and the error that it must print. The sign-off ``faults`` check plants each
+one in a copy of the project (``make fault-plant``) and runs that one run
+(``make check-fault-run``). The faults and their runs are given below.
+
+================================  =============================================  ==============
+Fault                             Change                                         Run
+================================  =============================================  ==============
+``guard_ingress_open``            drain_all no longer closes the ingress         ``core_reset``
+``guard_without_idle``            the guard opens without STATUS.idle            ``resets``
+``guard_without_drain_all``       the guard opens without CTRL.drain_all         ``resets``
+``guard_idle_inverted``           the guard reads STATUS.idle inverted           ``core_reset``
+``guard_range_shift_unlisted``    RANGE_SHIFT is not a configuration write       ``resets``
+``guard_kdt_unlisted``            KDT_CONFIG is not a configuration write        ``resets``
+``guard_strobe_ignored``          a RANGE_SHIFT write without byte 0 counts      ``errors``
+``guard_no_slverr``               a refused configuration write answers OKAY     ``resets``
+``guard_range_shift_loads``       RANGE_SHIFT loads while the guard is closed    ``resets``
+``guard_commit_unguarded``        a descriptor commits while the guard is        ``core_reset``
+                                  closed
+``reset_no_slverr``               a core write at a core reset answers as in     ``core_reset``
+                                  release 1.4
+``reset_kdt_unlisted``            KDT_CONFIG is not a core write                 ``core_reset``
+``reset_start_unlisted``          an MBIST start is not a core write             ``mbist``
+``reset_start_any_data``          an MBIST_CTRL write of 0 counts as a core      ``mbist``
+                                  write
+``reset_late_window``             the refusal starts with the internal reset,    ``core_reset``
+                                  two edges late
+================================  =============================================  ==============
+
+Every changed register has a fault: ``rx_ready`` (the first),
+RANGE_SHIFT, the KDT commit and its fields, and ``s_axi_bresp[1]``. The
+hand mutants of release 1.4 that moved the idle flag by a cycle are not
+kept, because the flag is outside the guard's patch and the sign-off
+command's own mutants cover it.
 
 3.2 Partition Testbenches
 -------------------------
@@ -575,7 +676,7 @@ the following.
 
    workload: lane 1 atomic value 0xc7f464ae opcode 0x5b for key (vid 0x1951d82, kid 9) ... fits no run of its 2 pending updates
 
-3.4 Other Checks
+3.5 Other Checks
 ----------------
 
 The project's own checks (Serin-RUO Own Checks) cover the rest. The
@@ -590,7 +691,7 @@ SLVT share, the channel widths and flat timing across both levels have a
 script each. The sign-off command runs the three testbenches on the RTL and
 on the netlists.
 
-3.5 Results
+3.6 Results
 -----------
 
 The following table gives the results of the test runs of run

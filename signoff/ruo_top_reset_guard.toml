@@ -159,6 +159,12 @@ command = "make check-fault-run FAULT_RUN=mbist"
 says    = "reset_guard_mbist: core reset, MBIST start"
 
 [[fault]]
+name    = "reset_start_any_data"
+build   = "make fault-plant FAULT=reset_start_any_data"
+command = "make check-fault-run FAULT_RUN=mbist"
+says    = "MBIST_CTRL write of 0, edge 0 off an axi_clk_out edge"
+
+[[fault]]
 name    = "reset_late_window"
 build   = "make fault-plant FAULT=reset_late_window"
 command = "make check-fault-run FAULT_RUN=core_reset"

@@ -1,7 +1,7 @@
 diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 --- a/tb/ruo_tb.sv
 +++ b/tb/ruo_tb.sv
-@@ -38,6 +38,22 @@
+@@ -38,6 +38,23 @@
    localparam int IDLE_FALL_EDGE = 5;
    localparam int IDLE_RISE_EDGE = 30;
  
@@ -11,9 +11,10 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 +  localparam int PENDING_LAST_EDGE  = 11;
 +
 +  // writes of the reset guard sweep
-+  localparam int SWEEP_KDT   = 0;
-+  localparam int SWEEP_SHIFT = 1;
-+  localparam int SWEEP_MBIST = 2;
++  localparam int SWEEP_KDT        = 0;
++  localparam int SWEEP_SHIFT      = 1;
++  localparam int SWEEP_MBIST      = 2;
++  localparam int SWEEP_MBIST_ZERO = 3;
 +
 +  // handshake plans of the sweep, the last two with one channel still open
 +  // as the readys close
@@ -24,7 +25,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
    // ==========================================================================
    // Design under test
    // ==========================================================================
-@@ -275,6 +291,16 @@
+@@ -275,6 +292,16 @@
    bit           bvalid_before;
    bit           mbist_active;
    int           config_outcome;
@@ -41,7 +42,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
  
    // egress
    int           ready_percent;
-@@ -697,15 +723,16 @@
+@@ -697,15 +724,16 @@
      string      guard;
      expected = model.mapped(write_now.address) ? RESP_OKAY : RESP_SLVERR;
      guard    = "";
@@ -61,7 +62,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      end
      if (resp !== expected)
        fail($sformatf("write to 0x%03h answered %b, expected %b%s", write_now.address, resp, expected, guard));
-@@ -839,11 +866,30 @@
+@@ -839,11 +867,30 @@
      return request.address[11:8] == 4'h1 && request.address[3:2] == 2'd2;
    endfunction
  
@@ -94,7 +95,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      if (!port_drain_all)
        return OUTCOME_SLVERR;
      if (guard_idle == 1)
-@@ -856,7 +902,7 @@
+@@ -856,7 +903,7 @@
    // A write is performed at the axi_clk_out edge at which bvalid rises.
    function automatic void write_performed();
      request_perform_cycle[write_now.id] = cycle;
@@ -103,7 +104,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
        write_now.predicted = guard_predict();
      if (write_now.address[11:2] != ADDR_CTRL[11:2] || !write_now.strobe[0])
        return;
-@@ -1121,6 +1167,8 @@
+@@ -1121,6 +1168,8 @@
      core_assert_cycle = cycle;
      guard_core_fall   = cycle + 1;
      guard_core_rise   = -1;
@@ -112,7 +113,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      reopen_check      = 0;
      span_pin_fell(0);
    endfunction
-@@ -1130,6 +1178,7 @@
+@@ -1130,6 +1179,7 @@
      core_pin_low       = 0;
      core_release_cycle = cycle;
      guard_core_rise    = cycle + 1;
@@ -120,7 +121,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      span_pin_rose(0);
    endfunction
  
-@@ -2202,10 +2251,9 @@
+@@ -2202,10 +2252,9 @@
        end
      end
  
@@ -134,7 +135,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      for (int offset = -5; offset < 8; offset++) begin
        what      = $sformatf("descriptor commit, core reset offset %0d", offset);
        base      = 64'h0000_0E00_0000_0000 + (64'(offset + 8) << 28);
-@@ -2238,7 +2286,7 @@
+@@ -2238,7 +2287,7 @@
          if (handshake >= 0 && request_accept_cycle[write_id] != handshake)
            fail($sformatf("%s: commit taken at edge %0d, expected %0d", what, request_accept_cycle[write_id],
                           handshake));
@@ -143,7 +144,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
            $display("INFO %s: commit taken %0d edges before the readys closed, answered %b, written again", what,
                     last_close_edge - request_accept_cycle[write_id], request_resp[write_id]);
            open_guard(what);
-@@ -3114,9 +3162,8 @@
+@@ -3114,9 +3163,8 @@
      end
  
      // A write in flight as a core reset begins, performed at edges 1 to 6.
@@ -155,7 +156,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      for (int i = 0; i < 12; i++) begin
        target = 1 + (i % 6);
        what   = $sformatf("%s performed at edge %0d after rst_n falls", i < 6 ? "RANGE_SHIFT" : "KDT_CONFIG", target);
-@@ -3140,13 +3187,6 @@
+@@ -3140,13 +3188,6 @@
        expect_reg(ADDR_RANGE_SHIFT, model.range_shift, what);
        expect_ingress_back(what);
        wait_span_done();
@@ -169,7 +170,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
        descriptor_probe(4'd14, what);
        push_shift_probe(model.range_shift[4:0], next_shift(1), 4);
        wait_traffic_done(2000);
-@@ -3266,6 +3306,430 @@
+@@ -3266,6 +3307,447 @@
      check_counters("mbist_guard");
    endtask
  
@@ -180,9 +181,10 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 +
 +  function automatic string sweep_write_name(int write_kind, logic [3:0] kid);
 +    case (write_kind)
-+      SWEEP_KDT:   return $sformatf("KDT_CONFIG(%0d)", kid);
-+      SWEEP_SHIFT: return "RANGE_SHIFT";
-+      default:     return "MBIST start";
++      SWEEP_KDT:        return $sformatf("KDT_CONFIG(%0d)", kid);
++      SWEEP_SHIFT:      return "RANGE_SHIFT";
++      SWEEP_MBIST_ZERO: return "MBIST_CTRL write of 0";
++      default:          return "MBIST start";
 +    endcase
 +  endfunction
 +
@@ -228,11 +230,13 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 +  // saw, and the response, where one is given, and the effect are judged
 +  // against it. guard_open sets CTRL.drain_all first, through the
 +  // configuration procedure for a configuration write. An MBIST start can
-+  // be made during a run.
++  // be made during a run. An MBIST_CTRL write of 0 is no core write, so it
++  // gets OKAY wherever it is performed and starts nothing.
 +  task automatic guard_sweep_case(string name, int write_kind, bit joint, int axi_offset, bit on_axi_edge,
 +                                  int target, int plan, bit guard_open, bit during_run);
 +    string       what;
 +    string       effect;
++    bit          mbist;
 +    int          errors_before;
 +    int          probe_errors;
 +    logic [3:0]  kid;
@@ -266,6 +270,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 +    bit          busy_seen;
 +
 +    errors_before = errors;
++    mbist         = write_kind == SWEEP_MBIST || write_kind == SWEEP_MBIST_ZERO;
 +    kid           = 4'($urandom_range(0, 15));
 +    what          = $sformatf("%s: %s%s, edge 0 %s an axi_clk_out edge, drain_all %0d, %s", name,
 +                              sweep_key(write_kind, joint, axi_offset, during_run, ""),
@@ -300,10 +305,10 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 +      end
 +      default: begin
 +        address = ADDR_MBIST_CTRL;
-+        data    = 32'd1;
++        data    = (write_kind == SWEEP_MBIST) ? 32'd1 : 32'd0;
 +      end
 +    endcase
-+    if (write_kind != SWEEP_MBIST && guard_open)
++    if (!mbist && guard_open)
 +      open_guard(what);
 +    else if (guard_open)
 +      write_reg(ADDR_CTRL, 32'd1);
@@ -384,10 +389,12 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 +      SWEEP_SHIFT:
 +        expected = (performed && !after && position <= IDLE_FALL_EDGE && guard_open) ? OUTCOME_OKAY
 +                                                                                   : OUTCOME_SLVERR;
++      SWEEP_MBIST_ZERO:
++        expected = performed ? OUTCOME_OKAY : OUTCOME_SLVERR;
 +      default:
 +        expected = (performed && !pending) ? OUTCOME_OKAY : OUTCOME_SLVERR;
 +    endcase
-+    if (after && perform > rise + IDLE_RISE_EDGE && write_kind != SWEEP_MBIST)
++    if (after && perform > rise + IDLE_RISE_EDGE && !mbist)
 +      expected = OUTCOME_EITHER;
 +    run_expected = write_kind == SWEEP_MBIST && after;
 +
@@ -545,6 +552,16 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 +    end
 +  endtask
 +
++  // MBIST_CTRL writes of 0 at core edges 3 to 6 of a core reset alone, two
++  // in each phase of axi_clk_out.
++  task automatic guard_sweep_zero(string name);
++    for (int target = PENDING_FIRST_EDGE; target < PENDING_FIRST_EDGE + 4; target++) begin
++      sweep_wanted[sweep_key(SWEEP_MBIST_ZERO, 0, 0, 0, $sformatf("at %0d", target))] = 1;
++      guard_sweep_case(name, SWEEP_MBIST_ZERO, 0, 0, target[0] == 0, target, sweep_plan, 1'($urandom()), 1'b0);
++      sweep_plan = (sweep_plan + 1) % PLAN_AW_ONLY;
++    end
++  endtask
++
 +  // Joint resets with axi_rst_n together with rst_n, and 2 and 10 cycles
 +  // after and before it.
 +  task automatic guard_sweep_joint(string name, int write_kind);
@@ -594,13 +611,14 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 +    sweep_begin();
 +    guard_sweep("reset_guard_mbist", SWEEP_MBIST, 0);
 +    guard_sweep_joint("reset_guard_mbist", SWEEP_MBIST);
++    guard_sweep_zero("reset_guard_mbist");
 +    sweep_end("reset_guard_mbist");
 +  endtask
 +
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -3332,6 +3796,14 @@
+@@ -3332,6 +3814,14 @@
      bvalid_before       = 0;
      mbist_active        = 0;
      config_outcome      = OUTCOME_AUTO;
@@ -615,7 +633,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      hold_b              = 0;
      hold_r              = 0;
      record_times        = 0;
-@@ -3401,12 +3873,24 @@
+@@ -3401,12 +3891,24 @@
      case (test_name)
        "workload":     test_workload();
        "hot":          test_hot();
@@ -643,7 +661,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
        "backpressure": begin test_backpressure(); restart("backpressure"); test_drain_close(); end
        "aged":         test_aged();
        "sweep":        test_sweep();
-@@ -3415,6 +3899,16 @@
+@@ -3415,6 +3917,16 @@
        "config_refused":     test_config_refused();
        "config_after_reset": test_config_after_reset();
        "mbist_guard":        test_mbist_guard();
