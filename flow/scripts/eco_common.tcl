@@ -421,7 +421,7 @@ proc expect {what got wanted} {
 }
 
 # The list names the spares that this ECO took, and those of earlier ECOs
-# whose pins it moved, with every pin's net as it now is.
+# with a pin on a net that it changed, with every pin's net as it now is.
 proc write_lists {} {
   set listed $::used_spares
   foreach name $::used_before {
