@@ -195,7 +195,7 @@ release_xprop    = $(shell python3 -c 'import json; print(" ".join(json.load(ope
 release_checks   = PARTITION_LEF="$(release_lefs)"
 # the released runs, and those that carry the guards' cases of releases 1.4
 # and 1.5
-release_netsim_tests = mbist workload hot mbist_fault backpressure errors resets
+release_netsim_tests = mbist workload hot mbist_fault backpressure errors resets core_reset
 flat_abstracts   = $(foreach block,ruo_bank ruo_apply,$(call release_views,$(block))/$(block)_$(1).lib)
 flat_block_spefs = $(foreach bank,0 1 2 3,u_bank$(bank) $(BUILD)/ruo_bank/final/ruo_bank.spef) \
                    u_apply $(release_dir_ruo_apply)/final/ruo_apply.spef
