@@ -388,7 +388,10 @@ pictures:
 # The ECO regions of releases 1.4 and 1.5, each with its rerouted nets and
 # used groups.
 eco_picture_area_config_guard := 0 70 165 155
-eco_picture_area_reset_guard  := 120 80 180 135
+eco_picture_area_reset_guard  := 125 75 180 135
+eco_picture_step_config_guard := 0.25
+eco_picture_step_reset_guard  := 0.1
+eco_picture_before_reset_guard := $(BUILD)/eco_config_guard/ruo_top/final/spares_used.tsv
 
 .PHONY: eco-picture
 eco-picture: $(foreach eco,$(ECOS),$(BUILD)/eco_$(eco)/ruo_top/final.stamp)
@@ -396,7 +399,8 @@ eco-picture: $(foreach eco,$(ECOS),$(BUILD)/eco_$(eco)/ruo_top/final.stamp)
 	  PICTURE_DEF=$(BUILD)/eco_$(eco)/ruo_top/final/ruo_top.def PICTURE_LEFS="$(release_lefs)" \
 	    PICTURE_SPARES=$(BUILD)/eco_$(eco)/ruo_top/final/spares_used.tsv \
 	    PICTURE_NETS=$(BUILD)/eco_$(eco)/ruo_top/final/changed_nets.txt \
-	    PICTURE_AREA="$(eco_picture_area_$(eco))" PICTURE_RESOLUTION=0.25 PICTURE_PNG=doc/ruo_top_$(eco)_eco.png \
+	    PICTURE_SPARES_BEFORE="$(eco_picture_before_$(eco))" PICTURE_AREA="$(eco_picture_area_$(eco))" \
+	    PICTURE_RESOLUTION=$(eco_picture_step_$(eco)) PICTURE_PNG=doc/ruo_top_$(eco)_eco.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/scripts/eco_picture.tcl || exit 1; )
 
 clean:

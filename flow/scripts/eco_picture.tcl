@@ -14,14 +14,27 @@ foreach view $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# ECO nets in one colour, the spares that they use in another
-set spares {}
-set nets {}
-foreach line [split [read [open $::env(PICTURE_SPARES)]] "\n"] {
-  if {$line eq "" || [string index $line 0] eq "#"} { continue }
-  lassign [split $line "\t"] inst pin net
-  if {$inst ni $spares} { lappend spares $inst }
+# ECO nets in one colour, the spares that they use in another. Spares of
+# an earlier ECO, which a later list names where it rewired them, are left
+# out.
+proc listed_spares {file} {
+  set names {}
+  foreach line [split [read [open $file]] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} { continue }
+    lassign [split $line "\t"] inst pin net
+    if {$inst ni $names} { lappend names $inst }
+  }
+  return $names
 }
+set before {}
+if {[info exists ::env(PICTURE_SPARES_BEFORE)]} {
+  foreach file $::env(PICTURE_SPARES_BEFORE) { lappend before {*}[listed_spares $file] }
+}
+set spares {}
+foreach inst [listed_spares $::env(PICTURE_SPARES)] {
+  if {$inst ni $before} { lappend spares $inst }
+}
+set nets {}
 foreach line [split [read [open $::env(PICTURE_NETS)]] "\n"] {
   if {$line ne "" && ![string match spare_g*_tie*_net $line]} { lappend nets $line }
 }
