@@ -25,7 +25,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
    // ==========================================================================
    // Design under test
    // ==========================================================================
-@@ -275,6 +292,16 @@
+@@ -275,6 +292,33 @@
    bit           bvalid_before;
    bit           mbist_active;
    int           config_outcome;
@@ -33,16 +33,33 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 +  int           pending_core_rise;
 +
 +  // reset guard sweep
++  typedef struct {
++    int write_kind;
++    bit joint;
++    int axi_offset;
++    bit on_axi_edge;
++    int target;
++    bit target_random;
++    int plan;
++    bit guard_open;
++    bit guard_random;
++    bit during_run;
++  } sweep_point_t;
++
 +  int           sweep_cases;
 +  int           sweep_mismatches;
 +  int           sweep_plan;
 +  bit           sweep_seen[string];
 +  bit           sweep_wanted[string];
 +  string        sweep_failed[$];
++  sweep_point_t sweep_points[$];
++
++  // tests of the run, in order
++  string        run_tests[$];
  
    // egress
    int           ready_percent;
-@@ -697,15 +724,16 @@
+@@ -697,15 +741,16 @@
      string      guard;
      expected = model.mapped(write_now.address) ? RESP_OKAY : RESP_SLVERR;
      guard    = "";
@@ -62,7 +79,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      end
      if (resp !== expected)
        fail($sformatf("write to 0x%03h answered %b, expected %b%s", write_now.address, resp, expected, guard));
-@@ -839,11 +867,30 @@
+@@ -839,11 +884,30 @@
      return request.address[11:8] == 4'h1 && request.address[3:2] == 2'd2;
    endfunction
  
@@ -95,7 +112,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      if (!port_drain_all)
        return OUTCOME_SLVERR;
      if (guard_idle == 1)
-@@ -856,7 +903,7 @@
+@@ -856,7 +920,7 @@
    // A write is performed at the axi_clk_out edge at which bvalid rises.
    function automatic void write_performed();
      request_perform_cycle[write_now.id] = cycle;
@@ -104,7 +121,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
        write_now.predicted = guard_predict();
      if (write_now.address[11:2] != ADDR_CTRL[11:2] || !write_now.strobe[0])
        return;
-@@ -1121,6 +1168,8 @@
+@@ -1121,6 +1185,8 @@
      core_assert_cycle = cycle;
      guard_core_fall   = cycle + 1;
      guard_core_rise   = -1;
@@ -113,7 +130,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      reopen_check      = 0;
      span_pin_fell(0);
    endfunction
-@@ -1130,6 +1179,7 @@
+@@ -1130,6 +1196,7 @@
      core_pin_low       = 0;
      core_release_cycle = cycle;
      guard_core_rise    = cycle + 1;
@@ -121,7 +138,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      span_pin_rose(0);
    endfunction
  
-@@ -2202,10 +2252,9 @@
+@@ -2202,10 +2269,9 @@
        end
      end
  
@@ -135,7 +152,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      for (int offset = -5; offset < 8; offset++) begin
        what      = $sformatf("descriptor commit, core reset offset %0d", offset);
        base      = 64'h0000_0E00_0000_0000 + (64'(offset + 8) << 28);
-@@ -2238,7 +2287,7 @@
+@@ -2238,7 +2304,7 @@
          if (handshake >= 0 && request_accept_cycle[write_id] != handshake)
            fail($sformatf("%s: commit taken at edge %0d, expected %0d", what, request_accept_cycle[write_id],
                           handshake));
@@ -144,7 +161,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
            $display("INFO %s: commit taken %0d edges before the readys closed, answered %b, written again", what,
                     last_close_edge - request_accept_cycle[write_id], request_resp[write_id]);
            open_guard(what);
-@@ -3114,9 +3163,8 @@
+@@ -3114,9 +3180,8 @@
      end
  
      // A write in flight as a core reset begins, performed at edges 1 to 6.
@@ -156,7 +173,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      for (int i = 0; i < 12; i++) begin
        target = 1 + (i % 6);
        what   = $sformatf("%s performed at edge %0d after rst_n falls", i < 6 ? "RANGE_SHIFT" : "KDT_CONFIG", target);
-@@ -3140,13 +3188,6 @@
+@@ -3140,13 +3205,6 @@
        expect_reg(ADDR_RANGE_SHIFT, model.range_shift, what);
        expect_ingress_back(what);
        wait_span_done();
@@ -170,7 +187,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
        descriptor_probe(4'd14, what);
        push_shift_probe(model.range_shift[4:0], next_shift(1), 4);
        wait_traffic_done(2000);
-@@ -3266,6 +3307,447 @@
+@@ -3266,6 +3324,499 @@
      check_counters("mbist_guard");
    endtask
  
@@ -518,13 +535,18 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 +  // start, or one early edge with the guard closed for the others, and at
 +  // a core or simultaneous joint reset one channel waiting through it.
 +  // MBIST starts take drain_all at random, since it does not decide them.
-+  task automatic guard_sweep(string name, int write_kind, bit joint, int axi_offset = 0);
-+    bit mbist;
-+    int lead;
-+    int first;
-+    int last;
-+    mbist = write_kind == SWEEP_MBIST;
-+    lead  = (joint && axi_offset < 0) ? axi_offset : 0;
++  function automatic void guard_sweep(int write_kind, bit joint, int axi_offset = 0);
++    sweep_point_t point;
++    bit           mbist;
++    int           lead;
++    int           first;
++    int           last;
++
++    mbist            = write_kind == SWEEP_MBIST;
++    lead             = (joint && axi_offset < 0) ? axi_offset : 0;
++    point.write_kind = write_kind;
++    point.joint      = joint;
++    point.axi_offset = axi_offset;
 +    for (int phase = 0; phase < 2; phase++) begin
 +      first = lead - 2;
 +      if (first[0] == phase)
@@ -533,43 +555,77 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 +      if (last[0] == phase)
 +        last++;
 +      last += 2;
++      point.on_axi_edge = phase == 1;
++
++      // planned edges
++      point.target_random = 0;
++      point.guard_open    = 1;
++      point.guard_random  = mbist;
 +      for (int run = 0; run < (mbist ? 2 : 1); run++)
 +        for (int target = first; target <= last; target += 2) begin
 +          sweep_wanted[sweep_key(write_kind, joint, axi_offset, run, $sformatf("at %0d", target))] = 1;
-+          guard_sweep_case(name, write_kind, joint, axi_offset, phase == 1, target, sweep_plan,
-+                           mbist ? 1'($urandom()) : 1'b1, run);
++          point.target     = target;
++          point.plan       = sweep_plan;
++          point.during_run = run;
++          sweep_points.push_back(point);
 +          sweep_plan = (sweep_plan + 1) % PLAN_AW_ONLY;
 +        end
-+      if (!mbist)
-+        guard_sweep_case(name, write_kind, joint, axi_offset, phase == 1, first + 2 * $urandom_range(0, 2),
-+                         sweep_plan, 1'b0, 1'b0);
++
++      // guard closed
++      if (!mbist) begin
++        point.target        = first;
++        point.target_random = 1;
++        point.plan          = sweep_plan;
++        point.guard_open    = 0;
++        point.guard_random  = 0;
++        point.during_run    = 0;
++        sweep_points.push_back(point);
++      end
++
++      // one channel waiting
 +      if (axi_offset == 0)
 +        for (int plan = PLAN_AW_ONLY; plan <= PLAN_W_ONLY; plan++) begin
 +          sweep_wanted[sweep_key(write_kind, joint, axi_offset, 0, sweep_plan_name(plan))] = 1;
-+          guard_sweep_case(name, write_kind, joint, axi_offset, phase == 1, 0, plan,
-+                           mbist ? 1'($urandom()) : (plan == PLAN_AW_ONLY), 1'b0);
++          point.target        = 0;
++          point.target_random = 0;
++          point.plan          = plan;
++          point.guard_open    = plan == PLAN_AW_ONLY;
++          point.guard_random  = mbist;
++          point.during_run    = 0;
++          sweep_points.push_back(point);
 +        end
 +    end
-+  endtask
++  endfunction
 +
 +  // MBIST_CTRL writes of 0 at core edges 3 to 6 of a core reset alone, two
 +  // in each phase of axi_clk_out.
-+  task automatic guard_sweep_zero(string name);
++  function automatic void guard_sweep_zero();
++    sweep_point_t point;
++    point.write_kind    = SWEEP_MBIST_ZERO;
++    point.joint         = 0;
++    point.axi_offset    = 0;
++    point.target_random = 0;
++    point.guard_open    = 0;
++    point.guard_random  = 1;
++    point.during_run    = 0;
 +    for (int target = PENDING_FIRST_EDGE; target < PENDING_FIRST_EDGE + 4; target++) begin
 +      sweep_wanted[sweep_key(SWEEP_MBIST_ZERO, 0, 0, 0, $sformatf("at %0d", target))] = 1;
-+      guard_sweep_case(name, SWEEP_MBIST_ZERO, 0, 0, target[0] == 0, target, sweep_plan, 1'($urandom()), 1'b0);
++      point.on_axi_edge = target[0] == 0;
++      point.target      = target;
++      point.plan        = sweep_plan;
++      sweep_points.push_back(point);
 +      sweep_plan = (sweep_plan + 1) % PLAN_AW_ONLY;
 +    end
-+  endtask
++  endfunction
 +
 +  // Joint resets with axi_rst_n together with rst_n, and 2 and 10 cycles
 +  // after and before it.
-+  task automatic guard_sweep_joint(string name, int write_kind);
++  function automatic void guard_sweep_joint(int write_kind);
 +    int offsets [5];
 +    offsets = '{0, 2, 10, -2, -10};
 +    foreach (offsets[i])
-+      guard_sweep(name, write_kind, 1, offsets[i]);
-+  endtask
++      guard_sweep(write_kind, 1, offsets[i]);
++  endfunction
 +
 +  function automatic void sweep_begin();
 +    sweep_cases      = 0;
@@ -578,6 +634,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 +    sweep_seen.delete();
 +    sweep_wanted.delete();
 +    sweep_failed.delete();
++    sweep_points.delete();
 +  endfunction
 +
 +  // Fails unless every planned edge and both waiting channels were reached.
@@ -590,35 +647,47 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 +      $display("INFO mismatch in %s", sweep_failed[i]);
 +  endfunction
 +
-+  task automatic test_reset_guard_core();
-+    setup("reset_guard_core");
-+    sweep_begin();
-+    guard_sweep("reset_guard_core", SWEEP_KDT, 0);
-+    guard_sweep("reset_guard_core", SWEEP_SHIFT, 0);
-+    sweep_end("reset_guard_core");
-+  endtask
++  // The points are listed first and then run from one loop, because the
++  // compiled simulator copies guard_sweep_case into every place that calls
++  // it. A random edge or drain_all is drawn as its point is run, so the
++  // draws come in the same order as with the cases called in place.
++  task automatic test_reset_guard(string name);
++    sweep_point_t point;
++    int           target;
++    bit           guard_open;
 +
-+  task automatic test_reset_guard_joint();
-+    setup("reset_guard_joint");
++    setup(name);
 +    sweep_begin();
-+    guard_sweep_joint("reset_guard_joint", SWEEP_KDT);
-+    guard_sweep_joint("reset_guard_joint", SWEEP_SHIFT);
-+    sweep_end("reset_guard_joint");
-+  endtask
++    case (name)
++      "reset_guard_core": begin
++        guard_sweep(SWEEP_KDT, 0);
++        guard_sweep(SWEEP_SHIFT, 0);
++      end
++      "reset_guard_joint": begin
++        guard_sweep_joint(SWEEP_KDT);
++        guard_sweep_joint(SWEEP_SHIFT);
++      end
++      default: begin
++        guard_sweep(SWEEP_MBIST, 0);
++        guard_sweep_joint(SWEEP_MBIST);
++        guard_sweep_zero();
++      end
++    endcase
 +
-+  task automatic test_reset_guard_mbist();
-+    setup("reset_guard_mbist");
-+    sweep_begin();
-+    guard_sweep("reset_guard_mbist", SWEEP_MBIST, 0);
-+    guard_sweep_joint("reset_guard_mbist", SWEEP_MBIST);
-+    guard_sweep_zero("reset_guard_mbist");
-+    sweep_end("reset_guard_mbist");
++    foreach (sweep_points[i]) begin
++      point      = sweep_points[i];
++      target     = point.target_random ? point.target + 2 * $urandom_range(0, 2) : point.target;
++      guard_open = point.guard_random ? 1'($urandom()) : point.guard_open;
++      guard_sweep_case(name, point.write_kind, point.joint, point.axi_offset, point.on_axi_edge, target, point.plan,
++                       guard_open, point.during_run);
++    end
++    sweep_end(name);
 +  endtask
 +
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -3332,6 +3814,14 @@
+@@ -3332,6 +3883,16 @@
      bvalid_before       = 0;
      mbist_active        = 0;
      config_outcome      = OUTCOME_AUTO;
@@ -630,51 +699,71 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 +    sweep_seen.delete();
 +    sweep_wanted.delete();
 +    sweep_failed.delete();
++    sweep_points.delete();
++    run_tests.delete();
      hold_b              = 0;
      hold_r              = 0;
      record_times        = 0;
-@@ -3401,12 +3891,24 @@
+@@ -3398,26 +3959,45 @@
+     power_on();
+     $display("INFO run %s, seed %0d, period %0d ps", test_name, seed, period_ps);
+ 
++    // A run of several tests restarts the engine between them. Each test
++    // task is called from this one place, to keep the compiled bench small.
      case (test_name)
-       "workload":     test_workload();
-       "hot":          test_hot();
+-      "workload":     test_workload();
+-      "hot":          test_hot();
 -      "mbist":        begin test_mbist(); restart("mbist"); test_mbist_guard(); end
-+      "mbist":        begin
-+        test_mbist();
-+        restart("mbist");
-+        test_mbist_guard();
-+        restart("mbist");
-+        test_reset_guard_mbist();
-+      end
-       "mbist_fault":  test_mbist_fault();
-       "descriptor":   test_descriptor();
+-      "mbist_fault":  test_mbist_fault();
+-      "descriptor":   test_descriptor();
 -      "core_reset":   test_core_reset();
-+      "core_reset":   begin test_core_reset(); restart("core_reset"); test_reset_guard_core(); end
-       "axi_reset":    test_axi_reset();
+-      "axi_reset":    test_axi_reset();
 -      "resets":       begin test_resets(); restart("resets"); test_config_after_reset(); end
-+      "resets":       begin
-+        test_resets();
-+        restart("resets");
-+        test_config_after_reset();
-+        restart("resets");
-+        test_reset_guard_joint();
-+      end
-       "backpressure": begin test_backpressure(); restart("backpressure"); test_drain_close(); end
-       "aged":         test_aged();
-       "sweep":        test_sweep();
-@@ -3415,6 +3917,16 @@
-       "config_refused":     test_config_refused();
-       "config_after_reset": test_config_after_reset();
-       "mbist_guard":        test_mbist_guard();
-+      "reset_guard_core":   test_reset_guard_core();
-+      "reset_guard_joint":  test_reset_guard_joint();
-+      "reset_guard_mbist":  test_reset_guard_mbist();
-+      "reset_guard_sweep":  begin
-+        test_reset_guard_core();
-+        restart("reset_guard_sweep");
-+        test_reset_guard_joint();
-+        restart("reset_guard_sweep");
-+        test_reset_guard_mbist();
-+      end
-       default:        fail($sformatf("unknown run name %s", test_name));
+-      "backpressure": begin test_backpressure(); restart("backpressure"); test_drain_close(); end
+-      "aged":         test_aged();
+-      "sweep":        test_sweep();
+-      "errors":       begin test_errors(); restart("errors"); test_config_refused(); end
+-      "drain_close":        test_drain_close();
+-      "config_refused":     test_config_refused();
+-      "config_after_reset": test_config_after_reset();
+-      "mbist_guard":        test_mbist_guard();
+-      default:        fail($sformatf("unknown run name %s", test_name));
++      "mbist":             run_tests = '{"mbist", "mbist_guard", "reset_guard_mbist"};
++      "core_reset":        run_tests = '{"core_reset", "reset_guard_core"};
++      "resets":            run_tests = '{"resets", "config_after_reset", "reset_guard_joint"};
++      "backpressure":      run_tests = '{"backpressure", "drain_close"};
++      "errors":            run_tests = '{"errors", "config_refused"};
++      "reset_guard_sweep": run_tests = '{"reset_guard_core", "reset_guard_joint", "reset_guard_mbist"};
++      default:             run_tests = '{test_name};
      endcase
  
++    foreach (run_tests[i]) begin
++      if (i > 0)
++        restart(test_name);
++      case (run_tests[i])
++        "workload":           test_workload();
++        "hot":                test_hot();
++        "mbist":              test_mbist();
++        "mbist_fault":        test_mbist_fault();
++        "descriptor":         test_descriptor();
++        "core_reset":         test_core_reset();
++        "axi_reset":          test_axi_reset();
++        "resets":             test_resets();
++        "backpressure":       test_backpressure();
++        "aged":               test_aged();
++        "sweep":              test_sweep();
++        "errors":             test_errors();
++        "drain_close":        test_drain_close();
++        "config_refused":     test_config_refused();
++        "config_after_reset": test_config_after_reset();
++        "mbist_guard":        test_mbist_guard();
++        "reset_guard_core",
++        "reset_guard_joint",
++        "reset_guard_mbist":  test_reset_guard(run_tests[i]);
++        default:              fail($sformatf("unknown run name %s", test_name));
++      endcase
++    end
++
+     $display("INFO %0d cycles, %0d atomics on lane 0, %0d on lane 1", cycle, lane_atomics[0], lane_atomics[1]);
+     finish_bench();
+   end
