@@ -26,9 +26,11 @@ Level          Instances                     Views handed over
 ``ruo_apply``  ``u_apply``                   partition views and budget SDC
 =============  ============================  =========================================
 
-The views handed over are those of release 1.3, in which every level is
-laid out again from the RTL of release 1.2 with groups of spare cells
-(section 13). Figures in these notes name the run that measured them.
+The views handed over are those of release 1.5. Its partitions are those
+of release 1.3, in which every level was laid out again from the RTL of
+release 1.2 with groups of spare cells, and its top is release 1.3's with
+the metal-only ECOs of releases 1.4 and 1.5 (section 13). Figures in these
+notes name the run that measured them.
 Section 12 lists what was not checked and the known limitations.
 
 2 Clocks
@@ -461,11 +463,12 @@ items is empty. The following limitations remain.
 * The hand-off SDC counts port delays from a register inside the level and
   reads only against the netlist. A chip timed with the Liberty view uses
   the budgets of section 7 instead.
-* A KDT_CONFIG or MBIST_CTRL write in the last two ``axi_clk_out`` cycles
-  before a reset can take effect or be lost (Serin-RUO Interface, section
-  6), and software repeats it after the reset. From release 1.4 this
-  includes a KDT_CONFIG commit performed at core edges 3 to 5 of a core
-  reset, which is answered OKAY.
+* In an AXI reset alone, a KDT_CONFIG or MBIST_CTRL write in the last two
+  ``axi_clk_out`` cycles before the readys close can take effect without a
+  response (Serin-RUO Interface, section 6), because the AXI master is
+  reset with the block. At a core reset, from release 1.5, such a write is
+  refused with SLVERR from core edge 3, and its response and effect agree.
+  Releases 1.3 and 1.4 could answer it OKAY and lose it.
 
 13 Spare Cells
 ==============
@@ -562,3 +565,39 @@ Groups g23 (about 95, 83 um) and g34 (about 152, 125 um), nearest the
 register decode, have lost their AND2, NOR2, BUF and either NAND2 or INV.
 A later change at those sites should take spares from the neighbouring
 groups, at the cost of a repeater.
+
+13.2 Release 1.5 Reset Guard
+----------------------------
+
+Release 1.5 is the second change made with the spares (Serin-RUO
+Specification, section 13). It refuses a KDT_CONFIG commit or an MBIST
+start performed while a core reset is pending, on release 1.4's routed
+top. ``make eco-top`` rebuilds release 1.4's top, as in section 13.1, and
+then applies the change in a stage of its own, in the same steps. Its
+patches are applied after those of release 1.4, and the stage is given
+release 1.4's list of used spares, so that it never takes one of them.
+
+The change used 4 spares in 2 groups of the top (g33 and g34), routed 10
+nets, and changed the vias V1 to V6 and the routing layers M2 to M7 against
+release 1.4. The hand-off writes, for each level, the masks that differ
+from release 1.3 (``LEVEL_changed_layers.txt``) and from release 1.4
+(``LEVEL_changed_layers_1_4.txt``). Both lists hold V1 to V6 and M2 to M7
+for the top and nothing for the partitions, whose layouts are those of
+release 1.3. The spare report names the ECO that used each spare
+(``config_guard`` or ``reset_guard``), or marks it free or tie. The spares
+left free after release 1.5 are given below.
+
+=============  ======  ==========  ===========  =======================================
+Level          Groups  Spares      Used         Free
+=============  ======  ==========  ===========  =======================================
+``ruo_bank``   23      437         0            437 in every bank, all groups whole
+``ruo_apply``  21      399         0            399, all groups whole
+``ruo_top``    39      273         16 by 1.4,   253, of which 29 groups whole, 6 with
+                                   4 by 1.5     6 free, g15 with 5, g33 with 4, g23 with
+                                                3 and g34 with 2
+=============  ======  ==========  ===========  =======================================
+
+Groups g23, g33 and g34 near the register decode keep an XOR2 each, g33
+also a BUF, NAND2 and NOR2, and g34 a NAND2. A third change at the decode
+should take spares from g24, g32 and g35, which are whole, at the cost of
+a repeater.

@@ -324,3 +324,31 @@ masks to remake                 all                 V1 to V6, M2 to M7
 
 The hand-off lists, for each level, the GDS layers that differ from release
 1.3. Only the top's V1 to V6 and M2 to M7 differ.
+
+6 Release 1.5
+=============
+
+Release 1.5 is in progress and has no release commit yet. It closes the gap that releases 1.3
+and 1.4 leave at a core reset. A KDT_CONFIG commit or an MBIST start
+performed from core edge 3 of a core reset, alone or joint, is refused with
+SLVERR, where those releases could answer it OKAY and lose it, because the
+reset clears the core flops that carry it (Serin-RUO Interface, section 6).
+The response and the effect of every write now agree at every edge of a
+core reset, in either phase of ``axi_clk_out``. The change is a second
+metal-only ECO, on release 1.4's routed top, from 4 spares in 2 groups
+that release 1.4 left free, which leaves every cell, the clock tree, the
+pins and the V7 to M9 metal as they were (runs/eco_reset_guard.rst). The
+partitions are release 1.3's.
+
+The bench, the reference model and the sign-off configuration carry the
+patches of both ECOs. The bench sweeps a KDT_CONFIG commit, a RANGE_SHIFT
+write and an MBIST start across core resets alone and joint resets in both
+pin orders, inside its released runs (Serin-RUO Test Description, section
+3.4), and the hand mutants of both guards are planted faults of the
+sign-off command.
+
+Release 1.5 is not signed off. The work runs and their open items are
+given in runs/eco_reset_guard.rst. The sign-off simulator's build of the
+patched bench did not finish in 30 minutes, so the bench, coverage,
+mutant, gate simulation, power and record checks of the top are open in
+``signoff/pending``, and the release run has not been made.

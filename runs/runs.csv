@@ -65,3 +65,7 @@ w14_top_drc_s4,ruo_top-config_guard,signoff,,,,,0,12376,1547.3,80.3,f4d75bb,DRC 
 release_1_4,ruo_bank,signoff,14.9,0.0,10.6,765,0,18705,2734.0,60.6,f4d75bb,clean checkout with the release bars; SIGNOFF PASS 29 passed; release 1.3's layout rebuilt
 release_1_4,ruo_apply,signoff,12.4,0.0,7.3,2,0,24601,4467.5,69.8,f4d75bb,clean checkout with the release bars; SIGNOFF PASS 28 passed; release 1.3's layout rebuilt
 release_1_4,ruo_top-config_guard,signoff,18.6,0.0,12.0,3,0,12376,1547.3,80.3,f4d75bb,clean checkout with the release bars; SIGNOFF PASS 31 passed; ECO of 16 spares and 33 nets; own checks and hand-off pass; masks V1-V6 M2-M7; CI 1168 s alone
+w15_top_a,ruo_top-reset_guard,signoff,18.6,0.0,12.0,0,0,12376,1547.3,80.3,7de9afd,work run without the function group; 22 passed incl. DRC (seed 0) LVS frozen equiv rtl slack; goals failed only on bench figures not run; 4 spares and 10 nets
+w15_faults2,ruo_top-reset_guard,signoff,,,,,,,,,d794ac0,faults alone; 15 of 15 planted faults caught
+w15_drc15_s3,ruo_top-reset_guard,signoff,,,,,0,12376,1547.3,80.3,04919f3,DRC alone with --seed 1 to 3; clean; 5 of the 6 windows crossed by the ECO's nets checked
+w15_drc14_s10,ruo_top-config_guard,signoff,,,,,0,12376,1547.3,80.3,04919f3,DRC of release 1.4's top with --seed 6 to 10; clean; 38 of 43 windows crossed by release 1.4's nets now checked (with release 1.5's draws)
