@@ -334,15 +334,31 @@ def test_spare_report_keeps_its_table_without_an_eco(tmp_path):
 
 def test_spare_report_marks_the_spares_of_the_eco(tmp_path):
     code, lines = spare_report(tmp_path / "spares.tsv", f"{SPARE_CASES}/bank_eco.def",
-                               "--eco-spares", f"{SPARE_CASES}/eco_spares.tsv")
+                               "--eco-spares", f"first={SPARE_CASES}/eco_spares.tsv")
     assert code == 0, "\n".join(lines)
-    assert "spares used by the ECO: 2 in 1 group, 2 free" in lines
+    assert "spares used by the ECOs: 2 in 1 group (first 2), 2 free" in lines
     rows = (tmp_path / "spares.tsv").read_text().splitlines()
     assert "instance\tcell\tstatus\tx_um\ty_um\torient\ttie_nets\teco" in rows
     marks = {row.split("\t")[0]: row.split("\t")[-1] for row in rows if row.startswith("spare_")}
     assert marks == {"spare_g0_inv_r0": "free", "spare_g0_nand2_r0": "free", "spare_g0_tie0": "tie",
-                     "spare_g1_inv_r0": "used", "spare_g1_nand2_r0": "used", "spare_g1_tie0": "tie"}
+                     "spare_g1_inv_r0": "first", "spare_g1_nand2_r0": "first", "spare_g1_tie0": "tie"}
     assert rows[-3:] == ["# g0\t0\t2", "# g1\t2\t0", "# total\t2\t2"]
+
+
+def test_spare_report_marks_each_spare_with_the_first_eco_that_used_it(tmp_path):
+    # The second list names the first ECO's inverter on a net that it rewired.
+    second = tmp_path / "second.tsv"
+    second.write_text("spare_g0_nand2_r0\tA\teco_n2\nspare_g0_nand2_r0\tY\teco_n3\nspare_g1_inv_r0\tY\teco_n2\n")
+    code, lines = spare_report(tmp_path / "spares.tsv", f"{SPARE_CASES}/bank_eco.def",
+                               "--eco-spares", f"first={SPARE_CASES}/eco_spares.tsv",
+                               "--eco-spares", f"second={second}")
+    assert code == 0, "\n".join(lines)
+    assert "spares used by the ECOs: 3 in 2 groups (first 2, second 1), 1 free" in lines
+    rows = (tmp_path / "spares.tsv").read_text().splitlines()
+    marks = {row.split("\t")[0]: row.split("\t")[-1] for row in rows if row.startswith("spare_")}
+    assert marks["spare_g0_nand2_r0"] == "second"
+    assert marks["spare_g1_inv_r0"] == "first"
+    assert marks["spare_g0_inv_r0"] == "free"
 
 
 def test_spare_report_fails_on_a_bad_eco_list(tmp_path):
