@@ -118,24 +118,44 @@ ci-flow: $(BUILD)/ruo_bank/check.stamp equivalence
 # command's function groups on every level (mutants and coverage since RTL
 # freeze, the top with both ECOs' patches), the command's early
 # constraint checks on the placed bank and on the other levels' netlists,
-# and the floorplan and scan targets of the placed bank. Every step runs,
+# and the floorplan and scan targets of the placed bank. The top's function
+# groups take longest, so they run beside the other steps, each lane with
+# four threads. Every step runs, its output is printed after both lanes end,
 # and the last line counts them.
 CI_STEPS := \
   "python3 -m pytest -q tests" \
   "signoff run signoff/ruo_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_bank" \
   "signoff run signoff/ruo_apply.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_apply" \
   "python3 -m pytest -q $(ECO_SRC)/tests/test_model.py" \
-  "signoff run signoff/ruo_top_reset_guard.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_top" \
   "signoff run signoff/ruo_bank.toml --early $(BUILD)/ruo_bank/place/ruo_bank.def --out $(BUILD)/signoff/ci_early_ruo_bank" \
   "signoff run signoff/ruo_apply.toml --early $(BUILD)/ruo_apply/synth/ruo_apply.v --out $(BUILD)/signoff/ci_early_ruo_apply" \
   "signoff run signoff/ruo_top.toml --early $(BUILD)/ruo_top/synth/ruo_top.v --out $(BUILD)/signoff/ci_early_ruo_top" \
   "python3 checks/floorplan_check.py ruo_bank $(BUILD)/ruo_bank/place/ruo_bank.def --config flow/ruo_bank/config.mk --floorplan-def $(BUILD)/ruo_bank/floorplan/ruo_bank.def"
+CI_TOP_STEPS := \
+  "signoff run signoff/ruo_top_reset_guard.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_ruo_top"
+
+# Runs the steps of a lane in order into its log, and ends the log with the
+# lane's counts, so that a lane that stopped early leaves no count line.
+define ci_lane
+passed=0; failed=0; \
+for step in $(1); do \
+  echo "== $$step"; \
+  if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+done; \
+echo "lane: $$passed passed, $$failed failed"
+endef
 
 ci: ci-flow $(BUILD)/ruo_apply/synth/ruo_apply.v $(BUILD)/ruo_top/synth/ruo_top.v $(ECO_SRC)/patched.stamp
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if sh -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	@rm -f $(BUILD)/ci_lane_main.log $(BUILD)/ci_lane_top.log
+	@( $(call ci_lane,$(CI_TOP_STEPS)) ) > $(BUILD)/ci_lane_top.log 2>&1 & \
+	( $(call ci_lane,$(CI_STEPS)) ) > $(BUILD)/ci_lane_main.log 2>&1; \
+	wait; \
+	passed=0; failed=0; \
+	for lane in main top; do \
+	  cat $(BUILD)/ci_lane_$$lane.log; \
+	  counts=$$(sed -n 's/^lane: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' $(BUILD)/ci_lane_$$lane.log); \
+	  if [ -z "$$counts" ]; then echo "FAILED: lane $$lane ended without its counts"; failed=$$((failed + 1)); continue; fi; \
+	  passed=$$((passed + $${counts% *})); failed=$$((failed + $${counts#* })); \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
