@@ -347,8 +347,7 @@ pin orders, inside its released runs (Serin-RUO Test Description, section
 3.4), and the hand mutants of both guards are planted faults of the
 sign-off command.
 
-Release 1.5 is not signed off. The work runs and their open items are
-given in runs/eco_reset_guard.rst. The sign-off simulator's build of the
-patched bench did not finish in 30 minutes, so the bench, coverage,
-mutant, gate simulation, power and record checks of the top are open in
-``signoff/pending``, and the release run has not been made.
+Release 1.5 is not signed off until the release run of its release
+commit passes. The whole work run ``w15_top_rec2`` of the top gave SIGNOFF
+PASS, and its figures and open items are given in
+runs/eco_reset_guard.rst.

@@ -219,13 +219,45 @@ LVS                  pass                  pass (w15_top_a)
   window, survived the first bench, which then gained a case for it.
 * The first whole work run of the patched bench did not finish: the
   reset guard's sweeps made the sign-off simulator's build of the bench
-  run for over 17 minutes, and the run was stopped. The sweep points were then queued and run from one call site, which
-brought the front end to 48 s, but the C++ compile of the bench at the
-sign-off command's -O1 ran out of a 30-minute limit on one initial-block
-coroutine. The bench, coverage, mutants, gate simulation, power, goals and
-record of ``ruo_top-reset_guard`` are therefore open in
-``signoff/pending``. Every run of the patched bench passes in the
-simulator of the own checks, on the RTL and on the netlists.
+  run for over 17 minutes, and the run was stopped. The sweep points were
+  then queued and run from one call site, which brought the front end to
+  48 s. A scratch build of that bench, made outside the sign-off command
+  to time its C++ compile, did not finish in 30 minutes, and the bench,
+  coverage, mutants, gate simulation, power, goals and record of
+  ``ruo_top-reset_guard`` were listed in ``signoff/pending``. The
+  command's own build then compiled the same bench in CI and in run
+  ``w15_top_rec2`` (front end 3 min 29 s, C++ compile 6 min 49 s on a
+  loaded machine), so the rows were stale, and CI failed on them. The
+  scratch build's slowness was not explained. The rows were removed, and
+  ``w15_top_rec2`` gave SIGNOFF PASS with every check (section 9).
 * DRC windows not drawn by any seed: one of this ECO's and five of
   release 1.4's (section 6).
 * No release run of release 1.5 has been made.
+
+9 Whole Sign-off
+================
+
+Run ``w15_top_rec2`` was ``signoff run signoff/ruo_top_reset_guard.toml -j 4
+--record`` on the working build, with ``signoff/pending`` empty. It
+wrote the 17 figures of ``ruo_top-reset_guard`` in runs/signoff.csv.
+The lines of the report that carry figures are as follows.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 1102 s
+   PASS  gatesim      24 of 24 items passed, 1477 s
+   PASS  mutants      2 of 2 items passed, 3095 s
+   PASS  drc          3 of 3 items passed, 3163 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       15 of 15 items passed, 31 s
+   figures: bench_updates_per_cycle=2 bench_mbist_cycles=2860 ...
+     power_mw=80.327 period_ns=1.0666 setup_slack_ns=0.018641
+     hold_slack_ns=0.011959 ...
+   SIGNOFF PASS ruo_top-reset_guard: 31 passed; not applicable: antenna,
+     rebuilt, record
+
+The mutants caught 28 of 30 (93.3%) and 18 of 20 of the control group
+(90%), the same draw and the same four survivors as release 1.4's run
+``w14_top_f``. Three of them are explained in runs/mutants_top.rst. The
+fourth, the enable of bank 0 bucket 20's pointer clock gate stuck at 1,
+was not listed in release 1.4's records and is now explained there too.

@@ -41,8 +41,10 @@ on the AXI pending flag is caught by the cycle checks of ``axi_reset``.
 3. Survivors left
 =================
 
-Each of the three survivors changes nothing that a port or register can
-show, so none gets a test, and the design is not changed for them.
+Each of the four survivors changes nothing that a port or register can
+show, so none gets a test, and the design is not changed for them. The
+fourth (the clock gate) joined the draw with the patched sources of
+release 1.4, and was first listed in release 1.5's record.
 
 - ``ruo_bank.sv`` line 100, bank 1 never receives ``bist_clear``. The
   sequencer starts MBIST only when every bucket count is 0, so head equals
@@ -53,6 +55,13 @@ show, so none gets a test, and the design is not changed for them.
   instead of 0. The bucket is empty after reset or clear, and an age is
   used only while its bucket is not empty. The first enqueue, or the next
   age tick, sets it before it can be judged.
+- ``ruo_clock_gate.sv`` line 13, the enable of bank 0 bucket 20's pointer
+  clock gate is stuck at 1, so its registers are clocked in every cycle.
+  In a cycle without a change, tail and count add 0, head and age hold,
+  and only the age of an empty bucket is cleared, which the gated design
+  does at the next tick. An age is judged only while its bucket is not
+  empty, and the enqueue into an empty bucket clears it in both designs.
+  The mutant costs clock power only.
 - ``ruo_ingress.sv`` line 199, the issue registers load in every cycle.
   ``enq_valid`` still rises only at an issue, the value loaded at an issue
   is the same, and the bank takes port data only while ``enq_valid`` is

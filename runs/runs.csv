@@ -69,3 +69,4 @@ w15_top_a,ruo_top-reset_guard,signoff,18.6,0.0,12.0,0,0,12376,1547.3,80.3,7de9af
 w15_faults2,ruo_top-reset_guard,signoff,,,,,,,,,d794ac0,faults alone; 15 of 15 planted faults caught
 w15_drc15_s3,ruo_top-reset_guard,signoff,,,,,0,12376,1547.3,80.3,04919f3,DRC alone with --seed 1 to 3; clean; 5 of the 6 windows crossed by the ECO's nets checked
 w15_drc14_s10,ruo_top-config_guard,signoff,,,,,0,12376,1547.3,80.3,04919f3,DRC of release 1.4's top with --seed 6 to 10; clean; 38 of 43 windows crossed by release 1.4's nets now checked (with release 1.5's draws)
+w15_top_rec2,ruo_top-reset_guard,signoff,18.6,0.0,12.0,0,0,12376,1547.3,80.3,0591113,whole work run with --record and no pending row; SIGNOFF PASS 31 passed; bench built by the command (front end 3.5 min; compile 6.8 min); MBIST 2860 cycles; mutants 93.3% (same 4 survivors as w14_top_f); 15 of 15 faults

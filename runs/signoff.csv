@@ -58,3 +58,20 @@ ruo_top-config_guard,setup_slack_ns,0.018647
 ruo_top-config_guard,synth_cells,5441
 ruo_top-config_guard,timed_endpoints,14956
 ruo_top-config_guard,wire_length_um,138587
+ruo_top-reset_guard,bench_mbist_cycles,2860
+ruo_top-reset_guard,bench_sweep_updates_per_cycle,2
+ruo_top-reset_guard,bench_updates_per_cycle,2
+ruo_top-reset_guard,cell_area_um2,1547.29
+ruo_top-reset_guard,core_area_um2,53896.4
+ruo_top-reset_guard,die_area_um2,54966
+ruo_top-reset_guard,excepted_endpoints,28
+ruo_top-reset_guard,exceptions,18
+ruo_top-reset_guard,hold_slack_ns,0.011959
+ruo_top-reset_guard,max_delays_ns,1.0666
+ruo_top-reset_guard,multicycles,3
+ruo_top-reset_guard,period_ns,1.0666
+ruo_top-reset_guard,power_mw,80.3274
+ruo_top-reset_guard,setup_slack_ns,0.018641
+ruo_top-reset_guard,synth_cells,5451
+ruo_top-reset_guard,timed_endpoints,14956
+ruo_top-reset_guard,wire_length_um,138660
