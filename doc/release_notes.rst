@@ -328,8 +328,8 @@ The hand-off lists, for each level, the GDS layers that differ from release
 6 Release 1.5
 =============
 
-Release 1.5 is in progress and has no release commit yet. It closes the gap that releases 1.3
-and 1.4 leave at a core reset. A KDT_CONFIG commit or an MBIST start
+Release 1.5 (commit c429722) closes the gap that releases 1.3 and 1.4
+leave at a core reset. A KDT_CONFIG commit or an MBIST start
 performed from core edge 3 of a core reset, alone or joint, is refused with
 SLVERR, where those releases could answer it OKAY and lose it, because the
 reset clears the core flops that carry it (Serin-RUO Interface, section 6).
@@ -347,7 +347,39 @@ pin orders, inside its released runs (Serin-RUO Test Description, section
 3.4), and the hand mutants of both guards are planted faults of the
 sign-off command.
 
-Release 1.5 is not signed off until the release run of its release
-commit passes. The whole work run ``w15_top_rec2`` of the top gave SIGNOFF
-PASS, and its figures and open items are given in
-runs/eco_reset_guard.rst.
+The release run (runs/release_1_5.rst) gave the verdicts below.
+
+========================  ========================================  ===========
+Level                     Verdict of ``signoff run --release``      Run
+========================  ========================================  ===========
+ruo_bank                  SIGNOFF PASS (29 passed)                  release_1_5
+ruo_apply                 SIGNOFF PASS (28 passed)                  release_1_5
+ruo_top-reset_guard       SIGNOFF PASS (32 passed, planted faults   release_1_5
+                          and record included)
+own checks                passed, the netlist simulation with       release_1_5
+                          ``core_reset`` among its runs
+========================  ========================================  ===========
+
+The following table compares releases 1.4 and 1.5, each from its own
+release run. The partitions are unchanged, so only the top's figures move.
+
+==============================  ==================  ===================
+Figure                          Release 1.4         Release 1.5
+==============================  ==================  ===================
+setup / hold, top (ps)          +18.6 / +12.0       +18.6 / +12.0
+flat setup / hold (ps)          +17.9 / +7.5        +17.9 / +7.5
+AXI reset to write response     +190.4 ps           +94.2 ps
+(SS setup, ECO timing step)
+top wire length                 138,587 um          138,660 um
+spares used, top                16 of 273           20 of 273
+cells added, removed, moved     none                none
+top mutants caught              93.3%               93.3%
+planted faults caught           not kept            15 of 15
+MBIST cycles, sign-off bench    2,860               2,860
+IR drop, top VDD / VSS (est.)   0.57% / 0.61%       0.57% / 0.61%
+masks to remake against 1.4                         V1 to V6, M2 to M7
+==============================  ==================  ===================
+
+The hand-off lists, for each level, the GDS layers that differ from
+releases 1.3 and 1.4. For the top both lists hold V1 to V6 and M2 to M7,
+and the partitions' lists are empty.

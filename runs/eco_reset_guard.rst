@@ -171,13 +171,30 @@ ECOs' nets are counted. The 10 nets of this ECO cross 6 windows of release
 both layouts, so a draw on release 1.4's layout counts for such a window
 when no net of this ECO crosses it. Every run was clean.
 
-Draws on release 1.5's layout: seed 0 (run ``w15_top_a``) and seeds 1 to 3.
-They checked 5 of the 6 windows crossed by this ECO's nets. The window at
-(146.28, 117.02) um, crossed by 6 of them around g34, was not drawn. For
-release 1.4's 43 windows, seeds 0 to 10 on release 1.4's layout and the
-four draws on release 1.5's layout checked 38. The 5 left over ``u_bank0``
-at (39.01, 97.52), (68.26, 117.02), (97.52, 117.02), (117.02, 117.02) and
-(136.52, 117.02) um, one net each, were never drawn.
+Draws on release 1.5's layout: seed 0 (runs ``w15_top_a`` and
+``w15_top_rec2``), seeds 1 to 3, and seeds 13, 15, 16, 18 and 27. A run
+writes the GDS of each drawn window a few minutes after it starts, before
+any rule runs, so seeds 12 to 31 were started in turn, their windows read
+by the account script, and each run stopped unless it drew a window that
+no clean run had checked yet. Seeds 13, 15, 16, 18 and 27 ran to the end,
+clean. Seeds 12, 14, 17, 19 to 26 and 28 to 31 were stopped and count for
+nothing. Seeds 14 and 28 drew only windows that seeds 13 and 27 also
+drew.
+
+.. code-block:: text
+
+   15,12    146.28   117.02     6  s13 s18          (this ECO's nets)
+    4,10     39.01    97.52     1  s15              (release 1.4's nets)
+    7,12     68.26   117.02     1  s13
+   10,12     97.52   117.02     1  s16
+   12,12    117.02   117.02     1  s18
+   14,12    136.52   117.02     1  s27
+
+Every window is now checked. This ECO's 10 nets cross 6 windows, all
+checked on release 1.5's layout. Release 1.4's 33 nets cross 43 windows,
+of which 38 were checked on release 1.5's layout and the other 5, which no
+net of this ECO crosses, on release 1.4's (seeds 4, 5, 9, 10 and 11 there).
+The windows that no changed net crosses were left to the default draw.
 
 7 Before and After
 ==================
@@ -230,9 +247,9 @@ LVS                  pass                  pass (w15_top_a)
   loaded machine), so the rows were stale, and CI failed on them. The
   scratch build's slowness was not explained. The rows were removed, and
   ``w15_top_rec2`` gave SIGNOFF PASS with every check (section 9).
-* DRC windows not drawn by any seed: one of this ECO's and five of
-  release 1.4's (section 6).
-* No release run of release 1.5 has been made.
+* Each DRC window crossed by a changed net was checked by at least one
+  clean draw, most of them by one draw only (section 6). The rest of the
+  die's windows had only the draws of these runs.
 
 9 Whole Sign-off
 ================

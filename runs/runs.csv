@@ -70,3 +70,7 @@ w15_faults2,ruo_top-reset_guard,signoff,,,,,,,,,d794ac0,faults alone; 15 of 15 p
 w15_drc15_s3,ruo_top-reset_guard,signoff,,,,,0,12376,1547.3,80.3,04919f3,DRC alone with --seed 1 to 3; clean; 5 of the 6 windows crossed by the ECO's nets checked
 w15_drc14_s10,ruo_top-config_guard,signoff,,,,,0,12376,1547.3,80.3,04919f3,DRC of release 1.4's top with --seed 6 to 10; clean; 38 of 43 windows crossed by release 1.4's nets now checked (with release 1.5's draws)
 w15_top_rec2,ruo_top-reset_guard,signoff,18.6,0.0,12.0,0,0,12376,1547.3,80.3,0591113,whole work run with --record and no pending row; SIGNOFF PASS 31 passed; bench built by the command (front end 3.5 min; compile 6.8 min); MBIST 2860 cycles; mutants 93.3% (same 4 survivors as w14_top_f); 15 of 15 faults
+w15_scan_s27,ruo_top-reset_guard,signoff,,,,,0,12376,1547.3,80.3,c429722,DRC alone with --seed 13 15 16 18 and 27 (each kept only when it drew an unchecked window; 15 other seeds stopped after their draw); clean; every window crossed by either ECO's nets now checked
+release_1_5,ruo_bank,signoff,14.9,0.0,10.6,765,0,18705,2734.0,60.6,c429722,clean checkout with the release bars; SIGNOFF PASS 29 passed; release 1.3's layout rebuilt
+release_1_5,ruo_apply,signoff,12.4,0.0,7.3,2,0,24601,4467.5,69.8,c429722,clean checkout with the release bars; SIGNOFF PASS 28 passed; release 1.3's layout rebuilt
+release_1_5,ruo_top-reset_guard,signoff,18.6,0.0,12.0,3,0,12376,1547.3,80.3,c429722,clean checkout with the release bars; SIGNOFF PASS 32 passed; second ECO of 4 spares and 10 nets; 15 of 15 planted faults; own checks and hand-off pass; masks vs 1.4 V1-V6 M2-M7; 90 min
