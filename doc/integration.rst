@@ -37,8 +37,10 @@ Section 12 lists what was not checked and the known limitations.
 ========
 
 The engine takes one clock on ``clk``. In function it must be 937.5 MHz
-(1.0666 ns) and run whenever either reset is asserted. During scan the
-tester drives the same pin at 200 MHz.
+(1.0666 ns) and run whenever either reset is asserted. It may stop low while
+neither reset is asserted. The engine then keeps its state, and
+``axi_clk_out`` stays low. During scan the tester drives the same pin at
+200 MHz.
 
 The engine divides ``clk`` by two with a clock gate and forwards the result
 on ``axi_clk_out``. The AXI4-Lite master must be clocked by ``axi_clk_out``
@@ -87,8 +89,9 @@ reset. After power-up, software must commit every descriptor it uses before
 the first update of that kernel is sent, because an unwritten descriptor
 gives atomics with an undefined address, opcode and value. It may change a
 descriptor or RANGE_SHIFT only while the engine is idle (Serin-RUO Interface,
-section 5.2). A descriptor commit or MBIST start written just before a core
-reset is lost and must be written again after the reset.
+section 5.2). A core write performed from core edge 3 of a core reset is
+refused with SLVERR, and a run in progress ends with the reset. Software
+writes them again after the reset.
 
 4 Power
 =======

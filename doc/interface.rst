@@ -114,7 +114,10 @@ The slave follows AXI4-Lite with these rules.
 * ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while
   either domain is in reset.
 
-There is no fixed response latency.
+``s_axi_bvalid`` rises at the first ``axi_clk_out`` edge after the later of
+the AW and W handshakes, and ``s_axi_rvalid`` at the first edge after the AR
+handshake. The next AW or W is taken no earlier than the edge after the B
+handshake, and the next AR no earlier than the edge after the R handshake.
 
 3 Data Formats
 ==============
@@ -183,7 +186,8 @@ Address             Name               Access  Fields (reset value)             
 0x008               RANGE_SHIFT        RW      [4:0] shift (0), guarded from 1.4 (section 5.2)      axi_rst_n
 0x00C               AGE_LIMIT          RW      [7:0] limit in ticks of 16 core cycles (64),         axi_rst_n
                                                0 disables ageing
-0x010               LOW_WATER          RW      [4:0] count (4), 0 disables the rule                 axi_rst_n
+0x010               LOW_WATER          RW      [4:0] count (4), 0 disables the rule, and so does    axi_rst_n
+                                               a count above 16
 0x020               MBIST_CTRL         W       [0] write 1 to start, ignored while busy,            none
                                                refused in a core reset from 1.5 (section 6)
 0x024               MBIST_FAIL         RO      [31:0] bit 8b + s: SRAM s of bank b failed (0)       rst_n
@@ -207,7 +211,8 @@ memory engine follows the opcode field, so a kernel that uses code 7 is
 given the opcode of an unsigned minimum.
 
 STATUS.idle is 1 when the engine has been idle for 16 consecutive core
-cycles (Serin-RUO Specification, section 6.4). mbist_done is cleared by the
+cycles (Serin-RUO Specification, section 6.4). With no beat taken, it reads 1
+from the 19th core edge after the last atomic transfer. mbist_done is cleared by the
 next start, and mbist_pass is valid while mbist_done is 1. A RANGE_SHIFT of
 28 to 31 maps every update to range 0.
 
@@ -219,7 +224,9 @@ cleared by a core reset. Each is built from four 8-bit segments whose carries
 come from flags registered a cycle early. All segments change on the same
 edge, so the 32-bit value is exact in every cycle. ACCEPTED counts two for
 every ingress beat, COMBINED counts every update reduced into an existing
-window entry, and SENT counts every egress transfer. Once the engine is idle,
+window entry, and SENT counts every egress transfer. ACCEPTED includes a
+beat from the second core edge after its transfer, and SENT an atomic from
+the third. Once the engine is idle,
 ACCEPTED equals COMBINED + SENT modulo 2\ :sup:`32`, counted from the same
 core reset.
 
@@ -373,7 +380,8 @@ at the ports is as follows.
 ``rst_n`` and ``axi_rst_n`` must each be held low for at least 16 core cycles
 with ``clk`` running. They may be asserted alone, or together in any order.
 Two resets whose low periods overlap by at least 2 core cycles are a joint
-reset. Every simulation and every power-up starts with a joint reset, because
+reset. An overlap of exactly 1 core cycle gives either a joint reset or two
+resets alone. Every simulation and every power-up starts with a joint reset, because
 the divider phase is unknown until one ends.
 
 The effect of each reset is given below.
@@ -384,7 +392,8 @@ Item                    ``rst_n`` alone                  ``axi_rst_n`` alone
 queued updates          discarded                        kept and delivered
 ``rx_ready``            low                              unaffected, but from release
                                                          1.4 it rises if CTRL.drain_all
-                                                         held it low
+                                                         held it low, at core edge 7 or
+                                                         8 after ``axi_rst_n`` falls
 ``mem*_valid``          low                              unaffected
 STATUS, MBIST_FAIL,     cleared                          kept
 counters
@@ -400,14 +409,16 @@ before the reset
 A joint reset has both effects.
 
 The resets are asynchronous at the pins and take effect through the
-synchronizers. ``rx_ready`` falls within 8 core cycles of ``rst_n`` falling
-and rises no earlier than 11 core cycles after it rises. A beat accepted
-between the pin falling and ``rx_ready`` falling is discarded with the rest.
+synchronizers. Core edge 0 is the first rising edge of ``clk`` at which the
+reset pin is seen at its new level, and every cycle of this section counts
+from it. The last beat can be taken at core edge 3 after ``rst_n`` falls,
+and the next at core edge 14 after it rises unless CTRL.drain_all or an
+MBIST run holds ``rx_ready`` low. The last atomic can be taken at core edge
+5 after the fall. A beat accepted between the pin falling and ``rx_ready``
+falling is discarded with the rest.
 
-The AXI4-Lite outputs follow the cycles below. Core edge 0 is the first
-rising edge of ``clk`` at which the reset pin is seen at its new level, and
-the readys are ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``.
-The times hold for either reset alone and for a joint reset. A reset pulse
+The AXI4-Lite outputs follow the cycles below, where the readys are
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``. The times hold for either reset alone and for a joint reset. A reset pulse
 shorter than its minimum length has no specified effect.
 
 ==============================  ==============================================

@@ -176,7 +176,8 @@ A bucket is eligible for drain when one of these holds:
 * its count is 16,
 * ``cfg_age_limit`` is not 0 and its age has reached ``cfg_age_limit``,
 * ``cfg_drain_all`` is 1 and its count is not 0,
-* ``cfg_low_water`` is not 0 and its count is at least 12,
+* ``cfg_low_water`` is not 0 and its count is at least 12 and at least
+  ``cfg_low_water``,
 * no bucket of the bank is eligible by the four rules above,
   ``cfg_low_water`` is not 0 and its count is at least ``cfg_low_water``
   (section 4.3).
@@ -187,7 +188,9 @@ count still includes the updates that the drain has claimed.
 A prescaler ticks every 16 core cycles. On a tick the age of every non-empty
 bucket rises by one and saturates at 255. The age of a bucket restarts from
 0 with its first update, and a grant clears it. The age of an empty bucket is
-never used.
+never used. With egress ready and nothing else in its bank, an update alone
+in its bucket leaves on ``mem*_*`` 16L to 16L + 16 core cycles after its
+beat is taken, where L is AGE_LIMIT.
 
 Eligible buckets are granted in four classes, and a class is served only
 while no bucket of an earlier one is eligible:
@@ -497,7 +500,8 @@ Each lane retires one update per cycle, so the sustained rate of the engine
 is two updates per cycle. The drain has no spare capacity over the ingress.
 A backlog that builds up while a lane stands idle can only be worked off by
 stopping the ingress, and storage only delays the point at which
-``rx_ready`` falls.
+``rx_ready`` falls. Traffic to a single bucket drains at 16 updates in 18
+cycles, because a bucket is granted again only after its last read.
 
 4.2 Sustained-Rate Workloads
 ----------------------------

@@ -81,7 +81,9 @@ A pattern is applied as follows.
 
 ``axi_clk_out`` forwards the scan clock in shift and is not strobed. After
 a scan test, ``scan_mode`` must return to 0 and both resets must be asserted
-together before functional use.
+together before functional use. Until that joint reset ends, either internal
+reset can assert from the state that the scan test left, and the ports are
+undefined.
 
 1.3 Shift Check
 ---------------

@@ -57,7 +57,7 @@ names  = [
   "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[1]", "s_axi_wstrb[2]",
   "s_axi_wstrb[3]"
 ]
-reason = "registers are decoded on address bits 11:2, and every writable field lies in byte 0"
+reason = "registers are decoded on address bits 11:2, every RW field lies in byte 0, and the W registers ignore the strobes"
 
 # ----------------------------------------------------------------------
 # Scan
