@@ -43,7 +43,9 @@
       "+test=backpressure",
       "+test=descriptor",
       "+test=corners",
-      "+test=reset"
+      "+test=reset",
+      "+test=unsigned_min +seed=1",
+      "+test=unsigned_min +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -653,7 +653,7 @@ seeds 1 and 2              0, 1, 0x7FFFFFFF, 0x80000000, 0xFFFFFFFE and 0xFFFFFF
                            differ in one compare bit; chains of 16 hits; eviction
                            with a full window; a flush after a lowering hit; runs of
                            one key across a bucket end; random buckets with egress
-                           ready 30% and 90% of cycles (release 1.2 only)
+                           ready 30% and 90% of cycles
 =========================  ============================================================
 
 3.3 Code 7 Runs
