@@ -113,7 +113,8 @@ set_output_delay -clock axi_clk_out -min 0           $axi_outputs
 # the slave's handshake flops all held 0, so a pin first rises at an edge of
 # the register clock and is sampled at the next one. The path gets the two
 # core cycles of the register clock, and two RTL assertions check both
-# conditions in every simulation.
+# conditions in every simulation, except between a scan test and the joint
+# reset after it, where the ports are undefined.
 set port_gate       [get_cells -hierarchical -filter "ref_name =~ *DF*" *axi_port_open*]
 set gated_handshake [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
 set_multicycle_path -setup -start 2 -from $port_gate -to $gated_handshake

@@ -600,7 +600,11 @@ it opens while the slave's handshake flops still hold their reset value of
 0, so a pin first rises at an ``axi_clk`` edge and is sampled by the master
 at the next one. The path from ``axi_port_open`` to the pins therefore has a
 multicycle exception of two core cycles, the period of ``axi_clk_out``, and
-two RTL assertions check both conditions in every simulation.
+two RTL assertions check both conditions in every simulation. They are out
+of force from ``scan_mode`` rising until the joint reset after the scan test
+has ended, because the state that a scan test leaves in the reset
+synchronizers can assert either internal reset with both pins high. The
+ports are undefined there, and that joint reset also resets the master.
 
 5.3 Resets
 ----------

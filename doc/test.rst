@@ -362,7 +362,8 @@ Run                       Checks
                           registers and the shadow back to their reset values, then
                           two 16-cycle AXI resets in traffic in both phases, each with
                           a response taken at the last B or R edge and a request taken
-                          at the last edge before the readys close and lost
+                          at the last edge before the readys close and lost, then the
+                          ``scan_exit`` case (section 3.5)
 ``+test=resets``, seed 3  16-cycle resets of four kinds (core alone, AXI alone, both,
                           AXI 4 cycles after core) at 13 offsets from the handshake of
                           a RANGE_SHIFT write, from 5 cycles before it to 7 after, the
@@ -503,86 +504,6 @@ guard's hand mutants of release 1.4 ran outside the repository and were
 lost. They are kept from release 1.5 as planted faults of the sign-off
 command (section 3.4).
 
-3.4 Reset Guard Cases
----------------------
-
-Release 1.5 adds the reset guard (Serin-RUO Specification, section 13) as a
-second patch of the bench, applied after that of release 1.4. Every run
-predicts the response of a core write (a KDT_CONFIG commit or an MBIST
-start) from the core reset's pending window, from core edge 3 after
-``rst_n`` falls to edge 11 after it rises, with P taken from the rise of
-``s_axi_bvalid``. Three sweeps run inside released runs, and each can also
-be run alone by name (``+test=reset_guard_sweep`` runs all three).
-
-=====================  ====================  ================================================  ======
-Case                   Run                   Sweep                                             Points
-=====================  ====================  ================================================  ======
-``reset_guard_core``   ``core_reset``        a core reset alone, KDT_CONFIG and RANGE_SHIFT,   32
-                                             P from -3 to 6, both phases of ``axi_clk_out``,
-                                             the guard open and closed, AW and W in either
-                                             order, and AW or W alone as the readys close
-``reset_guard_joint``  ``resets``, seed 3    joint resets with ``axi_rst_n`` together with     128
-                                             ``rst_n`` and 2 and 10 core cycles before and
-                                             after it, the same writes
-``reset_guard_mbist``  ``mbist``             an MBIST start at a core reset and in the same    132
-                                             five joint orders, on an idle engine and during
-                                             a run, and an MBIST_CTRL write of 0 at edges 3
-                                             to 6 of a core reset, which must be answered
-                                             OKAY and start nothing
-=====================  ====================  ================================================  ======
-
-Each point checks that the response and the effect agree and follow the
-interface's edge table (Serin-RUO Interface, section 6). A commit answered
-OKAY must be seen by the atomics of its kernel after the reset, and a
-refused one never. A RANGE_SHIFT write follows the release 1.4 guard, and
-an MBIST start leaves no run after the reset. In a joint reset the effect
-is judged at every point and the response wherever one is given. The
-sweeps start from random states (traffic and register values drawn from
-the seed) and pass on seeds 1 to 7.
-
-On release 1.4's RTL the runs ``core_reset``, ``resets`` and ``mbist``
-fail, with messages such as ``performed at core edge 3 of the reset,
-answered 00, expected SLVERR`` and, for the lost commits, atomics that
-disagree with the new descriptor. The other nine runs pass there, since
-release 1.5 changes nothing else that they see.
-
-The hand mutants of both guards are kept as planted faults in
-``tests/faults/``, each a patch of the patched RTL that names, in the
-sign-off configuration of ``ruo_top-reset_guard``, the run that must fail
-and the error that it must print. The sign-off ``faults`` check plants each
-one in a copy of the project (``make fault-plant``) and runs that one run
-(``make check-fault-run``). The faults and their runs are given below.
-
-================================  =============================================  ==============
-Fault                             Change                                         Run
-================================  =============================================  ==============
-``guard_ingress_open``            drain_all no longer closes the ingress         ``core_reset``
-``guard_without_idle``            the guard opens without STATUS.idle            ``resets``
-``guard_without_drain_all``       the guard opens without CTRL.drain_all         ``resets``
-``guard_idle_inverted``           the guard reads STATUS.idle inverted           ``core_reset``
-``guard_range_shift_unlisted``    RANGE_SHIFT is not a configuration write       ``resets``
-``guard_kdt_unlisted``            KDT_CONFIG is not a configuration write        ``resets``
-``guard_strobe_ignored``          a RANGE_SHIFT write without byte 0 counts      ``errors``
-``guard_no_slverr``               a refused configuration write answers OKAY     ``resets``
-``guard_range_shift_loads``       RANGE_SHIFT loads while the guard is closed    ``resets``
-``guard_commit_unguarded``        a descriptor commits while the guard is        ``core_reset``
-                                  closed
-``reset_no_slverr``               a core write at a core reset answers as in     ``core_reset``
-                                  release 1.4
-``reset_kdt_unlisted``            KDT_CONFIG is not a core write                 ``core_reset``
-``reset_start_unlisted``          an MBIST start is not a core write             ``mbist``
-``reset_start_any_data``          an MBIST_CTRL write of 0 counts as a core      ``mbist``
-                                  write
-``reset_late_window``             the refusal starts with the internal reset,    ``core_reset``
-                                  two edges late
-================================  =============================================  ==============
-
-Every changed register has a fault: ``rx_ready`` (the first),
-RANGE_SHIFT, the KDT commit and its fields, and ``s_axi_bresp[1]``. The
-hand mutants of release 1.4 that moved the idle flag by a cycle are not
-kept, because the flag is outside the guard's patch and the sign-off
-command's own mutants cover it.
-
 3.2 Partition Testbenches
 -------------------------
 
@@ -678,7 +599,127 @@ the following.
 
    workload: lane 1 atomic value 0xc7f464ae opcode 0x5b for key (vid 0x1951d82, kid 9) ... fits no run of its 2 pending updates
 
-3.5 Other Checks
+3.4 Reset Guard Cases
+---------------------
+
+Release 1.5 adds the reset guard (Serin-RUO Specification, section 13) as a
+second patch of the bench, applied after that of release 1.4. Every run
+predicts the response of a core write (a KDT_CONFIG commit or an MBIST
+start) from the core reset's pending window, from core edge 3 after
+``rst_n`` falls to edge 11 after it rises, with P taken from the rise of
+``s_axi_bvalid``. Three sweeps run inside released runs, and each can also
+be run alone by name (``+test=reset_guard_sweep`` runs all three).
+
+=====================  ====================  ================================================  ======
+Case                   Run                   Sweep                                             Points
+=====================  ====================  ================================================  ======
+``reset_guard_core``   ``core_reset``        a core reset alone, KDT_CONFIG and RANGE_SHIFT,   32
+                                             P from -3 to 6, both phases of ``axi_clk_out``,
+                                             the guard open and closed, AW and W in either
+                                             order, and AW or W alone as the readys close
+``reset_guard_joint``  ``resets``, seed 3    joint resets with ``axi_rst_n`` together with     128
+                                             ``rst_n`` and 2 and 10 core cycles before and
+                                             after it, the same writes
+``reset_guard_mbist``  ``mbist``             an MBIST start at a core reset and in the same    132
+                                             five joint orders, on an idle engine and during
+                                             a run, and an MBIST_CTRL write of 0 at edges 3
+                                             to 6 of a core reset, which must be answered
+                                             OKAY and start nothing
+=====================  ====================  ================================================  ======
+
+Each point checks that the response and the effect agree and follow the
+interface's edge table (Serin-RUO Interface, section 6). A commit answered
+OKAY must be seen by the atomics of its kernel after the reset, and a
+refused one never. A RANGE_SHIFT write follows the release 1.4 guard, and
+an MBIST start leaves no run after the reset. In a joint reset the effect
+is judged at every point and the response wherever one is given. The
+sweeps start from random states (traffic and register values drawn from
+the seed) and pass on seeds 1 to 7.
+
+On release 1.4's RTL the runs ``core_reset``, ``resets`` and ``mbist``
+fail, with messages such as ``performed at core edge 3 of the reset,
+answered 00, expected SLVERR`` and, for the lost commits, atomics that
+disagree with the new descriptor. The other nine runs pass there, since
+release 1.5 changes nothing else that they see.
+
+The hand mutants of both guards are kept as planted faults in
+``tests/faults/``, each a patch of the patched RTL that names, in the
+sign-off configuration of ``ruo_top-reset_guard``, the run that must fail
+and the error that it must print. The sign-off ``faults`` check plants each
+one in a copy of the project (``make fault-plant``) and runs that one run
+(``make check-fault-run``). The faults and their runs are given below.
+
+================================  =============================================  ==============
+Fault                             Change                                         Run
+================================  =============================================  ==============
+``guard_ingress_open``            drain_all no longer closes the ingress         ``core_reset``
+``guard_without_idle``            the guard opens without STATUS.idle            ``resets``
+``guard_without_drain_all``       the guard opens without CTRL.drain_all         ``resets``
+``guard_idle_inverted``           the guard reads STATUS.idle inverted           ``core_reset``
+``guard_range_shift_unlisted``    RANGE_SHIFT is not a configuration write       ``resets``
+``guard_kdt_unlisted``            KDT_CONFIG is not a configuration write        ``resets``
+``guard_strobe_ignored``          a RANGE_SHIFT write without byte 0 counts      ``errors``
+``guard_no_slverr``               a refused configuration write answers OKAY     ``resets``
+``guard_range_shift_loads``       RANGE_SHIFT loads while the guard is closed    ``resets``
+``guard_commit_unguarded``        a descriptor commits while the guard is        ``core_reset``
+                                  closed
+``reset_no_slverr``               a core write at a core reset answers as in     ``core_reset``
+                                  release 1.4
+``reset_kdt_unlisted``            KDT_CONFIG is not a core write                 ``core_reset``
+``reset_start_unlisted``          an MBIST start is not a core write             ``mbist``
+``reset_start_any_data``          an MBIST_CTRL write of 0 counts as a core      ``mbist``
+                                  write
+``reset_late_window``             the refusal starts with the internal reset,    ``core_reset``
+                                  two edges late
+``scan_exit_check_early``         ``gate_closes_in_reset`` is in force from the  ``axi_reset``
+                                  fall of ``scan_mode``
+================================  =============================================  ==============
+
+Every changed register has a fault: ``rx_ready`` (the first),
+RANGE_SHIFT, the KDT commit and its fields, and ``s_axi_bresp[1]``. The
+hand mutants of release 1.4 that moved the idle flag by a cycle are not
+kept, because the flag is outside the guard's patch and the sign-off
+command's own mutants cover it.
+
+3.5 Scan Exit Case
+------------------
+
+A scan test ends with ``scan_mode`` returning to 0 and a joint reset, and
+any number of core cycles may pass between the two (section 1.2). The case
+``scan_exit`` follows ``axi_reset`` in the same run and can also be run
+alone. It starts from a configured, idle engine and makes eight passes. In
+each, ``scan_mode`` rises with ``scan_en`` at 0 and ``clk`` at 937.5 MHz,
+``axi_rst_n`` (alone or with ``rst_n``) is low from capture cycle 6, and
+``scan_mode`` falls shortly after the pins rise, so the pulse ends in the
+last capture cycles. A joint reset of the minimum length follows. The
+passes are listed below, four fixed and four drawn from the seed.
+
+====  ==================  ==========  =====================  =====================
+Pass  Pins low            Low         ``scan_mode`` falls    Joint reset after
+                          (cycles)    after the pins rise    ``scan_mode`` falls
+====  ==================  ==========  =====================  =====================
+0     ``axi_rst_n``       16          1                      4
+1     both                16          1                      24
+2     ``axi_rst_n``       24          8                      24
+3     both                24          8                      4
+4-7   either              16 to 24    1 to 8                 4 to 24
+====  ==================  ==========  =====================  =====================
+
+Nothing at the ports is judged from ``scan_mode`` rising until both pins
+are high at the end of the joint reset, and the testbench's AXI master
+starts no transfer in that span. From the release on every check of the
+testbench applies. A read offered in the first cycle after the release must
+be taken at the first edge after the readys open, and each pass then
+repeats the power-on set-up, commits every descriptor, sends 200 beats with
+every atomic checked, drains to STATUS.idle and checks the counters. The
+RTL assertions on ``axi_port_open`` (Serin-RUO Specification, section 5.2)
+must not fire in any pass. The planted fault ``scan_exit_check_early``
+(section 3.4) puts ``gate_closes_in_reset`` in force from the fall of
+``scan_mode``, and the case then fails at the third core edge after that
+fall in every pass.
+
+
+3.6 Other Checks
 ----------------
 
 The project's own checks (Serin-RUO Own Checks) cover the rest. The
@@ -693,7 +734,7 @@ SLVT share, the channel widths and flat timing across both levels have a
 script each. The sign-off command runs the three testbenches on the RTL and
 on the netlists.
 
-3.6 Results
+3.7 Results
 -----------
 
 The following table gives the results of the test runs of run
@@ -722,7 +763,9 @@ four-state reset, netlists      pass                            3
 No scan patterns have been generated, and there is no fault coverage
 figure for stuck-at or transition faults. The scan shift simulation moves
 data through the chains and checks their length and polarity. It does not
-simulate a capture, and no capture has been simulated on the netlists.
+simulate a capture. The scan exit case (section 3.5) runs capture cycles at
+speed from the functional state, on the RTL and in the sign-off gate
+simulation, but no pattern is loaded or unloaded in any simulation.
 Capture is timed at the scan clock of 200 MHz only, so an at-speed capture
 with ``clk`` at 937.5 MHz and ``scan_mode`` at 1 is not covered by any
 constraint. No tester program (pattern file, timing sets or chain

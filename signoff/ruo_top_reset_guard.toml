@@ -72,7 +72,7 @@ figure = "cells_resized"
 max    = 0
 
 # ----------------------------------------------------------------------
-# Planted faults of both guards
+# Planted faults of both guards and the scan exit window
 # ----------------------------------------------------------------------
 
 # Hand mutants of the configuration guard (release 1.4) and the reset
@@ -169,3 +169,11 @@ name    = "reset_late_window"
 build   = "make fault-plant FAULT=reset_late_window"
 command = "make check-fault-run FAULT_RUN=core_reset"
 says    = "performed at core edge 3 of the reset, answered 00, expected SLVERR"
+
+# The window after a scan test: the closing check in force again as soon
+# as scan_mode falls must fire in the scan exit passes of axi_reset.
+[[fault]]
+name    = "scan_exit_check_early"
+build   = "make fault-plant FAULT=scan_exit_check_early"
+command = "make check-fault-run FAULT_RUN=axi_reset"
+says    = "axi_port_open closed while axi_rst_n was high"

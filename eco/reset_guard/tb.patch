@@ -25,7 +25,25 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
    // ==========================================================================
    // Design under test
    // ==========================================================================
-@@ -275,6 +292,33 @@
+@@ -173,6 +190,9 @@
+   bit           clock_check_on;
+   int           master_reset_edges;
+ 
++  // from scan_mode rising to the end of the joint reset after the scan test
++  bit           ports_undefined;
++
+   // samples taken just before each core edge
+   logic         sampled_rx_ready;
+   logic         sampled_mem_valid [2];
+@@ -204,6 +224,7 @@
+   // reset span at the AXI ports, counted in core edges
+   bit           span_on;
+   bit           span_power_on;
++  bit           span_scan_exit;
+   int           span_fall_edge;
+   int           span_core_fall_edge;
+   int           span_axi_fall_edge;
+@@ -275,6 +296,33 @@
    bit           bvalid_before;
    bit           mbist_active;
    int           config_outcome;
@@ -59,7 +77,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
  
    // egress
    int           ready_percent;
-@@ -697,15 +741,16 @@
+@@ -697,15 +745,16 @@
      string      guard;
      expected = model.mapped(write_now.address) ? RESP_OKAY : RESP_SLVERR;
      guard    = "";
@@ -79,7 +97,18 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      end
      if (resp !== expected)
        fail($sformatf("write to 0x%03h answered %b, expected %b%s", write_now.address, resp, expected, guard));
-@@ -839,11 +884,30 @@
+@@ -742,6 +791,10 @@
+       axi_master_reset();
+       return;
+     end
++    if (ports_undefined) begin
++      axi_idle_outputs();
++      return;
++    end
+ 
+     // write response
+     if (sampled_bvalid === 1'b1 && !(write_busy && aw_done && w_done) && !axi_quiet_window() &&
+@@ -839,11 +892,30 @@
      return request.address[11:8] == 4'h1 && request.address[3:2] == 2'd2;
    endfunction
  
@@ -112,7 +141,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      if (!port_drain_all)
        return OUTCOME_SLVERR;
      if (guard_idle == 1)
-@@ -856,7 +920,7 @@
+@@ -856,7 +928,7 @@
    // A write is performed at the axi_clk_out edge at which bvalid rises.
    function automatic void write_performed();
      request_perform_cycle[write_now.id] = cycle;
@@ -121,7 +150,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
        write_now.predicted = guard_predict();
      if (write_now.address[11:2] != ADDR_CTRL[11:2] || !write_now.strobe[0])
        return;
-@@ -1121,6 +1185,8 @@
+@@ -1121,6 +1193,8 @@
      core_assert_cycle = cycle;
      guard_core_fall   = cycle + 1;
      guard_core_rise   = -1;
@@ -130,7 +159,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      reopen_check      = 0;
      span_pin_fell(0);
    endfunction
-@@ -1130,6 +1196,7 @@
+@@ -1130,6 +1204,7 @@
      core_pin_low       = 0;
      core_release_cycle = cycle;
      guard_core_rise    = cycle + 1;
@@ -138,7 +167,165 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      span_pin_rose(0);
    endfunction
  
-@@ -2202,10 +2269,9 @@
+@@ -1225,6 +1300,7 @@
+     if (!span_on) begin
+       span_on                 = 1;
+       span_power_on           = 0;
++      span_scan_exit          = ports_undefined;
+       span_fall_edge          = cycle + 1;
+       span_core_fall_edge     = -1;
+       span_axi_fall_edge      = -1;
+@@ -1245,6 +1321,13 @@
+     if (!axi && span_core_fall_edge < 0)
+       span_core_fall_edge = cycle + 1;
+     span_rise_edge = -1;
++
++    // As at power-on, a reset after a scan test has no last edge before it
++    // to judge, and its levels count only once the reset has ended.
++    if (span_scan_exit) begin
++      span_close_edge    = span_fall_edge + 4;
++      span_response_edge = span_fall_edge + 4;
++    end
+   endfunction
+ 
+   function automatic void span_pin_rose(bit axi);
+@@ -1261,6 +1344,8 @@
+   function automatic string span_kind();
+     if (span_power_on)
+       return "power-on";
++    if (span_scan_exit)
++      return "scan exit";
+     if (span_core_fall_edge >= 0 && span_axi_fall_edge >= 0)
+       return "joint";
+     return (span_axi_fall_edge >= 0) ? "AXI only" : "core only";
+@@ -1291,12 +1376,12 @@
+ 
+     if (span_on) begin
+       // levels before this edge
+-      if (span_axi_fall_edge >= 0 && cycle >= span_axi_fall_edge + 6 &&
++      if (span_axi_fall_edge >= 0 && cycle >= span_axi_fall_edge + 6 && !ports_undefined &&
+           {sampled_bvalid, sampled_rvalid} !== 2'b00)
+         span_fail($sformatf("bvalid %b rvalid %b before edge +%0d of axi_rst_n, expected low from edge 5",
+                             sampled_bvalid, sampled_rvalid, cycle - span_axi_fall_edge));
+       if (span_close_edge >= 0 && cycle >= span_close_edge + 2 && (span_open_edge < 0 || cycle <= span_open_edge) &&
+-          readys !== 3'b000)
++          !ports_undefined && readys !== 3'b000)
+         span_fail($sformatf("awready, wready, arready %b before edge +%0d, expected low from edge +%0d",
+                             readys, cycle - span_fall_edge, span_close_edge + 2 - span_fall_edge));
+       if (span_open_edge >= 0 && cycle == span_open_edge + 1 && readys !== free)
+@@ -1378,14 +1463,14 @@
+     last_open_edge     = span_open_edge;
+     span_on            = 0;
+     response           = "";
+-    if (span_axi_fall_edge >= 0 && !span_power_on)
++    if (span_axi_fall_edge >= 0 && !span_power_on && !span_scan_exit)
+       response = $sformatf(", B and R last at +%0d of axi_rst_n%s", span_response_edge - span_axi_fall_edge,
+                            span_response_handshake ? " (taken)" : span_response_held ? " (held)" : "");
+     $display("INFO %s reset at edge %0d: readys last at +%0d%s, back after +%0d of the later pin, first edge +%0d%s%s",
+              kind, span_fall_edge, span_close_edge - span_fall_edge, response, span_open_edge - span_rise_edge,
+              span_open_edge + 2 - span_rise_edge, span_close_handshake ? ", taken at the last edge" : "",
+              span_open_handshake ? ", taken at the first edge" : "");
+-    if (span_power_on)
++    if (span_power_on || span_scan_exit)
+       return;
+ 
+     span_seen[$sformatf("%s close +%0d", kind, span_close_edge - span_fall_edge)] = 1;
+@@ -2063,6 +2148,94 @@
+   endtask
+ 
+   // --------------------------------------------------------------------------
++  // Joint reset after a scan test (scan_exit)
++  // --------------------------------------------------------------------------
++
++  typedef struct {
++    bit both_pins;
++    int low_cycles;
++    int exit_gap;
++    int reset_gap;
++  } scan_exit_point_t;
++
++  // Each pass is a capture at the functional clock in which axi_rst_n, alone
++  // or with rst_n, pulses low just before scan_mode falls, and then a joint
++  // reset of the minimum length. Nothing at the ports is judged from
++  // scan_mode rising until that reset ends, and the AXI master stays idle.
++  // The points are listed first and run from one loop, to keep the compiled
++  // bench small.
++  task automatic test_scan_exit();
++    scan_exit_point_t points[$];
++    scan_exit_point_t point;
++    string            pins;
++    string            what;
++    int               after_id;
++
++    setup("scan_exit");
++    traffic(200);
++    wait_traffic_done(2000);
++    drain_and_idle("scan_exit");
++    check_counters("scan_exit");
++
++    // corners, then points drawn from the seed
++    points = '{'{0, 16, 1, 4}, '{1, 16, 1, 24}, '{0, 24, 8, 24}, '{1, 24, 8, 4}};
++    for (int i = 0; i < 4; i++) begin
++      point.both_pins  = 1'($urandom_range(0, 1));
++      point.low_cycles = $urandom_range(16, 24);
++      point.exit_gap   = $urandom_range(1, 8);
++      point.reset_gap  = $urandom_range(4, 24);
++      points.push_back(point);
++    end
++
++    foreach (points[i]) begin
++      point = points[i];
++      pins  = "axi_rst_n";
++      if (point.both_pins)
++        pins = "rst_n and axi_rst_n";
++      what = $sformatf("scan exit %0d, %s low %0d cycles, scan_mode falls %0d after, joint reset %0d after", i, pins,
++                       point.low_cycles, point.exit_gap, point.reset_gap);
++      wait_axi_idle();
++      $display("INFO %s, from cycle %0d (%0d ps)", what, cycle, $time);
++
++      // capture with the pins toggling
++      checks_on       = 0;
++      clock_check_on  = 0;
++      ports_undefined = 1;
++      scan_mode       = 1'b1;
++      scan_en         = 1'b0;
++      step(6);
++      axi_rst_n = 1'b0;
++      if (point.both_pins)
++        rst_n = 1'b0;
++      step(point.low_cycles);
++      axi_rst_n = 1'b1;
++      rst_n     = 1'b1;
++      step(point.exit_gap);
++      scan_mode = 1'b0;
++      step(point.reset_gap);
++
++      // Joint reset, judged from its release on. The spacing of axi_clk_out
++      // restarts from its first rise after the release, because the rise
++      // before it lies in the undefined span.
++      joint_reset(0, 0);
++      ports_undefined = 0;
++      checks_on       = 1;
++      axi_rise_known  = 0;
++      clock_check_on  = 1;
++      after_id = read_start(ADDR_LOW_WATER);
++      expect_first_edge(after_id, what);
++      step(RELEASE_LIMIT);
++
++      // configuration and traffic as after power-on
++      setup(what);
++      traffic(200);
++      wait_traffic_done(2000);
++      drain_and_idle(what);
++      check_counters(what);
++    end
++  endtask
++
++  // --------------------------------------------------------------------------
+   // Minimum-length resets alone and together (resets)
+   // --------------------------------------------------------------------------
+ 
+@@ -2202,10 +2375,9 @@
        end
      end
  
@@ -152,7 +339,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      for (int offset = -5; offset < 8; offset++) begin
        what      = $sformatf("descriptor commit, core reset offset %0d", offset);
        base      = 64'h0000_0E00_0000_0000 + (64'(offset + 8) << 28);
-@@ -2238,7 +2304,7 @@
+@@ -2238,7 +2410,7 @@
          if (handshake >= 0 && request_accept_cycle[write_id] != handshake)
            fail($sformatf("%s: commit taken at edge %0d, expected %0d", what, request_accept_cycle[write_id],
                           handshake));
@@ -161,7 +348,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
            $display("INFO %s: commit taken %0d edges before the readys closed, answered %b, written again", what,
                     last_close_edge - request_accept_cycle[write_id], request_resp[write_id]);
            open_guard(what);
-@@ -3114,9 +3180,8 @@
+@@ -3114,9 +3286,8 @@
      end
  
      // A write in flight as a core reset begins, performed at edges 1 to 6.
@@ -173,7 +360,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      for (int i = 0; i < 12; i++) begin
        target = 1 + (i % 6);
        what   = $sformatf("%s performed at edge %0d after rst_n falls", i < 6 ? "RANGE_SHIFT" : "KDT_CONFIG", target);
-@@ -3140,13 +3205,6 @@
+@@ -3140,13 +3311,6 @@
        expect_reg(ADDR_RANGE_SHIFT, model.range_shift, what);
        expect_ingress_back(what);
        wait_span_done();
@@ -187,7 +374,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
        descriptor_probe(4'd14, what);
        push_shift_probe(model.range_shift[4:0], next_shift(1), 4);
        wait_traffic_done(2000);
-@@ -3266,6 +3324,499 @@
+@@ -3266,6 +3430,499 @@
      check_counters("mbist_guard");
    endtask
  
@@ -687,7 +874,23 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -3332,6 +3883,16 @@
+@@ -3288,6 +3945,7 @@
+     axi_release_cycle   = 0;
+     clock_check_on      = 0;
+     master_reset_edges  = 0;
++    ports_undefined     = 0;
+     axi_rise_count      = 0;
+     axi_rise_seen       = 0;
+     axi_rise_time       = 0;
+@@ -3295,6 +3953,7 @@
+     last_axi_edge       = 0;
+     span_on             = 0;
+     span_power_on       = 0;
++    span_scan_exit      = 0;
+     span_fall_edge      = -1;
+     span_core_fall_edge = -1;
+     span_axi_fall_edge  = -1;
+@@ -3332,6 +3991,16 @@
      bvalid_before       = 0;
      mbist_active        = 0;
      config_outcome      = OUTCOME_AUTO;
@@ -704,7 +907,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
      hold_b              = 0;
      hold_r              = 0;
      record_times        = 0;
-@@ -3398,26 +3959,45 @@
+@@ -3398,26 +4067,47 @@
      power_on();
      $display("INFO run %s, seed %0d, period %0d ps", test_name, seed, period_ps);
  
@@ -730,6 +933,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 -      default:        fail($sformatf("unknown run name %s", test_name));
 +      "mbist":             run_tests = '{"mbist", "mbist_guard", "reset_guard_mbist"};
 +      "core_reset":        run_tests = '{"core_reset", "reset_guard_core"};
++      "axi_reset":         run_tests = '{"axi_reset", "scan_exit"};
 +      "resets":            run_tests = '{"resets", "config_after_reset", "reset_guard_joint"};
 +      "backpressure":      run_tests = '{"backpressure", "drain_close"};
 +      "errors":            run_tests = '{"errors", "config_refused"};
@@ -748,6 +952,7 @@ diff -ruN a/tb/ruo_tb.sv b/tb/ruo_tb.sv
 +        "descriptor":         test_descriptor();
 +        "core_reset":         test_core_reset();
 +        "axi_reset":          test_axi_reset();
++        "scan_exit":          test_scan_exit();
 +        "resets":             test_resets();
 +        "backpressure":       test_backpressure();
 +        "aged":               test_aged();
