@@ -9,10 +9,10 @@ BUILD     ?= build
 LEVELS    := ruo_bank ruo_apply ruo_top
 RTL       := $(sort $(wildcard rtl/*.sv))
 
-# Release 1.5 is release 1.3 with two metal-only ECOs on the routed top,
-# the configuration guard of release 1.4 and the reset guard. Each ECO
-# works on copies in folders of its own.
-RELEASE   := 1.5
+# Release 1.6 is release 1.3 with two metal-only ECOs on the routed top,
+# the configuration guard of release 1.4 and the reset guard of release
+# 1.5. Each ECO works on copies in folders of its own.
+RELEASE   := 1.6
 ECOS      := config_guard reset_guard
 ECO       := reset_guard
 ECO_BUILD := $(BUILD)/eco_$(ECO)

@@ -26,8 +26,8 @@ Level          Instances                     Views handed over
 ``ruo_apply``  ``u_apply``                   partition views and budget SDC
 =============  ============================  =========================================
 
-The views handed over are those of release 1.5. Its partitions are those
-of release 1.3, in which every level was laid out again from the RTL of
+The views handed over are those of release 1.6, whose layouts are those of
+release 1.5. Its partitions are those of release 1.3, in which every level was laid out again from the RTL of
 release 1.2 with groups of spare cells, and its top is release 1.3's with
 the metal-only ECOs of releases 1.4 and 1.5 (section 13). Figures in these
 notes name the run that measured them.

@@ -383,3 +383,54 @@ masks to remake against 1.4                         V1 to V6, M2 to M7
 The hand-off lists, for each level, the GDS layers that differ from
 releases 1.3 and 1.4. For the top both lists hold V1 to V6 and M2 to M7,
 and the partitions' lists are empty.
+
+7 Release 1.6
+=============
+
+Release 1.6 (commit 9ad0be8) keeps the layouts of release 1.5 at every
+level, so its netlists and masks are release 1.5's. It changes what the
+sign-off and the documents check and state.
+
+* The two RTL assertions on ``axi_port_open`` (Serin-RUO Specification,
+  section 5.2) are out of force from ``scan_mode`` rising until the joint
+  reset after the scan test has ended. Release 1.5's assertions stopped a
+  simulation in which a reset pin was low in the last capture cycles,
+  which the test description allows. The top bench adds the ``scan_exit``
+  case to its ``axi_reset`` run (Serin-RUO Test Description, section 3.5),
+  and a planted fault keeps the old assertion's failure in the sign-off.
+* The apply engine's run list holds the ``unsigned_min`` runs at seeds 1
+  and 2 again, so the sign-off command and CI check reduction code 7 at the
+  apply level with its directed cases.
+* The documents give the low-water rule above 12, the response edges of
+  the AXI slave, the lag of STATUS.idle and of the counters, the edges of
+  the last beat and atomic at a core reset, a one-cycle reset overlap, a
+  stopped clock, the window after a scan test, the latency of an aged
+  update and the rate of a single bucket.
+
+The release run (runs/release_1_6.rst) gave the verdicts below.
+
+========================  ========================================  ===========
+Level                     Verdict of ``signoff run --release``      Run
+========================  ========================================  ===========
+ruo_bank                  SIGNOFF PASS (29 passed)                  release_1_6
+ruo_apply                 SIGNOFF PASS (28 passed)                  release_1_6
+ruo_top-reset_guard       SIGNOFF PASS (32 passed, planted faults   release_1_6
+                          and record included)
+own checks                passed                                    release_1_6
+========================  ========================================  ===========
+
+The following table compares releases 1.5 and 1.6, each from its own
+release run. Every DEF is the same, so only the function figures move.
+
+==============================  ==================  ===================
+Figure                          Release 1.5         Release 1.6
+==============================  ==================  ===================
+setup / hold, top (ps)          +18.6 / +12.0       +18.6 / +12.0
+flat setup / hold (ps)          +17.9 / +7.5        +17.9 / +7.5
+apply engine bench runs         9                   11
+top line coverage               99.7%               99.75%
+top mutants caught              93.3%               93.3%
+planted faults caught           15 of 15            16 of 16
+MBIST cycles, sign-off bench    2,860               2,860
+masks to remake against 1.5                         none
+==============================  ==================  ===================

@@ -76,3 +76,6 @@ release_1_5,ruo_apply,signoff,12.4,0.0,7.3,2,0,24601,4467.5,69.8,c429722,clean c
 release_1_5,ruo_top-reset_guard,signoff,18.6,0.0,12.0,3,0,12376,1547.3,80.3,c429722,clean checkout with the release bars; SIGNOFF PASS 32 passed; second ECO of 4 spares and 10 nets; 15 of 15 planted faults; own checks and hand-off pass; masks vs 1.4 V1-V6 M2-M7; 90 min
 apply_03_code7_runs,ruo_apply,signoff,,,,,,,,,521b02b,function groups alone (design bench coverage mutants gatesim power) with unsigned_min seeds 1 and 2 back in the run list; all passed; 11 of 11 runs; coverage 100/100%; mutants 96.7% and control 100%; 22 of 22 gate runs; 5.61 mW
 w16_top_fn1,ruo_top-reset_guard,signoff,,,,,,12376,1547.3,80.3,61f70ad,function groups alone (lock design bench gatesim coverage power mutants faults) with the scan exit window and case; all passed; 12 of 12 runs in 27.0 s; 24 of 24 gate runs; coverage 99.75/99.72%; mutants 93.3% and control 90%; 16 of 16 faults
+release_1_6,ruo_bank,signoff,14.9,0.0,10.6,765,0,18705,2734.0,60.6,9ad0be8,clean checkout with the release bars; SIGNOFF PASS 29 passed; release 1.5's layout rebuilt byte for byte
+release_1_6,ruo_apply,signoff,12.4,0.0,7.3,2,0,24601,4467.5,69.8,9ad0be8,clean checkout with the release bars; SIGNOFF PASS 28 passed; 11 bench runs with unsigned_min seeds 1 and 2
+release_1_6,ruo_top-reset_guard,signoff,18.6,0.0,12.0,3,0,12376,1547.3,80.3,9ad0be8,clean checkout with the release bars; SIGNOFF PASS 32 passed; scan exit window and case; 16 of 16 planted faults; own checks and hand-off pass; 106 min
