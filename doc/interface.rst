@@ -391,9 +391,10 @@ Item                    ``rst_n`` alone                  ``axi_rst_n`` alone
 ======================  ===============================  ===============================
 queued updates          discarded                        kept and delivered
 ``rx_ready``            low                              unaffected, but from release
-                                                         1.4 it rises if CTRL.drain_all
-                                                         held it low, at core edge 7 or
-                                                         8 after ``axi_rst_n`` falls
+                                                         1.4, if CTRL.drain_all held it
+                                                         low, a beat can be taken again
+                                                         from core edge 7 or 8 after
+                                                         ``axi_rst_n`` falls
 ``mem*_valid``          low                              unaffected
 STATUS, MBIST_FAIL,     cleared                          kept
 counters

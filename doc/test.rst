@@ -63,8 +63,8 @@ Pin            Shift        Capture        Note
 ``clk``        200 MHz      200 MHz        one capture pulse or more
 ``scan_in``    chain data   don't care
 ``scan_out``   chain data   not strobed
-``rst_n``,     don't care   don't care     no effect while ``scan_mode`` is 1
-``axi_rst_n``
+``rst_n``,     don't care   don't care     internal resets held inactive while
+``axi_rst_n``                              ``scan_mode`` is 1
 =============  ===========  =============  ====================================
 
 A pattern is applied as follows.
@@ -76,7 +76,9 @@ A pattern is applied as follows.
    ``clk`` with the rest.
 3. Set ``scan_en`` to 0 and pulse ``clk`` to capture. The clock gates then
    follow their functional enables, and the AXI domain is clocked on every
-   second edge of ``clk``.
+   second edge of ``clk``. Both reset pins low together clear the divider
+   phase as the end of a joint reset does, which can lengthen one low phase
+   of the AXI clock by one core cycle.
 4. Set ``scan_en`` to 1 and unload while the next pattern is loaded.
 
 ``axi_clk_out`` forwards the scan clock in shift and is not strobed. After

@@ -79,3 +79,4 @@ w16_top_fn1,ruo_top-reset_guard,signoff,,,,,,12376,1547.3,80.3,61f70ad,function 
 release_1_6,ruo_bank,signoff,14.9,0.0,10.6,765,0,18705,2734.0,60.6,9ad0be8,clean checkout with the release bars; SIGNOFF PASS 29 passed; release 1.5's layout rebuilt byte for byte
 release_1_6,ruo_apply,signoff,12.4,0.0,7.3,2,0,24601,4467.5,69.8,9ad0be8,clean checkout with the release bars; SIGNOFF PASS 28 passed; 11 bench runs with unsigned_min seeds 1 and 2
 release_1_6,ruo_top-reset_guard,signoff,18.6,0.0,12.0,3,0,12376,1547.3,80.3,9ad0be8,clean checkout with the release bars; SIGNOFF PASS 32 passed; scan exit window and case; 16 of 16 planted faults; own checks and hand-off pass; 106 min
+top_10_reset_pins,ruo_top-reset_guard,rtl simulation,,,,,,,,,660dfdc,scratch simulation of the patched RTL; rx_ready after an AXI reset alone rises at core edge 6 or 7 and the first beat is taken at 7 or 8; both reset pins low in scan capture force div_phase to 0 and can stretch one AXI period to 3 core cycles
